@@ -1,0 +1,368 @@
+Woolly-SRS specification
+========================
+
+Woolly-SRS is the multi-frame super-resolution stacker of a wafer-inspection camera processor. It takes tiles
+of eight slightly shifted 32 x 24 frames, estimates each frame's subpixel shift against frame 0 with an
+inverse-compositional Lucas-Kanade loop, adds every frame onto a 64 x 48 grid of twice the resolution with
+area weights, and sends out the weighted mean of each cell. The block is built flat as one level,
+``woolly_srs``, in IHP SG13G2, with its core clock at 160 MHz. What the ports and registers show is in the
+interface document. This document gives the design behind them: the arithmetic, the units, the schedule, the
+memories, the clocks and resets, and the floorplan, power grid and clock tree.
+
+Operation
+---------
+
+Frame 0 of each tile is the reference. It is written into the reference buffer and into current buffer A at
+once. While frame 1 loads into buffer B, the estimator makes one pass over the reference to build the Hessian
+and its inverse, and the splat unit adds frame 0 (at zero shift) into the twelve accumulation banks. Each later
+frame goes through the same three steps in its current buffer: load (193 cycles), estimate (up to four
+iterations) and splat (408 cycles). Buffers A and B alternate, so one frame loads while the previous one is
+estimated or splatted. When frame 7 has been splatted the normalizer reads every cell, divides its weighted
+sum by its weight, clears it, and streams the tile out.
+
+Arithmetic
+----------
+
+Every output value follows from the integer definitions below. The reference model (``model/srs_model.py``)
+implements them and the RTL matches it bit for bit. R is the reference frame, I the current frame, pixels are
+12-bit unsigned, ``>>`` is an arithmetic shift and bitlen(v) is the number of bits of a non-negative v.
+
+Shift format
+~~~~~~~~~~~~
+
+The shift p = (px, py) is signed in 1/256 pixel, starts at (0, 0) for every frame and is clamped to +-448
+(+-1.75 pixels). It is the position in the current frame of a reference pixel, so that I(x + p) matches R(x).
+With the clamp, the integer part of p lies in -2 to 1, and every warped sample of the template and its right
+and lower neighbours stays inside the 32 x 24 window, so the template never loses a pixel.
+
+Hessian and its inverse
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The template is the reference's interior, 2 <= x <= 29 and 2 <= y <= 21 (560 pixels). Gradients are central
+differences without the division by 2:
+
+* gx = R(x+1, y) - R(x-1, y) and gy = R(x, y+1) - R(x, y-1), 13 bits signed.
+* Hxx, Hxy and Hyy are the exact sums of gx*gx, gx*gy and gy*gy, each below 2^34 in magnitude.
+
+The solver adds lambda (the ``LAMBDA`` register) to both diagonal terms and normalizes the matrix to 18 bits
+before inverting it:
+
+* a = Hxx + lambda, d = Hyy + lambda, c = Hxy.
+* s_h = max(0, bitlen(max(a, d)) - 18), and a1, d1 and c1 are a, d and c shifted right by s_h.
+* det1 = a1*d1 - c1*c1, raised to 1 if smaller. The tile is flagged singular when det1 < ``DET_FLOOR``.
+* k = bitlen(det1) and rq = floor(2^(k+17) / det1), so 2^17 < rq <= 2^18.
+* m_xx = d1*rq, m_xy = -c1*rq and m_yy = a1*rq, shifted right together by
+  s_m = max(0, bitlen(max(|m_xx|, |m_xy|, |m_yy|)) - 17) to 18-bit signed mm_xx, mm_xy and mm_yy.
+* The inverse is mm * 2^-E with E = k + 17 + s_h - s_m.
+
+Because det1 is a determinant of a matrix normalized to 18 bits, it measures how well the tile constrains both
+axes, whatever its contrast. Textured tiles give about 2^34, stripes about 2^21, and the reset value of
+``DET_FLOOR`` (2^28) lies between.
+
+Line and space patterns, the commonest structure on a wafer, make H singular. Vertical stripes give gy = 0
+everywhere, so Hyy = Hxy = 0 and by = 0. With lambda added the y update is then exactly 0, and x is estimated
+as usual.
+
+Iteration
+~~~~~~~~~
+
+With ix = px >> 8, fx = px & 255 (and the same for y), each template pixel is warped bilinearly and compared
+with the reference in 12.4 fixed point:
+
+* h0 = I(x0, y0)*(256 - fx) + I(x0+1, y0)*fx, h1 the same on row y0+1, with x0 = x + ix and y0 = y + iy.
+* v = h0*(256 - fy) + h1*fy, and w = (v + 2048) >> 12, at most 65520.
+* e = w - 16*R(x, y), 17 bits signed, and bx and by are the exact sums of gx*e and gy*e (below 2^39).
+
+The solver normalizes b to 18 bits (s_b = max(0, bitlen(max(|bx|, |by|)) - 17)), forms
+t = mm * (b >> s_b) with two 18 x 18 products a component, and scales the result to 1/256 pixel with a rounding
+shift by sh = E - s_b - 5. The 5 comes from the units: gx is twice the gradient and e sixteen times the error,
+so the update in pixels is H^-1 b / 8, or 32 H^-1 b in 1/256 pixel. A shift of 63 or more gives 0, and a
+negative shift is a left shift. dp is saturated to -2048 to 2047, and p becomes p - dp, clamped. The loop stops
+after four iterations, or after an iteration whose |dpx| and |dpy| are both at most ``THRESHOLD`` when
+``THRESHOLD`` is not 0.
+
+Splat
+~~~~~
+
+A pixel at x in a frame with shift p lands at u = 2(x - p) on the output grid and covers two cells each way.
+The unit rounds 2p to eighths of a cell, q = (p + 8) >> 4, so U = 16x - q in eighths. With c = U >> 3 and
+f = U & 7, the pixel's weights along one axis are (8 - f, 8, f) over columns c, c+1 and c+2, and its 3 x 3
+weight is the product of the two axes, in 64ths. Every pixel of a frame has the same kernel. For example, at
+px = -64 (a quarter pixel) pixel 31 has U = 500, c = 62 and f = 4, and its third column is 64, off the grid.
+Cells outside rows 0 to 47 and columns 0 to 63 get no read and no write, so such weight is lost and nothing
+folds onto another row or column.
+
+Each cell holds a 10-bit weight and a 22-bit sum of weight times pixel. Eight frames give at most
+8 x 64 = 512 in a weight and 512 x 4095 = 2,096,640 in a sum, below 2^21, so neither overflows.
+
+Normalize
+~~~~~~~~~
+
+A cell's output is floor((32*sum + weight) / (2*weight)), the mean in 12.4 fixed point rounded to nearest, and
+0 where the weight is 0. The largest value is 65520.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Module
+     - Clock
+     - Function
+   * - ``srs_input``
+     - ``clk``
+     - takes beats, checks framing, writes the tile buffers
+   * - ``srs_sequencer``
+     - ``clk``
+     - owns the three tile buffers and the banks, starts each pass, samples the control registers, keeps
+       the status registers, gates idle units' clocks
+   * - ``srs_tile_buffer`` (3)
+     - ``clk``
+     - four 256 x 48 macros and the mux between the input, the fetch and the splat
+   * - ``srs_fetch``
+     - gated ``clk``
+     - reads the reference and a current buffer a 16-pixel row segment a cycle, keeps line registers and
+       aligns the window to the integer part of p
+   * - ``srs_lane`` (8)
+     - gated ``clk``
+     - gradient, bilinear warp, error, products and the lane's own 40-bit sums
+   * - ``srs_solver``
+     - gated ``clk``
+     - adder tree over the lanes, inverse, dp = M b, update, clamp, stop test, broadcast of p
+   * - ``srs_splat``
+     - gated ``clk``
+     - reads the current buffer, forms the frame's kernel, sends each bank lane its contributions
+   * - ``srs_bank`` (12)
+     - ``clk``
+     - one 256 x 32 two-port macro with its bank lane: read, add, forward, write, and the clearing sweep
+   * - ``srs_normalizer``
+     - gated ``clk``
+     - reads four cells a cycle and clears them, four pipelined dividers, output stream
+   * - ``srs_registers``
+     - ``axil_aclk``
+     - AXI4-Lite slave, register file, interrupt
+   * - ``srs_tap``
+     - ``jtag_tck``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the two MBIST registers
+   * - ``srs_mbist``
+     - ``clk``
+     - March C- on every macro through its BIST port
+   * - ``srs_sram_1p256x48``, ``srs_sram_2p256x32``, ``srs_clock_gate``, ``srs_synchronizer``,
+       ``srs_reset_synchronizer``
+     -
+     - wrappers, the only modules that name kit cells or macros
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_reference/u_sram_0..3``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - reference frame
+   * - ``u_current_a/u_sram_0..3``, ``u_current_b/u_sram_0..3``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - the double-buffered current frame
+   * - ``u_bank_0..11/u_sram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - accumulation banks
+
+A frame word holds four 12-bit pixels, and word w of a frame (row w/8, pixels 4(w mod 8) to 4(w mod 8)+3) sits
+in macro w mod 4 at address w/4. A 16-pixel row segment is then one address in all four macros, which gives
+the 16 pixels a cycle that the estimator needs. A frame fills 48 of the 256 words.
+
+Cell (r, c) of the output grid lives in bank 4(r mod 3) + (c mod 4) at address 16 floor(r/3) + floor(c/4). A
+pixel covers three consecutive rows, one in each row class, and a pixel pair covers columns c to c+4, so the
+twelve cells c+1 to c+4 of a pair fall into twelve different banks. Column c shares a bank with c+4 and comes
+from that bank lane's forward register, where the previous pair left it.
+
+Bank lane pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - the macro samples the read address on port A
+   * - 1
+     - read data captured in the register at the macro's pins
+   * - 2
+     - update: add the contribution, or take the forward register for column c, in one cycle
+   * - 3
+     - write on port B
+
+An ordinary cell is written 3 cycles after its read and the forwarded column 4 cycles after, both within the
+5 allowed. A row of pixels takes 17 cycles (one pixel in its first cycle, then pairs), and consecutive pixel
+rows share one output row, so a cell is read again at least 17 - 4 = 13 cycles after its write. Port A and
+port B never meet on one address in one cycle. Assertions in the bank lane and in the two-port wrapper check
+all three rules in every simulation.
+
+The banks hold whatever was in them at power-up, and a reset or an abandoned tile leaves partial sums. After
+each release of ``rst_n`` and whenever a tile is abandoned, every bank is cleared by a sweep that writes zeros
+to all 256 words on port B, twelve banks in parallel, in 256 cycles, while ``s_axis_tready`` stays low. The
+normalizer clears each cell behind itself, so the banks are empty for the next tile when the last beat leaves.
+
+Read path
+~~~~~~~~~
+
+A macro's clock to output at the slow corner is 5.34 ns, 5.61 ns with the 5% derate, of the 6.25 ns period.
+Every macro's read data is therefore captured in a plain ``sg13g2_dfrbpq_1`` placed at its pins with no logic
+between. With its 0.19 ns setup and 0.19 ns of uncertainty, the path keeps about 0.26 ns for wire and clock
+spread before any clock lead. A scan flop's 0.32 ns setup would leave 0.13 ns, so the capture registers stay
+out of the scan chains and MBIST tests them through the macro. A macro's clock pin may lead its capture
+registers by at most 0.1 ns.
+
+Throughput
+----------
+
+Cycles from a tile's first header, with four iterations on every frame, input always valid and output always
+ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - load frame 0 into the reference and buffer A
+     - 0 to 193
+   * - Hessian pass and inverse, load frame 1 into B, splat frame 0 from A
+     - 193 to 601
+   * - frames 1 to 7: load 193, estimate up to 480, splat 408, alternating A and B
+     - 386 to 4517
+   * - normalize and stream out
+     - 4517 to about 5300
+
+An iteration sweeps 24 rows of 32 pixels with eight lanes in 96 cycles, and the reduction, solve and
+broadcast add at most 24, so four iterations take at most 480. A frame's buffer is busy for load, estimate and
+splat (1,081 cycles), and two buffers give each frame 541 cycles. A tile then takes about 5,300 cycles against
+the 6,000 allowed. With seven lanes a tile takes about 5,700 cycles and with six about 6,000, so fewer than
+seven lanes miss the target.
+
+Back to back, the next tile's frame 0 must not be accepted as soon as the reference buffer is free (cycle
+4,109). Its splat would wait for the normalizer, frame 0 would hold buffer A, and every later frame would slip
+to about 6,100 cycles a tile. The sequencer therefore accepts a frame-0 header only when the previous tile's
+normalizer has at most 193 beats left. Tiles then follow each other every 5,100 cycles or so.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 6.25 ns (func, mbist), 50 ns (shift)
+     - core and MBIST
+   * - ``axil_aclk``
+     - 12.5 ns (func, mbist), 50 ns (shift)
+     - ``clk`` divided by 2 outside the block, rising edges aligned at the pins, timed together with ``clk``
+   * - ``jtag_tck``
+     - 50 ns
+     - asynchronous to both
+
+Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, and derates are 5% early and late on cells and
+nets. Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset
+synchronizer of its clock. Registers that the other of ``clk`` and ``axil_aclk`` reads take a synchronous
+reset from a plain two-flop synchronizer of the reset pin, so an asynchronous assertion never lands untimed on
+the other domain's sampling edge. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
+is never lost between the slower clock's edges. ``jtag_tck`` signals cross through two-flop synchronizers.
+
+The minimum reset lengths are 8 cycles of the reset's own clock for ``rst_n`` and ``axil_aresetn``, and two
+``jtag_tck`` periods for ``jtag_trst_n``. Eight cycles cover the two synchronizer flops, the one-cycle
+pipeline of every handshake and a margin, and the clock of each domain must run during its reset. What each
+reset does alone is in the interface document, section Resets. The core samples the control registers at each
+tile's first header, so a register reset mid-tile does not disturb the tile in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Timed
+   * - func
+     - ``scan_mode`` = 0, ``scan_en`` = 0, MBIST select = 0
+     - everything at 160, 80 and 20 MHz, the macros' functional ports
+   * - shift
+     - ``scan_mode`` = 1, clocks at 50 ns
+     - shift paths and scan ports
+   * - mbist
+     - ``scan_mode`` = 0, ``scan_en`` = 0, MBIST select = 1
+     - the macros' BIST ports at 160 MHz
+
+The SRAM wrappers gate the functional ``MEN`` with the inverse of the MBIST select and the BIST ``MEN`` with
+the select, so each mode times its own port of every macro. A functional ``MEN`` opens only after the select
+and every ``BIST_EN`` have been low for a cycle, as the macros' datasheet asks.
+
+Test
+----
+
+There are 16 scan chains of about 900 flip-flops each. Chains do not mix clock domains, leave out the TAP, the
+reset synchronizers and the macro capture registers, and never end on a synchronizer's first stage.
+``scan_mode`` is a static pin, 1 only in shift. It gates ``scan_in`` and ``scan_out``, because a scan flop's
+SCD setup check does not depend on its scan enable, so an ungated ``scan_in`` would be timed against the
+160 MHz clock, and a ``scan_out`` gated by ``scan_en`` would leave a 50 ns port-to-port path with two 25 ns
+budgets. Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. MBIST runs March C- on at
+most four macros (or two banks, four ports) at a time, so its power stays below the stacking workload's.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+               north: VDD, VSS taps
+    +-----+-------------------+-------+-----------------+--------------------------+
+    |     | current A (2 prs) |       |                 | bank block, 2 x 6 macros |
+    | in- |===================| fetch | splat           | one channel a row class  |
+    | put | reference (2 prs) |       |-----------------|--------------------------|
+    |     |===================|       | lanes, solver   | normalizer    | output   |==> pixels out
+    |     | current B (2 prs) |       | in the middle   | registers     | register |
+    +-----+-------------------+-------+-----------------+--------------------------+
+    <== pixels in      south: taps, clocks and resets, JTAG and scan, AXI4-Lite
+
+Macros are never rotated. Their pins are all on the bottom edge, so they stand in facing pairs, the upper one
+N and the lower one FS, with a 65 um channel between. The channels hold only the capture registers and the
+pins' drivers. The tile column is 12 x 118.78 + 6 x 65 + 5 x 5 = 1,840 um tall. The banks (702.83 x 136.97 um)
+stand in the north-east corner in two columns of three pairs, one channel a row class, with the bank lanes in
+a band at the channels' west mouths. Signals cross macros only on Metal5, so north to south traffic stays in
+channels and in the logic area.
+
+The outline is a 3:2 rectangle at 66% starting utilization (cell and macro area over core area, measured on
+the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gives a
+core of about 5.45 mm2 (2,860 x 1,910 um). The outline is recomputed from the synthesized netlist and frozen at
+RTL freeze.
+
+Power grid
+----------
+
+The block has two rails, VDD (with each macro's ``VDDARRAY!``) and VSS. The chip feeds each rail through five
+TopMetal1 pins on the die edge at x = W/10, 3W/10, W/2, 7W/10 and 9W/10. VDD takes the north edge at W/10, W/2
+and 9W/10 and the south at 3W/10 and 7W/10, and VSS the other five places. The grid uses Metal1 followpins,
+Metal5 horizontal straps over the rows and over every macro (crossing their Metal4 supply pins), and TopMetal1
+vertical straps, with a wide TopMetal1 spine from each tap.
+
+Power is estimated from the Liberty energies at the typical corner (1.2 V), as sign-off computes it: the SRAMs
+about 173 mW (the twelve banks reading and writing every splat cycle 114 mW, eight tile reads a cycle 48 mW),
+clocking 14,000 flip-flops about 57 mW and the rest of the logic about 90 mW, about 320 mW in all. That is
+0.27 A a rail at 1.2 V and 0.33 A at 1.25 times peak. The taps do not share it equally, so each tap, spine and
+via array is sized for the busiest tap found by a grid solve (about 80 mA at 1.25 times peak), and no spine is
+narrower than 20 um. Every strap, via array and rail must stay under 60% of the technology LEF's DC limit at
+1.25 times peak (Metal5 1.2 mA/um, TopMetal1 9 mA/um, Via4 0.24 mA and TopVia1 0.84 mA a cut), and the static
+drop under 2% at 1.25 times peak, which is 1.6% at the workload's power.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. A trunk runs north to the die centre and branches to the tile
+column, the lanes, the bank block and the south logic. The trunk nets are routed with a non-default rule at
+double width and spacing. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns over all sinks,
+macro clock pins included, which leaves the tree 0.5 ns of its own spread after the 0.1 ns macro lead.
