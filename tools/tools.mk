@@ -1,0 +1,48 @@
+# Synthesis, simulation and equivalence commands
+
+SYNTH_TOOL ?= gatesyn
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the netlist with the RTL
+# The checker refuses inputs reached through a link or lying in its own folder, so it runs in the real
+# build folder with copies of its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_CLOCKS ?= clk, axil_aclk, jtag_tck
+# Set EQUIV_CONSTANTS to 'scan_en: 0, scan_mode: 0' for a netlist with scan stitched in.
+EQUIV_CONSTANTS ?=
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
+	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
+	    -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' tools/eqcheck/woolly_srs.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# Simulation of a testbench: make sim SIM_FILES=tb/files.f SIM_TOP=name
+SIM_SEED ?= 1
+sim:
+	$(SIM_TOOL) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+.PHONY: synth equiv sim
