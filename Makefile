@@ -1,0 +1,49 @@
+# Woolly-SRS build targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := woolly_srs
+BUILD := build
+
+# RTL sources in the order that design.json gives
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/srs_pkg.sv) $(filter-out rtl/srs_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+
+# Lint
+# Kit models are read for their ports alone, so their own warnings are switched off in a generated
+# configuration file. Unused wires in the two-port model need a match of their own, because the plain file
+# rule did not reach them in Verilator 5.046.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	mkdir -p $(LINT_DIR)
+	printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -rule UNUSEDSIGNAL -file "%s/*" -match "*"\n' \
+	    "$(PDK_ROOT)" "$(PDK_ROOT)" > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
+	    $(LINT_DIR)/kit.vlt $(RTL_FILES) $(KIT_MODELS)
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/woolly_srs.toml
+
+signoff-validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+signoff-early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+
+.PHONY: lint signoff-validate signoff-early-synth

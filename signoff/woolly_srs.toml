@@ -1,0 +1,64 @@
+include = "signoff/woolly_srs.limits.toml"
+design = "design.json"
+
+# axil_aclk is clk divided by two outside the block, with rising edges aligned at the pins.
+related_clocks = [["clk", "axil_aclk"]]
+
+# About 106,000 synthesized cells and 24 macros, so every tool gets twice its usual time.
+patience = 2
+
+[files]
+synth = "build/synth/woolly_srs.v"
+def = "build/pnr/results/6_final.def"
+gds = "build/pnr/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_aresetn", "jtag_trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_aresetn", "jtag_trst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
+
+# TAP and MBIST
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_control*"]
+reason = "MBIST select and start are levels from jtag_tck, synchronized into clk inside srs_mbist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_done*", "u_mbist.mbist_fail*"]
+reason = "MBIST done, fail and fail map are levels from clk, synchronized into jtag_tck inside srs_tap, and the map is stable while done is high"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 16 chains are added after the floorplan, and scan_mode gates both ends of every chain"
+
+[power]
+workload = "test=workload"
