@@ -1,0 +1,268 @@
+// March C- controller for the 24 macros on clk. A start runs nine groups in turn (tile macros 0-3, 4-7 and
+// 8-11, then the banks two at a time), each through the six March elements with backgrounds of all zeros and
+// all ones. Every request leaves a flip-flop, the wrappers compare the read two cycles later, and their
+// bist_fail bits collect into the fail map, which holds with done until the next start or until select falls.
+module srs_mbist (
+  input  logic        clk,
+  // The assertions sample rst_n as well, which is harmless
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        mbist_select_tck,
+  input  logic        mbist_start_tck,
+  output logic        mbist_select,
+  output logic        mbist_done,
+  output logic        mbist_fail,
+  output logic [23:0] mbist_fail_map,
+  output logic [23:0] bist_en,
+  output logic [23:0] bist_men,
+  output logic        bist_wen,
+  output logic [7:0]  bist_addr,
+  output logic        bist_background,
+  output logic        bist_check,
+  input  logic [23:0] bist_fail
+);
+
+  localparam logic [3:0] LAST_GROUP = 4'd8;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ENABLE,
+    MARCH,
+    DRAIN,
+    DISABLE,
+    DONE
+  } mbist_state_t;
+
+  mbist_state_t state;
+  logic [1:0]   control_sync;
+  logic         start_sync;
+  logic         start_previous;
+  logic         start_request;
+  logic         start_accept;
+  logic [3:0]   group;
+  logic [2:0]   element;
+  logic [7:0]   step;
+  logic         second_operation;
+  logic [1:0]   drain_count;
+  logic [23:0]  group_mask;
+  logic         issue;
+  logic         issue_write;
+  logic         issue_value;
+  logic         issue_down;
+  logic         element_end;
+  logic         read_pending;
+  logic         read_expected;
+  logic         check_pending;
+  logic         check_expected;
+  logic         check_previous;
+  logic [23:0]  fail_map_next;
+  logic [23:0]  bist_access;
+
+  // Control from the TAP clock
+  srs_synchronizer #(
+    .WIDTH (2)
+  ) u_control_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({mbist_start_tck, mbist_select_tck}),
+    .data_out (control_sync)
+  );
+
+  assign mbist_select = control_sync[0];
+  assign start_sync = control_sync[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_previous <= 1'b0;
+    end else begin
+      start_previous <= start_sync;
+    end
+  end
+
+  assign start_request = start_sync & ~start_previous & mbist_select;
+
+  // A start during a run is ignored
+  assign start_accept = start_request & (state == IDLE || state == DONE);
+
+  // Groups
+  always_comb begin
+    group_mask = '0;
+    if (group < 4'd3) begin
+      group_mask[4*group +: 4] = 4'hF;
+    end else begin
+      group_mask[12 + 2*(group - 4'd3) +: 2] = 2'b11;
+    end
+  end
+
+  // March elements
+  always_comb begin
+    case (element)
+      3'd0: begin
+        issue_write = 1'b1;
+        issue_value = 1'b0;
+        issue_down = 1'b0;
+      end
+      3'd1: begin
+        issue_write = second_operation;
+        issue_value = second_operation;
+        issue_down = 1'b0;
+      end
+      3'd2: begin
+        issue_write = second_operation;
+        issue_value = ~second_operation;
+        issue_down = 1'b0;
+      end
+      3'd3: begin
+        issue_write = second_operation;
+        issue_value = second_operation;
+        issue_down = 1'b1;
+      end
+      3'd4: begin
+        issue_write = second_operation;
+        issue_value = ~second_operation;
+        issue_down = 1'b1;
+      end
+      default: begin
+        issue_write = 1'b0;
+        issue_value = 1'b0;
+        issue_down = 1'b1;
+      end
+    endcase
+  end
+
+  assign issue = (state == MARCH);
+  assign element_end = (step == 8'hFF) && (second_operation || element == 3'd0 || element == LAST_ELEMENT);
+
+  // Sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      group <= '0;
+      element <= '0;
+      step <= '0;
+      second_operation <= 1'b0;
+      drain_count <= '0;
+    end else if (!mbist_select) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE, DONE: begin
+          if (start_accept) begin
+            state <= ENABLE;
+            group <= '0;
+          end
+        end
+        ENABLE: begin
+          state <= MARCH;
+          element <= '0;
+          step <= '0;
+          second_operation <= 1'b0;
+        end
+        MARCH: begin
+          if (element == 3'd0 || element == LAST_ELEMENT || second_operation) begin
+            step <= step + 8'd1;
+            second_operation <= 1'b0;
+          end else begin
+            second_operation <= 1'b1;
+          end
+          if (element_end) begin
+            if (element == LAST_ELEMENT) begin
+              state <= DRAIN;
+              drain_count <= '0;
+            end else begin
+              element <= element + 3'd1;
+            end
+          end
+        end
+        DRAIN: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == DRAIN_CYCLES - 2'd1) begin
+            state <= DISABLE;
+          end
+        end
+        DISABLE: begin
+          if (group == LAST_GROUP) begin
+            state <= DONE;
+          end else begin
+            state <= ENABLE;
+            group <= group + 4'd1;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Request registers
+  // Every BIST output is a flop, so the macro pins see the request one cycle after the sequencer issues it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= '0;
+      bist_men <= '0;
+      bist_wen <= 1'b0;
+      bist_addr <= '0;
+    end else begin
+      bist_en <= (mbist_select && (state == ENABLE || state == MARCH || state == DRAIN)) ? group_mask : '0;
+      bist_men <= (mbist_select && issue) ? group_mask : '0;
+      bist_wen <= issue & issue_write;
+      bist_addr <= issue_down ? ~step : step;
+    end
+  end
+
+  // Compare alignment
+  // The wrappers share one background line, used as write data and as expected read data. A read is
+  // compared two cycles after its request, which in March C- always falls on a read or an idle cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_expected <= 1'b0;
+      check_pending <= 1'b0;
+      check_expected <= 1'b0;
+      bist_check <= 1'b0;
+      bist_background <= 1'b0;
+      check_previous <= 1'b0;
+    end else begin
+      read_pending <= mbist_select & issue & ~issue_write;
+      read_expected <= issue_value;
+      check_pending <= read_pending;
+      check_expected <= read_expected;
+      bist_check <= check_pending;
+      bist_background <= (issue && issue_write) ? issue_value : check_expected;
+      check_previous <= bist_check;
+    end
+  end
+
+  // Results
+  assign fail_map_next = mbist_fail_map | (check_previous ? (bist_fail & bist_en) : 24'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      mbist_fail_map <= '0;
+    end else if (!mbist_select || start_accept) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      mbist_fail_map <= '0;
+    end else begin
+      mbist_fail_map <= fail_map_next;
+      if (state == DISABLE && group == LAST_GROUP) begin
+        mbist_done <= 1'b1;
+        mbist_fail <= |fail_map_next;
+      end
+    end
+  end
+
+  // A write request never meets a compare on the shared background line.
+  assert property (@(posedge clk) disable iff (!rst_n) !(bist_check && (|bist_men) && bist_wen));
+
+  // Every macro is idle in the cycles either side of a change of its BIST_EN. The wrappers gate BIST_MEN
+  // with mbist_select, so a request left over when select falls never reaches a macro.
+  assign bist_access = bist_men & {24{mbist_select}};
+
+  assert property (@(posedge clk) disable iff (!rst_n) ((bist_en ^ $past(bist_en)) & (bist_access | $past(bist_access))) == '0);
+
+endmodule

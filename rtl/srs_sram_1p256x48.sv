@@ -1,0 +1,82 @@
+// Single-port 256 x 48 macro with its capture register and BIST compare
+module srs_sram_1p256x48 (
+  input  logic        clk,
+  // The assertions sample rst_n as well, which is harmless
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        mbist_select,
+  input  logic        men,
+  input  logic        wen,
+  input  logic [7:0]  addr,
+  input  logic [47:0] din,
+  output logic [47:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_background,
+  input  logic        bist_check,
+  output logic        bist_fail
+);
+
+  logic        functional_open;
+  logic        macro_men;
+  logic        macro_bist_men;
+  logic [47:0] macro_dout;
+
+  // Functional port opens one cycle after test mode ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      functional_open <= 1'b0;
+    end else begin
+      functional_open <= ~mbist_select & ~bist_en;
+    end
+  end
+
+  assign macro_men = men & ~mbist_select & functional_open;
+  assign macro_bist_men = bist_men & mbist_select;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen),
+    .A_REN       (men & ~wen),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (~bist_wen),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({48{bist_background}}),
+    .A_BIST_BM   ({48{1'b1}})
+  );
+
+  // Capture register
+  for (genvar i = 0; i < 48; i++) begin : g_capture
+    sg13g2_dfrbpq_1 u_capture (
+      .CLK     (clk),
+      .D       (macro_dout[i]),
+      .RESET_B (rst_n),
+      .Q       (rdata[i])
+    );
+  end
+
+  // BIST compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else begin
+      bist_fail <= bist_check & (rdata != {48{bist_background}});
+    end
+  end
+
+  // The macro switches its input mux with BIST_EN, so the functional port must stay idle for a cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(bist_en) |-> !macro_men);
+
+endmodule
