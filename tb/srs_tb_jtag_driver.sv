@@ -1,4 +1,4 @@
-// JTAG host: TMS and TDI change on the falling edge, TDO is taken on the rising edge
+// JTAG host: TMS and TDI change just after the falling edge of tck
 `timescale 1ns/1ps
 module srs_tb_jtag_driver (
   input  logic tck,
@@ -16,12 +16,15 @@ module srs_tb_jtag_driver (
     tdi = 1'b0;
   end
 
+  // TDO is taken together with the new TMS and TDI, after the falling edge that moved it and well before the
+  // rising edge that shifts the bit in
   task automatic clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
-    tms <= tms_value;
-    tdi <= tdi_value;
-    @(posedge tck);
+    #(DRIVE_DELAY_NS);
+    tms = tms_value;
+    tdi = tdi_value;
     tdo_value = tdo;
+    @(posedge tck);
     activity = activity + 1;
   endtask
 

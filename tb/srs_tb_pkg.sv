@@ -54,6 +54,9 @@ package srs_tb_pkg;
   localparam int RESULT_CAPACITY = 8192;
   localparam logic [65:0] BEAT_SENTINEL = {66{1'b1}};
 
+  // Delay of every testbench drive after its clock edge
+  localparam real DRIVE_DELAY_NS = 1.0;
+
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 8;
@@ -90,6 +93,15 @@ package srs_tb_pkg;
         return $sformatf("0x%03h", address);
       end
     endcase
+  endfunction
+
+  // Masked compare of a register read
+  function automatic void compare_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] expected,
+                                           input logic [31:0] mask, input string what);
+    /*verilator no_inline_task*/
+    if ((value & mask) !== (expected & mask)) begin
+      bench_fail($sformatf("%s: %s read 0x%08h, expected 0x%08h (mask 0x%08h)", what, register_name(address), value, expected, mask));
+    end
   endfunction
 
   // xorshift32, so every simulator draws the same sequence

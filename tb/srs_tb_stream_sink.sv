@@ -54,43 +54,53 @@ module srs_tb_stream_sink (
     return text;
   endfunction
 
-  always @(posedge clk) begin
-    cycle = cycle + 1;
+  // Checks on the values just before the rising edge, tready driven after it
+  bit next_ready = 1'b0;
 
-    // Output stops in reset
-    if (monitor_enable && !rst_n && tvalid) begin
-      bench_fail("m_axis_tvalid high while rst_n is asserted");
-    end
+  initial begin
+    forever begin
+      @(negedge clk);
+      cycle = cycle + 1;
 
-    // Stable while stalled
-    if (!rst_n) begin
-      stalled = 1'b0;
-    end
-    if (monitor_enable && stalled && (!tvalid || {tlast, tuser, tdata} !== stalled_beat)) begin
-      bench_fail($sformatf("m_axis changed while tready was low: was tlast %0b tuser %0b tdata 0x%016h, now tvalid %0b tlast %0b tuser %0b tdata 0x%016h",
-                           stalled_beat[65], stalled_beat[64], stalled_beat[63:0], tvalid, tlast, tuser, tdata));
-    end
-
-    // Compare
-    if (monitor_enable && tvalid && tready) begin
-      if (index >= limit) begin
-        bench_fail($sformatf("unexpected output beat tlast %0b tuser %0b tdata 0x%016h (%0d beats expected so far)",
-                             tlast, tuser, tdata, limit));
+      // Output stops in reset
+      if (monitor_enable && !rst_n && tvalid) begin
+        bench_fail("m_axis_tvalid high while rst_n is asserted");
       end
-      if ({tlast, tuser, tdata} !== expected[index]) begin
-        bench_fail($sformatf("mismatch at %s", describe(index, {tlast, tuser, tdata}, expected[index])));
-      end
-      index = index + 1;
-      accepted = accepted + 1;
-      if (tlast) begin
-        tiles_done = tiles_done + 1;
-        last_cycles.push_back(cycle);
-      end
-    end
 
-    stalled = rst_n && tvalid && !tready;
-    stalled_beat = {tlast, tuser, tdata};
-    tready <= (next_random(random_state) % 100) < ready_percent;
+      // Stable while stalled
+      if (!rst_n) begin
+        stalled = 1'b0;
+      end
+      if (monitor_enable && stalled && (!tvalid || {tlast, tuser, tdata} !== stalled_beat)) begin
+        bench_fail($sformatf("m_axis changed while tready was low: was tlast %0b tuser %0b tdata 0x%016h, now tvalid %0b tlast %0b tuser %0b tdata 0x%016h",
+                             stalled_beat[65], stalled_beat[64], stalled_beat[63:0], tvalid, tlast, tuser, tdata));
+      end
+
+      // Compare
+      if (monitor_enable && tvalid && tready) begin
+        if (index >= limit) begin
+          bench_fail($sformatf("unexpected output beat tlast %0b tuser %0b tdata 0x%016h (%0d beats expected so far)",
+                               tlast, tuser, tdata, limit));
+        end
+        if ({tlast, tuser, tdata} !== expected[index]) begin
+          bench_fail($sformatf("mismatch at %s", describe(index, {tlast, tuser, tdata}, expected[index])));
+        end
+        index = index + 1;
+        accepted = accepted + 1;
+        if (tlast) begin
+          tiles_done = tiles_done + 1;
+          last_cycles.push_back(cycle);
+        end
+      end
+
+      stalled = rst_n && tvalid && !tready;
+      stalled_beat = {tlast, tuser, tdata};
+      next_ready = (next_random(random_state) % 100) < ready_percent;
+
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      tready = next_ready;
+    end
   end
 
 endmodule

@@ -43,26 +43,35 @@ module srs_tb_stream_source (
     end
   endtask
 
-  always @(posedge clk) begin
-    cycle = cycle + 1;
+  // Handshake taken from the values just before the rising edge, new beat driven after it
+  logic [65:0] next_beat = '0;
+  bit next_valid = 1'b0;
 
-    // Handshake
-    if (tvalid && tready) begin
-      if (tuser && tdata[18:16] == 3'd0) begin
-        header_cycles.push_back(cycle);
+  initial begin
+    forever begin
+      @(negedge clk);
+      cycle = cycle + 1;
+      next_valid = tvalid;
+      next_beat = {tlast, tuser, tdata};
+      if (tvalid && tready) begin
+        if (tuser && tdata[18:16] == 3'd0) begin
+          header_cycles.push_back(cycle);
+        end
+        accepted = accepted + 1;
+        index = index + 1;
       end
-      accepted = accepted + 1;
-      index = index + 1;
-    end
+      if (!tvalid || tready) begin
+        next_valid = 1'b0;
+        if (index < limit && (next_random(random_state) % 100) < valid_percent) begin
+          next_beat = beats[index];
+          next_valid = 1'b1;
+        end
+      end
 
-    // Next beat, held until accepted
-    if (!tvalid || tready) begin
-      if (index < limit && (next_random(random_state) % 100) < valid_percent) begin
-        {tlast, tuser, tdata} <= beats[index];
-        tvalid <= 1'b1;
-      end else begin
-        tvalid <= 1'b0;
-      end
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      {tlast, tuser, tdata} = next_beat;
+      tvalid = next_valid;
     end
   end
 

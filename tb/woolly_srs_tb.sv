@@ -118,6 +118,7 @@ module woolly_srs_tb;
   );
 
   srs_tb_axil_master u_axil (
+    .clk(clk),
     .aclk(axil_aclk),
     .aresetn(axil_aresetn),
     .monitor_enable(monitor_enable),
@@ -169,9 +170,9 @@ module woolly_srs_tb;
     end
   end
 
-  // Input quiet in core reset, in the sweep and under MBIST
+  // Input quiet in core reset, in the sweep and under MBIST, seen before each rising edge
   int unsigned core_edges_since_release = 0;
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (monitor_enable && s_axis_tready) begin
       if (!rst_n) begin
         bench_fail("s_axis_tready high while rst_n is asserted");
@@ -219,13 +220,13 @@ module woolly_srs_tb;
   logic [35:0] results [0:RESULT_CAPACITY-1];
   int unsigned tile_start [$];
   int unsigned tile_end [$];
-  int unsigned register_reads = 0;
   int unsigned tiles_checked = 0;
 
   // Requests to the register master and the JTAG host
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             input int order, input int gap, input int bready_delay,
                             output bit completed, output longint unsigned complete_edge);
+    u_axil.write_check = 1'b0;
     u_axil.write_address = address;
     u_axil.write_data = data;
     u_axil.write_strobe = strobe;
@@ -240,6 +241,7 @@ module woolly_srs_tb;
 
   task automatic axil_read(input logic [11:0] address, input int rready_delay,
                            output logic [31:0] data, output bit completed, output longint unsigned accept_edge);
+    u_axil.read_check = 1'b0;
     u_axil.read_address = address;
     u_axil.read_rready_delay = rready_delay;
     u_axil.read_request = 1'b1;
@@ -290,38 +292,32 @@ module woolly_srs_tb;
   endtask
 
   // Register access
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    u_axil.read_check = 1'b1;
+    u_axil.read_address = address;
+    u_axil.read_rready_delay = 0;
+    u_axil.read_expected = expected;
+    u_axil.read_mask = mask;
+    u_axil.read_what = what;
+    u_axil.read_request = 1'b1;
+    wait (!u_axil.read_request);
+  endtask
+
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
-    bit completed;
-    longint unsigned accept_edge;
-    axil_read(address, 0, data, completed, accept_edge);
-    if (!completed) begin
-      bench_fail($sformatf("read of %s aborted by axil_aresetn", register_name(address)));
-    end
-    register_reads = register_reads + 1;
+    expect_register(address, 32'd0, 32'd0, "");
+    data = u_axil.read_data;
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
-    bit completed;
-    longint unsigned complete_edge;
-    axil_write(address, data, strobe, 0, 0, 0, completed, complete_edge);
-    if (!completed) begin
-      bench_fail($sformatf("write of %s aborted by axil_aresetn", register_name(address)));
-    end
-  endtask
-
-  // Kept out of line, so that each register check stays small
-  function automatic void compare_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] expected,
-                                           input logic [31:0] mask, input string what);
-    /*verilator no_inline_task*/
-    if ((value & mask) !== (expected & mask)) begin
-      bench_fail($sformatf("%s: %s read 0x%08h, expected 0x%08h (mask 0x%08h)", what, register_name(address), value, expected, mask));
-    end
-  endfunction
-
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
-    logic [31:0] value;
-    register_read(address, value);
-    compare_register(address, value, expected, mask, what);
+    u_axil.write_check = 1'b1;
+    u_axil.write_address = address;
+    u_axil.write_data = data;
+    u_axil.write_strobe = strobe;
+    u_axil.write_order = 0;
+    u_axil.write_gap = 0;
+    u_axil.write_bready_delay = 0;
+    u_axil.write_request = 1'b1;
+    wait (!u_axil.write_request);
   endtask
 
   task automatic expect_irq(input logic expected, input string what);
@@ -429,7 +425,7 @@ module woolly_srs_tb;
   endtask
 
   // Status of a completed tile against results.hex
-  task automatic check_tile(input int unsigned tile, input int unsigned count);
+  task automatic check_tile_status(input int unsigned tile, input int unsigned count);
     int unsigned base;
     logic [31:0] status;
     string what;
@@ -463,6 +459,26 @@ module woolly_srs_tb;
     expect_register(REG_IRQ_STATUS, 32'd0, IRQ_TILE_DONE | IRQ_SINGULAR, {what, " after clearing"});
     expect_irq(1'b0, {what, " after clearing"});
     tiles_checked = tiles_checked + 1;
+  endtask
+
+  // The tile check runs in a process of its own, so that its many register reads are built once
+  bit tile_check_request = 1'b0;
+  int unsigned tile_check_tile;
+  int unsigned tile_check_count;
+
+  initial begin
+    forever begin
+      wait (tile_check_request);
+      check_tile_status(tile_check_tile, tile_check_count);
+      tile_check_request = 1'b0;
+    end
+  end
+
+  task automatic check_tile(input int unsigned tile, input int unsigned count);
+    tile_check_tile = tile;
+    tile_check_count = count;
+    tile_check_request = 1'b1;
+    wait (!tile_check_request);
   endtask
 
   // One tile at a time, for the runs that inject resets and tests
@@ -518,10 +534,10 @@ module woolly_srs_tb;
     end
   endtask
 
-  task automatic test_workload();
+  // Tile time of the workload, from the first header taken to the last output beat taken
+  task automatic report_workload();
     longint unsigned longest;
     longint unsigned cycles;
-    run_case("workload", 100, 100);
     if (u_source.header_cycles.size() != meta[1] || u_sink.last_cycles.size() != meta[1]) begin
       bench_fail($sformatf("workload: %0d tile starts and %0d tile ends for %0d tiles",
                            u_source.header_cycles.size(), u_sink.last_cycles.size(), meta[1]));
@@ -986,23 +1002,50 @@ module woolly_srs_tb;
   // Run selection
   initial begin : main
     string test_name;
+    int unsigned valid_percent;
+    int unsigned ready_percent;
     if (!$value$plusargs("test=%s", test_name)) begin
       bench_fail("no +test=NAME given");
     end
+    valid_percent = 0;
+    ready_percent = 0;
     case (test_name)
-      "random": run_case("random", 75, 70);
-      "stripes": run_case("stripes", 85, 80);
-      "edges": run_case("edges", 80, 85);
-      "malformed": run_case("malformed", 85, 85);
-      "workload": test_workload();
+      "random": begin
+        valid_percent = 75;
+        ready_percent = 70;
+      end
+      "stripes": begin
+        valid_percent = 85;
+        ready_percent = 80;
+      end
+      "edges": begin
+        valid_percent = 80;
+        ready_percent = 85;
+      end
+      "malformed": begin
+        valid_percent = 85;
+        ready_percent = 85;
+      end
+      "workload": begin
+        valid_percent = 100;
+        ready_percent = 100;
+      end
       "registers": test_registers();
       "mbist": test_mbist();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The stream cases share one body
+    if (valid_percent != 0) begin
+      run_case(test_name, valid_percent, ready_percent);
+    end
+    if (test_name == "workload") begin
+      report_workload();
+    end
     $display("SUMMARY test=%s tiles_checked=%0d input_beats=%0d output_beats=%0d register_reads=%0d jtag_clocks=%0d time_us=%0.1f",
-             test_name, tiles_checked, u_source.accepted, u_sink.accepted, register_reads, u_jtag.activity, $realtime / 1000.0);
+             test_name, tiles_checked, u_source.accepted, u_sink.accepted, u_axil.register_reads, u_jtag.activity, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   end
