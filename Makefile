@@ -4,10 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 TOP := woolly_srs
+PYTHON ?= /usr/bin/python3
 BUILD := build
 
 # RTL sources in the order that design.json gives
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/srs_pkg.sv) $(filter-out rtl/srs_pkg.sv,$(wildcard rtl/*.sv))
 endif
@@ -17,6 +18,8 @@ endif
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include scripts/checks.mk
 
 # Lint
 # Kit models are read for their ports alone, so their own warnings are switched off in a generated
@@ -47,3 +50,24 @@ signoff-early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
 .PHONY: lint signoff-validate signoff-early-synth
+
+# Model and test vectors
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests/model
+
+# Continuous integration: the bench and its mutants, synthesis, the layout as far as it goes, equivalence of
+# the last netlist, the early sign-off on the placed design and the floorplan check
+SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
+SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
+
+ci:
+	$(MAKE) model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_FUNCTION_OUT)
+	$(MAKE) synth
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_EARLY_OUT)
+
+.PHONY: cases model-test ci

@@ -1,0 +1,118 @@
+# Supply rails, straps, spines and tap pins
+
+source [file join [file dirname [info script]] load.tcl]
+load_checkpoint 2_scan
+
+proc on_grid {value} {
+  return [expr {round($value * 100) / 100.0}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_w [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_h [expr {[[$block getDieArea] dy] / double($dbu)}]
+set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# Supply connections, macros included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid rails
+define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+
+# Metal5 straps over the rows
+# Stripe offsets are centre lines. Each strap is centred on a rail of its own net.
+set strap_m5_offset [on_grid [expr {5 * $row_height}]]
+set strap_m5_spacing [on_grid [expr {9 * $row_height - $strap_m5_width}]]
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+  -spacing $strap_m5_spacing -offset $strap_m5_offset
+
+# Regular TopMetal1 pairs, four a tap pitch, midway between the spines
+set tap_pitch [on_grid [expr {$die_w / 5.0}]]
+set first_tap [on_grid [expr {[lindex $tap_fractions 0] * $die_w}]]
+set strap_tm1_pitch [on_grid [expr {$tap_pitch / 4.0}]]
+set strap_pair [expr {2 * $strap_tm1_width + $strap_tm1_spacing}]
+set strap_tm1_offset [on_grid [expr {fmod($first_tap + $strap_tm1_pitch / 2.0 - $strap_pair / 2.0 \
+  + $strap_tm1_width / 2.0 - $core_llx, $strap_tm1_pitch)}]]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
+  -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+
+# Spine pairs
+# VDD lies west and VSS east of each tap position, so each tap pin sits half a pair off its nominal x.
+set spine_offset [on_grid [expr {$first_tap - $spine_spacing / 2.0 - $spine_width / 2.0 - $core_llx}]]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $spine_width -spacing $spine_spacing \
+  -pitch $tap_pitch -offset $spine_offset -number_of_straps 5 -extend_to_boundary
+
+# One more pair over the input strip, whose rows no regular pair reaches
+set input_pair_offset [on_grid [expr {$input_strip / 2.0 - $strap_pair / 2.0 + $strap_tm1_width / 2.0}]]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
+  -pitch $tap_pitch -offset $input_pair_offset -number_of_straps 1
+
+# Core grid vias
+# Rail vias stay at most four columns wide. Full-length arrays under the Metal5 straps and full-width
+# stacks under the spines walled off Metal2 to Metal4 and overflowed global routing.
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+
+# Macro grid
+# The pitch puts straps of both nets in the VDD! and the VDDARRAY! bands whichever way a macro is flipped.
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} \
+  -halo $macro_halo -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid macro_grid -layer Metal5 -width $macro_m5_width -pitch $macro_m5_pitch \
+  -offset [expr {$macro_m5_pitch / 4.0}]
+add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# Tap pins on the spine ends
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  $net setSpecial
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setSpecial
+}
+foreach fraction $tap_fractions {
+  set x [expr {$first_tap + ($fraction - [lindex $tap_fractions 0]) * 5 * $tap_pitch}]
+  set north_net [expr {[lsearch $vdd_north_taps $fraction] >= 0 ? "VDD" : "VSS"}]
+  set south_net [expr {$north_net eq "VDD" ? "VSS" : "VDD"}]
+  foreach {net_name edge} [list $north_net north $south_net south] {
+    if {$net_name eq "VDD"} {
+      set x1 [expr {$x - $spine_spacing / 2.0 - $spine_width}]
+    } else {
+      set x1 [expr {$x + $spine_spacing / 2.0}]
+    }
+    set x2 [expr {$x1 + $spine_width}]
+    if {$edge eq "north"} {
+      set y1 [expr {$die_h - $tap_pin_depth}]
+      set y2 $die_h
+    } else {
+      set y1 0.0
+      set y2 $tap_pin_depth
+    }
+    set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $bpin $tm1 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    puts [format "tap %s %s x %.2f..%.2f y %.2f..%.2f" $net_name $edge $x1 $x2 $y1 $y2]
+  }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_checkpoint 3_grid
+write_def $results_dir/3_grid.def

@@ -1,0 +1,48 @@
+# Global placement, scan chains, repair, detailed placement and placed timing
+
+source [file join [file dirname [info script]] load.tcl]
+load_checkpoint 3_grid
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Capture registers first
+source [file join [file dirname [info script]] capture_place.tcl]
+
+# Global placement
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density -skip_io
+} else {
+  global_placement -density $place_density -skip_io
+}
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Second round for the nets that legalizing stretched
+# Legalizing moved some cells over 100 um from their drivers, after the first repair had timed them.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports_dir/4_place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports_dir/4_place_hold.txt
+report_worst_slack -max
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+save_checkpoint 4_place
+write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v

@@ -1,0 +1,100 @@
+# Layout settings for woolly_srs, by stage
+
+# Inputs
+set design woolly_srs
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set netlist $::env(SYNTH_NETLIST_FILES)
+set sdc_file $::env(SDC_FILE)
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set tile_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set bank_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${tile_macro}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${bank_macro}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set thread_count 8
+
+# Floorplan
+# Cells and macros fill 66% of the core at the start, so the tree, repair and scan have room.
+set core_utilization 0.66
+set core_aspect 1.5
+# Margins are whole sites and rows, so the rows start on the die grid.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site_width 0.48
+set row_height 3.78
+
+# Tile column
+set input_strip 60.0
+set tile_channel 65.0
+set back_gap 5.0
+set tile_order {u_current_a u_reference u_current_b}
+
+# Bank block
+set bank_channel 65.0
+set bank_column_gap 20.0
+
+# Keep-outs
+set macro_halo 5.0
+# Halo and three rows at each pin edge, the rest of a channel is closed.
+set pin_edge_depth 20.0
+set mouth_width 10.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set centre_pins {axil_aresetn axil_aclk clk rst_n}
+set centre_pin_pitch 10.0
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Power grid
+# Sizing at 1.25 x peak (0.33 A a rail, busiest tap 80 mA), each item at 60% of its LEF DC limit:
+#   spine: 80 mA / 9 mA/um = 8.9 um, but the static drop sets the width. A tap feeding its spine from one
+#     end drops I x 0.021 ohm/sq x 1960 um / (2 w), which is 19 mV (1.6%) at 55 mA and w = 60 um.
+#   Metal5 strap over rows: a 300 um half span of a 75.6 um strip draws 1.3 mA, 1.3 / 1.2 = 1.1 um, so 2.4 um
+#   Metal5 strap over a bank (10 mA at 1.25 x peak): three straps a net over 137 um, 3 um each carry 11 mA
+#   Via4 (0.24 mA a cut): a 3 um strap over a 4.42 um macro pin holds over 20 cuts, 20 pins a net a bank
+#   TopVia1 (0.84 mA a cut): a 60 um spine over a 2.4 um strap holds over 80 cuts
+# The regular TopMetal1 pairs sit a quarter tap pitch apart, which leaves room for spines up to 64 um.
+set rail_width 0.44
+set spine_width 60.0
+set spine_spacing 4.0
+set strap_tm1_width 4.0
+set strap_tm1_spacing 4.0
+set strap_m5_width 2.4
+set strap_m5_pitch 75.6
+set macro_m5_width 3.0
+set macro_m5_pitch 48.0
+set tap_pin_depth 10.0
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+set vdd_north_taps {0.1 0.5 0.9}
+
+# Scan
+set scan_chain_count 16
+# Macro capture registers, reset synchronizers and the TAP stay out of the chains.
+set scan_exclude {*u_capture* *_reset.* u_tap.*}
+set scan_clocks {clk axil_aclk}
+set scan_sync_first_stage {*stage_1*}
+set scan_gate_cell sg13g2_and2_1
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.72
+set place_timing_driven 1
+set setup_margin 0.0
+set capture_pattern {*u_capture}
+
+# Trial global route
+set groute_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}

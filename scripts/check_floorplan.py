@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+TILE_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_SIDES = [
+    ("s_axis_*", "west"),
+    ("m_axis_*", "east"),
+    ("s_axil_*", "south"),
+    ("irq", "south"),
+    ("jtag_*", "south"),
+    ("scan_*", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+    ("axil_aclk", "south"),
+    ("axil_aresetn", "south"),
+]
+CENTRE_PINS = ["clk", "rst_n", "axil_aclk", "axil_aresetn"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+        if match:
+            value = match.group(2)
+            value = value[1:-1].split() if value.startswith("{") else value
+            if isinstance(value, list) and len(value) == 1 and match.group(1) not in ("tile_order", "scan_clocks"):
+                value = value[0]
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.S | re.M):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def statements(body):
+    return [s.strip() for s in re.split(r";\s*\n", body) if s.strip().startswith("-")]
+
+
+class Layout:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                           text).groups()]
+        self.die = [v / self.units for v in die]
+        self.rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
+                                 text, re.M):
+            x, y, count, step = (int(v) for v in match.groups())
+            self.rows.append((x / self.units, y / self.units, count, step / self.units))
+        self.components = {}
+        for item in statements(section(text, "COMPONENTS")):
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             item, re.S)
+            if match:
+                name, master, _, x, y, orient = match.groups()
+                self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
+            else:
+                name, master = item.split()[1:3]
+                self.components[name] = (master, None, None, None)
+        self.pins = {}
+        for item in statements(section(text, "PINS")):
+            name = item.split()[1]
+            special = "+ SPECIAL" in item or "USE POWER" in item or "USE GROUND" in item
+            ports = item.split("+ PORT")[1:] if "+ PORT" in item else [item]
+            for port in ports:
+                place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+                if not place:
+                    continue
+                px, py = int(place.group(1)), int(place.group(2))
+                for layer, x1, y1, x2, y2 in re.findall(
+                        r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                    cx = (px + (int(x1) + int(x2)) / 2) / self.units
+                    cy = (py + (int(y1) + int(y2)) / 2) / self.units
+                    self.pins.setdefault(name, []).append((layer, cx, cy, special))
+        self.blockages = len(re.findall(r"-\s+PLACEMENT", section(text, "BLOCKAGES")))
+        self.net_of = {}
+        self.net_layers = set()
+        for item in statements(section(text, "NETS")):
+            net = item.split()[1]
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]):
+                self.net_of[(inst, pin)] = net
+            for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item):
+                self.net_layers.add(layer)
+
+    def core(self):
+        x1 = min(r[0] for r in self.rows)
+        y1 = min(r[1] for r in self.rows)
+        x2 = max(r[0] + r[2] * r[3] for r in self.rows)
+        return x1, y1, x2, max(r[1] for r in self.rows)
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, what):
+        print(("pass  " if ok else "FAIL  ") + what)
+        if not ok:
+            self.failures += 1
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--max-utilization", type=float, default=80.0)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    layout = Layout(args.def_path)
+    result = Checker()
+    die_w, die_h = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    core = layout.core()
+    core_h = core[3] + float(settings["row_height"]) - core[1]
+    core = (core[0], core[1], core[2], core[1] + core_h)
+    core_w = core[2] - core[0]
+
+    # Outline
+    aspect = float(settings["core_aspect"])
+    result.check(abs(core_w / core_h - aspect) < 0.02 * aspect,
+                 f"core {core_w:.1f} x {core_h:.1f} um has the aspect {aspect}")
+    unplaced = [n for n, c in layout.components.items() if c[1] is None]
+    result.check(not unplaced, f"every instance is placed ({len(unplaced)} unplaced)")
+
+    # Utilization
+    area = 0.0
+    for master, *_ in layout.components.values():
+        if master in sizes:
+            area += sizes[master][0] * sizes[master][1]
+    utilization = 100.0 * area / (core_w * core_h)
+    result.check(utilization <= args.max_utilization,
+                 f"utilization {utilization:.1f} % at most {args.max_utilization} %")
+    start = float(settings["core_utilization"]) * 100
+    result.check(utilization >= start - 1.0, f"utilization {utilization:.1f} % not below the start of {start:.0f} %")
+
+    # Macros
+    macros = {n: c for n, c in layout.components.items() if c[0] in (TILE_MACRO, BANK_MACRO)}
+    result.check(len(macros) == 24, f"24 macros placed ({len(macros)})")
+    bad = [n for n, c in macros.items() if c[3] not in ("N", "FS")]
+    result.check(not bad, "macros only N or FS" + (f" (not: {', '.join(bad[:3])})" if bad else ""))
+    boxes = {n: (c[1], c[2], c[1] + sizes[c[0]][0], c[2] + sizes[c[0]][1]) for n, c in macros.items()}
+    outside = [n for n, b in boxes.items() if b[0] < core[0] - 0.01 or b[1] < core[1] - 0.01
+               or b[2] > core[2] + 0.01 or b[3] > core[3] + 0.01]
+    result.check(not outside, "macros inside the core")
+
+    tiles = sorted((n for n in macros if macros[n][0] == TILE_MACRO), key=lambda n: -boxes[n][1])
+    order = settings["tile_order"]
+    expected = [b for b in order for _ in range(4)]
+    found = [re.match(r"(u_[a-z_]+)", n).group(1) for n in tiles]
+    result.check(found == expected, "tile column north to south: " + ", ".join(order))
+    xs = {round(boxes[n][0], 2) for n in tiles}
+    strip = float(settings["input_strip"])
+    result.check(len(xs) == 1 and abs(min(xs) - core[0] - strip) < 1.0,
+                 f"tile macros in one column {strip} um from the west core edge")
+    # Pairs: north macro N with pins down, south macro FS with pins up, a channel between
+    channel = float(settings["tile_channel"])
+    pairs_ok = True
+    for i in range(0, 12, 2):
+        upper, lower = tiles[i], tiles[i + 1]
+        gap = boxes[upper][1] - boxes[lower][3]
+        pairs_ok &= macros[upper][3] == "N" and macros[lower][3] == "FS" and gap >= channel - 0.5
+    result.check(pairs_ok, f"tile macros in facing pairs across channels of {channel} um")
+
+    banks = [n for n in macros if macros[n][0] == BANK_MACRO]
+    bank_index = {n: int(re.search(r"bank\D{0,2}(\d+)", n).group(1)) for n in banks}
+    ne = all(boxes[n][0] > core[0] + core_w / 2 - 800 and boxes[n][1] > core[1] + core_h / 2 - 200 for n in banks)
+    result.check(ne, "banks in the north-east corner")
+    columns = sorted({round(boxes[n][0], 2) for n in banks})
+    result.check(len(columns) == 2, "banks in two columns")
+    class_ok = True
+    bank_channel = float(settings["bank_channel"])
+    for row_class in range(3):
+        members = [n for n in banks if bank_index[n] // 4 == row_class]
+        uppers = [n for n in members if macros[n][3] == "N"]
+        lowers = [n for n in members if macros[n][3] == "FS"]
+        if len(uppers) != 2 or len(lowers) != 2:
+            class_ok = False
+            continue
+        gap = min(boxes[u][1] for u in uppers) - max(boxes[l][3] for l in lowers)
+        class_ok &= gap >= bank_channel - 0.5
+    result.check(class_ok, "each bank channel holds one row class, two N above two FS")
+
+    # Keep-outs
+    halo = float(settings["macro_halo"])
+    cells = [(n, c) for n, c in layout.components.items() if n not in macros and c[1] is not None]
+    in_halo = 0
+    for name, (master, x, y, _) in cells:
+        w, h = sizes.get(master, (0, 0))
+        box = (x, y, x + w, y + h)
+        for mbox in boxes.values():
+            grown = (mbox[0] - halo + 0.01, mbox[1] - halo + 0.01, mbox[2] + halo - 0.01, mbox[3] + halo - 0.01)
+            if overlap(box, grown):
+                in_halo += 1
+                break
+    result.check(in_halo == 0, f"no cell within the {halo} um macro halo ({in_halo})")
+    expected_blockages = 6 * 5 + 3 * 5 + 1
+    result.check(layout.blockages >= expected_blockages,
+                 f"placement blockages at pin edges, channel mouths and between bank columns "
+                 f"({layout.blockages} of {expected_blockages})")
+
+    # Pins
+    tolerance = 1.0
+    side_ok = True
+    for name, pins in layout.pins.items():
+        for layer, x, y, special in pins:
+            if special:
+                continue
+            side = None
+            for pattern, wanted in PIN_SIDES:
+                if fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", name.replace("\\", "")), pattern):
+                    side = wanted
+                    break
+            actual = ("west" if x is not None and x <= tolerance else
+                      "east" if x is not None and x >= die_w - tolerance else
+                      "south" if y is not None and y <= tolerance else
+                      "north" if y is not None and y >= die_h - tolerance else "inside")
+            if side != actual or layer not in SIGNAL_LAYERS:
+                side_ok = False
+                print(f"      pin {name} on {actual} ({layer}), wanted {side}")
+    result.check(side_ok, "signal pins on their edges, on Metal1 to Metal5")
+    centre = all(abs(layout.pins[p][0][1] - die_w / 2) < 100 for p in CENTRE_PINS if p in layout.pins)
+    result.check(centre, "clocks and resets within 100 um of the middle of the south edge")
+    taps_ok = True
+    north_vdd = [float(v) for v in settings["vdd_north_taps"]]
+    for fraction in [float(v) for v in settings["tap_fractions"]]:
+        for net, edge in (("VDD", "north" if fraction in north_vdd else "south"),
+                          ("VSS", "south" if fraction in north_vdd else "north")):
+            near = [p for p in layout.pins.get(net, []) if p[0] == "TopMetal1"
+                    and abs(p[1] - fraction * die_w) < float(settings["spine_width"]) + 5
+                    and ((edge == "north" and p[2] > die_h / 2) or (edge == "south" and p[2] < die_h / 2))]
+            taps_ok &= len(near) == 1
+    for net in ("VDD", "VSS"):
+        taps_ok &= len([p for p in layout.pins.get(net, []) if p[0] == "TopMetal1"]) == len(settings["tap_fractions"])
+    result.check(taps_ok, "five TopMetal1 taps a rail at W/10, 3W/10, W/2, 7W/10 and 9W/10")
+
+    # Routing layers
+    layers_ok = (settings.get("min_routing_layer") in SIGNAL_LAYERS
+                 and settings.get("max_routing_layer") in SIGNAL_LAYERS
+                 and not (layout.net_layers - set(SIGNAL_LAYERS)))
+    result.check(layers_ok, "signal routing on Metal1 to Metal5 only")
+
+    # Chains
+    chains = []
+    for line in open(args.chains):
+        match = re.match(r"chain (\d+) domain (\S+) length (\d+)", line)
+        if match:
+            chains.append({"index": int(match.group(1)), "domain": match.group(2), "flops": []})
+        elif line.startswith("  ") and chains:
+            chains[-1]["flops"].append(line.strip())
+    count = int(settings["scan_chain_count"])
+    result.check(len(chains) == count and sorted(c["index"] for c in chains) == list(range(count)),
+                 f"{count} chains, scan_in and scan_out 0 to {count - 1}")
+    clocks = settings["scan_clocks"]
+    result.check(all(c["domain"] in clocks for c in chains) and {c["domain"] for c in chains} == set(clocks),
+                 "each chain in one domain, " + " and ".join(clocks) + " each with their own")
+    chained = [f for c in chains for f in c["flops"]]
+    result.check(len(chained) == len(set(chained)), "no flop in two chains")
+    excluded = [f for f in chained if any(fnmatch.fnmatchcase(f, p) for p in settings["scan_exclude"])]
+    result.check(not excluded, f"no capture register, reset synchronizer or TAP flop in a chain ({len(excluded)})")
+    scan_flops = {n for n, c in layout.components.items() if c[0].startswith("sg13g2_sdf")}
+    result.check(scan_flops == set(chained),
+                 f"every scan flop in a chain ({len(scan_flops)} scan flops, {len(chained)} chained)")
+    ends = [c["flops"][-1] for c in chains if c["flops"]]
+    first_stage = settings["scan_sync_first_stage"]
+    result.check(not any(fnmatch.fnmatchcase(f, first_stage) for f in ends),
+                 "no chain ends on a synchronizer's first stage")
+
+    # Chain wiring through the scan_mode gates
+    net_of = layout.net_of
+
+    def port_net(name):
+        return net_of.get(("PIN", name))
+
+    drivers = {}
+    for (inst, pin), net in net_of.items():
+        drivers.setdefault(net, []).append((inst, pin))
+
+    outputs = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+    def source(net):
+        """Driver of a net behind any buffers and pairs of inverters, as (instance, pin)."""
+        parity = 0
+        for _ in range(64):
+            driver = [(i, p) for i, p in drivers.get(net, []) if p in outputs and i != "PIN"]
+            if not driver:
+                driver = [(i, p) for i, p in drivers.get(net, []) if i == "PIN"]
+            if len(driver) != 1:
+                return None
+            inst, pin = driver[0]
+            master = layout.components.get(inst, ("",))[0]
+            if re.match(r"sg13g2_(buf|dlygate)", master):
+                net = net_of.get((inst, "A"))
+            elif master.startswith("sg13g2_inv"):
+                net = net_of.get((inst, "A"))
+                parity = 1 - parity
+            else:
+                return (inst, pin) if parity == 0 else None
+        return None
+
+    wired = True
+    gate_cell = settings["scan_gate_cell"]
+
+    def gated(net, port):
+        gate = source(net)
+        return (gate is not None and layout.components.get(gate[0], ("",))[0] == gate_cell
+                and source(net_of.get((gate[0], "A"))) == ("PIN", port)
+                and source(net_of.get((gate[0], "B"))) == ("PIN", "scan_mode"))
+
+    def gate_of(port):
+        gate = source(port_net(port))
+        return gate[0] if gate and layout.components.get(gate[0], ("",))[0] == gate_cell else None
+
+    for chain in chains:
+        flops = chain["flops"]
+        index = chain["index"]
+        ok = gated(net_of.get((flops[0], "SCD")), f"scan_in[{index}]")
+        for previous, current in zip(flops, flops[1:]):
+            ok &= source(net_of.get((current, "SCD"))) == (previous, "Q")
+        gate = gate_of(f"scan_out[{index}]")
+        ok &= (gate is not None and source(net_of.get((gate, "A"))) == (flops[-1], "Q")
+               and source(net_of.get((gate, "B"))) == ("PIN", "scan_mode"))
+        if not ok:
+            print(f"      chain {index} is not wired from scan_in[{index}] to scan_out[{index}] through its gates")
+        wired &= ok
+    result.check(wired, "chains wired in order, scan_in and scan_out gated by scan_mode")
+
+    # scan_en reaches every SE through buffers alone
+    result.check(all(source(net_of.get((f, "SCE"))) == ("PIN", "scan_en") for f in chained),
+                 "scan_en drives every SE through buffers")
+
+    print(f"{result.failures} failed")
+    return 1 if result.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
