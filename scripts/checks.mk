@@ -1,0 +1,86 @@
+# Project checks that the sign-off command does not make
+
+CHECKS_DIR := $(BUILD)/checks
+ROUTE_DIR ?= $(BUILD)/route
+PLACED_NETLIST := $(BUILD)/pnr/results/4_place.v
+PLACED_DEF := $(BUILD)/pnr/results/4_place.def
+
+# The routed design once it exists, else the clock tree or the placed one
+LAYOUT_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
+LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/4_cts.def) $(PLACED_DEF))
+
+.PHONY: checks scan-shift reset-xprop
+
+checks: scan-shift reset-xprop clock-report trunk-check supply-em ir-report
+
+# Scan shift and flush through every chain
+# The testbench reads the chain lengths from a fixed path under the build folder.
+SCAN_CHAINS ?= $(BUILD)/pnr/reports/scan_chains.txt
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
+
+scan-shift:
+	rm -rf $(SCAN_SHIFT_DIR)
+	mkdir -p $(SCAN_SHIFT_DIR)
+	@echo "scan shift on $(LAYOUT_NETLIST)"
+	$(PYTHON) scripts/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)/chain_lengths.hex
+	printf '%s\n' $(KIT_MODELS) $(LAYOUT_NETLIST) scripts/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
+	$(MAKE) --no-print-directory sim SIM_FILES=$(SCAN_SHIFT_DIR)/files.f SIM_TOP=scan_shift_tb \
+	    2>&1 | tee $(SCAN_SHIFT_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# Control outputs after reset, on the RTL and on each netlist
+RESET_XPROP_DIR := $(CHECKS_DIR)/reset_xprop
+RESET_XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
+
+reset-xprop:
+	rm -rf $(RESET_XPROP_DIR)
+	mkdir -p $(RESET_XPROP_DIR)
+	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) scripts/reset_xprop/reset_xprop_tb.sv > $(RESET_XPROP_DIR)/rtl.f
+	$(MAKE) --no-print-directory sim SIM_FILES=$(RESET_XPROP_DIR)/rtl.f SIM_TOP=reset_xprop_tb \
+	    2>&1 | tee $(RESET_XPROP_DIR)/rtl.log
+	grep -q '^RESET XPROP PASS' $(RESET_XPROP_DIR)/rtl.log
+	for netlist in $(RESET_XPROP_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  printf '%s\n' $(KIT_MODELS) $$netlist scripts/reset_xprop/reset_xprop_tb.sv > $(RESET_XPROP_DIR)/$$name.f; \
+	  $(MAKE) --no-print-directory sim SIM_FILES=$(RESET_XPROP_DIR)/$$name.f SIM_TOP=reset_xprop_tb \
+	      2>&1 | tee $(RESET_XPROP_DIR)/$$name.log || exit 1; \
+	  grep -q '^RESET XPROP PASS' $(RESET_XPROP_DIR)/$$name.log || exit 1; \
+	done
+
+# Layout views for the timing and grid checks
+CHECK_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+LAYOUT_SPEF ?= $(wildcard $(ROUTE_DIR)/6_final.spef)
+CHECK_PNR_FLAGS ?= -exit -no_splash -threads 4
+CHECK_ENV = LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS)" DEF_FILE=$(LAYOUT_DEF) SDC_FILE=constraints/func.sdc \
+            SPEF_FILE="$(LAYOUT_SPEF)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: clock-report trunk-check
+
+# Clock insertion delay and skew
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/clock_report.txt \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/clock_report.log scripts/clock_report.tcl
+
+# Clock trunks at double width and spacing
+trunk-check:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/trunk_check.txt \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/trunk_check.log scripts/trunk_check.tcl
+
+# Supply EM and static IR drop at 1.25 x peak, from a sign-off run's grid analysis
+SIGNOFF_RUN ?= $(BUILD)/signoff/woolly_srs
+EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: supply-em ir-report
+
+supply-em:
+	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --tech-lef $(EM_TECH_LEF) --out $(CHECKS_DIR)/supply_em
+
+ir-report:
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt
