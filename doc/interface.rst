@@ -111,8 +111,9 @@ on no other beat.
 
 A tile is frames 0 to 7 in that order. The DMA has fetched each frame at its coarse offset, so the residual
 shift that the block estimates is below two pixels. The block never takes ``s_axis_tready`` from
-``s_axis_tdata``. A header beat is held inside the block until the buffer it needs is free, so the DMA sees
-back-pressure on the beat after it.
+``s_axis_tdata``. While the block waits for a free buffer, or for the previous tile's output to drain far
+enough to accept a new tile, ``s_axis_tready`` is low before the next header. A frame-0 header that ended an
+abandoned tile waits in the input's holding register under the same rule.
 
 Framing rules
 ~~~~~~~~~~~~~
@@ -146,9 +147,9 @@ The input keeps the index k of the frame it expects, 0 after reset and after an 
      - error
 
 On an error the tile is abandoned. ``ERROR_COUNT`` is incremented, ``IRQ_STATUS.TILE_ERROR`` is set, the
-abandoned tile gives no output beats, and k returns to 0. The offending beat is dropped unless it is a header
-of frame 0, which is kept as the first header of the next tile. Every beat dropped after an error is counted in
-``DROPPED_BEATS``. The banks are cleared (256 cycles, ``s_axis_tready`` low) before the next tile's frame 0 is
+abandoned tile gives no output beats, and k returns to 0. The offending beat is then treated as the first beat seen
+in state "expecting frame 0": a header of frame 0 starts the next tile, and any other beat is dropped and
+counted in ``DROPPED_BEATS``, like every later beat up to the next frame-0 header. The banks are cleared (256 cycles, ``s_axis_tready`` low) before the next tile's frame 0 is
 added in.
 
 A frame-0 header is accepted only when the previous tile's output has at most 193 beats left to send. This
@@ -309,7 +310,8 @@ by five ``jtag_tms`` = 1 clocks or by ``jtag_trst_n``, and selects ``IDCODE``.
      - captures 0
 
 Setting select moves every macro to its BIST port, holds ``s_axis_tready`` low and stops the core taking new
-work. A change of start from 0 to 1 with select set runs March C- on every macro, at most four tile macros or
+work. When select clears, the banks are cleared by a sweep (256 cycles) before the input opens again, since
+the last March element leaves data in them. A change of start from 0 to 1 with select set runs March C- on every macro, at most four tile macros or
 two banks at a time. Done and fail hold until the next start or until select clears. Test-Logic-Reset clears
 ``MBIST_CTRL``, which ends a run and returns the macros to the core within four ``clk`` cycles.
 

@@ -169,7 +169,7 @@ Memories
    * - ``u_current_a/u_sram_0..3``, ``u_current_b/u_sram_0..3``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
      - the double-buffered current frame
-   * - ``u_bank_0..11/u_sram``
+   * - ``g_bank[0..11].u_bank/u_sram``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - accumulation banks
 
@@ -246,6 +246,9 @@ splat (1,081 cycles), and two buffers give each frame 541 cycles. A tile then ta
 the 6,000 allowed. With seven lanes a tile takes about 5,700 cycles and with six about 6,000, so fewer than
 seven lanes miss the target.
 
+The testbench's workload run (four tiles back to back, four iterations on every frame) measures 5,269
+cycles for the largest tile, from its first header beat accepted to its last output beat accepted.
+
 Back to back, the next tile's frame 0 must not be accepted as soon as the reference buffer is free (cycle
 4,109). Its splat would wait for the normalizer, frame 0 would hold buffer A, and every later frame would slip
 to about 6,100 cycles a tile. The sequencer therefore accepts a frame-0 header only when the previous tile's
@@ -314,6 +317,24 @@ SCD setup check does not depend on its scan enable, so an ungated ``scan_in`` wo
 budgets. Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. MBIST runs March C- on at
 most four macros (or two banks, four ports) at a time, so its power stays below the stacking workload's.
 
+Size
+----
+
+``LANES`` sets the size, 8 planned and 4 to 8 accepted, with the same macros throughout. A row takes
+ceil(32/``LANES``) cycles of an iteration, and below seven lanes the throughput target is missed, so
+``LANES`` stays at 8. The plan estimated about 82,000 synthesized cells with 14,000 flip-flops. The first
+synthesis of the full RTL (slow corner, register names and polarity kept) gave 106,136 cells, 99,902 of them
+logic without buffers and ties, and 16,690 flip-flops, so the planned size is corrected to that figure. The
+estimator is most of the difference: each lane has 5,610 cells against 5,000 planned, the fetch 7,842 against
+5,000 (about 2,300 flip-flops of line registers) and the solver 10,433 against 6,000 (two 20 x 20
+multipliers, the 40-bit adder tree and the sequential divider). The input and sequencer take 4,711 cells
+against 2,500, mostly three copies of the tile record (working, waiting for the normalizer, and last). With
+the clock tree, repair and hold buffers the placed design holds about 125,000 instances rather than the
+100,000 first planned. The count stays below the 150,000 cells that one level fits on this machine.
+
+Instances made by generate loops carry the loop's name: the lanes are ``g_lane[0..7].u_lane``, the banks
+``g_bank[0..11].u_bank`` and the capture registers ``g_capture[i].u_capture`` inside each SRAM wrapper.
+
 Floorplan
 ---------
 
@@ -337,9 +358,10 @@ a band at the channels' west mouths. Signals cross macros only on Metal5, so nor
 channels and in the logic area.
 
 The outline is a 3:2 rectangle at 66% starting utilization (cell and macro area over core area, measured on
-the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gives a
-core of about 5.45 mm2 (2,860 x 1,910 um). The outline is recomputed from the synthesized netlist and frozen at
-RTL freeze.
+the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gave a
+core of about 5.45 mm2 (2,860 x 1,910 um). The trial netlist, with its flip-flops counted at their scan size,
+has 1.892 mm2 of cells, which gives a core of 2,976.48 x 1,984.50 um (5.907 mm2) and a die of
+2,996.64 x 2,007.18 um. The outline is recomputed from the frozen netlist at RTL freeze.
 
 Power grid
 ----------
