@@ -76,6 +76,7 @@
       "+test=stripes",
       "+test=edges",
       "+test=malformed",
+      "+test=contrast",
       "+test=registers",
       "+test=mbist",
       "+test=reset_traffic",

@@ -1026,6 +1026,10 @@ module woolly_srs_tb;
         valid_percent = 85;
         ready_percent = 85;
       end
+      "contrast": begin
+        valid_percent = 90;
+        ready_percent = 75;
+      end
       "workload": begin
         valid_percent = 100;
         ready_percent = 100;

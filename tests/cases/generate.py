@@ -60,6 +60,16 @@ def faint(scene, contrast=0.004):
     return sample
 
 
+def checker(period=4.0, amplitude=4000):
+    # Sampled at whole pixels, every central difference of the reference is close to 4000 on both axes.
+    def sample(x, y):
+        wave_x = np.sin(2 * math.pi * (x + 0.5) / period)
+        wave_y = np.sin(2 * math.pi * (y + 0.5) / period)
+        return 2048 + amplitude * wave_x * wave_y
+
+    return sample
+
+
 def render(scene, shift_x, shift_y):
     y, x = np.mgrid[0:model.HEIGHT, 0:model.WIDTH].astype(float)
     values = np.clip(np.rint(scene(x + shift_x, y + shift_y)), 0, 4095).astype(int)
@@ -231,12 +241,21 @@ def case_malformed(rng, tags):
     return tiles, stream
 
 
+def case_contrast(rng, tags):
+    # The checker reference drives every lane's Hessian sums past 2^29, and the stripes are singular at full range.
+    tiles = [Tile(checker(), random_shifts(rng, 0.9), tags.next(), rng)]
+    full = stripes("diagonal", period=4.0, low=0, high=4095)
+    tiles.append(Tile(full, random_shifts(rng, 0.9), tags.next(), rng, noise=False))
+    return tiles, []
+
+
 CASE_SETTINGS = {
     "random": (case_random, 11, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
     "stripes": (case_stripes, 12, {"lambda": 0x0010_0000, "threshold": 0, "det_floor": 0x1000_0000}),
     "edges": (case_edges, 13, {"lambda": 0x0000_0100, "threshold": 3, "det_floor": 0x1000_0000}),
     "workload": (case_workload, 14, {"lambda": 0x0010_0000, "threshold": 0, "det_floor": 0x1000_0000}),
     "malformed": (case_malformed, 15, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x0800_0000}),
+    "contrast": (case_contrast, 16, {"lambda": 0x0010_0000, "threshold": 1, "det_floor": 0x1000_0000}),
 }
 
 
