@@ -38,22 +38,25 @@ $(SCAN_ODB): $(FLOORPLAN_ODB) flow/scan_swap.tcl
 
 $(GRID_ODB): $(SCAN_ODB) flow/grid.tcl
 	$(PNR_RUN) -log $(PNR_LOGS)/3_grid.log flow/grid.tcl
-	python3 scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
+	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
-$(PLACE_ODB): $(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl
+$(PLACE_ODB): $(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl
 	$(PNR_RUN) -log $(PNR_LOGS)/4_place.log flow/place.tcl
-	python3 scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt
+	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt
 	$(MAKE) layout_check
 
 $(GROUTE_ODB): $(PLACE_ODB) flow/groute.tcl
 	$(PNR_RUN) -log $(PNR_LOGS)/5_groute.log flow/groute.tcl
+	$(PYTHON) scripts/congestion_map.py --def $(RESULTS_DIR)/4_place.def --congestion $(REPORTS_DIR)/5_congestion.rpt \
+	  --png $(REPORTS_DIR)/5_congestion.png | tee $(REPORTS_DIR)/5_channels.txt
 
 picture: $(PLACE_ODB)
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -log $(PNR_LOGS)/picture.log flow/picture.tcl
+	magick $(REPORTS_DIR)/4_place_layout.png -resize 1200x -colors 64 -strip $(REPORTS_DIR)/4_place_layout_small.png
 
 layout_check:
-	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/4_place.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/4_place.def --settings flow/settings.tcl \
 	  --chains $(REPORTS_DIR)/scan_chains.txt $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_check_floorplan.txt
 
 clean_pnr:

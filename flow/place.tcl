@@ -7,6 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Capture registers first
 source [file join [file dirname [info script]] capture_place.tcl]
+source [file join [file dirname [info script]] lane_band.tcl]
 
 # Global placement
 if {$place_timing_driven} {

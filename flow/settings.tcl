@@ -32,19 +32,27 @@ set row_height 3.78
 
 # Tile column
 set input_strip 60.0
-set tile_channel 65.0
+# The lane bands push part of the splat into the input strip, and its wires cross the tile channels.
+set tile_channel 80.0
 set back_gap 5.0
 set tile_order {u_current_a u_reference u_current_b}
 
 # Bank block
-set bank_channel 65.0
-set bank_column_gap 20.0
+# Each channel carries about 350 signals of four banks out of its west mouth, on Metal3 and Metal5.
+# At 110 um that is about 370 tracks after the route adjustments, where 65 um overflowed.
+set bank_channel 110.0
+set bank_column_gap 100.0
+# The lane registers of a row class are fenced in a band this wide at the channel's west mouth.
+# Left free, they went below the block, and every bank wire had to leave through the column gap or
+# around the south-west corner.
+set lane_band_width 160.0
 
 # Keep-outs
 set macro_halo 5.0
 # Halo and three rows at each pin edge, the rest of a channel is closed.
 set pin_edge_depth 20.0
-set mouth_width 10.0
+# Mouths 20 um clear, so the wires out of a bank channel spread before they reach the lane band.
+set mouth_width 20.0
 
 # Pins
 set pin_layer_vertical Metal2

@@ -6,3 +6,24 @@ place_04,groute,-3.39,-340.04,-0.53,149086,,4015897
 place_05,groute,-0.23,-2.53,-0.69,58439,,3990943
 place_06,groute,-0.23,-2.53,-0.69,23897,,3990943
 place_07,groute,0.16,0.00,-0.66,12359,,4000451
+route_01,cts,-0.89,-57.74,0.01,,,4053622
+route_01,groute,-5.62,-686.47,-0.52,75079,,
+route_02,cts,0.00,0.00,0.10,,,4071254
+route_02,groute,-2.75,-504.97,-0.35,25859,,4111247
+place_08,groute,-0.27,-14.16,-0.66,10724,,3992925
+place_09,groute,-0.21,-11.37,-0.65,4495,,3993607
+place_10,groute,0.18,0.00,-0.60,7229,,4000102
+place_11,groute,-1.25,-285.50,-0.66,4957,,4001563
+place_12,groute,-0.42,-9.21,-0.67,5828,,3990379
+place_13,groute,-0.94,-68.09,-0.59,2159,,3992923
+place_14,groute,-1.46,-238.35,-0.57,1400,,3991424
+place_15,groute,0.19,0.00,-0.60,1306,,4018473
+place_16,groute,0.19,0.00,-0.54,924,,4019116
+place_17,place,-0.18,-1.26,-0.57,,,3997629
+place_18,groute,0.15,0.00,-0.58,715,,4013627
+place_19,groute,-1.04,-136.02,-0.56,235,,3991148
+place_20,groute,-1.05,-142.35,-0.57,565,,3999484
+place_21,groute,-1.79,-355.14,-0.57,632,,3993779
+place_22,groute,-0.33,-11.16,-0.58,587,,3995267
+place_23,groute,0.12,0.00,-0.56,75,,4008427
+place_24,groute,0.12,0.00,-0.56,75,,4008427

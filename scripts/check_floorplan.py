@@ -186,7 +186,7 @@ def main():
     for i in range(0, 12, 2):
         upper, lower = tiles[i], tiles[i + 1]
         gap = boxes[upper][1] - boxes[lower][3]
-        pairs_ok &= macros[upper][3] == "N" and macros[lower][3] == "FS" and gap >= channel - 0.5
+        pairs_ok &= macros[upper][3] == "N" and macros[lower][3] == "FS" and abs(gap - channel) <= 0.5
     result.check(pairs_ok, f"tile macros in facing pairs across channels of {channel} um")
 
     banks = [n for n in macros if macros[n][0] == BANK_MACRO]
@@ -205,8 +205,27 @@ def main():
             class_ok = False
             continue
         gap = min(boxes[u][1] for u in uppers) - max(boxes[l][3] for l in lowers)
-        class_ok &= gap >= bank_channel - 0.5
-    result.check(class_ok, "each bank channel holds one row class, two N above two FS")
+        class_ok &= abs(gap - bank_channel) <= 0.5
+    result.check(class_ok, f"each bank channel holds one row class, two N above two FS, {bank_channel} um apart")
+
+    # Gap between the bank columns
+    column_gap = 0.0
+    if len(columns) == 2:
+        west_edge = max(boxes[n][2] for n in banks if round(boxes[n][0], 2) == columns[0])
+        column_gap = columns[1] - west_edge
+    least_gap = float(settings["bank_column_gap"])
+    result.check(column_gap >= least_gap - 0.5, f"bank columns {column_gap:.1f} um apart, at least {least_gap} um")
+
+    # Lane registers in the band west of the bank block
+    band_east = min(boxes[n][0] for n in banks) - float(settings["mouth_width"]) - float(settings["macro_halo"])
+    band_west = band_east - float(settings["lane_band_width"])
+    lane_cells = [c for n, c in layout.components.items()
+                  if re.match(r"g_bank\\?\[", n) and "u_capture" not in n
+                  and re.search(r"_s?df", c[0]) and c[1] is not None]
+    outside = [c for c in lane_cells if not band_west - 0.5 <= c[1] <= band_east + 0.5]
+    result.check(lane_cells and not outside,
+                 f"lane registers in the {settings['lane_band_width']} um band west of the banks "
+                 f"({len(outside)} of {len(lane_cells)} outside)")
 
     # Keep-outs
     halo = float(settings["macro_halo"])

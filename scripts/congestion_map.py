@@ -48,9 +48,9 @@ def channels(macros):
     uppers = [m for m in macros if m[2] == "N"]
     lowers = [m for m in macros if m[2] == "FS"]
     for name, master, _, up in uppers:
-        below = [m for m in lowers if abs(m[3][0] - up[0]) < 1 and m[3][3] <= up[1] and up[1] - m[3][3] < 100]
+        below = [m for m in lowers if abs(m[3][0] - up[0]) < 1 and m[3][3] <= up[1] and up[1] - m[3][3] < 200]
         if below:
-            low = below[0][3]
+            low = max(below, key=lambda m: m[3][3])[3]
             kind = "tile" if master == TILE_MACRO else "bank"
             found.append((kind, name, (up[0], low[3], up[2], up[1])))
     return found
