@@ -26,8 +26,14 @@ synth: $(SYNTH_NETLIST)
 # build folder with copies of its inputs one level down.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_CLOCKS ?= clk, axil_aclk, jtag_tck
-# Set EQUIV_CONSTANTS to 'scan_en: 0, scan_mode: 0' for a netlist with scan stitched in.
 EQUIV_CONSTANTS ?=
+
+define EQUIV_RUN
+cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
+    -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' tools/eqcheck/woolly_srs.yaml > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+endef
 
 equiv: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -35,10 +41,24 @@ equiv: $(SYNTH_NETLIST)
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
 	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
-	    -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' tools/eqcheck/woolly_srs.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+	$(EQUIV_RUN)
+
+# Equivalence of the last layout netlist with scan stitched in. The scan outputs come off both sides and
+# the scan controls are held at their functional values.
+LAYOUT_NETLIST ?= $(BUILD)/pnr/results/4_place.v
+
+equiv-layout: EQUIV_CONSTANTS = scan_en: 0, scan_mode: 0
+equiv-layout: EQUIV_DIR = $(realpath $(BUILD))/equiv_layout
+equiv-layout:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v \
+	    $(RTL_FILES)
+	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/$(TOP).v
+	$(EQUIV_RUN)
+
+.PHONY: equiv-layout
 
 # Simulation of a testbench: make sim SIM_FILES=tb/files.f SIM_TOP=name
 SIM_SEED ?= 1
