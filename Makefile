@@ -58,16 +58,28 @@ cases:
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model
 
-# Continuous integration: the bench and its mutants, synthesis, the layout as far as it goes, equivalence of
-# the last netlist, the early sign-off on the placed design and the floorplan check
+# Continuous integration: the bench and its mutants, synthesis, the layout through the clock tree and global
+# routing, equivalence of the last netlist, the early sign-off on the placed design, and the floorplan and scan
+# check that the place stage runs
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 ci:
 	$(MAKE) model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT)
 	$(MAKE) synth
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def --out $(SIGNOFF_EARLY_OUT)
+	$(MAKE) equiv-layout
+	$(MAKE) route_global
 
-.PHONY: cases model-test ci
+# Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
+# The own checks run after the sign-off command, since the supply EM and IR scripts read its results.
+signoff:
+	$(MAKE) synth
+	$(MAKE) eco
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) checks
+
+.PHONY: cases model-test ci signoff

@@ -9,8 +9,8 @@ patience = 2
 
 [files]
 synth = "build/synth/woolly_srs.v"
-def = "build/pnr/results/6_final.def"
-gds = "build/pnr/results/6_final.gds"
+def = "build/route/7_eco.def"
+gds = "build/route/7_eco.gds"
 
 [[mode]]
 name = "func"
