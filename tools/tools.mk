@@ -43,20 +43,21 @@ equiv: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
 	$(EQUIV_RUN)
 
-# Equivalence of the last layout netlist with scan stitched in. The scan outputs come off both sides and
-# the scan controls are held at their functional values.
+# Equivalence of the last layout netlist with scan stitched in, in two steps. The synthesized netlist is
+# proved equal to the RTL (equiv), and the layout netlist equal to the synthesized one register by register,
+# with scan_en and scan_mode held at 0 and the scan outputs taken off both. A proof straight against the RTL
+# had not ended after 40 minutes, where the two steps take about two.
 LAYOUT_NETLIST ?= $(BUILD)/pnr/results/4_place.v
+EQUIV_LAYOUT_DIR = $(realpath $(BUILD))/equiv_layout
 
-equiv-layout: EQUIV_CONSTANTS = scan_en: 0, scan_mode: 0
-equiv-layout: EQUIV_DIR = $(realpath $(BUILD))/equiv_layout
-equiv-layout:
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v \
-	    $(RTL_FILES)
-	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/$(TOP).v
-	$(EQUIV_RUN)
+equiv-layout: equiv
+	rm -rf $(EQUIV_LAYOUT_DIR)
+	mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	$(PYTHON) scripts/drop_output.py $(SYNTH_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/synthesized.v
+	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/$(TOP).v
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
+	    tools/eqcheck/layout_vs_synth.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
+	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml
 
 .PHONY: equiv-layout
 
