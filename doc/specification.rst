@@ -351,11 +351,20 @@ Floorplan
     <== pixels in      south: taps, clocks and resets, JTAG and scan, AXI4-Lite
 
 Macros are never rotated. Their pins are all on the bottom edge, so they stand in facing pairs, the upper one
-N and the lower one FS, with a 65 um channel between. The channels hold only the capture registers and the
-pins' drivers. The tile column is 12 x 118.78 + 6 x 65 + 5 x 5 = 1,840 um tall. The banks (702.83 x 136.97 um)
-stand in the north-east corner in two columns of three pairs, one channel a row class, with the bank lanes in
-a band at the channels' west mouths. Signals cross macros only on Metal5, so north to south traffic stays in
-channels and in the logic area.
+N and the lower one FS, with a channel between. The channels hold only the capture registers and the pins'
+drivers. The tile channels are 80 um wide, so the tile column is 12 x 118.78 + 6 x 80 + 5 x 5 = 1,930 um tall
+in the 1,984.5 um core. The banks (702.83 x 136.97 um) stand in the north-east corner in two columns of three
+pairs, 100 um apart, one 110 um channel a row class. The bank-lane registers of each row class are fenced in a
+160 um band at its channel's west mouth, and every channel mouth keeps a 20 um clear strip. Signals cross
+macros only on Metal5, so north to south traffic stays in channels and in the logic area.
+
+The plan had 65 um channels everywhere and a 20 um gap between the bank columns. The trial global route
+overflowed by 12,359 in the bank block with those figures: the bank-lane registers had been placed south of
+the block, so every bank wire left by a west mouth and ran round the corner, and a 65 um channel has about 215
+horizontal tracks for the 350 signals of its four banks. The wider bank channels and gap, the fenced bands and
+the clear mouths brought the overflow to 75 and the setup slack at global route from -6.15 ns to 0.00 ns. The
+tile channels then needed 80 um, because the fences pushed part of the splat towards the tile column. The
+single tile column still fits, so the second column that the plan kept in reserve is not needed.
 
 The outline is a 3:2 rectangle at 66% starting utilization (cell and macro area over core area, measured on
 the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gave a
