@@ -52,7 +52,7 @@ before inverting it:
 * det1 = a1*d1 - c1*c1, raised to 1 if smaller. The tile is flagged singular when det1 < ``DET_FLOOR``.
 * k = bitlen(det1) and rq = floor(2^(k+17) / det1), so 2^17 < rq <= 2^18.
 * m_xx = d1*rq, m_xy = -c1*rq and m_yy = a1*rq, shifted right together by
-  s_m = max(0, bitlen(max(|m_xx|, |m_xy|, |m_yy|)) - 17) to 18-bit signed mm_xx, mm_xy and mm_yy.
+  s_m = max(0, bitlen(max(abs(m_xx), abs(m_xy), abs(m_yy))) - 17) to 18-bit signed mm_xx, mm_xy and mm_yy.
 * The inverse is mm * 2^-E with E = k + 17 + s_h - s_m.
 
 Because det1 is a determinant of a matrix normalized to 18 bits, it measures how well the tile constrains both
@@ -73,12 +73,12 @@ with the reference in 12.4 fixed point:
 * v = h0*(256 - fy) + h1*fy, and w = (v + 2048) >> 12, at most 65520.
 * e = w - 16*R(x, y), 17 bits signed, and bx and by are the exact sums of gx*e and gy*e (below 2^39).
 
-The solver normalizes b to 18 bits (s_b = max(0, bitlen(max(|bx|, |by|)) - 17)), forms
+The solver normalizes b to 18 bits (s_b = max(0, bitlen(max(abs(bx), abs(by))) - 17)), forms
 t = mm * (b >> s_b) with two 18 x 18 products a component, and scales the result to 1/256 pixel with a rounding
 shift by sh = E - s_b - 5. The 5 comes from the units: gx is twice the gradient and e sixteen times the error,
 so the update in pixels is H^-1 b / 8, or 32 H^-1 b in 1/256 pixel. A shift of 63 or more gives 0, and a
 negative shift is a left shift. dp is saturated to -2048 to 2047, and p becomes p - dp, clamped. The loop stops
-after four iterations, or after an iteration whose |dpx| and |dpy| are both at most ``THRESHOLD`` when
+after four iterations, or after an iteration whose abs(dpx) and abs(dpy) are both at most ``THRESHOLD`` when
 ``THRESHOLD`` is not 0.
 
 Splat
