@@ -27,3 +27,5 @@ place_21,groute,-1.79,-355.14,-0.57,632,,3993779
 place_22,groute,-0.33,-11.16,-0.58,587,,3995267
 place_23,groute,0.12,0.00,-0.56,75,,4008427
 place_24,groute,0.12,0.00,-0.56,75,,4008427
+route_02,route,-3.03,-564.89,-0.02,25859,26585,4111438
+route_02,eco,-6.77,-1460.91,-0.01,,30915,

@@ -1,0 +1,37 @@
+# Fill, supply connections, final database, DEF and netlist, and final timing
+
+source [file join [file dirname [info script]] route_settings.tcl]
+load_route_stage $route_results/5_2_route.odb
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Final files
+# They are written before extraction, which drops the router's patches.
+write_db $route_results/6_final.odb
+write_def $route_results/6_final.def
+write_verilog -remove_cells $fill_cells $route_results/6_final.v
+
+# Router rules on the final wires
+detailed_route -check_only -output_drc $route_reports/6_final_drc.rpt -verbose 1
+
+# Timing on extracted wires
+# Extraction refuses a layout with shorts, and the timing then falls back to the global routes.
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "extraction refused, timing from the global routes: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $route_results/6_final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $route_results/6_final.spef
+  }
+}
+report_corners 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $route_reports/6_final_electrical.txt
+report_design_area
+set missed [report_clock_tree 6_final]
+if {$missed > 0} {
+  error "clock tree: $missed limits missed, see $route_reports/6_final_clock_tree.txt"
+}

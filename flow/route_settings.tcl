@@ -1,0 +1,226 @@
+# Clock tree, routing and finishing settings for woolly_srs, by stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Inputs and checkpoints
+set route_dir $::env(ROUTE_DIR)
+set place_odb $route_dir/4_place.odb
+set route_results $route_dir
+set route_reports $route_dir/reports
+file mkdir $route_results $route_reports
+
+# Corners
+# Setup and hold are repaired at both corners, so every stage after placement loads the two.
+set corners {slow fast}
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${tile_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${bank_macro}_fast_1p32V_m55C.lib]
+set rc_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Clock tree
+set clock_ports {clk axil_aclk jtag_tck}
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_max_sink_slew 0.3
+set cts_max_skew 0.3
+# No distance between buffers is given. At 160 and 200 um the builder kept it with chains of buffers, and
+# the tree of clk was 30 to 43 levels deep with 5 ns of latency.
+set cts_root_buffer sg13g2_buf_16
+set trunk_rule clock_trunk
+set trunk_width *2
+set trunk_spacing *2
+set latency_limit 3.0
+set skew_limit 0.6
+set macro_lead_limit 0.1
+
+# Repair after the tree
+# Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1
+set hold_buffer_percent 30
+
+# Global route
+# Metal2 carries most pin access, so it is cut hardest, and the upper layers keep most of their tracks.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 60
+set groute_setup_margin 0.0
+
+# Detailed route
+set signal_bottom_layer Metal2
+set signal_top_layer Metal5
+set route_threads 8
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set droute_end_iteration 64
+# A crowded route stops after this many seconds with its violations left, so each run ends with a report.
+set droute_time_limit 1800
+set antenna_route_time_limit 900
+
+# Fill
+# Plain fill only, because the decap cells break M1.b next to routed Metal1.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+set eco_route_time_limit 900
+
+# Views of both corners and a saved database
+proc load_route_stage {odb {tree_built 1}} {
+  global corners slow_libs fast_libs sdc_file platform_dir
+  define_corners {*}$corners
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb
+  # The SDC may be sourced once more after this, so later stages read it with the tree already built.
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $platform_dir/setRC.tcl
+  set_thread_count $::thread_count
+}
+
+# Setup and hold at each corner, with the worst paths
+proc report_corners {stage} {
+  global route_reports
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    puts [format "%s %s: wns %.3f tns %.2f hold %.3f" $stage $corner [expr {min(0.0, $setup)}] $tns $hold]
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+      > $route_reports/${stage}_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+      > $route_reports/${stage}_hold_$corner.txt
+  }
+}
+
+# Clock nets that reach no sink directly, from the clock ports down
+# Buffers, inverters and clock gates are passed through; every other load is a sink.
+proc clock_trunk_nets {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set trunks {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set passes [regexp {^sg13g2_(buf|inv)_} $master]
+      if {[string match sg13g2_*gcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set passes 1
+      }
+      if {!$passes} {
+        incr sinks
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$sinks == 0} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Latest rising-edge arrival of a clock at a pin, or nothing
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
+    return $late
+  }
+  return {}
+}
+
+# Insertion delay and skew over all sinks, macro clock pins included, and the lead of each macro
+# over its capture registers; returns the number of limits missed.
+proc report_clock_tree {stage} {
+  global clock_ports route_reports latency_limit skew_limit macro_lead_limit
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match *gcp* [get_property [$pin instance] ref_name]]} {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach pin_name {A_CLK B_CLK} {
+      set pin [get_pins -quiet "[get_full_name [sta::find_instance [$inst getName]]]/$pin_name"]
+      if {[llength $pin] && [lsearch -exact $sinks [get_full_name $pin]] < 0} {
+        lappend sinks [get_full_name $pin]
+      }
+    }
+  }
+  set missed 0
+  set report [open $route_reports/${stage}_clock_tree.txt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach clock $clock_ports {
+      set times {}
+      set captures [dict create]
+      set macros [dict create]
+      foreach name $sinks {
+        set time [clock_arrival [get_pins $name] $clock $corner]
+        if {$time eq ""} {
+          continue
+        }
+        lappend times $time
+        if {[regexp {^(.*)\.g_capture\[\d+\]\.u_capture/CLK$} $name -> wrapper]} {
+          dict lappend captures $wrapper $time
+        } elseif {[regexp {^(.*)\.u_macro/A_CLK$} $name -> wrapper]} {
+          dict set macros $wrapper $time
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}$times]
+      set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+      set line [format "%s %s %s: sinks %d latency %.3f skew %.3f" $stage $corner $clock [llength $times] $latest $skew]
+      if {$latest > $latency_limit || $skew > $skew_limit} {
+        append line " MISSED"
+        incr missed
+      }
+      puts $line
+      puts $report $line
+      dict for {wrapper time} $macros {
+        if {![dict exists $captures $wrapper]} {
+          continue
+        }
+        set capture [dict get $captures $wrapper]
+        set lead [expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - $time}]
+        set line [format "  %s macro %.3f captures %.3f..%.3f lead %.3f" $wrapper $time \
+          [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] $lead]
+        if {$lead > $macro_lead_limit} {
+          append line " MISSED"
+          incr missed
+        }
+        puts $report $line
+      }
+    }
+  }
+  close $report
+  return $missed
+}
