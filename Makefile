@@ -58,8 +58,8 @@ cases:
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model
 
-# Continuous integration: the bench and its mutants, synthesis, the layout through the clock tree and global
-# routing, equivalence of the last netlist, the early sign-off on the placed design, and the floorplan and scan
+# Continuous integration: the bench and its mutants, synthesis, the layout through a trial global route and the
+# clock tree, equivalence of the placed netlist, the early sign-off on the placed design, and the floorplan and scan
 # check that the place stage runs
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
@@ -72,7 +72,8 @@ ci:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def --out $(SIGNOFF_EARLY_OUT)
 	$(MAKE) equiv-layout
-	$(MAKE) route_global
+	$(MAKE) groute
+	$(MAKE) cts
 
 # Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
 # The own checks run after the sign-off command, since the supply EM and IR scripts read its results.
