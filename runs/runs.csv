@@ -29,3 +29,8 @@ place_23,groute,0.12,0.00,-0.56,75,,4008427
 place_24,groute,0.12,0.00,-0.56,75,,4008427
 route_02,route,-3.03,-564.89,-0.02,25859,26585,4111438
 route_02,eco,-6.77,-1460.91,-0.01,,30915,
+diag_01,cts,-2.34,-261.55,0.10,,,4089500
+diag_01,groute,-8.11,-959.46,-1.61,27141,,
+diag_02,cts,-0.05,-0.93,0.10,,,4072080
+diag_02,groute,-0.17,-7.93,-0.21,2941,,
+diag_03,groute,-0.13,-7.60,-0.24,251,,
