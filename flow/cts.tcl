@@ -7,6 +7,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 report_corners 4_place
 
+# Lane fences off before the tree
+# The lane registers are placed by now. Left in, the exclusive fences keep the tree's buffers out of the bands.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[string match lane_band_* [$group getName]]} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match lane_band_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Trees
 # The builder adds no rule of its own, because repair after the tree can stop on its rules. The trunk
 # rule is assigned below instead.
