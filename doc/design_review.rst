@@ -94,7 +94,10 @@ it. The last column names what exists in this repository. Where a run has not be
      - The slow-corner read path needs most of a 0.3 ns clock lead, which breaks the 0.6 ns skew limit.
      - serious
      - Plain ``sg13g2_dfrbpq_1`` capture registers outside the chains. The lead is at most 0.1 ns.
-     - Slow-corner read-path slack after the clock tree and the skew script (not run yet).
+     - After the tree on the first floorplan (``route_02``) the macro clock pins led their capture
+       registers by -0.110 to +0.061 ns, within the 0.1 ns allowed. On ``place_24`` one bank's clock
+       arrives about 0.26 ns after its capture registers and its read path misses by 0.17 ns at global
+       route (``diag_02``). Extracted read-path slack has not been measured yet.
    * - DR-12
      - The SRAMs alone take about 173 mW, so a 250 mW estimate is low, and a spine sized for it runs at 82%
        of the LEF limit.
