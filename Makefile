@@ -15,6 +15,20 @@ endif
 
 .DEFAULT_GOAL := synth
 
+# Content, not dates
+# A stage is redone when the content of one of its inputs changes. Each input stands in a rule through a
+# checksum file under $(BUILD)/hash, which is rewritten only when the checksum differs, so a new date alone
+# (a checkout, a copy, a stage that wrote the same result again) starts nothing.
+HASH_DIR := $(BUILD)/hash
+hashed = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk

@@ -18,6 +18,7 @@ GRID_ODB = $(RESULTS_DIR)/3_grid.odb
 PLACE_ODB = $(RESULTS_DIR)/4_place.odb
 GROUTE_ODB = $(RESULTS_DIR)/5_groute.odb
 FLOW_SETTINGS = flow/settings.tcl flow/load.tcl
+FLOW_SDC = $(SDC_FILE) constraints/common.sdc
 
 .PHONY: floorplan scan grid place groute picture layout_check clean_pnr
 
@@ -30,23 +31,24 @@ groute: $(GROUTE_ODB)
 $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR):
 	mkdir -p $@
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.tcl $(FLOW_SETTINGS) | $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR)
+$(FLOORPLAN_ODB): $(call hashed,$(SYNTH_NETLIST_FILES) $(FLOW_SDC) flow/floorplan.tcl $(FLOW_SETTINGS)) | $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR)
 	$(PNR_RUN) -log $(PNR_LOGS)/1_floorplan.log flow/floorplan.tcl
 
-$(SCAN_ODB): $(FLOORPLAN_ODB) flow/scan_swap.tcl
+$(SCAN_ODB): $(call hashed,$(FLOORPLAN_ODB) flow/scan_swap.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/2_scan.log flow/scan_swap.tcl
 
-$(GRID_ODB): $(SCAN_ODB) flow/grid.tcl
+$(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS) scripts/utilization.py)
 	$(PNR_RUN) -log $(PNR_LOGS)/3_grid.log flow/grid.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
-$(PLACE_ODB): $(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl
+$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl \
+  $(FLOW_SETTINGS) $(FLOW_SDC) scripts/utilization.py scripts/check_floorplan.py)
 	$(PNR_RUN) -log $(PNR_LOGS)/4_place.log flow/place.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt
 	$(MAKE) layout_check
 
-$(GROUTE_ODB): $(PLACE_ODB) flow/groute.tcl
+$(GROUTE_ODB): $(call hashed,$(PLACE_ODB) flow/groute.tcl $(FLOW_SETTINGS) scripts/congestion_map.py)
 	$(PNR_RUN) -log $(PNR_LOGS)/5_groute.log flow/groute.tcl
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS_DIR)/4_place.def --congestion $(REPORTS_DIR)/5_congestion.rpt \
 	  --png $(REPORTS_DIR)/5_congestion.png | tee $(REPORTS_DIR)/5_channels.txt

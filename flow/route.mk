@@ -3,7 +3,7 @@
 export ROUTE_DIR ?= build/route
 ROUTE_LOGS ?= $(ROUTE_DIR)/logs
 ROUTE_REPORTS ?= $(ROUTE_DIR)/reports
-ROUTE_SETTINGS = flow/route_settings.tcl $(FLOW_SETTINGS)
+ROUTE_SETTINGS = flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 KLAYOUT ?= klayout
 # Wall time and peak memory of each stage go into its own file beside the log.
 STAGE_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
@@ -30,30 +30,30 @@ $(ROUTE_LOGS) $(ROUTE_REPORTS):
 	mkdir -p $@
 
 # A copy of the placement, so that a placement run in progress can't change it under the later stages
-$(PLACE_COPY): $(PLACE_ODB) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
-	cp $< $@
+$(PLACE_COPY): $(call hashed,$(PLACE_ODB)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
+	cp $(PLACE_ODB) $@
 
-$(CTS_ODB): $(PLACE_COPY) flow/cts.tcl $(ROUTE_SETTINGS) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
+$(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl $(ROUTE_SETTINGS)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	$(STAGE_TIME) $(ROUTE_LOGS)/4_cts.time $(PNR_RUN) -log $(ROUTE_LOGS)/4_cts.log flow/cts.tcl
 
-$(GRT_ODB): $(CTS_ODB) flow/route_global.tcl
+$(GRT_ODB): $(call hashed,$(CTS_ODB) flow/route_global.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/5_1_grt.time $(PNR_RUN) -log $(ROUTE_LOGS)/5_1_grt.log flow/route_global.tcl
 
-$(ROUTE_ODB): $(GRT_ODB) flow/route.tcl
+$(ROUTE_ODB): $(call hashed,$(GRT_ODB) flow/route.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/5_2_route.time $(PNR_RUN) -log $(ROUTE_LOGS)/5_2_route.log flow/route.tcl
 
-$(FINAL_ODB): $(ROUTE_ODB) flow/finish.tcl
+$(FINAL_ODB): $(call hashed,$(ROUTE_ODB) flow/finish.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/6_final.time $(PNR_RUN) -log $(ROUTE_LOGS)/6_final.log flow/finish.tcl
 
-$(FINAL_GDS): $(FINAL_ODB) flow/gds.py
+$(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
 	$(STAGE_TIME) $(ROUTE_LOGS)/6_gds.time $(KLAYOUT) -zz -r flow/gds.py \
 	  -rd def_file=$(ROUTE_DIR)/6_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/6_gds.log
 
-$(ECO_ODB): $(FINAL_ODB) flow/eco.tcl
+$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/7_eco.time $(PNR_RUN) -log $(ROUTE_LOGS)/7_eco.log flow/eco.tcl
 
-$(ECO_GDS): $(ECO_ODB) flow/gds.py
+$(ECO_GDS): $(call hashed,$(ECO_ODB) flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py \
 	  -rd def_file=$(ROUTE_DIR)/7_eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/7_gds.log
