@@ -14,7 +14,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(RTL_FILES)
+$(SYNTH_NETLIST): $(call hashed,tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(RTL_FILES))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
