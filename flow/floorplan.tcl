@@ -64,7 +64,15 @@ puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um, die %.2
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
-source $platform_dir/make_tracks.tcl
+# Routing tracks on the cells' grid
+# The kit's own track script puts the vertical layers at 0.42 um and the horizontal ones at 0.48 um, the
+# other way round from the layer pitches of the technology LEF, so vertical tracks miss the 0.48 um sites and
+# their pins. Metal1 to Metal5 take the sites' 0.48 um in x and the rows' 0.42 um in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
