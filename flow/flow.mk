@@ -42,7 +42,7 @@ $(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS) scripts/ut
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
-$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl \
+$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl \
   $(FLOW_SETTINGS) $(FLOW_SDC) scripts/utilization.py scripts/check_floorplan.py)
 	$(PNR_RUN) -log $(PNR_LOGS)/4_place.log flow/place.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt

@@ -20,6 +20,9 @@ if {$place_timing_driven} {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# Reset trees ahead of the repair
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

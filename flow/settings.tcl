@@ -104,5 +104,12 @@ set place_timing_driven 1
 set setup_margin 0.0
 set capture_pattern {*u_capture}
 
+# Reset trees
+# Liberty's fanout limit is 8. Leaves drive reset pins close by; the upper levels drive longer wires.
+set reset_tree_synchronizers {u_core_reset u_axil_reset u_jtag_reset}
+set reset_tree_min_loads 64
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Trial global route
 set groute_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,92 @@
+# Reset buffer trees
+# Each reset synchronizer drives every register of its clock from one net, 16,030 reset pins for the core.
+# Left to the repair after placement, the core reset became a chain of about 50 buffers across the die,
+# 5.4 ns of a 6.25 ns recovery budget at the slow corner (run route_02 and the tree of place_25). Here each
+# such net gets a tree before the repair: its loads are split in halves across the longer side of their
+# box until a group has at most reset_tree_fanout of them, each group gets a buffer at its centre, and the
+# buffers of one level are grouped the same way for the next, up to the synchronizer. The repair after it
+# Its nets are then held with set_dont_touch. A first tree left free was buffered again by the repair, with
+# chains of small slew buffers on every level, and the reset still took 5.3 ns (place_26).
+
+proc reset_tree_split {nodes fanout} {
+  # nodes: list of {pin x y}; returns groups of at most fanout nodes, each compact in space
+  if {[llength $nodes] <= $fanout} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $nodes]
+  # Halves in multiples of the fanout, so that the leaves come out full
+  set groups [expr {([llength $nodes] + $fanout - 1) / $fanout}]
+  set half [expr {($groups / 2) * $fanout}]
+  return [concat \
+    [reset_tree_split [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [reset_tree_split [lrange $sorted $half end] $fanout]]
+}
+
+proc reset_tree_build {net_name fanout cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "reset tree: no net $net_name"
+  }
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend nodes [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+  }
+  set sinks [llength $nodes]
+  set nodes [lmap node $nodes {
+    list [get_pins "[get_full_name [sta::find_instance [[lindex $node 0] getName]]]/[lindex $node 1]"] \
+      [lindex $node 2] [lindex $node 3]
+  }]
+  set level 0
+  set buffers 0
+  while {[llength $nodes] > 1} {
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set next {}
+    foreach group [reset_tree_split $nodes $fanout] {
+      set pins [lmap node $group {lindex $node 0}]
+      set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / [llength $group]}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name reset_tree_${level}_ -net_name reset_tree_net_${level}_]
+      if {[catch {$buffer getName} name]} {
+        set name [get_full_name $buffer]
+      }
+      lappend next [list [get_pins "$name/A"] $x $y]
+      set_dont_touch [get_nets -of_objects [get_pins "$name/X"]]
+      incr buffers
+    }
+    set nodes $next
+    incr level
+    if {[llength $nodes] <= $fanout} {
+      break
+    }
+  }
+  set_dont_touch [get_nets $net_name]
+  puts [format "reset tree on %s: %d loads, %d buffers in %d levels, %d loads left on the root" \
+    $net_name $sinks $buffers $level [llength $nodes]]
+}
+
+set block [ord::get_db_block]
+foreach synchronizer $reset_tree_synchronizers {
+  set inst [$block findInst $synchronizer.u_scan_bypass]
+  if {$inst eq "NULL"} {
+    error "reset tree: no instance $synchronizer.u_scan_bypass"
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > $reset_tree_min_loads} {
+    reset_tree_build [$net getName] $reset_tree_fanout $reset_tree_cells
+  }
+}
