@@ -72,6 +72,46 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# TopVia1 clashes beside the banks
+# The spine at W/2 overlaps the west column of banks by 16 um. The macro grid's Metal5 strap takes a via
+# array the whole width of the spine, and the rails in the halo rows west of the macro have their own via
+# stacks up to the same spine, so the two TopVia1 arrays overlapped (88 cut short and cut spacing
+# violations on route_05). The rail stacks lose their TopVia1 wherever they come within 1 um of a strap's
+# array, because each rail is also fed at every other TopMetal1 strap.
+set clearance [expr {round(1.0 * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+  set arrays {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$box getDY] < 2 * $dbu} {
+        lappend stacks $box
+      } else {
+        lappend arrays $box
+      }
+    }
+  }
+  foreach stack $stacks {
+    foreach array $arrays {
+      if {[$stack xMax] > [$array xMin] && [$stack xMin] < [$array xMax] &&
+          [$stack yMax] + $clearance > [$array yMin] && [$stack yMin] < [$array yMax] + $clearance} {
+        odb::dbSBox_destroy $stack
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "rail TopVia1 stacks removed beside strap arrays: $removed"
+
 # Tap pins on the spine ends
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach net_name {VDD VSS} {
