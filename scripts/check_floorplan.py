@@ -1,4 +1,4 @@
-#!/usr/bin/env python3
+#!/usr/bin/python3
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
@@ -288,12 +288,18 @@ def main():
 
     # Chains
     chains = []
+    unparsed = 0
     for line in open(args.chains):
         match = re.match(r"chain (\d+) domain (\S+) length (\d+)", line)
         if match:
-            chains.append({"index": int(match.group(1)), "domain": match.group(2), "flops": []})
+            chains.append({"index": int(match.group(1)), "domain": match.group(2), "length": int(match.group(3)),
+                           "flops": []})
         elif line.startswith("  ") and chains:
             chains[-1]["flops"].append(line.strip())
+        elif line.strip():
+            unparsed += 1
+    result.check(not unparsed, f"chain report understood in full ({unparsed} lines not)")
+    result.check(all(c["length"] == len(c["flops"]) for c in chains), "each chain lists as many flops as its length")
     count = int(settings["scan_chain_count"])
     result.check(len(chains) == count and sorted(c["index"] for c in chains) == list(range(count)),
                  f"{count} chains, scan_in and scan_out 0 to {count - 1}")
@@ -380,4 +386,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError, IndexError, AttributeError) as error:
+        print(f"FAIL cannot run: {type(error).__name__} {error}")
+        sys.exit(2)

@@ -143,6 +143,7 @@ say "libraries: [join [lmap lib $::env(LIB_FILES) {file tail $lib}] {, }]"
 say "parasitics: $parasitics, clocks propagated, derates removed"
 say "limits: insertion delay $max_insertion_ns ns, skew $max_skew_ns ns"
 set failures {}
+set reached [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set ports [get_property $clock sources]
@@ -154,6 +155,9 @@ foreach clock [all_clocks] {
   set port [get_full_name [lindex $ports 0]]
   set network [clock_network $port]
   set sinks [dict get $network sinks]
+  foreach sink $sinks {
+    dict set reached [get_full_name [lindex $sink 0]] 1
+  }
   set macro_pins [llength [lsearch -all -index 1 $sinks 1]]
   say ""
   say "clock $name (port $port): [llength $sinks] sinks, $macro_pins of them macro clock pins,\
@@ -207,6 +211,24 @@ foreach clock [all_clocks] {
   } else {
     say "  pass"
   }
+}
+
+# Registers off every tree
+# A register whose clock pin hangs on a cut or undriven net is no sink of any clock, so it is counted here.
+set unreached {}
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    lappend unreached [get_full_name $pin]
+  }
+}
+say ""
+if {[llength $unreached] > 0} {
+  say "FAIL: [llength $unreached] of [llength $register_pins] register clock pins reached from no clock port,\
+       first [lindex $unreached 0]"
+  lappend failures "unclocked registers"
+} else {
+  say "all [llength $register_pins] register clock pins reached from a clock port"
 }
 
 say ""

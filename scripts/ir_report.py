@@ -5,6 +5,7 @@ import argparse
 import csv
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -80,7 +81,11 @@ def check(args):
             if missing:
                 raise CannotRun(f"{path}: no column {', '.join(sorted(missing))}")
             for row in reader:
+                if None in row or None in row.values():
+                    raise CannotRun(f"{path}: line {reader.line_num} not understood")
                 drop = abs(float(row["Voltage"]) - supplies[net]) * args.scale
+                if not math.isfinite(drop):
+                    raise CannotRun(f"{path}: line {reader.line_num}: voltage {row['Voltage']} is not a number")
                 total += drop
                 count += 1
                 if worst is None or drop > worst[0]:

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import math
 import os
 import re
 import sys
@@ -253,7 +254,7 @@ def main():
 
     try:
         failures = check(args)
-    except (CannotRun, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
+    except (CannotRun, OSError, ValueError, OverflowError, IndexError, KeyError, StopIteration) as error:
         print(f"SUPPLY EM FAIL: cannot run: {error}")
         sys.exit(2)
     sys.exit(1 if failures else 0)
@@ -314,6 +315,8 @@ def check(args):
                 start = (round(float(row[1]) * units), round(float(row[2]) * units))
                 end = (round(float(row[4]) * units), round(float(row[5]) * units))
                 current = abs(float(row[6])) * 1e3 * args.scale
+                if not math.isfinite(current):
+                    raise CannotRun(f"{path}: current not a number: {row}")
                 if row[0] != row[3]:
                     pair = tuple(sorted((row[0], row[3]), key=routing.index))
                     cut = cut_between.get(pair)

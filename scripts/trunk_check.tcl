@@ -2,6 +2,9 @@
 
 # A root net with more loads than this has no tree behind it yet. It is the kit's fanout limit.
 set root_load_limit 8
+# The router narrows a trunk to the default width where it enters a cell pin, so that it fits the pin's
+# access. Such a taper is accepted when it lies within this distance of a pin of its own net, and counted.
+set taper_limit_um 20.0
 
 # Design
 foreach lef $::env(LEF_FILES) {
@@ -25,7 +28,52 @@ proc microns {value} {
 }
 
 # Trunk nets
-# Every net with a non-default rule is a trunk, and so is the root net of every clock.
+# Every net with a non-default rule is a trunk, and so is the root net of every clock. Below the root, every
+# clock net that reaches no sink directly is a trunk as well, so a trunk that lost its rule is still judged.
+proc tree_trunks {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_} $master]
+          && !([string match sg13g2_*gcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        incr sinks
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$sinks == 0} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Whether a shape lies within a distance of one of the pin boxes
+proc near_pin {boxes shape limit} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set gap_x [expr {max(0, max($x1 - [$shape xMax], [$shape xMin] - $x2))}]
+    set gap_y [expr {max(0, max($y1 - [$shape yMax], [$shape yMin] - $y2))}]
+    if {$gap_x + $gap_y <= $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set trunks [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -50,6 +98,9 @@ foreach clock [all_clocks] {
     }
     dict set trunks [$net getName] $net
     lappend roots [$net getName]
+    foreach trunk [tree_trunks $net] {
+      dict set trunks [$trunk getName] $trunk
+    }
   }
 }
 say "design: $::env(DEF_FILE)"
@@ -79,7 +130,15 @@ dict for {name net} $trunks {
     continue
   }
   set narrow {}
+  set tapers 0
+  set taper_length 0
   set segments 0
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set taper_limit [expr {round($taper_limit_um * [$block getDbUnitsPerMicron])}]
   set iterator [odb::dbWirePathItr]
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
@@ -101,6 +160,13 @@ dict for {name net} $trunks {
       dict set layers_used [$layer getName] 1
       incr segments
       if {$width < $required} {
+        set length [expr {abs($dx) + abs($dy)}]
+        set near [expr {$length <= $taper_limit ? [near_pin $pin_boxes $shape $taper_limit] : 0}]
+        if {$near} {
+          incr tapers
+          incr taper_length $length
+          continue
+        }
         lappend narrow [list [$layer getName] [microns $width] [microns $required] \
                           [microns [$shape xMin]] [microns [$shape yMin]]]
       }
@@ -135,7 +201,8 @@ dict for {name net} $trunks {
   } elseif {!$rule_ok} {
     lappend failures $name
   } else {
-    say "$name: pass, rule [$rule getName], $segments segments on [join [lsort [dict keys $layers_used]] {, }]"
+    say "$name: pass, rule [$rule getName], $segments segments on [join [lsort [dict keys $layers_used]] {, }],\
+         $tapers pin tapers [microns $taper_length] um"
   }
 }
 

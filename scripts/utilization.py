@@ -1,9 +1,13 @@
-#!/usr/bin/env python3
+#!/usr/bin/python3
 """Core utilization of a layout: cell and macro area over core area, from a DEF and its LEFs."""
 
 import argparse
 import re
 import sys
+
+
+class CannotRun(Exception):
+    pass
 
 
 def read_sizes(lef_paths):
@@ -21,13 +25,23 @@ def read_sizes(lef_paths):
 
 def read_def(path):
     text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS")
+    units = float(units.group(1))
     rows = []
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
         rows.append(tuple(int(v) for v in match.groups()[1:]))
-    body = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body, re.M)
+    row_lines = len(re.findall(r"^ROW\s", text, re.M))
+    if not rows or len(rows) != row_lines:
+        raise CannotRun(f"{path}: {len(rows)} of {row_lines} rows understood")
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise CannotRun(f"{path}: no COMPONENTS section")
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise CannotRun(f"{path}: {len(components)} components understood, {section.group(1)} declared")
     return units, rows, components
 
 
@@ -50,8 +64,12 @@ def main():
     parser.add_argument("--max", type=float, help="fail above this utilization in percent")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
-    units, rows, components = read_def(args.def_path)
+    try:
+        sizes = read_sizes(args.lef)
+        units, rows, components = read_def(args.def_path)
+    except (CannotRun, OSError) as error:
+        print(f"FAIL cannot run: {error}")
+        return 2
     if args.core:
         x1, y1, x2, y2 = args.core
     else:
@@ -73,7 +91,7 @@ def main():
             cell_area += width * height
             cells += 1
     if missing:
-        print(f"error: no LEF size for {', '.join(sorted(missing))}", file=sys.stderr)
+        print(f"FAIL no LEF size for {', '.join(sorted(missing))}")
         return 2
 
     utilization = 100.0 * (cell_area + macro_area) / core_area

@@ -1,0 +1,270 @@
+"""The floorplan and scan check on a small layout drawn to the floorplan's rules."""
+
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+SCRIPT = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "check_floorplan.py")
+TILE_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+CHAINS = 16
+
+SETTINGS = """\
+set core_utilization 0.02
+set core_aspect 1.5
+set row_height 10.0
+set input_strip 60.0
+set tile_channel 80.0
+set tile_order {u_current_a u_reference u_current_b}
+set bank_channel 110.0
+set bank_column_gap 100.0
+set lane_band_width 160.0
+set macro_halo 5.0
+set mouth_width 20.0
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set spine_width 60.0
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+set vdd_north_taps {0.1 0.5 0.9}
+set scan_chain_count 16
+set scan_exclude {*u_capture* *_reset.* u_tap.*}
+set scan_clocks {clk axil_aclk}
+set scan_sync_first_stage {*stage_1*}
+set scan_gate_cell sg13g2_and2_1
+"""
+
+SIZES = {TILE_MACRO: (100.0, 60.0), BANK_MACRO: (80.0, 50.0), "sg13g2_sdfrbpq_1": (12.0, 3.78),
+         "sg13g2_dfrbpq_1": (10.0, 3.78), "sg13g2_and2_1": (2.4, 3.78), "sg13g2_buf_2": (2.4, 3.78)}
+LEF = "".join(f"MACRO {name}\n  CLASS {'BLOCK' if name.startswith('RM_') else 'CORE'} ;\n"
+              f"  SIZE {w} BY {h} ;\nEND {name}\n\n" for name, (w, h) in SIZES.items())
+
+
+class Layout:
+    """Die of 3000 x 2000 um, core (10, 10) to (2990, 1996), everything in um until written."""
+
+    def __init__(self):
+        self.components = {}
+        self.pins = []
+        self.nets = {}
+        self.chains = []
+
+        # Tile macros in facing pairs, one column 60 um in from the west core edge
+        names = [f"{buffer}.u_sram_{index}.u_macro" for buffer in ("u_current_a", "u_reference", "u_current_b")
+                 for index in range(4)]
+        for pair in range(6):
+            upper = 1900.0 - 250.0 * pair
+            self.components[names[2 * pair]] = (TILE_MACRO, 70.0, upper, "N")
+            self.components[names[2 * pair + 1]] = (TILE_MACRO, 70.0, upper - 80.0 - 60.0, "FS")
+
+        # Banks in two columns 100 um apart, each row class two N above two FS
+        for row_class in range(3):
+            lower = 1000.0 + 250.0 * row_class
+            for index, (column, y, orient) in enumerate(((0, lower + 160.0, "N"), (1, lower + 160.0, "N"),
+                                                         (0, lower, "FS"), (1, lower, "FS"))):
+                name = f"g_bank\\[{4 * row_class + index}\\].u_bank.u_sram.u_macro"
+                self.components[name] = (BANK_MACRO, 2600.0 + 180.0 * column, y, orient)
+
+        # A lane register in its band, 2415 to 2575 um
+        self.components["g_bank\\[0\\].u_bank.capture_addr\\[0\\]$_DFF_PN0_"] = ("sg13g2_dfrbpq_1", 2500.0, 1100.0, "N")
+
+        # Pins, taps and scan ports
+        for name, x, y in (("s_axis_tdata[0]", 0.0, 1000.0), ("m_axis_tdata[0]", 3000.0, 1000.0),
+                           ("s_axil_awaddr[0]", 800.0, 0.0), ("irq", 900.0, 0.0), ("jtag_tck", 1000.0, 0.0),
+                           ("clk", 1480.0, 0.0), ("rst_n", 1490.0, 0.0), ("axil_aclk", 1510.0, 0.0),
+                           ("axil_aresetn", 1520.0, 0.0), ("scan_mode", 1700.0, 0.0), ("scan_en", 1710.0, 0.0)):
+            self.pins.append((name, "Metal2" if y == 0.0 else "Metal3", [(x, y)], False))
+        for index in range(CHAINS):
+            self.pins.append((f"scan_in[{index}]", "Metal2", [(1800.0 + 10 * index, 0.0)], False))
+            self.pins.append((f"scan_out[{index}]", "Metal2", [(2000.0 + 10 * index, 0.0)], False))
+        for net, north in (("VDD", (0.1, 0.5, 0.9)), ("VSS", (0.3, 0.7))):
+            self.pins.append((net, "TopMetal1", [(3000.0 * fraction, 1995.0 if fraction in north else 5.0)
+                                                 for fraction in (0.1, 0.3, 0.5, 0.7, 0.9)], True))
+
+        # Chains of two flops, clk on all but the last, scan_in and scan_out through AND gates with scan_mode
+        self.components["u_scan_en_buffer"] = ("sg13g2_buf_2", 1500.0, 100.0, "N")
+        self.nets["scan_en"] = [("PIN", "scan_en"), ("u_scan_en_buffer", "A")]
+        self.nets["scan_en_buffered"] = [("u_scan_en_buffer", "X")]
+        self.nets["scan_mode"] = [("PIN", "scan_mode")]
+        for index in range(CHAINS):
+            flops = [f"u_block_{index}.data\\[{bit}\\]$_DFF_PN0_" for bit in range(2)]
+            gate_in, gate_out = f"u_scan_in_gate_{index}", f"u_scan_out_gate_{index}"
+            for bit, flop in enumerate(flops):
+                self.components[flop] = ("sg13g2_sdfrbpq_1", 300.0 + 40.0 * index, 200.0 + 10.0 * bit, "N")
+                self.nets["scan_en_buffered"].append((flop, "SCE"))
+            self.components[gate_in] = ("sg13g2_and2_1", 300.0 + 40.0 * index, 300.0, "N")
+            self.components[gate_out] = ("sg13g2_and2_1", 300.0 + 40.0 * index, 310.0, "N")
+            self.nets[f"scan_in[{index}]"] = [("PIN", f"scan_in[{index}]"), (gate_in, "A")]
+            self.nets["scan_mode"] += [(gate_in, "B"), (gate_out, "B")]
+            self.nets[f"scan_in_gated_{index}"] = [(gate_in, "X"), (flops[0], "SCD")]
+            self.nets[f"chain_{index}_link"] = [(flops[0], "Q"), (flops[1], "SCD")]
+            self.nets[f"chain_{index}_end"] = [(flops[1], "Q"), (gate_out, "A")]
+            self.nets[f"scan_out[{index}]"] = [(gate_out, "X"), ("PIN", f"scan_out[{index}]")]
+            self.chains.append(("axil_aclk" if index == CHAINS - 1 else "clk", flops))
+
+        # Blockages at pin edges, channel mouths and between bank columns
+        self.blockages = 46
+
+    def def_text(self):
+        def dbu(value):
+            return round(value * 1000)
+
+        lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN woolly_srs ;",
+                 "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 3000000 2000000 ) ;",
+                 "ROW ROW_0 CoreSite 10000 10000 N DO 5960 BY 1 STEP 500 0 ;",
+                 "ROW ROW_1 CoreSite 10000 1986000 FS DO 5960 BY 1 STEP 500 0 ;",
+                 f"COMPONENTS {len(self.components)} ;"]
+        for name, (master, x, y, orient) in self.components.items():
+            lines.append(f"    - {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;")
+        lines += ["END COMPONENTS", f"PINS {len(self.pins)} ;"]
+        for name, layer, places, special in self.pins:
+            text = f"    - {name} + NET {name}"
+            text += " + SPECIAL + DIRECTION INOUT + USE POWER" if special else " + DIRECTION INPUT + USE SIGNAL"
+            for x, y in places:
+                text += f"\n      + PORT + LAYER {layer} ( -100 -100 ) ( 100 100 ) + FIXED ( {dbu(x)} {dbu(y)} ) N"
+            lines.append(text + " ;")
+        lines += ["END PINS", f"BLOCKAGES {self.blockages} ;"]
+        for index in range(self.blockages):
+            lines.append(f"    - PLACEMENT RECT ( {index * 1000} 0 ) ( {index * 1000 + 500} 500 ) ;")
+        lines += ["END BLOCKAGES", f"NETS {len(self.nets)} ;"]
+        for name, terminals in self.nets.items():
+            pins = " ".join(f"( {inst} {pin} )" for inst, pin in terminals)
+            lines.append(f"    - {name} {pins} + USE SIGNAL ;")
+        lines += ["END NETS", "END DESIGN", ""]
+        return "\n".join(lines)
+
+    def chains_text(self):
+        text = ""
+        for index, (domain, flops) in enumerate(self.chains):
+            text += f"chain {index} domain {domain} length {len(flops)} in scan_in[{index}] out scan_out[{index}]\n"
+            text += "".join(f"  {flop}\n" for flop in flops)
+        return text
+
+
+class CheckFloorplan(unittest.TestCase):
+    def run_check(self, layout, def_text=None, chains_text=None, settings=SETTINGS):
+        with tempfile.TemporaryDirectory() as folder:
+            names = ("layout.def", "chains.txt", "settings.tcl", "cells.lef")
+            paths = {name: os.path.join(folder, name) for name in names}
+            texts = {"layout.def": def_text if def_text is not None else layout.def_text(),
+                     "chains.txt": chains_text if chains_text is not None else layout.chains_text(),
+                     "settings.tcl": settings, "cells.lef": LEF}
+            for name, text in texts.items():
+                if text is not False:
+                    with open(paths[name], "w") as handle:
+                        handle.write(text)
+            command = [sys.executable, SCRIPT, "--def", paths["layout.def"], "--settings", paths["settings.tcl"],
+                       "--chains", paths["chains.txt"], "--lef", paths["cells.lef"]]
+            result = subprocess.run(command, capture_output=True, text=True)
+            return result.returncode, result.stdout + result.stderr
+
+    def assert_fails(self, layout, line, **inputs):
+        code, out = self.run_check(layout, **inputs)
+        self.assertEqual(code, 1, out)
+        self.assertIn("FAIL  " + line, out)
+
+    def test_layout_to_the_rules_passes(self):
+        code, out = self.run_check(Layout())
+        self.assertEqual(code, 0, out)
+        self.assertIn("0 failed", out)
+        self.assertNotIn("FAIL", out)
+
+    def test_turned_macro_fails(self):
+        layout = Layout()
+        name = "u_reference.u_sram_0.u_macro"
+        layout.components[name] = layout.components[name][:3] + ("S",)
+        self.assert_fails(layout, "macros only N or FS")
+
+    def test_tile_order_fails(self):
+        layout = Layout()
+        components = layout.components
+        first, last = "u_current_a.u_sram_0.u_macro", "u_current_b.u_sram_0.u_macro"
+        components[first], components[last] = components[last], components[first]
+        self.assert_fails(layout, "tile column north to south")
+
+    def test_bank_out_of_corner_fails(self):
+        layout = Layout()
+        name = "g_bank\\[5\\].u_bank.u_sram.u_macro"
+        master, _, y, orient = layout.components[name]
+        layout.components[name] = (master, 400.0, y, orient)
+        self.assert_fails(layout, "banks in the north-east corner")
+
+    def test_cell_in_halo_fails(self):
+        layout = Layout()
+        layout.components["u_stray"] = ("sg13g2_buf_2", 2597.0, 1010.0, "N")
+        self.assert_fails(layout, "no cell within the 5.0 um macro halo (1)")
+
+    def test_pin_on_wrong_edge_fails(self):
+        layout = Layout()
+        layout.pins[0] = ("s_axis_tdata[0]", "Metal3", [(3000.0, 1200.0)], False)
+        self.assert_fails(layout, "signal pins on their edges")
+
+    def test_missing_tap_fails(self):
+        layout = Layout()
+        name, layer, places, special = layout.pins[-1]
+        layout.pins[-1] = (name, layer, places[:-1], special)
+        self.assert_fails(layout, "five TopMetal1 taps")
+
+    def test_missing_blockages_fail(self):
+        layout = Layout()
+        layout.blockages = 45
+        self.assert_fails(layout, "placement blockages")
+
+    def test_broken_chain_fails(self):
+        layout = Layout()
+        layout.nets["chain_3_link"] = [("u_block_3.data\\[0\\]$_DFF_PN0_", "Q")]
+        layout.nets["chain_3_open"] = [("u_block_3.data\\[1\\]$_DFF_PN0_", "SCD")]
+        self.assert_fails(layout, "chains wired in order")
+
+    def test_ungated_scan_out_fails(self):
+        layout = Layout()
+        layout.nets["scan_mode"].remove(("u_scan_out_gate_7", "B"))
+        layout.nets["tie_high"] = [("u_scan_out_gate_7", "B")]
+        self.assert_fails(layout, "chains wired in order")
+
+    def test_flop_missing_from_report_fails(self):
+        layout = Layout()
+        flops = layout.chains[5][1]
+        text = layout.chains_text().replace("length 2 in scan_in[5]", "length 1 in scan_in[5]")
+        text = text.replace(f"  {flops[1]}\n", "")
+        self.assert_fails(layout, "every scan flop in a chain", chains_text=text)
+
+    def test_missing_chain_fails(self):
+        layout = Layout()
+        layout.chains = layout.chains[:-1]
+        self.assert_fails(layout, "16 chains")
+
+    def test_chain_length_mismatch_fails(self):
+        layout = Layout()
+        text = layout.chains_text().replace("length 2 in scan_in[9]", "length 3 in scan_in[9]")
+        code, out = self.run_check(layout, chains_text=text)
+        self.assertNotEqual(code, 0, out)
+        self.assertIn("FAIL", out)
+
+    def test_unparsed_chain_line_fails(self):
+        layout = Layout()
+        text = layout.chains_text().replace("chain 9 domain clk", "chain 9 domain: clk")
+        code, out = self.run_check(layout, chains_text=text)
+        self.assertNotEqual(code, 0, out)
+        self.assertIn("FAIL", out)
+
+    def test_missing_chain_report_fails(self):
+        code, out = self.run_check(Layout(), chains_text=False)
+        self.assertEqual(code, 2, out)
+        self.assertIn("FAIL cannot run", out)
+
+    def test_missing_layout_fails(self):
+        code, out = self.run_check(Layout(), def_text=False)
+        self.assertEqual(code, 2, out)
+        self.assertIn("FAIL cannot run", out)
+
+    def test_missing_setting_fails(self):
+        settings = SETTINGS.replace("set bank_channel 110.0\n", "")
+        code, out = self.run_check(Layout(), settings=settings)
+        self.assertEqual(code, 2, out)
+        self.assertIn("FAIL cannot run", out)
+
+
+if __name__ == "__main__":
+    unittest.main()
