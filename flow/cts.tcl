@@ -21,6 +21,8 @@ foreach region [$block getRegions] {
   }
 }
 
+source [file join [file dirname [info script]] split.tcl]
+
 # Trees
 # The builder adds no rule of its own, because repair after the tree can stop on its rules. The trunk
 # rule is assigned below instead.
@@ -41,11 +43,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set macros {}
 set capture_nets [dict create]
+set capture_iterms [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros $inst
   } elseif {[regexp {^(.*)g_capture\\?\[\d+\\?\]\.u_capture$} [$inst getName] -> wrapper]} {
     dict lappend capture_nets $wrapper [[$inst findITerm CLK] getNet]
+    dict lappend capture_iterms [string range $wrapper 0 end-1] [$inst findITerm CLK]
   }
 }
 foreach macro $macros {
@@ -87,6 +91,112 @@ foreach macro $macros {
     -buffer_name macro_clock_buffer -net_name macro_clock_net
 }
 
+# Capture clocks
+# The tree spreads each macro's 32 or 48 capture registers over 12 to 16 leaf buffers on as many branches,
+# which reach them 0.2 ns apart, so no single macro clock can lead all of them by the 0.1 ns allowed
+# (route_06 and route_07 missed the read path by 0.09 and 0.18 ns). Each macro now gets a small tree of its
+# own: a root buffer on the least loaded branch some levels above its capture registers, leaf buffers of up
+# to eight registers each, and the macro's buffer beside them. Emptied leaf buffers are removed. The root's
+# wires run half a macro's width, so it hangs a level higher than the old leaves' parents did, which
+# brings the registers back to the tree's latency (one level less left them 0.2 ns late, clk skew 0.55 ns).
+set db [ord::get_db]
+set capture_count 0
+foreach macro $macros {
+  set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
+  set macro_buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set nodes {}
+  set old_leaves [dict create]
+  foreach iterm [dict get $capture_iterms $wrapper] {
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    dict set old_leaves [$leaf getName] $leaf
+    set box [[$iterm getInst] getBBox]
+    lappend nodes [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set feed {}
+  dict for {name leaf} $old_leaves {
+    set net [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < $capture_root_levels && $net ne ""} {incr level} {
+      set upper [$net getFirstOutput]
+      if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+        set net ""
+      } else {
+        set net [[[$upper getInst] findITerm A] getNet]
+      }
+    }
+    if {$net ne "" && ($feed eq "" || [llength [$net getITerms]] < [llength [$feed getITerms]])} {
+      set feed $net
+    }
+  }
+  if {$feed eq ""} {
+    error "no tree buffer above the capture registers of $wrapper"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / [llength $nodes]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / [llength $nodes]}]
+  set root [clock_buffer $capture_root_cell ${wrapper}.capture_clock_root $x $y $feed]
+  set root_net [[$root findITerm X] getNet]
+  set index 0
+  foreach group [split_by_place $nodes $cts_cluster_size] {
+    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / [llength $group]}]
+    set leaf [clock_buffer $capture_leaf_cell ${wrapper}.capture_clock_leaf_$index $x $y $root_net]
+    foreach node $group {
+      set iterm [lindex $node 0]
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm X] getNet]
+    }
+    incr index
+  }
+  [$macro_buffer findITerm A] disconnect
+  [$macro_buffer findITerm A] connect $root_net
+  dict for {name leaf} $old_leaves {
+    set net [[$leaf findITerm X] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
+  }
+  incr capture_count $index
+}
+puts "capture clock leaves: $capture_count, idle clock buffers removed: [remove_idle_clock_buffers]"
+global_connect
+
+# Macro clock lead
+# The macro's buffer is sized so that the macro leads its capture registers by 0 to the limit.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach macro $macros {
+  set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
+  set buffer [sta::find_instance [[[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst] getName]]
+  set index [lsearch $macro_buffer_sizes $capture_leaf_cell]
+  replace_cell $buffer [lindex $macro_buffer_sizes $index]
+  estimate_parasitics -placement
+  set lead [macro_lead $wrapper slow]
+  set start $lead
+  set step 0
+  while {$lead < 0.0 || $lead > $macro_lead_limit} {
+    set want [expr {$lead < 0.0 ? 1 : -1}]
+    set next [expr {$index + $want}]
+    if {($step != 0 && $want != $step) || $next < 0 || $next >= [llength $macro_buffer_sizes]} {
+      break
+    }
+    set step $want
+    set index $next
+    replace_cell $buffer [lindex $macro_buffer_sizes $index]
+    estimate_parasitics -placement
+    set lead [macro_lead $wrapper slow]
+  }
+  # One step past the limit goes back, since the limit binds and the read path has some margin.
+  if {$lead > $macro_lead_limit && $step == 1} {
+    incr index -1
+    replace_cell $buffer [lindex $macro_buffer_sizes $index]
+    estimate_parasitics -placement
+    set lead [macro_lead $wrapper slow]
+  }
+  puts [format "macro clock %s: %s, lead %.3f ns at the slow corner, %.3f with the leaf size" $wrapper \
+    [get_property [get_cells [get_full_name $buffer]] ref_name] $lead $start]
+}
+
 # Trunk nets at double width and spacing
 create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
 set trunk_count 0
@@ -109,6 +219,8 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+
+puts "idle clock buffers removed after repair: [remove_idle_clock_buffers]"
 
 # Reports
 estimate_parasitics -placement

@@ -37,18 +37,18 @@ $(FLOORPLAN_ODB): $(call hashed,$(SYNTH_NETLIST_FILES) $(FLOW_SDC) flow/floorpla
 $(SCAN_ODB): $(call hashed,$(FLOORPLAN_ODB) flow/scan_swap.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/2_scan.log flow/scan_swap.tcl
 
-$(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS) scripts/utilization.py)
+$(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/3_grid.log flow/grid.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
-$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl \
-  $(FLOW_SETTINGS) $(FLOW_SDC) scripts/utilization.py scripts/check_floorplan.py)
+$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl flow/split.tcl \
+  $(FLOW_SETTINGS) $(FLOW_SDC))
 	$(PNR_RUN) -log $(PNR_LOGS)/4_place.log flow/place.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt
 	$(MAKE) layout_check
 
-$(GROUTE_ODB): $(call hashed,$(PLACE_ODB) flow/groute.tcl $(FLOW_SETTINGS) scripts/congestion_map.py)
+$(GROUTE_ODB): $(call hashed,$(PLACE_ODB) flow/groute.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/5_groute.log flow/groute.tcl
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS_DIR)/4_place.def --congestion $(REPORTS_DIR)/5_congestion.rpt \
 	  --png $(REPORTS_DIR)/5_congestion.png | tee $(REPORTS_DIR)/5_channels.txt

@@ -8,24 +8,7 @@
 # Its nets are then held with set_dont_touch. A first tree left free was buffered again by the repair, with
 # chains of small slew buffers on every level, and the reset still took 5.3 ns (place_26).
 
-proc reset_tree_split {nodes fanout} {
-  # nodes: list of {pin x y}; returns groups of at most fanout nodes, each compact in space
-  if {[llength $nodes] <= $fanout} {
-    return [list $nodes]
-  }
-  set xs [lmap node $nodes {lindex $node 1}]
-  set ys [lmap node $nodes {lindex $node 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $nodes]
-  # Halves in multiples of the fanout, so that the leaves come out full
-  set groups [expr {([llength $nodes] + $fanout - 1) / $fanout}]
-  set half [expr {($groups / 2) * $fanout}]
-  return [concat \
-    [reset_tree_split [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-    [reset_tree_split [lrange $sorted $half end] $fanout]]
-}
+source [file join [file dirname [info script]] split.tcl]
 
 proc reset_tree_build {net_name fanout cells} {
   set block [ord::get_db_block]
@@ -54,7 +37,7 @@ proc reset_tree_build {net_name fanout cells} {
   while {[llength $nodes] > 1} {
     set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
     set next {}
-    foreach group [reset_tree_split $nodes $fanout] {
+    foreach group [split_by_place $nodes $fanout] {
       set pins [lmap node $group {lindex $node 0}]
       set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / [llength $group]}]

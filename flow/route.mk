@@ -33,7 +33,7 @@ $(ROUTE_LOGS) $(ROUTE_REPORTS):
 $(PLACE_COPY): $(call hashed,$(PLACE_ODB)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	cp $(PLACE_ODB) $@
 
-$(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl $(ROUTE_SETTINGS)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
+$(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl flow/split.tcl $(ROUTE_SETTINGS)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	$(STAGE_TIME) $(ROUTE_LOGS)/4_cts.time $(PNR_RUN) -log $(ROUTE_LOGS)/4_cts.log flow/cts.tcl
 
 $(GRT_ODB): $(call hashed,$(CTS_ODB) flow/route_global.tcl $(ROUTE_SETTINGS))

@@ -33,6 +33,10 @@ set trunk_spacing *2
 set latency_limit 3.0
 set skew_limit 0.6
 set macro_lead_limit 0.1
+set macro_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set capture_root_cell sg13g2_buf_8
+set capture_leaf_cell sg13g2_buf_4
+set capture_root_levels 2
 
 # Repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
@@ -90,17 +94,20 @@ proc load_route_stage {odb {tree_built 1}} {
 # Setup and hold at each corner, with the worst paths
 proc report_corners {stage} {
   global route_reports
+  set summary [open $route_reports/${stage}_slack.txt w]
   foreach scene [sta::scenes] {
     set corner [$scene name]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
     puts [format "%s %s: wns %.3f tns %.2f hold %.3f" $stage $corner [expr {min(0.0, $setup)}] $tns $hold]
+    puts $summary [format "%s setup %.3f hold %.3f" $corner $setup $hold]
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
       > $route_reports/${stage}_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
       > $route_reports/${stage}_hold_$corner.txt
   }
+  close $summary
 }
 
 # Clock nets that reach no sink directly, from the clock ports down
@@ -150,6 +157,63 @@ proc clock_arrival {pin clock scene} {
     return $late
   }
   return {}
+}
+
+# A placed clock buffer of its own net, fed from a given net
+proc clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Clock buffers left with nothing to drive, removed level by level; returns how many went
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# Mean clock arrival at a macro's capture registers less the arrival at its clock pin, at one corner
+proc macro_lead {wrapper corner} {
+  set capture {}
+  foreach pin [get_pins -quiet "$wrapper.g_capture*.u_capture/CLK"] {
+    set time [clock_arrival $pin clk $corner]
+    if {$time ne ""} {
+      lappend capture $time
+    }
+  }
+  set macro [clock_arrival [get_pins "$wrapper.u_macro/A_CLK"] clk $corner]
+  if {![llength $capture] || $macro eq ""} {
+    error "no clock arrival at $wrapper"
+  }
+  return [expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - $macro}]
 }
 
 # Insertion delay and skew over all sinks, macro clock pins included, and the lead of each macro
