@@ -72,22 +72,28 @@ cases:
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model
 
-# Continuous integration: the bench and its mutants, synthesis, the layout through a trial global route and the
-# clock tree, equivalence of the placed netlist, the early sign-off on the placed design, and the floorplan and scan
-# check that the place stage runs
+# The project's own scripts on good and bad inputs
+script-test:
+	$(PYTHON) -m unittest discover -s tests/scripts
+
+# Continuous integration: the model and script tests, the bench with its coverage and mutants, synthesis, the
+# layout at full size through detailed routing and the ECO stage, the early sign-off on the placed design, the
+# floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
+# equivalence of the routed netlist with the RTL
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 ci:
-	$(MAKE) model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT)
+	$(MAKE) model-test script-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
 	$(MAKE) synth
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def --out $(SIGNOFF_EARLY_OUT)
-	$(MAKE) equiv-layout
 	$(MAKE) groute
-	$(MAKE) cts
+	$(MAKE) eco
+	$(MAKE) route-gate
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
 
 # Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
 # The own checks run after the sign-off command, since the supply EM and IR scripts read its results.
@@ -97,4 +103,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 
-.PHONY: cases model-test ci signoff
+.PHONY: cases model-test script-test ci signoff

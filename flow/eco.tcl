@@ -70,7 +70,7 @@ detailed_route \
   -top_routing_layer $signal_top_layer \
   -droute_end_iter $droute_end_iteration \
   -droute_time_limit $eco_route_time_limit \
-  -output_drc $route_reports/7_eco_drc.rpt \
+  -output_drc $route_reports/7_eco_route_drc.rpt \
   -verbose 1
 puts "antenna violations: [check_antennas -report_file $route_reports/7_eco_antennas.txt]"
 
@@ -81,6 +81,9 @@ check_placement -verbose
 write_db $route_results/7_eco.odb
 write_def $route_results/7_eco.def
 write_verilog -remove_cells $fill_cells $route_results/7_eco.v
+
+# Router rules on the final wires, fill included
+detailed_route -check_only -output_drc $route_reports/7_eco_drc.rpt -verbose 1
 
 # Timing after the ECO
 if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {

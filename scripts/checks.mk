@@ -6,23 +6,27 @@ PLACED_NETLIST := $(BUILD)/pnr/results/4_place.v
 PLACED_DEF := $(BUILD)/pnr/results/4_place.def
 
 # The routed design once it exists, else the clock tree or the placed one
-LAYOUT_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
-LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/4_cts.def) $(PLACED_DEF))
+LAYOUT_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.v $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
+LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.def $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/4_cts.def) $(PLACED_DEF))
 
 .PHONY: checks scan-shift reset-xprop
 
 checks: scan-shift reset-xprop clock-report trunk-check supply-em ir-report
 
 # Scan shift and flush through every chain
-# The testbench reads the chain lengths from a fixed path under the build folder.
+# The testbench reads the chain lengths from a fixed path under the build folder, which each run writes
+# whatever its CHECKS_DIR.
 SCAN_CHAINS ?= $(BUILD)/pnr/reports/scan_chains.txt
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_LENGTHS := $(BUILD)/checks/scan_shift/chain_lengths.hex
 
 scan-shift:
 	rm -rf $(SCAN_SHIFT_DIR)
 	mkdir -p $(SCAN_SHIFT_DIR)
 	@echo "scan shift on $(LAYOUT_NETLIST)"
 	$(PYTHON) scripts/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)/chain_lengths.hex
+	mkdir -p $(dir $(SCAN_LENGTHS))
+	cmp -s $(SCAN_SHIFT_DIR)/chain_lengths.hex $(SCAN_LENGTHS) || cp $(SCAN_SHIFT_DIR)/chain_lengths.hex $(SCAN_LENGTHS)
 	printf '%s\n' $(KIT_MODELS) $(LAYOUT_NETLIST) scripts/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
 	$(MAKE) --no-print-directory sim SIM_FILES=$(SCAN_SHIFT_DIR)/files.f SIM_TOP=scan_shift_tb \
 	    2>&1 | tee $(SCAN_SHIFT_DIR)/scan_shift.log
@@ -54,7 +58,8 @@ CHECK_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 CHECK_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-LAYOUT_SPEF ?= $(wildcard $(ROUTE_DIR)/6_final.spef)
+# The extracted parasitics written beside the DEF, if any
+LAYOUT_SPEF ?= $(wildcard $(basename $(LAYOUT_DEF)).spef)
 CHECK_PNR_FLAGS ?= -exit -no_splash -threads 4
 CHECK_ENV = LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS)" DEF_FILE=$(LAYOUT_DEF) SDC_FILE=constraints/func.sdc \
             SPEF_FILE="$(LAYOUT_SPEF)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -84,3 +89,13 @@ supply-em:
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt
+
+# Router DRC violations and negative slack of the routed design that the open sign-off items don't list
+.PHONY: route-gate
+
+ROUTE_GATE_STAGE ?= 7_eco
+
+route-gate:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/route_gate.py --drc $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_drc.rpt \
+	    --slack $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_slack.txt --pending signoff/pending | tee $(CHECKS_DIR)/route_gate.txt

@@ -7,10 +7,14 @@ related_clocks = [["clk", "axil_aclk"]]
 # About 106,000 synthesized cells and 24 macros, so every tool gets twice its usual time.
 patience = 2
 
+# The routed design's folder, which a run may point elsewhere with -D route=FOLDER
+[vars]
+route = "build/route"
+
 [files]
 synth = "build/synth/woolly_srs.v"
-def = "build/route/7_eco.def"
-gds = "build/route/7_eco.gds"
+def = "$route/7_eco.def"
+gds = "$route/7_eco.gds"
 
 [[mode]]
 name = "func"
