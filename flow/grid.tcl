@@ -45,9 +45,16 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing
 
 # Spine pairs
 # VDD lies west and VSS east of each tap position, so each tap pin sits half a pair off its nominal x.
-set spine_offset [on_grid [expr {$first_tap - $spine_spacing / 2.0 - $spine_width / 2.0 - $core_llx}]]
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $spine_width -spacing $spine_spacing \
-  -pitch $tap_pitch -offset $spine_offset -number_of_straps 5 -extend_to_boundary
+# Each spine is two halves with a slit between them, since TopMetal1 wider than 30 um needs slits (the
+# first sign-off found Slt.c.TM1 on all ten whole 60 um spines).
+set half_width [expr {($spine_width - $spine_slit) / 2.0}]
+foreach {net_name side} {VDD -1 VSS 1} {
+  foreach half {0 1} {
+    set centre [expr {$first_tap + $side * ($spine_spacing / 2.0 + $half_width / 2.0 + $half * ($half_width + $spine_slit))}]
+    add_pdn_stripe -grid core_grid -layer TopMetal1 -width $half_width -nets $net_name \
+      -pitch $tap_pitch -offset [on_grid [expr {$centre - $core_llx}]] -number_of_straps 5 -extend_to_boundary
+  }
+}
 
 # One more pair over the input strip, whose rows no regular pair reaches
 set input_pair_offset [on_grid [expr {$input_strip / 2.0 - $strap_pair / 2.0 + $strap_tm1_width / 2.0}]]
@@ -55,7 +62,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing
   -pitch $tap_pitch -offset $input_pair_offset -number_of_straps 1
 
 # Core grid vias
-# Rail vias stay at most four columns wide. Full-length arrays under the Metal5 straps and full-width
+# Rail stacks stay at most four columns wide. Full-length arrays under the Metal5 straps and full-width
 # stacks under the spines walled off Metal2 to Metal4 and overflowed global routing.
 add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
@@ -72,12 +79,122 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# Rail stacks the grid generator leaves out
+# Two kinds of rail get no stack of their own at the TopMetal1 crossings. A Metal5 strap lies along the whole
+# length of the rail under it, and the generator joins the two by one via array at the end of their overlap;
+# one such rail dropped 74.6 mV at the first sign-off against 10 mV on the rails beside it (signoff_pass1).
+# And the first rail beyond a macro's halo straddles the macro grid's edge; above banks 0 and 2 that row
+# dropped 30.6 mV at the second sign-off (signoff_pass2). Each such rail now gets a copy of every stack
+# column that the next rail of its net has and it lacks, without the TopVia1 under a strap, and none where
+# the copy comes within 1 um of another Metal5 shape or TopVia1 array.
+set copied 0
+set clearance [expr {round(1.0 * $dbu)}]
+set rail_pitch [expr {round(2 * $row_height * $dbu)}]
+set rail_height [expr {round($rail_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set rails {}
+  set columns [dict create]
+  set strap_rows {}
+  set metal5_keep {}
+  set topvia_keep {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        if {[$box getDY] < 2 * $dbu} {
+          set row [expr {round(($centre - $rail_height / 2) / 10.0)}]
+          dict lappend columns $row [list [expr {([$box xMin] + [$box xMax]) / 2}] $centre $box]
+        } elseif {[[$via getTopLayer] getName] eq "TopMetal1"} {
+          lappend topvia_keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "Metal1" && [$box getDY] == $rail_height} {
+        lappend rails $box
+      } elseif {$layer eq "Metal5" && [$box getDY] == round($strap_m5_width * $dbu)} {
+        lappend strap_rows $centre
+      } elseif {$layer eq "Metal5"} {
+        lappend metal5_keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    set centre [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    set under_strap 0
+    foreach row $strap_rows {
+      if {abs($row - $centre) <= $dbu / 2} {
+        set under_strap 1
+      }
+    }
+    set own [expr {[dict exists $columns [expr {round(($centre - $rail_height / 2) / 10.0)}]] ?
+      [dict get $columns [expr {round(($centre - $rail_height / 2) / 10.0)}]] : {}}]
+    foreach step [list -$rail_pitch $rail_pitch] {
+      set key [expr {round(($centre + $step - $rail_height / 2) / 10.0)}]
+      if {![dict exists $columns $key]} {
+        continue
+      }
+      # The neighbour's vias by column
+      set stacks [dict create]
+      foreach item [dict get $columns $key] {
+        dict lappend stacks [lindex $item 0] [lindex $item 2]
+      }
+      dict for {x boxes} $stacks {
+        if {$x < [$rail xMin] || $x > [$rail xMax]} {
+          continue
+        }
+        set blocked 0
+        foreach item $own {
+          set box [lindex $item 2]
+          if {[$box xMax] + $clearance > [lindex [lsort -integer [lmap b $boxes {$b xMin}]] 0] &&
+              [$box xMin] - $clearance < [lindex [lsort -integer -decreasing [lmap b $boxes {$b xMax}]] 0]} {
+            set blocked 1
+          }
+        }
+        set copies {}
+        foreach box $boxes {
+          set via [$box getBlockVia]
+          if {$under_strap && [[$via getTopLayer] getName] eq "TopMetal1"} {
+            continue
+          }
+          set y1 [expr {[$box yMin] - $step - $clearance}]
+          set y2 [expr {[$box yMax] - $step + $clearance}]
+          set top [[$via getTopLayer] getName]
+          if {$top in {Metal5 TopMetal1}} {
+            foreach area [expr {$top eq "Metal5" ? $metal5_keep : [concat $metal5_keep $topvia_keep]}] {
+              lassign $area ax1 ay1 ax2 ay2
+              if {$ax2 > [$box xMin] - $clearance && $ax1 < [$box xMax] + $clearance && $ay2 > $y1 && $ay1 < $y2} {
+                set blocked 1
+              }
+            }
+          }
+          lappend copies [list $via [expr {([$box yMin] + [$box yMax]) / 2 - $step}]]
+        }
+        if {$blocked || ![llength $copies]} {
+          continue
+        }
+        foreach copy $copies {
+          lappend own [list $x [lindex $copy 1] [odb::dbSBox_create $swire [lindex $copy 0] $x [lindex $copy 1] STRIPE]]
+        }
+        incr copied
+      }
+    }
+  }
+}
+puts "rail stack columns copied: $copied"
+
 # TopVia1 clashes beside the banks
 # The spine at W/2 overlaps the west column of banks by 16 um. The macro grid's Metal5 strap takes a via
 # array the whole width of the spine, and the rails in the halo rows west of the macro have their own via
 # stacks up to the same spine, so the two TopVia1 arrays overlapped (88 cut short and cut spacing
-# violations on route_05). The rail stacks lose their TopVia1 wherever they come within 1 um of a strap's
-# array, because each rail is also fed at every other TopMetal1 strap.
+# violations on route_05). The rail stacks lose their TopVia1 wherever they come within 1 um of a macro
+# strap's array, because each rail is also fed at every other TopMetal1 strap.
 set clearance [expr {round(1.0 * $dbu)}]
 set removed 0
 foreach net_name {VDD VSS} {
@@ -94,7 +211,7 @@ foreach net_name {VDD VSS} {
       }
       if {[$box getDY] < 2 * $dbu} {
         lappend stacks $box
-      } else {
+      } elseif {[$box getDY] >= round(($macro_m5_width - 0.01) * $dbu)} {
         lappend arrays $box
       }
     }
