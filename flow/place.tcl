@@ -23,9 +23,34 @@ global_connect
 # Reset trees ahead of the repair
 source [file join [file dirname [info script]] reset_tree.tcl]
 
+# Port buffers
+# Every port meets a buffer of its own. buffer_ports leaves out the clocks, which get the trees' roots, and
+# the inputs under case analysis, which get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port $case_ports {
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+# The repairs took six of the scan_out buffers out again (signoff_pass2), so the port buffers are held.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [sta::find_instance [[$iterm getInst] getName]]
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers held: $port_buffers"
+
 # Repair and legalize
+# The nets of the case-analysis ports are repaired too, since the test modes time them.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

@@ -70,6 +70,13 @@ foreach synchronizer $reset_tree_synchronizers {
   set net [[$inst findITerm X] getNet]
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads > $reset_tree_min_loads} {
-    reset_tree_build [$net getName] $reset_tree_fanout $reset_tree_cells
+    # A strong root beside the synchronizer's bypass mux, which alone gave the root net 1.9 ns of slew
+    set root [insert_buffer -buffer_cell [lindex $reset_tree_cells end] -net [get_nets [$net getName]] \
+      -buffer_name ${synchronizer}_reset_root -net_name ${synchronizer}_reset]
+    if {[catch {$root getName} root_name]} {
+      set root_name [get_full_name $root]
+    }
+    reset_tree_build [get_full_name [get_nets -of_objects [get_pins $root_name/X]]] $reset_tree_fanout $reset_tree_cells
+    set_dont_touch [get_nets -of_objects [get_pins $root_name/A]]
   }
 }

@@ -65,20 +65,23 @@ set max_routing_layer Metal5
 # Power grid
 # Sizing at 1.25 x peak (0.33 A a rail, busiest tap 80 mA), each item at 60% of its LEF DC limit:
 #   spine: 80 mA / 9 mA/um = 8.9 um, but the static drop sets the width. A tap feeding its spine from one
-#     end drops I x 0.021 ohm/sq x 1960 um / (2 w), which is 19 mV (1.6%) at 55 mA and w = 60 um.
+#     end drops I x 0.021 ohm/sq x 1960 um / (2 w), which is 19 mV (1.6%) at 55 mA and w = 60 um. The 60 um
+#     are two 28 um halves and a 4 um slit, since TopMetal1 over 30 um wide needs slits.
 #   Metal5 strap over rows: a 300 um half span of a 75.6 um strip draws 1.3 mA, 1.3 / 1.2 = 1.1 um, so 2.4 um
-#   Metal5 strap over a bank (10 mA at 1.25 x peak): three straps a net over 137 um, 3 um each carry 11 mA
+#   Metal5 strap over a bank: the strap nearest a feed carried 4.3 mA at 1.25 x peak at the first sign-off,
+#     against 3.6 mA for 3 um, so 4 um
 #   Via4 (0.24 mA a cut): a 3 um strap over a 4.42 um macro pin holds over 20 cuts, 20 pins a net a bank
 #   TopVia1 (0.84 mA a cut): a 60 um spine over a 2.4 um strap holds over 80 cuts
 # The regular TopMetal1 pairs sit a quarter tap pitch apart, which leaves room for spines up to 64 um.
 set rail_width 0.44
 set spine_width 60.0
 set spine_spacing 4.0
+set spine_slit 4.0
 set strap_tm1_width 4.0
 set strap_tm1_spacing 4.0
 set strap_m5_width 2.4
 set strap_m5_pitch 75.6
-set macro_m5_width 3.0
+set macro_m5_width 4.0
 set macro_m5_pitch 48.0
 set tap_pin_depth 10.0
 set tap_fractions {0.1 0.3 0.5 0.7 0.9}
@@ -104,12 +107,17 @@ set place_timing_driven 1
 set setup_margin 0.0
 set capture_pattern {*u_capture}
 
+# Port buffers
+set case_ports {scan_mode scan_en}
+set port_buffer_cell sg13g2_buf_4
+
 # Reset trees
-# Liberty's fanout limit is 8. Leaves drive reset pins close by; the upper levels drive longer wires.
+# Liberty's fanout limit is 8. With buf_2 leaves and buf_4 above them the repair warned that switching
+# neighbours could flip the reset nets by 0.78 of the supply, so every level is a size stronger.
 set reset_tree_synchronizers {u_core_reset u_axil_reset u_jtag_reset}
 set reset_tree_min_loads 64
 set reset_tree_fanout 8
-set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 
 # Trial global route
 set groute_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
