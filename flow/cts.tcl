@@ -96,11 +96,11 @@ foreach macro $macros {
 # which reach them 0.2 ns apart, so no single macro clock can lead all of them by the 0.1 ns allowed
 # (route_06 and route_07 missed the read path by 0.09 and 0.18 ns). Each macro now gets a small tree of its
 # own: a root buffer on the least loaded branch some levels above its capture registers, leaf buffers of up
-# to eight registers each, and the macro's buffer beside them. Emptied leaf buffers are removed. The root's
-# wires run half a macro's width, so it hangs a level higher than the old leaves' parents did, which
-# brings the registers back to the tree's latency (one level less left them 0.2 ns late, clk skew 0.55 ns).
+# to eight registers each, and the macro's buffer beside them. Emptied leaf buffers are removed. The root
+# starts two levels above the old leaves, and its level and size are then chosen by timing.
 set db [ord::get_db]
 set capture_count 0
+set capture_feeds [dict create]
 foreach macro $macros {
   set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
   set macro_buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
@@ -113,24 +113,27 @@ foreach macro $macros {
     lappend nodes [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  set feed {}
+  # The least loaded net at each level above the old leaves' parents, one to three levels up
+  set levels [dict create]
   dict for {name leaf} $old_leaves {
     set net [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < $capture_root_levels && $net ne ""} {incr level} {
+    for {set level 1} {$level <= 3} {incr level} {
       set upper [$net getFirstOutput]
       if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
-        set net ""
-      } else {
-        set net [[[$upper getInst] findITerm A] getNet]
+        break
+      }
+      set net [[[$upper getInst] findITerm A] getNet]
+      if {![dict exists $levels $level] ||
+          [llength [$net getITerms]] < [llength [[$block findNet [dict get $levels $level]] getITerms]]} {
+        dict set levels $level [$net getName]
       }
     }
-    if {$net ne "" && ($feed eq "" || [llength [$net getITerms]] < [llength [$feed getITerms]])} {
-      set feed $net
-    }
   }
-  if {$feed eq ""} {
-    error "no tree buffer above the capture registers of $wrapper"
+  if {![dict exists $levels $capture_root_levels]} {
+    error "no tree buffer $capture_root_levels levels above the capture registers of $wrapper"
   }
+  dict set capture_feeds $wrapper [dict values $levels]
+  set feed [$block findNet [dict get $levels $capture_root_levels]]
   set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / [llength $nodes]}]
   set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / [llength $nodes]}]
   set root [clock_buffer $capture_root_cell ${wrapper}.capture_clock_root $x $y $feed]
@@ -160,6 +163,52 @@ foreach macro $macros {
 }
 puts "capture clock leaves: $capture_count, idle clock buffers removed: [remove_idle_clock_buffers]"
 global_connect
+
+# Capture tree latency
+# With the root at a fixed level some capture trees came 0.2 ns early and others 0.2 ns late, and clk skew
+# rose to 0.61 ns after routing (route_11). Each root is now hung on the level and given the size that bring
+# its registers nearest the mean arrival of the other registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set others {}
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[incr count] % 16 || [string match *g_capture* [get_full_name $pin]]} {
+    continue
+  }
+  set time [clock_arrival $pin clk slow]
+  if {$time ne ""} {
+    lappend others $time
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+dict for {wrapper feeds} $capture_feeds {
+  set root [$block findInst ${wrapper}.capture_clock_root]
+  set root_sta [sta::find_instance [$root getName]]
+  set best {}
+  foreach feed_name $feeds {
+    set feed [$block findNet $feed_name]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $feed
+    foreach size $capture_root_sizes {
+      replace_cell $root_sta $size
+      estimate_parasitics -placement
+      set error [expr {abs([capture_arrival $wrapper slow] - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $feed_name $size]
+      }
+    }
+  }
+  lassign $best error feed_name size
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect [$block findNet $feed_name]
+  replace_cell $root_sta $size
+  puts [format "capture root %s: %s on %s, %.3f ns from the mean %.3f ns" $wrapper $size $feed_name $error $target]
+}
+estimate_parasitics -placement
 
 # Macro clock lead
 # The macro's buffer is sized so that the macro leads its capture registers by 0 to the limit.
@@ -213,9 +262,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners 4_cts_unrepaired
 
-# Repair
+# Repair in the functional mode
+# The test modes are repaired after this, each in a session of its own (flow/repair_mode.tcl). From here on
+# setup repair leaves out its last gasp, which changes the clock tree to close near misses, so that the tree
+# stays as built. route_10 had 0.30 ns of clk skew after the tree; route_11 and route_12, whose mode repairs
+# ran with the last gasp and with all cells sized at once, had 0.46 to 0.49 ns, and 0.61 and 0.79 ns after
+# routing.
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
@@ -224,9 +278,8 @@ puts "idle clock buffers removed after repair: [remove_idle_clock_buffers]"
 
 # Reports
 estimate_parasitics -placement
-report_corners 4_cts
-report_clock_tree 4_cts
+report_corners 4_1_tree
+report_clock_tree 4_1_tree
 report_design_area
 
-write_db $route_results/4_cts.odb
-write_def $route_results/4_cts.def
+write_db $route_results/4_1_tree.odb

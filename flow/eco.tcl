@@ -1,7 +1,14 @@
-# Timing ECO on the routed design, rerouting only the nets that change
+# Timing ECO on the routed design in one mode, rerouting only the nets that change
+# Each mode gets a session of its own, func, mbist and shift, for the reason given in flow/repair_mode.tcl.
+# Setup repair takes no buffers out and changes only the cells of failing paths, so that the other modes'
+# repairs stay. The last session (ECO_LAST) places fill and writes the final files and reports.
 
 source [file join [file dirname [info script]] route_settings.tcl]
-load_route_stage $route_results/6_final.odb
+set mode $::env(ECO_MODE)
+set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
+set sdc_file $constraints_dir/$mode.sdc
+set stage [file rootname [file tail $::env(ECO_OUT)]]
+load_route_stage $::env(ECO_IN)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_thread_count $route_threads
@@ -10,14 +17,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Parasitics of the routed wires, or of the global routes where extraction was refused
-if {[file exists $route_results/6_final.spef]} {
-  foreach corner $corners {
-    read_spef -corner $corner $route_results/6_final.spef
-  }
-} else {
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "extraction refused, timing from the global routes: $message"
   estimate_parasitics -global_routing
 }
-report_corners 7_eco_before
+report_corners ${stage}_before
 
 # Cells as they stand before the repair
 remove_fillers
@@ -28,9 +32,19 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set hold_margin [expr {$mode eq "func" ? $eco_hold_margin : $test_hold_margin}]
+switch -- $mode {
+  func {
+    repair_design
+  }
+  default {
+    repair_design -case_ports
+  }
+}
+if {$mode ne "shift"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -few_cells -skip_last_gasp
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize with the unchanged cells held, so only new and resized cells move
 set held {}
@@ -64,36 +78,44 @@ foreach net [$block getNets] {
   }
 }
 puts "nets routed again: $touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $route_reports/7_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $route_reports/${stage}_congestion.rpt
 detailed_route \
   -bottom_routing_layer $signal_bottom_layer \
   -top_routing_layer $signal_top_layer \
   -droute_end_iter $droute_end_iteration \
   -droute_time_limit $eco_route_time_limit \
-  -output_drc $route_reports/7_eco_route_drc.rpt \
+  -output_drc $route_reports/${stage}_route_drc.rpt \
   -verbose 1
-puts "antenna violations: [check_antennas -report_file $route_reports/7_eco_antennas.txt]"
+puts "antenna violations: [check_antennas -report_file $route_reports/${stage}_antennas.txt]"
+
+if {!$last} {
+  write_db $::env(ECO_OUT)
+  return
+}
 
 # Fill and final files
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_db $route_results/7_eco.odb
-write_def $route_results/7_eco.def
-write_verilog -remove_cells $fill_cells $route_results/7_eco.v
+write_db $::env(ECO_OUT)
+write_def [file rootname $::env(ECO_OUT)].def
+write_verilog -remove_cells $fill_cells [file rootname $::env(ECO_OUT)].v
 
 # Router rules on the final wires, fill included
-detailed_route -check_only -output_drc $route_reports/7_eco_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $route_reports/${stage}_drc.rpt -verbose 1
 
-# Timing after the ECO
+# Timing after the ECO, every mode
+set sdc_file $constraints_dir/func.sdc
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
   puts "extraction refused, timing from the global routes: $message"
   estimate_parasitics -global_routing
 } else {
-  write_spef $route_results/7_eco.spef
+  write_spef [file rootname $::env(ECO_OUT)].spef
   foreach corner $corners {
-    read_spef -corner $corner $route_results/7_eco.spef
+    read_spef -corner $corner [file rootname $::env(ECO_OUT)].spef
   }
 }
-report_corners 7_eco
-report_clock_tree 7_eco
+report_corners $stage 1
+report_clock_tree $stage

@@ -17,7 +17,7 @@ FINAL_GDS = $(ROUTE_DIR)/6_final.gds
 ECO_ODB = $(ROUTE_DIR)/7_eco.odb
 ECO_GDS = $(ROUTE_DIR)/7_eco.gds
 
-.PHONY: cts route_global route finish gds eco clean_route
+.PHONY: cts route_global route finish gds eco route_picture clean_route
 
 cts: $(CTS_ODB)
 route_global: $(GRT_ODB)
@@ -33,8 +33,20 @@ $(ROUTE_LOGS) $(ROUTE_REPORTS):
 $(PLACE_COPY): $(call hashed,$(PLACE_ODB)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	cp $(PLACE_ODB) $@
 
-$(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl flow/split.tcl $(ROUTE_SETTINGS)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
-	$(STAGE_TIME) $(ROUTE_LOGS)/4_cts.time $(PNR_RUN) -log $(ROUTE_LOGS)/4_cts.log flow/cts.tcl
+# The tree with the functional repair, then a repair in each mode in a session of its own:
+# $(call repair_mode,MODE,IN,OUT,SETTINGS)
+MODE_CONSTRAINTS = constraints/mbist.sdc constraints/shift.sdc
+repair_mode = REPAIR_MODE=$(1) REPAIR_IN=$(ROUTE_DIR)/$(2).odb REPAIR_OUT=$(ROUTE_DIR)/$(3).odb $(4) \
+  $(STAGE_TIME) $(ROUTE_LOGS)/$(3).time $(PNR_RUN) -log $(ROUTE_LOGS)/$(3).log flow/repair_mode.tcl
+
+$(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl flow/split.tcl flow/repair_mode.tcl $(ROUTE_SETTINGS) \
+  $(MODE_CONSTRAINTS)) | $(ROUTE_LOGS) $(ROUTE_REPORTS)
+	$(STAGE_TIME) $(ROUTE_LOGS)/4_1_tree.time $(PNR_RUN) -log $(ROUTE_LOGS)/4_1_tree.log flow/cts.tcl
+	$(call repair_mode,mbist,4_1_tree,4_2_mbist)
+	$(call repair_mode,shift,4_2_mbist,4_3_shift)
+	$(call repair_mode,func,4_3_shift,4_4_func)
+	$(call repair_mode,mbist,4_4_func,4_5_mbist_hold,REPAIR_HOLD_ONLY=1)
+	$(call repair_mode,shift,4_5_mbist_hold,4_cts,REPAIR_HOLD_ONLY=1 REPAIR_LAST=1)
 
 $(GRT_ODB): $(call hashed,$(CTS_ODB) flow/route_global.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/5_1_grt.time $(PNR_RUN) -log $(ROUTE_LOGS)/5_1_grt.log flow/route_global.tcl
@@ -50,13 +62,25 @@ $(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
 	  -rd def_file=$(ROUTE_DIR)/6_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/6_gds.log
 
-$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl $(ROUTE_SETTINGS))
-	$(STAGE_TIME) $(ROUTE_LOGS)/7_eco.time $(PNR_RUN) -log $(ROUTE_LOGS)/7_eco.log flow/eco.tcl
+# ECO rounds in each mode, each in a session of its own: $(call eco_round,MODE,IN,OUT,SETTINGS)
+eco_round = ECO_MODE=$(1) ECO_IN=$(ROUTE_DIR)/$(2).odb ECO_OUT=$(ROUTE_DIR)/$(3).odb $(4) \
+  $(STAGE_TIME) $(ROUTE_LOGS)/$(3).time $(PNR_RUN) -log $(ROUTE_LOGS)/$(3).log flow/eco.tcl
+
+$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
+	$(call eco_round,func,6_final,7_1_func)
+	$(call eco_round,mbist,7_1_func,7_2_mbist)
+	$(call eco_round,shift,7_2_mbist,7_eco,ECO_LAST=1)
 
 $(ECO_GDS): $(call hashed,$(ECO_ODB) flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py \
 	  -rd def_file=$(ROUTE_DIR)/7_eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/7_gds.log
+
+# Picture of the routed die
+route_picture: $(ECO_ODB)
+	PICTURE_STAGE=7_eco RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash -log $(ROUTE_LOGS)/picture.log flow/picture.tcl
+	magick $(ROUTE_REPORTS)/7_eco_layout.png -resize 1200x -colors 64 -strip $(ROUTE_REPORTS)/7_eco_layout_small.png
 
 clean_route:
 	rm -rf $(ROUTE_DIR)

@@ -21,13 +21,15 @@ report_clock_tree 5_1_grt
 # Repair on the routes
 # Only the nets that the repair touches are routed again.
 global_route -start_incremental
+# Functional mode only, and only the cells of failing paths, so that the test modes' repairs stay
+# (flow/repair_mode.tcl).
 repair_design
-repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal -few_cells -skip_last_gasp
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_corners 5_1_grt_repaired
+report_corners 5_1_grt_repaired 1
 
 # Antennas before the detailed route
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

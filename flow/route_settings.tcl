@@ -9,6 +9,8 @@ set route_results $route_dir
 set route_reports $route_dir/reports
 file mkdir $route_results $route_reports
 
+set constraints_dir [file dirname $sdc_file]
+
 # Corners
 # Setup and hold are repaired at both corners, so every stage after placement loads the two.
 set corners {slow fast}
@@ -37,12 +39,17 @@ set macro_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 set capture_root_cell sg13g2_buf_8
 set capture_leaf_cell sg13g2_buf_4
 set capture_root_levels 2
+set capture_root_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 set hold_buffer_percent 30
+# The test modes' hold paths, a few dozen to the BIST ports and scan_out, lost up to 0.19 ns from the tree
+# to the global routes, where only the functional mode is repaired again, and sign-off read them 0.11 ns
+# worse than the flow did (route_10, signoff_pass2), so they get more in hand.
+set test_hold_margin 0.4
 
 # Global route
 # Metal2 carries most pin access, so it is cut hardest, and the upper layers keep most of their tracks.
@@ -92,22 +99,36 @@ proc load_route_stage {odb {tree_built 1}} {
 }
 
 # Setup and hold at each corner, with the worst paths
-proc report_corners {stage} {
-  global route_reports
+# The summary file holds a line a corner of the functional mode and, with test_modes set, a line a mode
+# and corner of the test modes, whose SDCs are read in turn before the functional one comes back.
+proc report_corners {stage {test_modes 0}} {
+  global route_reports constraints_dir sdc_file
   set summary [open $route_reports/${stage}_slack.txt w]
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-    puts [format "%s %s: wns %.3f tns %.2f hold %.3f" $stage $corner [expr {min(0.0, $setup)}] $tns $hold]
-    puts $summary [format "%s setup %.3f hold %.3f" $corner $setup $hold]
-    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
-      > $route_reports/${stage}_setup_$corner.txt
-    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
-      > $route_reports/${stage}_hold_$corner.txt
+  set modes [expr {$test_modes ? {func mbist shift} : {func}}]
+  foreach mode $modes {
+    if {$mode ne "func"} {
+      read_sdc $constraints_dir/$mode.sdc
+      set_propagated_clock [all_clocks]
+    }
+    set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+      set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+      puts [format "%s %s%s: wns %.3f tns %.2f hold %.3f" $stage $prefix $corner [expr {min(0.0, $setup)}] $tns $hold]
+      puts $summary [format "%s%s setup %.3f hold %.3f" $prefix $corner $setup $hold]
+      report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        > $route_reports/${stage}_${prefix}setup_$corner.txt
+      report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+        > $route_reports/${stage}_${prefix}hold_$corner.txt
+    }
   }
   close $summary
+  if {$test_modes} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Clock nets that reach no sink directly, from the clock ports down
@@ -200,8 +221,8 @@ proc remove_idle_clock_buffers {} {
   return $removed
 }
 
-# Mean clock arrival at a macro's capture registers less the arrival at its clock pin, at one corner
-proc macro_lead {wrapper corner} {
+# Mean clock arrival at a macro's capture registers, at one corner
+proc capture_arrival {wrapper corner} {
   set capture {}
   foreach pin [get_pins -quiet "$wrapper.g_capture*.u_capture/CLK"] {
     set time [clock_arrival $pin clk $corner]
@@ -209,11 +230,19 @@ proc macro_lead {wrapper corner} {
       lappend capture $time
     }
   }
+  if {![llength $capture]} {
+    error "no clock arrival at the capture registers of $wrapper"
+  }
+  return [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+}
+
+# Mean clock arrival at a macro's capture registers less the arrival at its clock pin, at one corner
+proc macro_lead {wrapper corner} {
   set macro [clock_arrival [get_pins "$wrapper.u_macro/A_CLK"] clk $corner]
-  if {![llength $capture] || $macro eq ""} {
+  if {$macro eq ""} {
     error "no clock arrival at $wrapper"
   }
-  return [expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - $macro}]
+  return [expr {[capture_arrival $wrapper $corner] - $macro}]
 }
 
 # Insertion delay and skew over all sinks, macro clock pins included, and the lead of each macro
