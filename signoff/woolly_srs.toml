@@ -16,6 +16,11 @@ synth = "build/synth/woolly_srs.v"
 def = "$route/7_eco.def"
 gds = "$route/7_eco.gds"
 
+# With the kit's extra DRC rules the first full run's DRC took 2 hours 6 minutes on this 6 mm2 die. They are
+# left out, as a release run leaves them out for a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -57,6 +62,23 @@ reason = "MBIST select and start are levels from jtag_tck, synchronized into clk
 scheme = "synchroniser"
 from = ["u_mbist.mbist_done*", "u_mbist.mbist_fail*"]
 reason = "MBIST done, fail and fail map are levels from clk, synchronized into jtag_tck inside srs_tap, and the map is stable while done is high"
+
+# Inputs and outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access completes with OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+         "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 15:12 of pixels 1 and 3 are ignored, and no header field lies in them (pixels 0 and 2 keep theirs for the header's frame index and tile tag)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
