@@ -210,6 +210,11 @@ dict for {wrapper feeds} $capture_feeds {
 }
 estimate_parasitics -placement
 
+# Even out the trees
+# With the capture trees in, clk skew was 0.46 ns after the tree and 0.64 ns after routing (route_13).
+repair_clock_tree -max_skew $cts_max_skew
+estimate_parasitics -placement
+
 # Macro clock lead
 # The macro's buffer is sized so that the macro leads its capture registers by 0 to the limit.
 set_propagated_clock [all_clocks]

@@ -16,11 +16,20 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics of the routed wires, or of the global routes where extraction was refused
-if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
-  puts "extraction refused, timing from the global routes: $message"
-  estimate_parasitics -global_routing
+# Parasitics of the routed wires for both corners, or of the global routes where extraction was refused
+proc read_routed_parasitics {spef} {
+  global rc_rules corners
+  if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+    puts "extraction refused, timing from the global routes: $message"
+    estimate_parasitics -global_routing
+    return
+  }
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
+read_routed_parasitics $route_reports/${stage}_before.spef
 report_corners ${stage}_before
 
 # Cells as they stand before the repair
@@ -90,32 +99,23 @@ puts "antenna violations: [check_antennas -report_file $route_reports/${stage}_a
 
 if {!$last} {
   write_db $::env(ECO_OUT)
-  return
-}
-
-# Fill and final files
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $::env(ECO_OUT)
-write_def [file rootname $::env(ECO_OUT)].def
-write_verilog -remove_cells $fill_cells [file rootname $::env(ECO_OUT)].v
-
-# Router rules on the final wires, fill included
-detailed_route -check_only -output_drc $route_reports/${stage}_drc.rpt -verbose 1
-
-# Timing after the ECO, every mode
-set sdc_file $constraints_dir/func.sdc
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
-  puts "extraction refused, timing from the global routes: $message"
-  estimate_parasitics -global_routing
 } else {
-  write_spef [file rootname $::env(ECO_OUT)].spef
-  foreach corner $corners {
-    read_spef -corner $corner [file rootname $::env(ECO_OUT)].spef
-  }
+  # Fill and final files
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_db $::env(ECO_OUT)
+  write_def [file rootname $::env(ECO_OUT)].def
+  write_verilog -remove_cells $fill_cells [file rootname $::env(ECO_OUT)].v
+
+  # Router rules on the final wires, fill included
+  detailed_route -check_only -output_drc $route_reports/${stage}_drc.rpt -verbose 1
+
+  # Timing after the ECO, every mode
+  set sdc_file $constraints_dir/func.sdc
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_routed_parasitics [file rootname $::env(ECO_OUT)].spef
+  report_corners $stage 1
+  report_clock_tree $stage
 }
-report_corners $stage 1
-report_clock_tree $stage
