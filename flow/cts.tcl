@@ -96,11 +96,12 @@ foreach macro $macros {
 # which reach them 0.2 ns apart, so no single macro clock can lead all of them by the 0.1 ns allowed
 # (route_06 and route_07 missed the read path by 0.09 and 0.18 ns). Each macro now gets a small tree of its
 # own: a root buffer on the least loaded branch some levels above its capture registers, leaf buffers of up
-# to eight registers each, and the macro's buffer beside them. Emptied leaf buffers are removed. The root
-# starts two levels above the old leaves, and its level and size are then chosen by timing.
+# to eight registers each, and the macro's buffer beside them. Emptied leaf buffers are removed. The root's
+# wires run half a macro's width, so it hangs two levels above the old leaves (one level less left the
+# registers 0.2 ns late, clk skew 0.55 ns). Choosing its level and size by placement timing did not hold
+# after routing (clk skew 0.64 and 0.67 ns on route_13 and route_14).
 set db [ord::get_db]
 set capture_count 0
-set capture_feeds [dict create]
 foreach macro $macros {
   set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
   set macro_buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
@@ -132,7 +133,6 @@ foreach macro $macros {
   if {![dict exists $levels $capture_root_levels]} {
     error "no tree buffer $capture_root_levels levels above the capture registers of $wrapper"
   }
-  dict set capture_feeds $wrapper [dict values $levels]
   set feed [$block findNet [dict get $levels $capture_root_levels]]
   set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / [llength $nodes]}]
   set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / [llength $nodes]}]
@@ -163,57 +163,6 @@ foreach macro $macros {
 }
 puts "capture clock leaves: $capture_count, idle clock buffers removed: [remove_idle_clock_buffers]"
 global_connect
-
-# Capture tree latency
-# With the root at a fixed level some capture trees came 0.2 ns early and others 0.2 ns late, and clk skew
-# rose to 0.61 ns after routing (route_11). Each root is now hung on the level and given the size that bring
-# its registers nearest the mean arrival of the other registers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set others {}
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {[incr count] % 16 || [string match *g_capture* [get_full_name $pin]]} {
-    continue
-  }
-  set time [clock_arrival $pin clk slow]
-  if {$time ne ""} {
-    lappend others $time
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
-dict for {wrapper feeds} $capture_feeds {
-  set root [$block findInst ${wrapper}.capture_clock_root]
-  set root_sta [sta::find_instance [$root getName]]
-  set best {}
-  foreach feed_name $feeds {
-    set feed [$block findNet $feed_name]
-    if {$feed eq "NULL"} {
-      continue
-    }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $feed
-    foreach size $capture_root_sizes {
-      replace_cell $root_sta $size
-      estimate_parasitics -placement
-      set error [expr {abs([capture_arrival $wrapper slow] - $target)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $feed_name $size]
-      }
-    }
-  }
-  lassign $best error feed_name size
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect [$block findNet $feed_name]
-  replace_cell $root_sta $size
-  puts [format "capture root %s: %s on %s, %.3f ns from the mean %.3f ns" $wrapper $size $feed_name $error $target]
-}
-estimate_parasitics -placement
-
-# Even out the trees
-# With the capture trees in, clk skew was 0.46 ns after the tree and 0.64 ns after routing (route_13).
-repair_clock_tree -max_skew $cts_max_skew
-estimate_parasitics -placement
 
 # Macro clock lead
 # The macro's buffer is sized so that the macro leads its capture registers by 0 to the limit.
@@ -268,13 +217,9 @@ estimate_parasitics -placement
 report_corners 4_cts_unrepaired
 
 # Repair in the functional mode
-# The test modes are repaired after this, each in a session of its own (flow/repair_mode.tcl). From here on
-# setup repair leaves out its last gasp, which changes the clock tree to close near misses, so that the tree
-# stays as built. route_10 had 0.30 ns of clk skew after the tree; route_11 and route_12, whose mode repairs
-# ran with the last gasp and with all cells sized at once, had 0.46 to 0.49 ns, and 0.61 and 0.79 ns after
-# routing.
+# The test modes are repaired after this, each in a session of its own (flow/repair_mode.tcl).
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

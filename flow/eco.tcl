@@ -1,5 +1,5 @@
 # Timing ECO on the routed design in one mode, rerouting only the nets that change
-# Each mode gets a session of its own, func, mbist and shift, for the reason given in flow/repair_mode.tcl.
+# Each mode gets a session of its own, for the reason given in flow/repair_mode.tcl.
 # Setup repair takes no buffers out and changes only the cells of failing paths, so that the other modes'
 # repairs stay. The last session (ECO_LAST) places fill and writes the final files and reports.
 
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-set hold_margin [expr {$mode eq "func" ? $eco_hold_margin : $test_hold_margin}]
+set hold_margin [expr {$mode eq "mbist" ? $test_hold_margin : $eco_hold_margin}]
 switch -- $mode {
   func {
     repair_design
@@ -51,7 +51,7 @@ switch -- $mode {
   }
 }
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -few_cells -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -few_cells
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

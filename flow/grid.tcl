@@ -91,14 +91,33 @@ set copied 0
 set clearance [expr {round(1.0 * $dbu)}]
 set rail_pitch [expr {round(2 * $row_height * $dbu)}]
 set rail_height [expr {round($rail_width * $dbu)}]
+# Metal5 shapes and TopVia1 arrays of both nets, and TopMetal1 shapes by net
+set metal5_keep {}
+set topvia_keep {}
+set topmetal [dict create]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$box getDY] >= 2 * $dbu && [[$via getTopLayer] getName] eq "TopMetal1"} {
+          lappend topvia_keep $area
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box getDY] != round($strap_m5_width * $dbu)} {
+        lappend metal5_keep $area
+      } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        dict lappend topmetal $net_name $area
+      }
+    }
+  }
+}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set rails {}
   set columns [dict create]
   set strap_rows {}
-  set metal5_keep {}
-  set topvia_keep {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       set centre [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -110,8 +129,6 @@ foreach net_name {VDD VSS} {
         if {[$box getDY] < 2 * $dbu} {
           set row [expr {round(($centre - $rail_height / 2) / 10.0)}]
           dict lappend columns $row [list [expr {([$box xMin] + [$box xMax]) / 2}] $centre $box]
-        } elseif {[[$via getTopLayer] getName] eq "TopMetal1"} {
-          lappend topvia_keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         continue
       }
@@ -120,8 +137,6 @@ foreach net_name {VDD VSS} {
         lappend rails $box
       } elseif {$layer eq "Metal5" && [$box getDY] == round($strap_m5_width * $dbu)} {
         lappend strap_rows $centre
-      } elseif {$layer eq "Metal5"} {
-        lappend metal5_keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -166,6 +181,19 @@ foreach net_name {VDD VSS} {
           set y1 [expr {[$box yMin] - $step - $clearance}]
           set y2 [expr {[$box yMax] - $step + $clearance}]
           set top [[$via getTopLayer] getName]
+          if {$top eq "TopMetal1"} {
+            # A stack to TopMetal1 only where a TopMetal1 shape of the net covers it
+            set covered 0
+            foreach area [dict get $topmetal $net_name] {
+              lassign $area ax1 ay1 ax2 ay2
+              if {$ax1 <= [$box xMin] && $ax2 >= [$box xMax] && $ay1 <= [$box yMin] - $step && $ay2 >= [$box yMax] - $step} {
+                set covered 1
+              }
+            }
+            if {!$covered} {
+              set blocked 1
+            }
+          }
           if {$top in {Metal5 TopMetal1}} {
             foreach area [expr {$top eq "Metal5" ? $metal5_keep : [concat $metal5_keep $topvia_keep]}] {
               lassign $area ax1 ay1 ax2 ay2
@@ -193,19 +221,25 @@ puts "rail stack columns copied: $copied"
 # The spine at W/2 overlaps the west column of banks by 16 um. The macro grid's Metal5 strap takes a via
 # array the whole width of the spine, and the rails in the halo rows west of the macro have their own via
 # stacks up to the same spine, so the two TopVia1 arrays overlapped (88 cut short and cut spacing
-# violations on route_05). The rail stacks lose their TopVia1 wherever they come within 1 um of a macro
-# strap's array, because each rail is also fed at every other TopMetal1 strap.
+# violations on route_05). The rail stacks that come within 1 um of a macro strap's array are taken out
+# whole, because each rail is also fed at every other TopMetal1 strap. Taking out the TopVia1 alone left
+# the stack's Metal5 pad 0.1 um from the strap (a Metal5 spacing violation on route_16).
 set clearance [expr {round(1.0 * $dbu)}]
 set removed 0
 foreach net_name {VDD VSS} {
   set arrays {}
   set stacks {}
+  set lower [dict create]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
         continue
       }
       set via [$box getBlockVia]
+      if {[[$via getTopLayer] getName] ne "TopMetal1" && [$box getDY] < 2 * $dbu} {
+        dict lappend lower [expr {round(([$box yMin] + [$box yMax]) / 200.0)}] $box
+        continue
+      }
       if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
         continue
       }
@@ -220,6 +254,21 @@ foreach net_name {VDD VSS} {
     foreach array $arrays {
       if {[$stack xMax] > [$array xMin] && [$stack xMin] < [$array xMax] &&
           [$stack yMax] + $clearance > [$array yMin] && [$stack yMin] < [$array yMax] + $clearance} {
+        set row [expr {round(([$stack yMin] + [$stack yMax]) / 200.0)}]
+        foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+          if {![dict exists $lower $key]} {
+            continue
+          }
+          set kept {}
+          foreach box [dict get $lower $key] {
+            if {[$box xMin] >= [$stack xMin] && [$box xMax] <= [$stack xMax]} {
+              odb::dbSBox_destroy $box
+            } else {
+              lappend kept $box
+            }
+          }
+          dict set lower $key $kept
+        }
         odb::dbSBox_destroy $stack
         incr removed
         break
@@ -227,7 +276,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "rail TopVia1 stacks removed beside strap arrays: $removed"
+puts "rail stacks removed beside macro strap arrays: $removed"
 
 # Tap pins on the spine ends
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
@@ -260,10 +309,13 @@ foreach fraction $tap_fractions {
       set y1 0.0
       set y2 $tap_pin_depth
     }
-    set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
-    odb::dbBox_create $bpin $tm1 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    $bpin setPlacementStatus FIRM
+    # One pin shape on each half of the slit spine, since a pin must lie on metal
+    foreach {left right} [list $x1 [expr {$x1 + $half_width}] [expr {$x2 - $half_width}] $x2] {
+      set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+      odb::dbBox_create $bpin $tm1 [expr {round($left * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($y2 * $dbu)}]
+      $bpin setPlacementStatus FIRM
+    }
     puts [format "tap %s %s x %.2f..%.2f y %.2f..%.2f" $net_name $edge $x1 $x2 $y1 $y2]
   }
 }

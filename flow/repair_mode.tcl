@@ -5,9 +5,11 @@
 # and slew and load misses on those nets (signoff_pass1). Repairing the modes one after another in one
 # session went wrong: after the SDC was read again, the functional repair counted the design as met while
 # it missed by 1.37 ns (diag_07), and in a fresh session the same repair closed it. So each mode gets its
-# own session: mbist, shift and func, then hold alone in mbist and shift, since the functional repair
-# shrank some of their hold buffers (-0.07 ns in mbist, diag_08). No setup repair takes buffers out, since it
-# would take another mode's ones out as idle. With REPAIR_LAST set, the session writes the stage's reports.
+# own session, mbist, shift and func last. No setup repair takes buffers out, since it would take another
+# mode's ones out as idle, none changes the clock tree, and the functional one changes only the cells of
+# failing paths. Runs that also changed the tree, or repaired hold again in mbist and shift at the end, came
+# out with more clk skew and functional misses after routing (route_11 to route_14). With REPAIR_LAST set,
+# the session writes the stage's reports.
 
 source [file join [file dirname [info script]] route_settings.tcl]
 set mode $::env(REPAIR_MODE)
@@ -21,6 +23,8 @@ estimate_parasitics -placement
 if {!$hold_only} {
   switch -- $mode {
     mbist {
+      # All cells are sized at once here, since failing paths alone left the BIST broadcast 1.3 ns short
+      # (route_15), but the clock tree is left as built.
       repair_design -case_ports
       repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal -skip_last_gasp
     }
@@ -29,14 +33,14 @@ if {!$hold_only} {
     }
     func {
       repair_design
-      repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal -skip_last_gasp
+      repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal -few_cells
     }
     default {
       error "unknown mode $mode"
     }
   }
 }
-set hold_margin [expr {$mode eq "func" ? $cts_hold_margin : $test_hold_margin}]
+set hold_margin [expr {$mode eq "mbist" ? $test_hold_margin : $cts_hold_margin}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

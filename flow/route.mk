@@ -44,9 +44,7 @@ $(CTS_ODB): $(call hashed,$(PLACE_COPY) flow/cts.tcl flow/split.tcl flow/repair_
 	$(STAGE_TIME) $(ROUTE_LOGS)/4_1_tree.time $(PNR_RUN) -log $(ROUTE_LOGS)/4_1_tree.log flow/cts.tcl
 	$(call repair_mode,mbist,4_1_tree,4_2_mbist)
 	$(call repair_mode,shift,4_2_mbist,4_3_shift)
-	$(call repair_mode,func,4_3_shift,4_4_func)
-	$(call repair_mode,mbist,4_4_func,4_5_mbist_hold,REPAIR_HOLD_ONLY=1)
-	$(call repair_mode,shift,4_5_mbist_hold,4_cts,REPAIR_HOLD_ONLY=1 REPAIR_LAST=1)
+	$(call repair_mode,func,4_3_shift,4_cts,REPAIR_LAST=1)
 
 $(GRT_ODB): $(call hashed,$(CTS_ODB) flow/route_global.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/5_1_grt.time $(PNR_RUN) -log $(ROUTE_LOGS)/5_1_grt.log flow/route_global.tcl
@@ -62,14 +60,14 @@ $(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
 	  -rd def_file=$(ROUTE_DIR)/6_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/6_gds.log
 
-# ECO rounds in each mode, each in a session of its own: $(call eco_round,MODE,IN,OUT,SETTINGS)
+# ECO rounds, each in a session of its own: $(call eco_round,MODE,IN,OUT,SETTINGS). One functional round
+# is run; rounds in mbist and shift rerouted over 2,000 nets and left the functional mode 0.22 ns short
+# (route_14).
 eco_round = ECO_MODE=$(1) ECO_IN=$(ROUTE_DIR)/$(2).odb ECO_OUT=$(ROUTE_DIR)/$(3).odb $(4) \
   $(STAGE_TIME) $(ROUTE_LOGS)/$(3).time $(PNR_RUN) -log $(ROUTE_LOGS)/$(3).log flow/eco.tcl
 
 $(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
-	$(call eco_round,func,6_final,7_1_func)
-	$(call eco_round,mbist,7_1_func,7_2_mbist)
-	$(call eco_round,shift,7_2_mbist,7_eco,ECO_LAST=1)
+	$(call eco_round,func,6_final,7_eco,ECO_LAST=1)
 
 $(ECO_GDS): $(call hashed,$(ECO_ODB) flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py \

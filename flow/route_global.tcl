@@ -24,7 +24,7 @@ global_route -start_incremental
 # Functional mode only, and only the cells of failing paths, so that the test modes' repairs stay
 # (flow/repair_mode.tcl).
 repair_design
-repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal -few_cells -skip_last_gasp
+repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal -few_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_reports/5_1_congestion_repaired.rpt

@@ -39,17 +39,17 @@ set macro_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 set capture_root_cell sg13g2_buf_8
 set capture_leaf_cell sg13g2_buf_4
 set capture_root_levels 2
-set capture_root_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 set hold_buffer_percent 30
-# The test modes' hold paths, a few dozen to the BIST ports and scan_out, lost up to 0.19 ns from the tree
-# to the global routes, where only the functional mode is repaired again, and sign-off read them 0.11 ns
-# worse than the flow did (route_10, signoff_pass2), so they get more in hand.
-set test_hold_margin 0.4
+# The test modes' hold paths to the BIST ports and scan_out lost up to 0.19 ns from the tree to the global
+# routes, where only the functional mode is repaired again, and sign-off read them 0.13 ns short (route_10,
+# signoff_pass2), so they get more in hand in mbist. Shift keeps the functional margin: padding every scan
+# path to 0.25 or 0.4 ns added 175,000 to 300,000 um2 of hold buffers (route_15, route_12).
+set test_hold_margin 0.25
 
 # Global route
 # Metal2 carries most pin access, so it is cut hardest, and the upper layers keep most of their tracks.

@@ -275,9 +275,10 @@ def main():
             near = [p for p in layout.pins.get(net, []) if p[0] == "TopMetal1"
                     and abs(p[1] - fraction * die_w) < float(settings["spine_width"]) + 5
                     and ((edge == "north" and p[2] > die_h / 2) or (edge == "south" and p[2] < die_h / 2))]
-            taps_ok &= len(near) == 1
+            # A tap is one pin shape on each half of its slit spine.
+            taps_ok &= len(near) == 2
     for net in ("VDD", "VSS"):
-        taps_ok &= len([p for p in layout.pins.get(net, []) if p[0] == "TopMetal1"]) == len(settings["tap_fractions"])
+        taps_ok &= len([p for p in layout.pins.get(net, []) if p[0] == "TopMetal1"]) == 2 * len(settings["tap_fractions"])
     result.check(taps_ok, "five TopMetal1 taps a rail at W/10, 3W/10, W/2, 7W/10 and 9W/10")
 
     # Routing layers

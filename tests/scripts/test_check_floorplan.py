@@ -79,8 +79,10 @@ class Layout:
             self.pins.append((f"scan_in[{index}]", "Metal2", [(1800.0 + 10 * index, 0.0)], False))
             self.pins.append((f"scan_out[{index}]", "Metal2", [(2000.0 + 10 * index, 0.0)], False))
         for net, north in (("VDD", (0.1, 0.5, 0.9)), ("VSS", (0.3, 0.7))):
-            self.pins.append((net, "TopMetal1", [(3000.0 * fraction, 1995.0 if fraction in north else 5.0)
-                                                 for fraction in (0.1, 0.3, 0.5, 0.7, 0.9)], True))
+            # Two pin shapes a tap, one on each half of its slit spine
+            self.pins.append((net, "TopMetal1", [(3000.0 * fraction + offset, 1995.0 if fraction in north else 5.0)
+                                                 for fraction in (0.1, 0.3, 0.5, 0.7, 0.9)
+                                                 for offset in (-16.0, 16.0)], True))
 
         # Chains of two flops, clk on all but the last, scan_in and scan_out through AND gates with scan_mode
         self.components["u_scan_en_buffer"] = ("sg13g2_buf_2", 1500.0, 100.0, "N")
