@@ -3,7 +3,8 @@
 # A root net with more loads than this has no tree behind it yet. It is the kit's fanout limit.
 set root_load_limit 8
 # The router narrows a trunk to the default width where it enters a cell pin, so that it fits the pin's
-# access. Such a taper is accepted when it lies within this distance of a pin of its own net, and counted.
+# access. Such a taper is accepted when it lies within this distance of a pin or port of its own net, and
+# counted.
 set taper_limit_um 20.0
 
 # Design
@@ -136,6 +137,10 @@ dict for {name net} $trunks {
   set pin_boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set taper_limit [expr {round($taper_limit_um * [$block getDbUnitsPerMicron])}]
