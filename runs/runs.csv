@@ -34,3 +34,31 @@ diag_01,groute,-8.11,-959.46,-1.61,27141,,
 diag_02,cts,-0.05,-0.93,0.10,,,4072080
 diag_02,groute,-0.17,-7.93,-0.21,2941,,
 diag_03,groute,-0.13,-7.60,-0.24,251,,
+place_25,place,0.00,0.00,-0.53,,,4008186
+place_25,groute,0.00,0.00,-0.55,14,,
+route_04,cts,-0.17,-12.03,0.11,,,4071532
+route_04,groute,-0.20,-17.34,-0.31,567,,
+diag_04,groute,-0.23,-19.43,-0.37,15,,
+place_26,place,0.00,0.00,-0.53,,,4006282
+route_05,cts,-0.06,-1.05,0.13,,,4065225
+route_05,groute,-0.16,-8.65,-0.39,599,,4077862
+route_05,route,,,,,88,
+place_27,place,0.00,0.00,-0.53,,,4001739
+diag_05,cts,0.00,0.00,0.12,,,4056392
+diag_05,groute,-0.31,-2.66,-0.48,440,,4064044
+route_06,final,-0.09,-2.11,0.03,,88,4064104
+route_07,final,-0.18,-2.01,0.02,,0,4061583
+route_07,eco,-0.08,-1.51,0.10,,0,
+diag_06,cts,0.00,0.00,0.10,,,
+route_08,cts,0.00,0.00,0.10,,,4063860
+route_08,groute,-0.28,-0.57,-0.29,512,,4065820
+route_08,final,-0.06,-0.06,0.04,,0,4065864
+route_08,eco,0.00,0.00,0.10,,0,
+diag_07,cts,-1.37,-2.83,0.10,,,
+diag_08,cts,0.00,0.00,-0.07,,,
+route_10,eco,0.00,0.00,0.07,,85,4071209
+route_12,final,-0.01,-0.01,0.15,,12,4374157
+route_13,final,0.00,0.00,0.14,,12,4374760
+route_14,eco,-0.22,-0.37,0.37,,12,
+route_15,eco,0.00,0.00,0.12,,12,4245977
+route_16,eco,0.00,0.00,0.11,,1,4244905
