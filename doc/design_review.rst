@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
-below has the case that broke the plan, its severity, the change that followed, and the test or run that covers
-it. The last column names what exists in this repository. Where a run has not been made yet, it says so.
+The plan's review found the cases below. Each finding has the case that broke the plan, its severity, the
+change that followed, and the test or run that covers it. The last column names what exists in this
+repository. Where a run has not been made yet, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -52,16 +52,19 @@ it. The last column names what exists in this repository. Where a run has not be
      - serious
      - A 256-cycle clearing sweep after every release of ``rst_n`` and every abandoned tile, with
        ``s_axis_tready`` low.
-     - Testbench runs ``reset_traffic`` and ``malformed`` pass. Sign-off gate simulation of the synthesized
-       netlist passes every run from three random starts and from all ones. The routed netlist has not been
-       simulated yet.
+     - Testbench runs ``reset_traffic`` and ``malformed`` pass. Sign-off gate simulation passes every run,
+       MBIST through the TAP included, on the synthesized and on the routed netlist, from three random
+       starts and from all ones (20 of 20 items, ``signoff_pass1``).
    * - DR-06
      - In shift, ``scan_en`` reaches ``scan_out`` through its gate and the two 25 ns budgets use the whole
        50 ns. In func, ``scan_in`` reaches SCD and is timed against 6.25 ns.
      - minor
      - A static ``scan_mode`` pin gates ``scan_in`` and ``scan_out``.
-     - The scan shift simulation passes through all 16 chains on the placed netlist. Sign-off timing in
-       the three modes waits for a routed design (not run yet).
+     - The scan shift simulation passes through all 16 chains on the routed netlist (``make scan-shift``).
+       Sign-off timing in the three modes at three corners on the routed design (``signoff_pass3``):
+       every setup, hold, output-hold and
+       recovery item passes in func and shift, and in mbist all but setup at the slow corner (2 of 33,551
+       endpoints, -0.482 ns, listed as open).
    * - DR-07
      - Leaving MBIST by ``jtag_trst_n`` leaves the core's select at 1 and tiles come out wrong. Clearing the
        select mid-test can open a functional access in the cycle after ``BIST_EN`` falls.
@@ -89,21 +92,28 @@ it. The last column names what exists in this repository. Where a run has not be
        bank block.
      - Trial global route: the 65 um bank channels overflowed by 12,359 with the lanes placed south of the
        block. With 110 um channels, a 100 um column gap and the lane registers fenced at each mouth the
-       overflow is 75 (runs ``place_07`` and ``place_24``).
+       overflow is 75 (runs ``place_07`` and ``place_24``), and 14 once the tracks follow the cells' grid
+       (``place_25``). Detailed routing of the full design ends with no router violation in about a
+       minute (``route_07`` onwards, ``runs/route_closure.rst``); the congestion map of the global route is
+       ``runs/congestion.png``.
    * - DR-11
      - The slow-corner read path needs most of a 0.3 ns clock lead, which breaks the 0.6 ns skew limit.
      - serious
      - Plain ``sg13g2_dfrbpq_1`` capture registers outside the chains. The lead is at most 0.1 ns.
-     - After the tree on the first floorplan (``route_02``) the macro clock pins led their capture
-       registers by -0.110 to +0.061 ns, within the 0.1 ns allowed. On ``place_24`` one bank's clock
-       arrives about 0.26 ns after its capture registers and its read path misses by 0.17 ns at global
-       route (``diag_02``). Extracted read-path slack has not been measured yet.
+     - The tree spread each macro's capture registers over a dozen branches 0.2 ns apart, and the
+       extracted read path missed by 0.09 and 0.18 ns (``route_06``, ``route_07``). Each macro now has a
+       small tree of its own with its capture registers (``runs/route_closure.rst``): macro
+       leads 0.014 to 0.038 ns after routing (``route_16``), and sign-off setup passes in func at every
+       corner (``signoff_pass3``).
    * - DR-12
      - The SRAMs alone take about 173 mW, so a 250 mW estimate is low, and a spine sized for it runs at 82%
        of the LEF limit.
      - serious
      - Power estimated at about 320 mW. Taps, spines and via arrays sized for the busiest tap.
-     - Sign-off power and IR runs, and the supply EM script (not run yet).
+     - Sign-off power on the workload: 228 mW at the typical corner (``signoff_pass3``), below the 320 mW estimate. Static IR drop at that power: 6.22% (VDD) on the first
+       grid, where rails under a strap and beside a macro halo were fed from one end, 2.55% after the first
+       fix, and 1.02% (VDD) and 1.11% (VSS) on route_16 against the 1.6% limit (``runs/signoff_first.rst``). Supply EM script at 1.25 times that power: vias, Metal5, TopVia1 and TopMetal1 within 60% of the LEF limit, 550 Metal1 rail segments over
+       it (worst 1.10 mA/um against 0.60), listed as open.
    * - DR-13
      - At 80 um the tile channels need 1,905 of the 1,910 um core height.
      - minor
@@ -111,9 +121,10 @@ it. The last column names what exists in this repository. Where a run has not be
        column, decided from a congestion map before RTL freeze.
      - Global-route congestion map of the tile channels: 0 or 1 congested cells a channel at 65 um
        (``place_07``). The channels went to 80 um later for the fenced bank lanes, and the tile column
-       stays single (1,930 um of the 1,984.5 um core).
+       stays single (1,930 um of the 1,984.5 um core). The channels route with no router violation.
    * - DR-14
      - The rail current was worked at 1.2 V without saying so.
      - minor
      - The estimate is stated at the typical corner's 1.2 V.
-     - Supply EM and IR scripts print their corner and voltage (not run yet).
+     - The supply EM script prints the scale (1.25) and the LEF limits it applies, and reads the currents
+       of the sign-off run, which works at the typical corner's 1.2 V (``signoff_pass3``: power 228 mW).

@@ -329,8 +329,8 @@ estimator is most of the difference: each lane has 5,610 cells against 5,000 pla
 5,000 (about 2,300 flip-flops of line registers) and the solver 10,433 against 6,000 (two 20 x 20
 multipliers, the 40-bit adder tree and the sequential divider). The input and sequencer take 4,711 cells
 against 2,500, mostly three copies of the tile record (working, waiting for the normalizer, and last). With
-the clock tree, repair and hold buffers the placed design holds about 125,000 instances rather than the
-100,000 first planned. The count stays below the 150,000 cells that one level fits on this machine.
+the clock trees, the reset trees (about 2,300 buffers), port buffers and the repairs of three modes, the routed design
+holds 141,908 instances without fill (route_16) rather than the 100,000 first planned. The count stays below the 150,000 cells that one level fits on this machine.
 
 Instances made by generate loops carry the loop's name: the lanes are ``g_lane[0..7].u_lane``, the banks
 ``g_bank[0..11].u_bank`` and the capture registers ``g_capture[i].u_capture`` inside each SRAM wrapper.
@@ -368,9 +368,30 @@ single tile column still fits, so the second column that the plan kept in reserv
 
 The outline is a 3:2 rectangle at 66% starting utilization (cell and macro area over core area, measured on
 the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gave a
-core of about 5.45 mm2 (2,860 x 1,910 um). The trial netlist, with its flip-flops counted at their scan size,
-has 1.892 mm2 of cells, which gives a core of 2,976.48 x 1,984.50 um (5.907 mm2) and a die of
-2,996.64 x 2,007.18 um. The outline is recomputed from the frozen netlist at RTL freeze.
+core of about 5.45 mm2 (2,860 x 1,910 um).
+
+The RTL is frozen at commit ``02e5a66``, the last change to ``rtl/``. The outline below is computed by the
+floorplan stage from that RTL's synthesized netlist, with its flip-flops counted at their scan size: 1.892 mm2
+of cells and 2.005 mm2 of macros (3,897,685 um2) at 66% give a core of 2,976.48 x 1,984.50 um (5.907 mm2,
+65.99% used), rounded up to whole rows of 3.78 um and sites of 0.48 um, and a die 10.08 um and 11.34 um
+larger on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die width
+     - 2,996.64 um
+   * - die height
+     - 2,007.18 um
+   * - die area
+     - 6.0148 mm2
+   * - core
+     - 2,976.48 x 1,984.50 um at (10.08, 11.34) um
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is recorded
+with it.
 
 Power grid
 ----------
@@ -378,8 +399,10 @@ Power grid
 The block has two rails, VDD (with each macro's ``VDDARRAY!``) and VSS. The chip feeds each rail through five
 TopMetal1 pins on the die edge at x = W/10, 3W/10, W/2, 7W/10 and 9W/10. VDD takes the north edge at W/10, W/2
 and 9W/10 and the south at 3W/10 and 7W/10, and VSS the other five places. The grid uses Metal1 followpins,
-Metal5 horizontal straps over the rows and over every macro (crossing their Metal4 supply pins), and TopMetal1
-vertical straps, with a wide TopMetal1 spine from each tap.
+Metal5 horizontal straps (2.4 um, a pair every 75.6 um, each in the middle of a row), 4 um Metal5 straps over
+every macro (crossing their Metal4 supply pins), and TopMetal1 vertical strap pairs (8 um, a pair every
+149.8 um), with a 60 um TopMetal1 spine from each tap. Each rail is fed by a via stack at every TopMetal1
+strap of its net that crosses it. A Metal5 strap laid along a rail, as first built, blocked those stacks.
 
 Power is estimated from the Liberty energies at the typical corner (1.2 V), as sign-off computes it: the SRAMs
 about 173 mW (the twelve banks reading and writing every splat cycle 114 mW, eight tile reads a cycle 48 mW),
@@ -397,3 +420,12 @@ Clock tree
 column, the lanes, the bank block and the south logic. The trunk nets are routed with a non-default rule at
 double width and spacing. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns over all sinks,
 macro clock pins included, which leaves the tree 0.5 ns of its own spread after the 0.1 ns macro lead.
+
+Each SRAM and its capture registers hang on a small tree of their own: a root buffer two levels above where
+the tree builder put the registers, leaf buffers of eight capture registers, and the macro's buffer beside
+its clock pins, sized so that the macro leads its registers by 0 to 0.1 ns. Left to the tree builder, the
+capture registers of one macro sat on a dozen branches 0.2 ns apart, and the read path failed.
+
+The resets are distributed as buffer trees too. Each synchronizer drives a strong root buffer and a tree of
+fanout 8 over its reset pins, held against later repair. A plain repair had chained the core reset's 16,030 pins
+behind about 50 buffers.

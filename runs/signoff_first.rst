@@ -3,7 +3,8 @@ First full sign-off runs
 
 ``signoff_pass1`` ran the whole sign-off on route_07 after its ECO, the first design to route with no
 router violation. ``signoff_pass2`` ran it on route_10 after the fixes below. This record gives what each
-found and what changed in the flow. The results of the last run are in ``runs/signoff_excerpt.txt``.
+found and what changed in the flow. The verdict lines of the last run are in ``runs/signoff_excerpt.txt``, and ``runs/signoff.csv`` holds its
+main figures as written by ``signoff run --record``.
 
 What the first run found
 ------------------------
@@ -105,7 +106,9 @@ Repairing the clock tree or tuning the capture roots on placement timing raised 
 padding every scan path in shift cost up to 300,000 um2, and ECO rounds in the test modes rerouted over
 2,000 nets and cost the functional mode 0.22 ns. route_16 is the flow as committed, apart from 14 rail
 stacks beside the macro straps at the spine, which its one router violation (Metal5 spacing at
-(1471, 1285) um) led to remove whole. ``signoff_pass3`` is the full run on route_16.
+(1471, 1285) um) led to remove whole. ``signoff_pass3`` is the full run on route_16: it fails ``slack``
+(mbist setup -0.482 ns on 2 endpoints), ``electrical`` (six scan_out ports without a buffer) and ``drc``
+(the same Metal5 spacing, M5.b and M5.e), and passes the other 26 checks, IR at 1.02% (VDD) and 1.11% (VSS).
 
 Not checked
 -----------
