@@ -39,7 +39,7 @@ module srs_fetch #(
   logic signed [1:0] shift_ix;
   logic signed [2:0] shift_iy;
 
-  // The shift stays within -448..448, so bits 9:8 hold ix and iy in two's complement.
+  // The shift stays within -511..511, so bits 9:8 hold ix and iy in two's complement.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_clear   <= 1'b0;

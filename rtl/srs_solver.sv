@@ -30,7 +30,7 @@ module srs_solver #(
 
   localparam int MAX_ITERATIONS = 4;
   localparam int QUOTIENT_BITS = 19;
-  localparam logic signed [11:0] SHIFT_LIMIT = 12'sd448;
+  localparam logic signed [11:0] SHIFT_LIMIT = 12'sd511;
 
   typedef enum logic [4:0] {
     IDLE,

@@ -155,7 +155,7 @@ def case_stripes(rng, tags):
 
 
 def case_edges(rng, tags):
-    values = (0.25, -0.25, 1.75, -1.75)
+    values = (0.25, -0.25, 1.95, -1.95)
     pairs = [(x, y) for x in values for y in values]
     order = rng.permutation(len(pairs))
     tiles = []
@@ -241,6 +241,17 @@ def case_malformed(rng, tags):
     return tiles, stream
 
 
+def case_abandon(rng, tags):
+    # The next tile's frame 0 ends after ten pixel beats while the previous tile still streams out, so the
+    # sweep of the abandoned tile must wait for the normalizer.
+    first = Tile(texture(rng), random_shifts(rng), tags.next(), rng)
+    broken = Tile(texture(rng), random_shifts(rng), tags.next(), rng)
+    last = Tile(texture(rng), random_shifts(rng), tags.next(), rng)
+    short = broken.frames[0][:11]
+    short[-1] = (1, 0, short[-1][2])
+    return [first, last], first.beats() + short + last.beats()
+
+
 def case_contrast(rng, tags):
     # The checker reference drives every lane's Hessian sums past 2^29, and the stripes are singular at full range.
     tiles = [Tile(checker(), random_shifts(rng, 0.9), tags.next(), rng)]
@@ -256,6 +267,7 @@ CASE_SETTINGS = {
     "workload": (case_workload, 14, {"lambda": 0x0010_0000, "threshold": 0, "det_floor": 0x1000_0000}),
     "malformed": (case_malformed, 15, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x0800_0000}),
     "contrast": (case_contrast, 16, {"lambda": 0x0010_0000, "threshold": 1, "det_floor": 0x1000_0000}),
+    "abandon": (case_abandon, 17, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
 }
 
 

@@ -64,7 +64,7 @@ def array_step(reference, current, gx, gy, mm, exponent, px, py):
 def array_tile(frames, registers):
     lam = max(1, registers["lambda"])
     gx, gy, h, det1, mm, exponent, singular = array_inverse(frames[0], lam, registers["det_floor"])
-    weight = np.zeros((48 + 8, 64 + 8), dtype=np.int64)
+    weight = np.zeros((48 + 12, 64 + 12), dtype=np.int64)
     total = np.zeros_like(weight)
     shifts = [(0, 0)]
     iterations = [0]
@@ -73,15 +73,15 @@ def array_tile(frames, registers):
         py = 0
         for n in range(1, 5):
             dpx, dpy = array_step(frames[0], frames[f], gx, gy, mm, exponent, px, py)
-            px = min(448, max(-448, px - dpx))
-            py = min(448, max(-448, py - dpy))
+            px = min(511, max(-511, px - dpx))
+            py = min(511, max(-511, py - dpy))
             threshold = registers["threshold"]
             if threshold and abs(dpx) <= threshold and abs(dpy) <= threshold:
                 break
         shifts.append((px, py))
         iterations.append(n)
 
-    # splat into a grid with a margin of four cells, then crop
+    # splat into a grid with a margin of six cells, then crop
     for f in range(8):
         values = np.array(frames[f], dtype=np.int64)
         qx = (shifts[f][0] + 8) // 16
@@ -93,12 +93,12 @@ def array_tile(frames, registers):
                 wx = np.array([8 - ux % 8, 8, ux % 8])
                 wy = np.array([8 - uy % 8, 8, uy % 8])
                 block = np.outer(wy, wx)
-                rows = slice(uy // 8 + 4, uy // 8 + 7)
-                columns = slice(ux // 8 + 4, ux // 8 + 7)
+                rows = slice(uy // 8 + 6, uy // 8 + 9)
+                columns = slice(ux // 8 + 6, ux // 8 + 9)
                 weight[rows, columns] += block
                 total[rows, columns] += block * values[y, x]
-    weight = weight[4:52, 4:68]
-    total = total[4:52, 4:68]
+    weight = weight[6:54, 6:70]
+    total = total[6:54, 6:70]
     out = np.where(weight == 0, 0, (32 * total + weight) // (2 * np.maximum(weight, 1)))
     return h, det1, singular, shifts, iterations, weight, total, out
 
@@ -166,6 +166,18 @@ class ConvergenceTest(unittest.TestCase):
             tile = self.run_scene(generate.texture(rng), shifts, threshold=2)
             self.assertFalse(tile.singular)
             for f in range(1, 8):
+                self.assertLess(abs(tile.shifts[f][0] / 256 + shifts[f][0]), 0.05)
+                self.assertLess(abs(tile.shifts[f][1] / 256 + shifts[f][1]), 0.05)
+
+    def test_residual_shifts_near_two_pixels(self):
+        # The stream format allows any residual below two pixels, so the clamp must not hold p short of it.
+        rng = np.random.default_rng(5)
+        residuals = (1.95, -1.95, 1.99, -1.99, 1.9, -1.9, 1.96)
+        shifts = [(0.0, 0.0)] + [(residuals[f], -residuals[(f + 3) % 7]) for f in range(7)]
+        tile = self.run_scene(generate.texture(rng), shifts, threshold=2)
+        self.assertFalse(tile.singular)
+        for f in range(1, 8):
+            with self.subTest(frame=f, shift=shifts[f]):
                 self.assertLess(abs(tile.shifts[f][0] / 256 + shifts[f][0]), 0.05)
                 self.assertLess(abs(tile.shifts[f][1] / 256 + shifts[f][1]), 0.05)
 

@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
 import srs_model  # noqa: E402
 
-EDGE_SHIFTS = [64, -64, 448, -448, 0, 8, -8, 7, -9, 200]
+EDGE_SHIFTS = [64, -64, 511, -511, 0, 8, -8, 7, -9, 448]
 
 
 def make_tile(generator, tile):
@@ -29,7 +29,7 @@ def make_tile(generator, tile):
         elif tile == 0:
             shift = (EDGE_SHIFTS[frame - 1], EDGE_SHIFTS[(frame + 3) % 10])
         else:
-            shift = (generator.randint(-448, 448), generator.randint(-448, 448))
+            shift = (generator.randint(-511, 511), generator.randint(-511, 511))
         frames.append(pixels)
         shifts.append(shift)
     return frames, shifts

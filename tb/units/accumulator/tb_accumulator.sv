@@ -268,14 +268,14 @@ module tb_accumulator;
 
     // The shifts cover zero, the quarter and seven-quarter pixel edges in both signs, and random values.
     function automatic int pick_shift(int tile, int frame, bit axis);
-        int edges [10] = '{64, -64, 448, -448, 0, 8, -8, 7, -9, 200};
+        int edges [10] = '{64, -64, 511, -511, 0, 8, -8, 7, -9, 448};
         if (frame == 0) begin
             return 0;
         end
         if (tile == 0) begin
             return axis ? edges[(frame + 3) % 10] : edges[frame - 1];
         end
-        return $urandom_range(0, 896) - 448;
+        return $urandom_range(0, 1022) - 511;
     endfunction
 
     task automatic run_splat(int shift_x, int shift_y, bit use_b);
