@@ -48,9 +48,10 @@ set_output_delay {*}$register_bus -min 0.0 $register_out
 set tap [at_mean_arrival jtag_tck]
 set_input_delay {*}$tap -max 25.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
-# TDO leaves a falling-edge flop, so its half-period budget counts from the falling edge.
-set_output_delay {*}$tap -clock_fall -max 25.0 [get_ports jtag_tdo]
-set_output_delay {*}$tap -clock_fall -min 0.0 [get_ports jtag_tdo]
+# TDO leaves a rising-edge flop and the chip retimes it on the falling edge, so its budget counts from the
+# rising edge like every other test pin.
+set_output_delay {*}$tap -max 25.0 [get_ports jtag_tdo]
+set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
 
 # Scan pins
 set scan [at_mean_arrival clk]
@@ -61,8 +62,9 @@ set_output_delay {*}$scan -max 25.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# Each reset pin is asserted asynchronously and released through a synchronizer of its own clock, so its
-# paths get one period of that clock and no hold check.
+# rst_n and axil_aresetn are sampled by a two-flop synchronizer of their own clock, and jtag_trst_n clears its
+# synchronizer at once. Each pin is asynchronous to its clock, so its paths get one period of that clock and
+# no hold check. Behind the synchronizers every reset is timed as recovery and removal.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_aresetn]

@@ -1,6 +1,8 @@
 // IEEE 1149.1 test access port on jtag_tck with a 4-bit instruction register. Besides IDCODE and BYPASS it holds
 // the MBIST control register, whose select and start bits go to the core as tck-domain levels, and it captures
-// the MBIST status through a synchronizer. Registers change on the rising edge and TDO on the falling edge.
+// the MBIST status through a synchronizer. Every register, TDO included, changes on the rising edge. TDO
+// leaves a flop that already holds the bit the standard's falling-edge stage would show in this cycle, and the
+// chip retimes it on the falling edge of jtag_tck before any pad or other TAP.
 module srs_tap (
   input  logic        jtag_tck,
   input  logic        jtag_rst_n,
@@ -43,7 +45,10 @@ module srs_tap (
   tap_state_t  state_next;
   logic [3:0]  instruction;
   logic [3:0]  ir_shift;
+  logic [3:0]  ir_next;
   logic [31:0] dr_shift;
+  logic [31:0] dr_next;
+  logic        tdo_next;
   logic [5:0]  mbist_control;
   logic [25:0] mbist_status;
 
@@ -79,18 +84,25 @@ module srs_tap (
   end
 
   // Instruction register
+  always_comb begin
+    case (state)
+      CAPTURE_IR: ir_next = 4'b0101;
+      SHIFT_IR:   ir_next = {jtag_tdi, ir_shift[3:1]};
+      default:    ir_next = ir_shift;
+    endcase
+  end
+
   always_ff @(posedge jtag_tck or negedge jtag_rst_n) begin
     if (!jtag_rst_n) begin
       ir_shift <= '0;
       instruction <= IR_IDCODE;
     end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0101;
-        SHIFT_IR:         ir_shift <= {jtag_tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
+      ir_shift <= ir_next;
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IR_IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= ir_shift;
+      end
     end
   end
 
@@ -105,23 +117,30 @@ module srs_tap (
   );
 
   // Data registers share one shift register, and TDI enters at the length of the selected one.
-  always_ff @(posedge jtag_tck or negedge jtag_rst_n) begin
-    if (!jtag_rst_n) begin
-      dr_shift <= '0;
-    end else if (state == CAPTURE_DR) begin
+  always_comb begin
+    dr_next = dr_shift;
+    if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:       dr_shift <= IDCODE_VALUE;
-        IR_MBIST_CTRL:   dr_shift <= {26'd0, mbist_control};
-        IR_MBIST_STATUS: dr_shift <= {6'd0, mbist_status};
-        default:         dr_shift <= '0;
+        IR_IDCODE:       dr_next = IDCODE_VALUE;
+        IR_MBIST_CTRL:   dr_next = {26'd0, mbist_control};
+        IR_MBIST_STATUS: dr_next = {6'd0, mbist_status};
+        default:         dr_next = '0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (instruction)
-        IR_IDCODE:       dr_shift <= {jtag_tdi, dr_shift[31:1]};
-        IR_MBIST_CTRL:   dr_shift <= {26'd0, jtag_tdi, dr_shift[5:1]};
-        IR_MBIST_STATUS: dr_shift <= {6'd0, jtag_tdi, dr_shift[25:1]};
-        default:         dr_shift <= {31'd0, jtag_tdi};
+        IR_IDCODE:       dr_next = {jtag_tdi, dr_shift[31:1]};
+        IR_MBIST_CTRL:   dr_next = {26'd0, jtag_tdi, dr_shift[5:1]};
+        IR_MBIST_STATUS: dr_next = {6'd0, jtag_tdi, dr_shift[25:1]};
+        default:         dr_next = {31'd0, jtag_tdi};
       endcase
+    end
+  end
+
+  always_ff @(posedge jtag_tck or negedge jtag_rst_n) begin
+    if (!jtag_rst_n) begin
+      dr_shift <= '0;
+    end else begin
+      dr_shift <= dr_next;
     end
   end
 
@@ -140,15 +159,21 @@ module srs_tap (
   assign mbist_start_tck = mbist_control[1];
 
   // Test data out
-  always_ff @(negedge jtag_tck or negedge jtag_rst_n) begin
+  // The flop takes the bit of the state and shift registers that this edge loads, so its output matches a
+  // falling-edge TDO one half period early and keeps the whole 25 ns port budget.
+  always_comb begin
+    case (state_next)
+      SHIFT_IR: tdo_next = ir_next[0];
+      SHIFT_DR: tdo_next = dr_next[0];
+      default:  tdo_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge jtag_tck or negedge jtag_rst_n) begin
     if (!jtag_rst_n) begin
       jtag_tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
-      jtag_tdo <= ir_shift[0];
-    end else if (state == SHIFT_DR) begin
-      jtag_tdo <= dr_shift[0];
     end else begin
-      jtag_tdo <= 1'b0;
+      jtag_tdo <= tdo_next;
     end
   end
 

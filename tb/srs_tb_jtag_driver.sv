@@ -1,4 +1,4 @@
-// JTAG host: TMS and TDI change just after the falling edge of tck
+// JTAG host with the chip's falling-edge TDO retiming: TMS and TDI change just after the falling edge of tck
 `timescale 1ns/1ps
 module srs_tb_jtag_driver (
   input  logic tck,
@@ -16,14 +16,13 @@ module srs_tb_jtag_driver (
     tdi = 1'b0;
   end
 
-  // TDO is taken together with the new TMS and TDI, after the falling edge that moved it and well before the
-  // rising edge that shifts the bit in
+  // TDO is taken at the falling edge, as the chip's retiming flop takes it, and TMS and TDI change just after
   task automatic clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    tdo_value = tdo;
     #(DRIVE_DELAY_NS);
     tms = tms_value;
     tdi = tdi_value;
-    tdo_value = tdo;
     @(posedge tck);
     activity = activity + 1;
   endtask
