@@ -79,6 +79,8 @@
       "+test=contrast",
       "+test=registers",
       "+test=mbist",
+      "+test=mbist_tile",
+      "+test=abandon",
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=workload"

@@ -9,7 +9,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The macros' BIST ports are timed in the mbist mode, so the MBIST select flop is held low here
-set mbist_select [get_pins -regexp {u_mbist\.u_control_sync\.stage_2\\?\[0\\?\].*/Q}]
+set mbist_select [get_pins -regexp {u_mbist\.mbist_select.*/Q}]
 set_case_analysis 0 $mbist_select
 
 source [file join [file dirname [info script]] common.sdc]

@@ -9,7 +9,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The select flop is held high so that every macro is timed on its BIST port and the functional enables are cut
-set mbist_select [get_pins -regexp {u_mbist\.u_control_sync\.stage_2\\?\[0\\?\].*/Q}]
+set mbist_select [get_pins -regexp {u_mbist\.mbist_select.*/Q}]
 set_case_analysis 1 $mbist_select
 
 source [file join [file dirname [info script]] common.sdc]

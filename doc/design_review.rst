@@ -128,3 +128,71 @@ repository. Where a run has not been made yet, it says so.
      - The estimate is stated at the typical corner's 1.2 V.
      - The supply EM script prints the scale (1.25) and the LEF limits it applies, and reads the currents
        of the sign-off run, which works at the typical corner's 1.2 V (``signoff_pass3``: power 228 mW).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five more cases. Each got a directed test, an
+assertion or a timing check, run on the design as it stood and again after any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-15
+     - Tile N's normalizer has 193 beats left when tile N+1's frame 0 is taken, ``m_axis_tready`` then
+       stays low for 400 cycles, and frame 0 ends after ten pixel beats. A sweep started at once would zero
+       rows 36 to 47 of tile N before they are read, and would share port B with the normalizer's clears.
+     - already handled
+     - None needed. The sweep starts only when no normalizer, estimate or splat pass is running, and
+       ``s_axis_tready`` stays low from the abandonment until the sweep ends.
+     - Testbench run ``abandon`` (vectors ``tests/cases/abandon``): the output stalls 400 cycles with 184
+       beats of tile N left while frame 0 of N+1 is taken and abandoned, the status shows the sweep waiting,
+       and tiles N and N+2 match the model. With the normalizer terms taken out of the sweep's start
+       condition, the run fails on the sequencer's pass assertion and on the status check.
+   * - DR-16
+     - An MBIST select set in mid-tile blocked the functional ``MEN`` while the tile went on, so the tile came
+       out wrong. A run cut short in an element that writes ones would leave words that wrap the next tile's
+       sums unless a sweep follows.
+     - fixed
+     - The select is granted only between tiles, the sequencer opens no tile while it is requested, and every
+       fall of the grant requests the sweep (this last part was already in place).
+     - Testbench run ``mbist_tile``: MBIST is asked for after three frames of a tile, the tile leaves intact,
+       no header is taken until the grant ends, the run passes, and a second run stopped at 70% by
+       Test-Logic-Reset is followed by a correct tile. On the design before the fix the run fails at once,
+       with the select granted mid-tile (``STATUS`` 0x5).
+   * - DR-17
+     - The stream format allows any residual shift below two pixels, but p was clamped to +-1.75 pixels, so
+       a frame at 1.95 pixels was splatted 0.2 pixel off with no flag.
+     - fixed
+     - The clamp is +-511 (2 - 1/256 pixels) in the RTL and the model. The integer part of p stays in -2 to
+       1 and the template's samples stay inside the window.
+     - Model test of residuals near two pixels (1.9 to 1.99 pixels on both axes): every frame within 0.05
+       pixel, against errors of 0.2 to 0.24 pixel with the old clamp. The ``edges`` case now runs at
+       +-1.95 pixels through the bench, and the accumulator's unit bench covers +-511.
+   * - DR-18
+     - A TDO launched on the falling edge of ``jtag_tck`` has no time left in a 25 ns output budget counted
+       from the rising edge, and the constraints had counted it from the falling edge instead.
+     - fixed
+     - TDO leaves a rising-edge flop that holds the bit of the standard's falling-edge stage, its budget
+       counts from the rising edge, and the interface document asks the chip to retime it on the falling
+       edge before any pad or TAP.
+     - Timing of ``jtag_tdo`` on route_16 with the budget from the rising edge: -2.185 ns (arrival 26.995
+       ns against 24.810). The testbench's JTAG host now samples TDO at the falling edge, as the chip's
+       retiming flop does, and reads a wrong IDCODE from the old TAP. The new TAP's port is timed by the
+       sign-off slack check.
+   * - DR-19
+     - An ``axil_aresetn`` assertion cleared the AXI4-Lite slave's registers at once while the control
+       registers took a reset two edges later, so they could capture a wrong value that the core sampled at
+       a frame-0 header. ``rst_n`` did the same to the status registers.
+     - fixed
+     - Every register of ``clk`` and ``axil_aclk`` takes its reset from a synchronizer that asserts and
+       releases it on the clock's edges. The minimum lengths of 8 cycles cover the two edges.
+     - ``make reset-sources`` traces every reset pin in the netlist: 16,128 registers of the two clocks were
+       reset asynchronously in the synthesized netlist before the fix, none after. The reset tests of the
+       bench (``reset_min``, ``reset_traffic``) run with the ports judged from the second edge.

@@ -71,7 +71,7 @@ Ports
    * - ``jtag_tdo``
      - out
      - ``jtag_tck``
-     - changes on the falling edge of ``jtag_tck``
+     - changes after the rising edge of ``jtag_tck``, and the chip retimes it on the falling edge
    * - ``scan_mode``
      - in
      - static
@@ -284,6 +284,12 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0101. Test-Logic-Reset is entered
 by five ``jtag_tms`` = 1 clocks or by ``jtag_trst_n``, and selects ``IDCODE``.
 
+Every TAP register changes on the rising edge of ``jtag_tck``, ``jtag_tdo`` included, so that ``jtag_tdo``
+has the test pins' budget of 25 ns from the rising edge. It carries in each cycle the bit that the standard
+puts out at the falling edge. The chip must retime it on the falling edge of ``jtag_tck`` before any pad or
+any other TAP's TDI. Taken straight into a TAP that samples on the same rising edge, it would race that
+TAP's clock.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 10 62
@@ -309,11 +315,14 @@ by five ``jtag_tms`` = 1 clocks or by ``jtag_trst_n``, and selects ``IDCODE``.
      - 1
      - captures 0
 
-Setting select moves every macro to its BIST port, holds ``s_axis_tready`` low and stops the core taking new
-work. When select clears, the banks are cleared by a sweep (256 cycles) before the input opens again, since
-the last March element leaves data in them. A change of start from 0 to 1 with select set runs March C- on every macro, at most four tile macros or
-two banks at a time. Done and fail hold until the next start or until select clears. Test-Logic-Reset clears
-``MBIST_CTRL``, which ends a run and returns the macros to the core within four ``clk`` cycles.
+Setting select asks for the macros. The core opens no new tile from then on, and the select is granted once
+the tile in flight has left on ``m_axis`` and no sweep is due. The grant moves every macro to its BIST port
+and holds ``s_axis_tready`` low, and ``STATUS[2]`` shows it. A change of start from 0 to 1 runs March C- on
+every macro once the grant is in place, at most four tile macros or two banks at a time. Done and fail hold
+until the next start or until select clears. Test-Logic-Reset clears ``MBIST_CTRL``, which ends a run and
+returns the macros to the core within four ``clk`` cycles. Whenever the grant ends, finished or not, the
+banks are cleared by a sweep (256 cycles) before the input opens again, since a March element may have left
+data in them.
 
 .. list-table:: Fail map bits
    :header-rows: 1
@@ -329,14 +338,17 @@ two banks at a time. Done and fail hold until the next start or until select cle
    * - 12 to 23
      - accumulation banks 0 to 11
 
-MBIST should be run with the input idle. A tile in flight when select is set is not completed correctly, so
-the software resets the core with ``rst_n`` after MBIST, or leaves MBIST through Test-Logic-Reset and
-discards the tile in flight.
+A tile in flight when select is set completes normally, so a tester that stops the stream in mid-tile
+waits for ever for the grant. It then clears select or resets the core with ``rst_n``, which ends the tile.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock.
+``rst_n`` and ``axil_aresetn`` are sampled by a two-flop synchronizer of their own clock, so their domain
+enters reset at the second rising edge that sees the pin low and leaves it at the second edge that sees it
+high. Every register of the domain changes at those edges, and a transfer that a port accepts before the
+second edge is lost with the rest of the domain's state. ``jtag_trst_n`` acts at once, as the standard
+requires, and is released through a synchronizer of ``jtag_tck``.
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +371,11 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - 2 ``jtag_tck`` periods
      - The TAP enters Test-Logic-Reset and the MBIST select clears, as above.
 
-No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is 0 while ``rst_n`` is
-asserted and until the sweep that follows its release has ended. ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are 0, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0, while
-``axil_aresetn`` is asserted and for up to three ``axil_aclk`` cycles after its release. The first transfer may be
+No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are
+0 from the second ``clk`` edge that sees ``rst_n`` low, and ``s_axis_tready`` stays 0 until the sweep that
+follows the release has ended. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0, and
+``s_axil_bvalid`` and ``s_axil_rvalid`` are 0, from the second ``axil_aclk`` edge that sees ``axil_aresetn``
+low until up to three ``axil_aclk`` cycles after its release. The first transfer may be
 offered in the cycle after the reset's release, and it is accepted once the port's ready rises.
 
 Order on shared resources
@@ -386,4 +399,8 @@ Order on shared resources
      - As in section Registers: two ``clk`` cycles before, the tile sees it; after, the next tile does;
        between, the order is free.
    * - MBIST select and pixel traffic
-     - Select wins. Input stops at once and the tile in flight is not valid.
+     - The tile in flight wins and leaves intact. No new tile opens until the select has been granted and
+       has cleared again, and the sweep after it has ended.
+   * - an abandoned tile's sweep and the previous tile's normalizer
+     - The sweep waits until the normalizer has read and cleared its last cell and the abandoned tile's
+       splat has stopped. ``s_axis_tready`` stays 0 from the abandonment until the sweep ends.

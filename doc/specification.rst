@@ -30,10 +30,13 @@ implements them and the RTL matches it bit for bit. R is the reference frame, I 
 Shift format
 ~~~~~~~~~~~~
 
-The shift p = (px, py) is signed in 1/256 pixel, starts at (0, 0) for every frame and is clamped to +-448
-(+-1.75 pixels). It is the position in the current frame of a reference pixel, so that I(x + p) matches R(x).
-With the clamp, the integer part of p lies in -2 to 1, and every warped sample of the template and its right
-and lower neighbours stays inside the 32 x 24 window, so the template never loses a pixel.
+The shift p = (px, py) is signed in 1/256 pixel, starts at (0, 0) for every frame and is clamped to +-511
+(+-(2 - 1/256) pixels), since the stream format allows any residual shift below two pixels. It is the
+position in the current frame of a reference pixel, so that I(x + p) matches R(x). With the clamp, the
+integer part of p lies in -2 to 1. Pixel 29 of the template then samples at most 30.996 and pixel 2 at least
+0.004, so every warped sample and its right and lower neighbours stay inside the 32 x 24 window and the
+template never loses a pixel. A frame whose true residual is 1.95 pixels converges to it (the model test
+of residuals near two pixels), where a clamp at 1.75 pixels would splat it 0.2 pixel off.
 
 Hessian and its inverse
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +208,13 @@ rows share one output row, so a cell is read again at least 17 - 4 = 13 cycles a
 port B never meet on one address in one cycle. Assertions in the bank lane and in the two-port wrapper check
 all three rules in every simulation.
 
-The banks hold whatever was in them at power-up, and a reset or an abandoned tile leaves partial sums. After
-each release of ``rst_n`` and whenever a tile is abandoned, every bank is cleared by a sweep that writes zeros
-to all 256 words on port B, twelve banks in parallel, in 256 cycles, while ``s_axis_tready`` stays low. The
+The banks hold whatever was in them at power-up, and a reset, an abandoned tile or a memory test leaves data
+behind. After each release of ``rst_n``, whenever a tile is abandoned and whenever the MBIST select falls,
+every bank is cleared by a sweep that writes zeros to all 256 words on port B, twelve banks in parallel, in
+256 cycles, while ``s_axis_tready`` stays low. The sweep starts only once the previous tile's normalizer has
+read and cleared its last cell and every estimate and splat pass has stopped. A tile can be abandoned in its
+frame 0 while the previous tile still streams out (its header is taken with 193 beats left), and an early
+sweep would then zero the cells that the normalizer has not read yet and race its clears on port B. The
 normalizer clears each cell behind itself, so the banks are empty for the next tile when the last beat leaves.
 
 Read path
@@ -274,15 +281,20 @@ Clocks, resets and modes
      - asynchronous to both
 
 Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, and derates are 5% early and late on cells and
-nets. Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset
-synchronizer of its clock. Registers that the other of ``clk`` and ``axil_aclk`` reads take a synchronous
-reset from a plain two-flop synchronizer of the reset pin, so an asynchronous assertion never lands untimed on
-the other domain's sampling edge. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
+nets. Each domain has its own active-low reset. ``rst_n`` and ``axil_aresetn`` pass a two-flop synchronizer
+of their own clock on both edges, and every register of ``clk`` and ``axil_aclk`` takes its reset from that
+synchronizer. Assertion and release then both fall on a clock edge and are timed as recovery and removal, so
+no register of either domain sees an input change at an arbitrary time. An asynchronous assertion in the
+address and write-enable registers of the AXI4-Lite slave could otherwise corrupt a control register that
+is reset some edges later, and the core could sample it at a tile's first header in that gap. The check
+``make reset-sources`` traces every reset pin of the two domains back through the netlist. ``jtag_trst_n``
+stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
 is never lost between the slower clock's edges. ``jtag_tck`` signals cross through two-flop synchronizers.
 
 The minimum reset lengths are 8 cycles of the reset's own clock for ``rst_n`` and ``axil_aresetn``, and two
-``jtag_tck`` periods for ``jtag_trst_n``. Eight cycles cover the two synchronizer flops, the one-cycle
-pipeline of every handshake and a margin, and the clock of each domain must run during its reset. What each
+``jtag_tck`` periods for ``jtag_trst_n``. A domain enters reset at the second rising edge that sees its pin
+low, so eight cycles cover those two edges, the reset tree, the one-cycle pipeline of every handshake and a
+margin. The clock of each domain must run during its reset. What each
 reset does alone is in the interface document, section Resets. The core samples the control registers at each
 tile's first header, so a register reset mid-tile does not disturb the tile in flight.
 
@@ -305,6 +317,13 @@ tile's first header, so a register reset mid-tile does not disturb the tile in f
 The SRAM wrappers gate the functional ``MEN`` with the inverse of the MBIST select and the BIST ``MEN`` with
 the select, so each mode times its own port of every macro. A functional ``MEN`` opens only after the select
 and every ``BIST_EN`` have been low for a cycle, as the macros' datasheet asks.
+
+The select is a register of ``srs_mbist`` that grants the TAP's request only between tiles. While the request
+stands, the sequencer opens no tile, and the grant follows once no tile is open or active, no pass is running
+and no sweep is due. It then holds until the request drops. Every fall of the grant, whether the run finished
+or Test-Logic-Reset cut it short, requests the clearing sweep, and the input stays closed until the sweep
+ends. A March C- interrupted in an element that writes ones would otherwise leave words of weight 1023 and
+sum 2^22 - 1, and the next tile would wrap them. A start that arrives before the grant waits for it.
 
 Test
 ----

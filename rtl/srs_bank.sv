@@ -192,35 +192,35 @@ module srs_bank (
     /* verilator lint_off SYNCASYNCNET */
 
     // Both ports on one word in one cycle would return undefined read data.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(read_en && write_en && read_addr == write_addr));
 
     // A splat write lands 3 cycles after its read, or 4 for the forwarded column.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         write_from_splat |->
             ($past(read_from_splat, 3) && $past(read_addr, 3) == write_addr) ||
             ($past(read_from_splat, 4) && $past(read_addr, 4) == write_addr));
 
     // Every splat read is written back within 4 cycles, so no forwarded cell is dropped.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(read_from_splat, 4) |->
             ($past(write_from_splat, 1) && $past(write_addr, 1) == $past(read_addr, 4)) ||
             (write_from_splat && write_addr == $past(read_addr, 4)));
 
     // A word is read again no sooner than 13 cycles after its write.
     for (genvar distance = 1; distance <= 12; distance++) begin : g_read_after_write
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
             !(read_en && $past(write_en, distance) && $past(write_addr, distance) == read_addr));
     end
 
     // sources never overlap
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(splat_read_en && norm_read_en));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(update_en && (norm_clear_en || sweep_active)));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         update_forward |-> $past(forward_load));
     /* verilator lint_on SYNCASYNCNET */
     /* verilator lint_on TICKCOUNT */

@@ -1,7 +1,9 @@
-// March C- controller for the 24 macros on clk. A start runs nine groups in turn (tile macros 0-3, 4-7 and
-// 8-11, then the banks two at a time), each through the six March elements with backgrounds of all zeros and
-// all ones. Every request leaves a flip-flop, the wrappers compare the read two cycles later, and their
-// bist_fail bits collect into the fail map, which holds with done until the next start or until select falls.
+// March C- controller for the 24 macros on clk. The TAP's select is granted only while the core is idle
+// between tiles, and the sequencer opens no tile while it is asked for. A start runs nine groups in turn (tile
+// macros 0-3, 4-7 and 8-11, then the banks two at a time), each through the six March elements with
+// backgrounds of all zeros and all ones. Every request leaves a flip-flop, the wrappers compare the read two
+// cycles later, and their bist_fail bits collect into the fail map, which holds with done until the next start
+// or until select falls.
 module srs_mbist (
   input  logic        clk,
   // The assertions sample rst_n as well, which is harmless
@@ -10,6 +12,8 @@ module srs_mbist (
   /* verilator lint_on SYNCASYNCNET */
   input  logic        mbist_select_tck,
   input  logic        mbist_start_tck,
+  input  logic        core_idle,
+  output logic        mbist_request,
   output logic        mbist_select,
   output logic        mbist_done,
   output logic        mbist_fail,
@@ -40,7 +44,7 @@ module srs_mbist (
   logic [1:0]   control_sync;
   logic         start_sync;
   logic         start_previous;
-  logic         start_request;
+  logic         start_armed;
   logic         start_accept;
   logic [3:0]   group;
   logic [2:0]   element;
@@ -71,21 +75,37 @@ module srs_mbist (
     .data_out (control_sync)
   );
 
-  assign mbist_select = control_sync[0];
+  assign mbist_request = control_sync[0];
   assign start_sync = control_sync[1];
 
+  // Select grant
+  // A tile in flight keeps its macros until it has left, so the grant waits for an idle core and then holds
+  // until the TAP drops the request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_previous <= 1'b0;
+      mbist_select <= 1'b0;
     end else begin
-      start_previous <= start_sync;
+      mbist_select <= mbist_request & (mbist_select | core_idle);
     end
   end
 
-  assign start_request = start_sync & ~start_previous & mbist_select;
+  // Start
+  // A start that arrives before the grant waits for it. A start during a run is ignored.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_previous <= 1'b0;
+      start_armed <= 1'b0;
+    end else begin
+      start_previous <= start_sync;
+      if (!mbist_request || start_accept) begin
+        start_armed <= 1'b0;
+      end else if (start_sync && !start_previous && (state == IDLE || state == DONE)) begin
+        start_armed <= 1'b1;
+      end
+    end
+  end
 
-  // A start during a run is ignored
-  assign start_accept = start_request & (state == IDLE || state == DONE);
+  assign start_accept = start_armed & mbist_select & (state == IDLE || state == DONE);
 
   // Groups
   always_comb begin
@@ -257,12 +277,12 @@ module srs_mbist (
   end
 
   // A write request never meets a compare on the shared background line.
-  assert property (@(posedge clk) disable iff (!rst_n) !(bist_check && (|bist_men) && bist_wen));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_check && (|bist_men) && bist_wen));
 
   // Every macro is idle in the cycles either side of a change of its BIST_EN. The wrappers gate BIST_MEN
   // with mbist_select, so a request left over when select falls never reaches a macro.
   assign bist_access = bist_men & {24{mbist_select}};
 
-  assert property (@(posedge clk) disable iff (!rst_n) ((bist_en ^ $past(bist_en)) & (bist_access | $past(bist_access))) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((bist_en ^ $past(bist_en)) & (bist_access | $past(bist_access))) == '0);
 
 endmodule

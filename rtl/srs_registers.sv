@@ -6,7 +6,6 @@ module srs_registers #(
 ) (
   input  logic         axil_aclk,
   input  logic         axil_rst_n,
-  input  logic         axil_sync_rst_n,
 
   input  logic [11:0]  s_axil_awaddr,
   input  logic         s_axil_awvalid,
@@ -150,8 +149,8 @@ module srs_registers #(
   assign det_floor_written = (det_floor & ~strobe_mask) | (write_data & strobe_mask);
 
   // Control registers
-  always_ff @(posedge axil_aclk) begin
-    if (!axil_sync_rst_n) begin
+  always_ff @(posedge axil_aclk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
       irq_enable <= '0;
       lambda <= LAMBDA_RESET;
       threshold <= '0;

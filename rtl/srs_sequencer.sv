@@ -6,8 +6,9 @@
 module srs_sequencer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         status_rst_n,
+  input  logic         mbist_request,
   input  logic         mbist_select,
+  output logic         core_idle,
 
   input  logic         header_valid,
   input  logic [2:0]   header_index,
@@ -165,8 +166,12 @@ module srs_sequencer (
                   & ~norm_running & ~norm_busy & mbist_quiet;
 
   assign normalizer_near_end = ~norm_running | ((norm_beats_left != 10'd0) & (norm_beats_left <= OPEN_BEATS_LEFT));
-  assign open_next = ~tile_active & ~accept_tile & ~tile_error & ~sweep_request & ~sweep_running & ~mbist_select
-                   & mbist_quiet & ~est_running & ~splat_running & normalizer_near_end;
+  assign open_next = ~tile_active & ~accept_tile & ~tile_error & ~sweep_request & ~sweep_running & ~mbist_request
+                   & ~mbist_select & mbist_quiet & ~est_running & ~splat_running & normalizer_near_end;
+
+  // MBIST may take the macros only between tiles, once the last tile has left and no sweep is due
+  assign core_idle = ~tile_open & ~tile_active & ~est_running & ~est_busy & ~splat_running & ~splat_busy
+                   & ~norm_running & ~norm_busy & ~sweep_request & ~sweep_running;
 
   assign hold_off = sweep_request | sweep_running;
 
@@ -435,10 +440,8 @@ module srs_sequencer (
   end
 
   // Status
-  // The register file samples these on axil_aclk, so they take the synchronous reset that is released on
-  // both clocks' edges.
-  always_ff @(posedge clk) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_busy <= 1'b0;
       status_clearing <= 1'b0;
       tile_count <= 32'd0;
@@ -481,9 +484,10 @@ module srs_sequencer (
   assign last_iterations = {last_frame_iterations, 3'd0};
 
   // Buffer and pass exclusion
-  // Every flag here is cleared by reset, so the checks need no disable.
-  assert property (@(posedge clk) !(splat_running && est_running && !est_hessian && (splat_frame[0] == est_frame[0])));
-  assert property (@(posedge clk) !(sweep_running && (splat_running || norm_running)));
-  assert property (@(posedge clk) !(splat_go && splat_count == 4'd0 && norm_running));
+  // The reset reaches the flags only on the second clock edge after power-up, so the checks wait for it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(splat_running && est_running && !est_hessian && (splat_frame[0] == est_frame[0])));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sweep_running && (splat_running || norm_running)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(splat_go && splat_count == 4'd0 && norm_running));
 
 endmodule

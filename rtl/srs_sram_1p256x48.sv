@@ -77,6 +77,6 @@ module srs_sram_1p256x48 (
   end
 
   // The macro switches its input mux with BIST_EN, so the functional port must stay idle for a cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) $fell(bist_en) |-> !macro_men);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $fell(bist_en) |-> !macro_men);
 
 endmodule

@@ -100,9 +100,9 @@ module srs_sram_2p256x32 (
   end
 
   // The macro switches its input mux with BIST_EN, so the functional ports must stay idle for a cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) $fell(bist_en) |-> !(read_men | write_men));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $fell(bist_en) |-> !(read_men | write_men));
 
   // A read and a write on one address in one cycle give an undefined read.
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_men & write_men & (read_addr == write_addr)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_men & write_men & (read_addr == write_addr)));
 
 endmodule

@@ -59,43 +59,34 @@ module woolly_srs #(
   assign scan_out = '0;
 
   // Resets
+  // The core and register resets are asserted and released on their own clock's edges, so neither an
+  // assertion nor a release lands untimed on a register of either domain. The TAP's reset stays
+  // asynchronous, as jtag_trst_n must work without jtag_tck.
   logic core_rst_n;
-  logic core_status_rst_n;
   logic axil_rst_n;
-  logic axil_sync_rst_n;
   logic jtag_rst_n;
 
-  srs_reset_synchronizer u_core_reset (
+  srs_reset_synchronizer #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (core_rst_n)
   );
 
-  // Status that axil_aclk samples is reset on both edges through this synchronizer.
-  srs_synchronizer u_core_status_reset (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .data_in  (rst_n),
-    .data_out (core_status_rst_n)
-  );
-
-  srs_reset_synchronizer u_axil_reset (
+  srs_reset_synchronizer #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_axil_reset (
     .clk        (axil_aclk),
     .rst_n      (axil_aresetn),
     .scan_mode  (scan_mode),
     .rst_sync_n (axil_rst_n)
   );
 
-  // Control registers that clk samples are reset on both edges through this synchronizer.
-  srs_synchronizer u_axil_control_reset (
-    .clk      (axil_aclk),
-    .rst_n    (1'b1),
-    .data_in  (axil_aresetn),
-    .data_out (axil_sync_rst_n)
-  );
-
-  srs_reset_synchronizer u_jtag_reset (
+  srs_reset_synchronizer #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_jtag_reset (
     .clk        (jtag_tck),
     .rst_n      (jtag_trst_n),
     .scan_mode  (scan_mode),
@@ -132,7 +123,9 @@ module woolly_srs #(
   );
 
   // Memory BIST and its bus
+  logic        mbist_request;
   logic        mbist_select;
+  logic        core_idle;
   logic        mbist_select_tck;
   logic        mbist_start_tck;
   logic        mbist_done;
@@ -164,6 +157,8 @@ module woolly_srs #(
     .rst_n            (core_rst_n),
     .mbist_select_tck (mbist_select_tck),
     .mbist_start_tck  (mbist_start_tck),
+    .core_idle        (core_idle),
+    .mbist_request    (mbist_request),
     .mbist_select     (mbist_select),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail),
@@ -198,7 +193,6 @@ module woolly_srs #(
   ) u_registers (
     .axil_aclk            (axil_aclk),
     .axil_rst_n           (axil_rst_n),
-    .axil_sync_rst_n      (axil_sync_rst_n),
     .s_axil_awaddr        (s_axil_awaddr),
     .s_axil_awvalid       (s_axil_awvalid),
     .s_axil_awready       (s_axil_awready),
@@ -223,7 +217,7 @@ module woolly_srs #(
     .status_busy          (status_busy),
     .status_clearing      (status_clearing),
     .status_mbist_active  (mbist_select),
-    .status_core_in_reset (~core_status_rst_n),
+    .status_core_in_reset (~core_rst_n),
     .tile_count           (tile_count),
     .error_count          (error_count),
     .dropped_beats        (dropped_beats),
@@ -308,8 +302,9 @@ module woolly_srs #(
   srs_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .status_rst_n      (core_status_rst_n),
+    .mbist_request     (mbist_request),
     .mbist_select      (mbist_select),
+    .core_idle         (core_idle),
     .header_valid      (header_valid),
     .header_index      (header_index),
     .header_coarse_x   (header_coarse_x),

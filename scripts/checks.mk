@@ -9,9 +9,15 @@ PLACED_DEF := $(BUILD)/pnr/results/4_place.def
 LAYOUT_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.v $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
 LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.def $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: checks scan-shift reset-xprop
+.PHONY: checks scan-shift reset-xprop reset-sources
 
-checks: scan-shift reset-xprop clock-report trunk-check supply-em ir-report
+# Registers of clk and axil_aclk take a reset that their own clock asserts and releases
+reset-sources:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/reset_sources.py $(LAYOUT_NETLIST) --top $(TOP) --clocks clk axil_aclk --case scan_mode=0 \
+	    --out $(CHECKS_DIR)/reset_sources.txt
+
+checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report
 
 # Scan shift and flush through every chain
 # The testbench reads the chain lengths from a fixed path under the build folder, which each run writes

@@ -57,6 +57,7 @@ module srs_tb_axil_master (
   // update at the edge can never race with us, whatever order a simulator picks.
   event sampled;
   logic sampled_aresetn;
+  int unsigned edges_in_reset = 0;
   logic sampled_awready;
   logic sampled_wready;
   logic sampled_bvalid;
@@ -80,7 +81,10 @@ module srs_tb_axil_master (
       sampled_rresp = rresp;
 
       // Slave quiet in reset and while its synchronizer releases
-      if (monitor_enable && (!aresetn || edges_since_release < 2)) begin
+      // aresetn is sampled on aclk, so the slave is in reset from the second rising edge that sees it low,
+      // and this sample comes just before the third.
+      edges_in_reset = aresetn ? 0 : edges_in_reset + 1;
+      if (monitor_enable && (edges_in_reset >= 3 || (aresetn && edges_since_release < 2))) begin
         if (awready || wready || arready || bvalid || rvalid) begin
           bench_fail($sformatf("AXI4-Lite port active in reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b (%0d cycles after release, aresetn %0b)",
                                awready, wready, arready, bvalid, rvalid, edges_since_release, aresetn));

@@ -57,14 +57,20 @@ module srs_tb_stream_sink (
   // Checks on the values just before the rising edge, tready driven after it
   bit next_ready = 1'b0;
 
+  // rst_n is sampled on clk, so the core is in reset from the second rising edge that sees it low
+  int unsigned edges_in_reset = 0;
+  always @(posedge clk) begin
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
+  end
+
   initial begin
     forever begin
       @(negedge clk);
       cycle = cycle + 1;
 
       // Output stops in reset
-      if (monitor_enable && !rst_n && tvalid) begin
-        bench_fail("m_axis_tvalid high while rst_n is asserted");
+      if (monitor_enable && edges_in_reset >= 2 && tvalid) begin
+        bench_fail($sformatf("m_axis_tvalid high %0d clk edges into the core reset", edges_in_reset));
       end
 
       // Stable while stalled

@@ -171,11 +171,17 @@ module woolly_srs_tb;
   end
 
   // Input quiet in core reset, in the sweep and under MBIST, seen before each rising edge
+  // rst_n is sampled on clk, so the core is in reset from the second rising edge that sees it low.
+  int unsigned core_edges_in_reset = 0;
   int unsigned core_edges_since_release = 0;
+  always @(posedge clk) begin
+    core_edges_in_reset = rst_n ? 0 : core_edges_in_reset + 1;
+  end
+
   always @(negedge clk) begin
     if (monitor_enable && s_axis_tready) begin
-      if (!rst_n) begin
-        bench_fail("s_axis_tready high while rst_n is asserted");
+      if (core_edges_in_reset >= 2) begin
+        bench_fail($sformatf("s_axis_tready high %0d clk edges into the core reset", core_edges_in_reset));
       end
       if (core_edges_since_release < SWEEP_CYCLES) begin
         bench_fail($sformatf("s_axis_tready high %0d cycles after rst_n was released, inside the clearing sweep", core_edges_since_release));
@@ -184,7 +190,7 @@ module woolly_srs_tb;
         bench_fail("s_axis_tready high while the MBIST select is set");
       end
     end
-    if (!rst_n) begin
+    if (core_edges_in_reset >= 2) begin
       core_edges_since_release = 0;
     end else if (core_edges_since_release < 1000000) begin
       core_edges_since_release = core_edges_since_release + 1;
@@ -803,6 +809,106 @@ module woolly_srs_tb;
     check_tile(0, 1);
   endtask
 
+  // MBIST asked for in the middle of a tile, then a run cut short by Test-Logic-Reset
+  task automatic test_mbist_tile();
+    logic [63:0] data;
+    logic [3:0] captured;
+    logic [31:0] status;
+    int polls;
+    int unsigned accepted_before;
+    longint unsigned granted_cycle;
+    longint unsigned run_cycles;
+    longint unsigned start_cycle;
+
+    load_vectors("random");
+    power_up();
+    program_controls();
+    jtag_reset_by_tms();
+    u_source.valid_percent = 90;
+    u_sink.ready_percent = 90;
+
+    // The tile in flight keeps its macros and leaves intact
+    start_tile(0);
+    wait (u_source.index >= tile_start[0] + 3 * FRAME_BEATS);
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(64'b000011, 6, data);
+    expect_register(REG_STATUS, 32'd0, STATUS_MBIST_ACTIVE, "MBIST asked for with a tile in flight");
+    wait (u_sink.tiles_done == 1);
+    check_tile(0, 1);
+
+    // No new tile opens while the request waits, and the grant follows
+    accepted_before = u_source.accepted;
+    u_source.index = tile_start[1];
+    u_source.limit = tile_start[1] + 1;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (polls > MBIST_POLLS) begin
+        bench_fail($sformatf("MBIST select not granted after the tile left (STATUS 0x%08h)", status));
+      end
+    end while (!status[2]);
+    mbist_hold = 1'b1;
+    granted_cycle = u_sink.cycle;
+    jtag_shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      jtag_idle(20);
+      jtag_shift_dr(64'd0, 26, data);
+      polls = polls + 1;
+      if (polls > MBIST_POLLS) begin
+        bench_fail($sformatf("MBIST not done after %0d polls (status 0x%07h)", polls, data[25:0]));
+      end
+    end while (!data[0]);
+    run_cycles = u_sink.cycle - granted_cycle;
+    $display("MBIST after the tile: done in about %0d clk cycles, fail %0b map 0x%06h", run_cycles, data[1], data[25:2]);
+    if (data[1] !== 1'b0 || data[25:2] !== 24'd0) begin
+      bench_fail($sformatf("MBIST failed: status 0x%07h", data[25:0]));
+    end
+    if (u_source.accepted != accepted_before) begin
+      bench_fail("a tile header was accepted while MBIST was asked for or running");
+    end
+
+    // A second run, stopped part-way through the bank groups, leaves test data in the banks
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(64'b000001, 6, data);
+    jtag_shift_dr(64'b000011, 6, data);
+    start_cycle = u_sink.cycle;
+    wait (u_sink.cycle >= start_cycle + run_cycles * 7 / 10);
+    mbist_hold = 1'b0;
+    jtag_reset_by_tms();
+
+    // The header offered meanwhile is taken after the sweep, and its tile comes out right
+    u_sink.index = OUTPUT_BEATS;
+    u_sink.limit = 2 * OUTPUT_BEATS;
+    u_source.limit = tile_end[1];
+    wait (u_sink.tiles_done == 2);
+    check_tile(1, 2);
+  endtask
+
+  // Output stall while the next tile is abandoned in its frame 0
+  localparam int ABANDON_BEATS_LEFT = 185;
+  localparam int ABANDON_STALL_CYCLES = 400;
+
+  task automatic stall_for_abandon();
+    longint unsigned stall_start;
+    wait (u_sink.index == OUTPUT_BEATS - ABANDON_BEATS_LEFT);
+    @(posedge clk);
+    #1;
+    u_sink.ready_percent = 0;
+    stall_start = u_sink.cycle;
+    repeat (ABANDON_STALL_CYCLES - 100) @(posedge clk);
+    if (u_source.index < tile_start[1] + 11) begin
+      bench_fail($sformatf("frame 0 of the abandoned tile not taken during the output stall (input at beat %0d)", u_source.index));
+    end
+    expect_register(REG_ERROR_COUNT, 32'd1, '1, "abandoned tile during the output stall");
+    expect_register(REG_STATUS, STATUS_CLEARING, STATUS_CLEARING, "sweep waiting for the normalizer");
+    wait (u_sink.cycle >= stall_start + ABANDON_STALL_CYCLES);
+    $display("output stalled for %0d cycles with %0d beats of tile 0 left, input at beat %0d",
+             u_sink.cycle - stall_start, OUTPUT_BEATS - u_sink.index, u_source.index);
+    u_sink.ready_percent = 100;
+  endtask
+
   task automatic test_reset_traffic();
     int unsigned index_at_reset;
     int unsigned dropped;
@@ -826,10 +932,12 @@ module woolly_srs_tb;
     wait (u_source.index >= tile_start[1] + 3 * FRAME_BEATS + 60);
     @(posedge clk);
     #1;
-    index_at_reset = u_source.index;
     u_sink.limit = u_sink.index;
     rst_n = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (2) @(posedge clk);
+    #1;
+    index_at_reset = u_source.index;
+    repeat (6) @(posedge clk);
     expect_register(REG_STATUS, STATUS_CORE_IN_RESET, STATUS_CORE_IN_RESET, "during core reset");
     expect_register(REG_TILE_COUNT, 32'd0, '1, "during core reset");
     @(posedge clk);
@@ -950,9 +1058,11 @@ module woolly_srs_tb;
             repeat (offset) @(posedge clk);
             #1;
             rst_n = 1'b0;
+            repeat (2) @(posedge clk);
+            #1;
             u_source.index = meta[0];
             u_source.limit = meta[0] + 1;
-            repeat (CORE_RESET_CYCLES) @(posedge clk);
+            repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
             #1;
             rst_n = 1'b1;
           end
@@ -1030,12 +1140,20 @@ module woolly_srs_tb;
         valid_percent = 90;
         ready_percent = 75;
       end
+      "abandon": begin
+        valid_percent = 100;
+        ready_percent = 100;
+        fork
+          stall_for_abandon();
+        join_none
+      end
       "workload": begin
         valid_percent = 100;
         ready_percent = 100;
       end
       "registers": test_registers();
       "mbist": test_mbist();
+      "mbist_tile": test_mbist_tile();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
       default: bench_fail($sformatf("unknown test %s", test_name));
