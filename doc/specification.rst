@@ -410,7 +410,9 @@ larger on each side.
      - 2,976.48 x 1,984.50 um at (10.08, 11.34) um
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is recorded
-with it.
+with it. The second review (design review, section Second review) changed the RTL at commit ``d19f1f3`` for
+DR-16, DR-17, DR-18 and DR-19. Its netlist fills the frozen core to 65.78%, so the floorplan keeps the outline
+above, and it stops if a later netlist fills the frozen core by more than a point off 66%.
 
 Power grid
 ----------

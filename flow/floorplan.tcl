@@ -56,6 +56,16 @@ set rows [expr {int(ceil($core_h / $row_height))}]
 set sites [expr {int(ceil($core_w / $site_width))}]
 set core_h [expr {$rows * $row_height}]
 set core_w [expr {$sites * $site_width}]
+puts [format "floorplan: the netlist alone gives a core of %.2f x %.2f um" $core_w $core_h]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_w core_h
+  set filled [expr {$cell_area / ($core_w * $core_h)}]
+  puts [format "floorplan: frozen core %.2f x %.2f um, filled to %.2f%%" $core_w $core_h [expr {100 * $filled}]]
+  if {abs($filled - $core_utilization) > $frozen_tolerance} {
+    error [format "the netlist fills the frozen core to %.2f%%, more than a point off %.0f%%" \
+      [expr {100 * $filled}] [expr {100 * $core_utilization}]]
+  }
+}
 set die_w [expr {$core_w + 2 * $core_margin_x}]
 set die_h [expr {$core_h + 2 * $core_margin_y}]
 puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -27,6 +27,10 @@ set core_aspect 1.5
 # Margins are whole sites and rows, so the rows start on the die grid.
 set core_margin_x 10.08
 set core_margin_y 11.34
+# The core of the RTL freeze, which the outline keeps from then on. The floorplan still computes the core
+# from each netlist and stops if that netlist fills the frozen core by more than a point off 66%.
+set frozen_core {2976.48 1984.50}
+set frozen_tolerance 0.01
 set site_width 0.48
 set row_height 3.78
 
