@@ -32,6 +32,7 @@ clock_tree_synthesis \
   -max_sink_slew $cts_max_sink_slew \
   -max_skew $cts_max_skew \
   -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
   -apply_ndr none
 
 # Macro clock pins

@@ -29,6 +29,10 @@ set cts_max_skew 0.3
 # No distance between buffers is given. At 160 and 200 um the builder kept it with chains of buffers, and
 # the tree of clk was 30 to 43 levels deep with 5 ns of latency.
 set cts_root_buffer sg13g2_buf_16
+# With every buffer of the kit to choose from, the builder put buf_1 and buf_2 inside the trunk, where one
+# drove 0.12 pF with 0.73 ns of slew and took 0.59 ns, and macro clock pins spread from 1.61 to 2.32 ns
+# (clk skew 0.84 ns over all sinks, run route_18). Small buffers stay for the leaves' repair only.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_rule clock_trunk
 set trunk_width *2
 set trunk_spacing *2
