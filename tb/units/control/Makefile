@@ -42,3 +42,5 @@ lint:
 	  verilator --lint-only -Wall --timing $(HERE)/kit_models.vlt $(KIT) -y $(ROOT)/rtl \
 	    $(ROOT)/rtl/$$unit.sv --top-module $$unit || exit 1; \
 	done
+	verilator --lint-only -Wall --timing $(HERE)/kit_models.vlt $(KIT) -y $(ROOT)/rtl -GASYNC_ASSERT=0 \
+	  $(ROOT)/rtl/srs_reset_synchronizer.sv --top-module srs_reset_synchronizer

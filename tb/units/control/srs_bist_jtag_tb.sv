@@ -10,6 +10,8 @@ module srs_bist_jtag_tb;
   logic        tdo;
   logic        select_tck;
   logic        start_tck;
+  logic        core_idle = 1'b0;
+  logic        mbist_request;
   logic        mbist_select;
   logic        mbist_done;
   logic        mbist_fail;
@@ -56,6 +58,8 @@ module srs_bist_jtag_tb;
     .rst_n            (rst_n),
     .mbist_select_tck (select_tck),
     .mbist_start_tck  (start_tck),
+    .core_idle        (core_idle),
+    .mbist_request    (mbist_request),
     .mbist_select     (mbist_select),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail),
@@ -182,10 +186,18 @@ module srs_bist_jtag_tb;
     trst_n = 1'b1;
     move(1'b0);
 
-    // select, then start with a second update
+    // select, then start with a second update, while the core is still busy
     shift_ir(4'h8);
     shift_dr(6, 64'h01, captured);
     shift_dr(6, 64'h03, captured);
+    repeat (200) @(negedge clk);
+    if (!mbist_request || mbist_select || bist_en != '0) begin
+      errors++;
+      $display("busy core: request %b select %b bist_en %h", mbist_request, mbist_select, bist_en);
+    end
+
+    // the start waits for the grant
+    core_idle = 1'b1;
     wait_done(status);
     check("clean run", status, 26'h1);
 

@@ -5,6 +5,8 @@ module srs_cells_tb;
   logic       rst_pin = 1'b1;
   logic       scan_mode = 1'b0;
   logic       rst_sync_n;
+  logic       sampled_pin = 1'b1;
+  logic       sampled_sync_n;
   logic [2:0] data_in = 3'b000;
   logic [2:0] data_out;
   logic       enable = 1'b0;
@@ -23,6 +25,15 @@ module srs_cells_tb;
     .rst_n      (rst_pin),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_sync_n)
+  );
+
+  srs_reset_synchronizer #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_sampled_reset_sync (
+    .clk        (clk),
+    .rst_n      (sampled_pin),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (sampled_sync_n)
   );
 
   srs_synchronizer #(
@@ -102,6 +113,44 @@ module srs_cells_tb;
     expect_bit("synchronizer held in reset by the pin", rst_sync_n, 1'b0);
     repeat (2) @(negedge clk);
     expect_bit("released again", rst_sync_n, 1'b1);
+
+    // sampled reset: a pulse between two edges is missed
+    @(negedge clk);
+    #1;
+    sampled_pin = 1'b0;
+    #1;
+    sampled_pin = 1'b1;
+    repeat (3) begin
+      @(negedge clk);
+      expect_bit("sampled reset after a short pulse", sampled_sync_n, 1'b1);
+    end
+
+    // sampled reset: asserted and released on the second edge
+    #1;
+    sampled_pin = 1'b0;
+    #1;
+    expect_bit("sampled reset between edges", sampled_sync_n, 1'b1);
+    @(negedge clk);
+    expect_bit("sampled reset after one edge", sampled_sync_n, 1'b1);
+    @(negedge clk);
+    expect_bit("sampled reset after two edges", sampled_sync_n, 1'b0);
+    sampled_pin = 1'b1;
+    @(negedge clk);
+    expect_bit("sampled release after one edge", sampled_sync_n, 1'b0);
+    @(negedge clk);
+    expect_bit("sampled release after two edges", sampled_sync_n, 1'b1);
+
+    // sampled reset: scan mode bypass
+    scan_mode = 1'b1;
+    #1;
+    sampled_pin = 1'b0;
+    #1;
+    expect_bit("sampled bypass low", sampled_sync_n, 1'b0);
+    sampled_pin = 1'b1;
+    #1;
+    expect_bit("sampled bypass high", sampled_sync_n, 1'b1);
+    scan_mode = 1'b0;
+    @(negedge clk);
 
     // clock gate: off, on, scan enable, and an enable pulse while the clock is high
     expect_edges("disabled", 8, 0);

@@ -5,6 +5,8 @@ module srs_mbist_tb;
   logic        rst_n = 1'b1;
   logic        select_tck = 1'b0;
   logic        start_tck = 1'b0;
+  logic        core_idle = 1'b0;
+  logic        mbist_request;
   logic        mbist_select;
   logic        mbist_done;
   logic        mbist_fail;
@@ -31,6 +33,8 @@ module srs_mbist_tb;
     .rst_n            (rst_n),
     .mbist_select_tck (select_tck),
     .mbist_start_tck  (start_tck),
+    .core_idle        (core_idle),
+    .mbist_request    (mbist_request),
     .mbist_select     (mbist_select),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail),
@@ -110,13 +114,53 @@ module srs_mbist_tb;
     end
   endtask
 
+  task automatic expect_select(input string name, input logic request, input logic select);
+    if (mbist_request !== request || mbist_select !== select) begin
+      errors++;
+      $display("%s: request %b select %b, expected %b %b", name, mbist_request, mbist_select, request, select);
+    end
+  endtask
+
+  task automatic expect_no_run(input string name, input int length);
+    repeat (length) begin
+      @(negedge clk);
+      if (bist_en != '0 || bist_men != '0 || mbist_done) begin
+        errors++;
+        $display("%s: BIST port active", name);
+        break;
+      end
+    end
+  endtask
+
   initial begin
     #1;
     rst_n = 1'b0;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+
+    // grant waits for an idle core
     select_tck = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_select("busy core", 1'b1, 1'b0);
+
+    // a start before the grant is kept and runs once the grant comes
+    start_tck = 1'b1;
+    expect_no_run("start before the grant", 200);
+    expect_select("busy core after start", 1'b1, 1'b0);
+    core_idle = 1'b1;
+    @(negedge clk);
+    expect_select("idle core", 1'b1, 1'b1);
+    core_idle = 1'b0;
+    cycles = 0;
+    while (!mbist_done && cycles < 40000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    $display("armed run took %0d cycles", cycles);
+    expect_result("armed start", 1'b1, 1'b0, 24'h000000);
+    expect_select("grant held with a busy core", 1'b1, 1'b1);
+    start_tck = 1'b0;
     repeat (4) @(negedge clk);
 
     // clean run
@@ -173,6 +217,21 @@ module srs_mbist_tb;
       errors++;
       $display("BIST port still enabled after select fell");
     end
+
+    // a start armed before the grant is dropped with the request
+    start_tck = 1'b0;
+    select_tck = 1'b1;
+    repeat (4) @(negedge clk);
+    start_tck = 1'b1;
+    repeat (10) @(negedge clk);
+    select_tck = 1'b0;
+    repeat (4) @(negedge clk);
+    expect_select("request dropped before the grant", 1'b0, 1'b0);
+    select_tck = 1'b1;
+    core_idle = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_select("granted again", 1'b1, 1'b1);
+    expect_no_run("stale start", 200);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -3,7 +3,6 @@ module srs_registers_tb;
 
   logic         aclk;
   logic         rst_n = 1'b1;
-  logic         sync_rst_n = 1'b1;
   logic [11:0]  awaddr = '0;
   logic         awvalid = 1'b0;
   logic         awready;
@@ -52,7 +51,6 @@ module srs_registers_tb;
   srs_registers u_registers (
     .axil_aclk            (aclk),
     .axil_rst_n           (rst_n),
-    .axil_sync_rst_n      (sync_rst_n),
     .s_axil_awaddr        (awaddr),
     .s_axil_awvalid       (awvalid),
     .s_axil_awready       (awready),
@@ -189,19 +187,20 @@ module srs_registers_tb;
     end
   endtask
 
+  // Port reset, control registers included
   task automatic reset_port();
     @(negedge aclk);
     rst_n = 1'b0;
-    repeat (2) @(negedge aclk);
-    sync_rst_n = 1'b0;
     repeat (4) @(negedge aclk);
     if (awready || wready || arready || bvalid || rvalid || irq) begin
       errors++;
       $display("port active during reset");
     end
+    if (lambda !== 32'h0010_0000 || threshold !== 8'd0 || det_floor !== 32'h1000_0000) begin
+      errors++;
+      $display("control outputs during reset %h %h %h", lambda, threshold, det_floor);
+    end
     rst_n = 1'b1;
-    repeat (2) @(negedge aclk);
-    sync_rst_n = 1'b1;
     repeat (2) @(negedge aclk);
   endtask
 

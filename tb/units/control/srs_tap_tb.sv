@@ -27,14 +27,31 @@ module srs_tap_tb;
     .mbist_fail_map   (mbist_fail_map)
   );
 
-  // One tck period of 50 ns, TDO sampled just before the rising edge
+  // One tck period of 50 ns
+  // The chip retimes TDO on the falling edge, so the bit of a shift is the one sampled at the falling edge
+  // before its rising edge. TDO is also sampled in both phases to see that it moves only at a rising edge.
+  logic tdo_at_fall;
+
   task automatic tick(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    logic tdo_after_rise;
     tms = tms_value;
     tdi = tdi_value;
-    #25;
-    tdo_value = tdo;
+    #24;
+    if (tdo !== tdo_at_fall) begin
+      errors++;
+      $display("TDO moved from %b to %b while tck was low", tdo_at_fall, tdo);
+    end
+    tdo_value = tdo_at_fall;
+    #1;
     tck = 1'b1;
-    #25;
+    #1;
+    tdo_after_rise = tdo;
+    #24;
+    tdo_at_fall = tdo;
+    if (tdo_at_fall !== tdo_after_rise) begin
+      errors++;
+      $display("TDO moved from %b to %b while tck was high", tdo_after_rise, tdo_at_fall);
+    end
     tck = 1'b0;
   endtask
 
@@ -82,6 +99,7 @@ module srs_tap_tb;
     trst_n = 1'b0;
     #100;
     trst_n = 1'b1;
+    tdo_at_fall = tdo;
     move(1'b0);
 
     // IDCODE is selected after reset

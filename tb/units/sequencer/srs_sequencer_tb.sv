@@ -18,8 +18,9 @@ module srs_sequencer_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic status_rst_n = 1'b0;
+  logic mbist_request = 1'b0;
   logic mbist_select = 1'b0;
+  logic core_idle;
 
   always #3.125 clk = ~clk;
 
@@ -27,16 +28,14 @@ module srs_sequencer_tb;
     cycle <= cycle + 1;
   end
 
-  // Plain two-flop release for the status reset, as the top does
-  logic [1:0] status_sync;
+  // MBIST grant, given once the core is idle and held until the request falls
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_sync <= 2'b00;
+      mbist_select <= 1'b0;
     end else begin
-      status_sync <= {status_sync[0], 1'b1};
+      mbist_select <= mbist_request & (mbist_select | core_idle);
     end
   end
-  assign status_rst_n = status_sync[1];
 
   // Design under test
   logic [63:0]  s_axis_tdata = '0;
@@ -132,7 +131,7 @@ module srs_sequencer_tb;
   );
 
   srs_sequencer u_sequencer (
-    .clk, .rst_n, .status_rst_n, .mbist_select,
+    .clk, .rst_n, .mbist_request, .mbist_select, .core_idle,
     .header_valid, .header_index, .header_coarse_x, .header_coarse_y, .header_tag, .header_ready, .tile_open,
     .frame_loaded, .tile_error, .beat_dropped, .hold_off,
     .lambda, .threshold, .det_floor, .tile_lambda, .tile_threshold, .tile_det_floor,
@@ -184,7 +183,7 @@ module srs_sequencer_tb;
   endfunction
 
   function automatic logic [11:0] estimate(input logic [15:0] tag, input int frame, input int axis);
-    return 12'((int'(tag) * 13 + frame * 57 + axis * 101) % 897 - 448);
+    return 12'((int'(tag) * 13 + frame * 57 + axis * 101) % 1023 - 511);
   endfunction
 
   int iteration_mode = 0;
@@ -655,11 +654,34 @@ module srs_sequencer_tb;
 
   // Port and schedule checks
   logic mbist_seen = 1'b0;
+  logic request_seen = 1'b0;
   int  tile_cycles_max = 0;
   int  tiles_done = 0;
+  int  tiles_accepted = 0;
+  int  tiles_in_core = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tiles_in_core = 0;
+    end else begin
+      tiles_in_core = tiles_in_core + int'(tile_accept) - int'(norm_done) - int'(tile_error);
+    end
+    if (tile_accept) begin
+      tiles_accepted <= tiles_accepted + 1;
+    end
+  end
 
   always @(posedge clk) begin
     mbist_seen <= mbist_select;
+    request_seen <= mbist_request;
+    if (rst_n && mbist_select && (tiles_in_core != 0 || est_busy || splat_busy || norm_active || sweep_active
+                                  || wr_en || reference_owner != 2'd0 || current_a_owner != 2'd0
+                                  || current_b_owner != 2'd0)) begin
+      fail("MBIST granted while the core is busy");
+    end
+    if (rst_n && tile_open && request_seen) begin
+      fail("tile opened while MBIST is requested");
+    end
     if ((!rst_n || sweep_active || (mbist_select && mbist_seen)) && s_axis_tready) begin
       fail("tready high in reset, sweep or MBIST select");
     end
@@ -725,10 +747,10 @@ module srs_sequencer_tb;
   always @(posedge clk) begin
     done_toggle_seen <= done_toggle;
     error_toggle_seen <= error_toggle;
-    if (status_rst_n && done_toggle !== done_toggle_seen) begin
+    if (rst_n && done_toggle !== done_toggle_seen) begin
       done_flips <= done_flips + 1;
     end
-    if (status_rst_n && error_toggle !== error_toggle_seen) begin
+    if (rst_n && error_toggle !== error_toggle_seen) begin
       error_flips <= error_flips + 1;
     end
   end
@@ -914,19 +936,57 @@ module srs_sequencer_tb;
       end
 
       "mbist": begin
-        // Select held while a tile is offered: nothing is taken until it falls and the banks are swept
+        // Request while idle: the grant comes at once, and nothing is taken until the request falls and the
+        // banks are swept
         add_tile(16'h0C00);
-        mbist_select = 1'b1;
+        mbist_request = 1'b1;
+        for (int n = 0; n < 50 && !mbist_select; n++) begin
+          @(posedge clk);
+        end
+        if (!mbist_select) begin
+          fail("no grant for an idle core");
+        end
         wait_cycles(300);
-        if (tiles_done != 0 || model_inside) begin
+        if (tiles_accepted != 0) begin
           fail("tile taken during MBIST select");
         end
-        mbist_select = 1'b0;
+        mbist_request = 1'b0;
         wait_idle(1);
         if (sweeps != 2) begin
           fail($sformatf("%0d sweeps, expected one after reset and one after MBIST", sweeps));
         end
-        check_counts(1);
+
+        // Request during frame 3 of a tile: that tile finishes, the next one waits, and the grant comes
+        // only once the core is idle
+        add_tile(16'h0C01);
+        add_tile(16'h0C02);
+        while (!(tiles_accepted == 2 && model_expected == 3)) @(posedge clk);
+        @(negedge clk);
+        mbist_request = 1'b1;
+        while (tiles_done < 2) begin
+          @(posedge clk);
+          if (mbist_select) begin
+            fail("grant before the tile in flight left");
+            break;
+          end
+        end
+        for (int n = 0; n < 50 && !mbist_select; n++) begin
+          @(posedge clk);
+        end
+        if (!mbist_select) begin
+          fail("no grant after the tile in flight left");
+        end
+        wait_cycles(300);
+        if (tiles_accepted != 2) begin
+          fail("next tile taken during MBIST select");
+        end
+        @(negedge clk);
+        mbist_request = 1'b0;
+        wait_idle(3);
+        if (sweeps != 3) begin
+          fail($sformatf("%0d sweeps, expected one after reset and one after each MBIST grant", sweeps));
+        end
+        check_counts(3);
       end
 
       "reset": begin
