@@ -16,19 +16,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics of the routed wires for both corners, or of the global routes where extraction was refused
-proc read_routed_parasitics {spef} {
-  global rc_rules corners
-  if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
-    puts "extraction refused, timing from the global routes: $message"
-    estimate_parasitics -global_routing
-    return
-  }
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
+# Timing on the routed wires
 read_routed_parasitics $route_reports/${stage}_before.spef
 report_corners ${stage}_before
 
@@ -41,7 +29,6 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-set hold_margin [expr {$mode eq "mbist" ? $test_hold_margin : $eco_hold_margin}]
 switch -- $mode {
   func {
     repair_design
@@ -53,7 +40,9 @@ switch -- $mode {
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -few_cells
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Every mode keeps the same hold margin here. The wider one of the test modes covers what the global routes
+# take after the tree, and on extracted wires it only adds buffers and rerouted nets.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize with the unchanged cells held, so only new and resized cells move
 set held {}
@@ -88,6 +77,7 @@ foreach net [$block getNets] {
 }
 puts "nets routed again: $touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $route_reports/${stage}_congestion.rpt
+set clearances [stack_clearances]
 detailed_route \
   -bottom_routing_layer $signal_bottom_layer \
   -top_routing_layer $signal_top_layer \
@@ -96,6 +86,10 @@ detailed_route \
   -output_drc $route_reports/${stage}_route_drc.rpt \
   -verbose 1
 puts "antenna violations: [check_antennas -report_file $route_reports/${stage}_antennas.txt]"
+# Clearances off again
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
+}
 
 if {!$last} {
   write_db $::env(ECO_OUT)

@@ -18,16 +18,7 @@ write_verilog -remove_cells $fill_cells $route_results/6_final.v
 detailed_route -check_only -output_drc $route_reports/6_final_drc.rpt -verbose 1
 
 # Timing on extracted wires
-# Extraction refuses a layout with shorts, and the timing then falls back to the global routes.
-if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
-  puts "extraction refused, timing from the global routes: $message"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $route_results/6_final.spef
-  foreach corner $corners {
-    read_spef -corner $corner $route_results/6_final.spef
-  }
-}
+read_routed_parasitics $route_results/6_final.spef
 report_corners 6_final 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $route_reports/6_final_electrical.txt
 report_design_area

@@ -25,15 +25,36 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 
 # Port buffers
 # Every port meets a buffer of its own. buffer_ports leaves out the clocks, which get the trees' roots, and
-# the inputs under case analysis, which get theirs by hand.
+# every port that is constant under the functional case analysis, which gets its buffer by hand. Those are
+# the inputs scan_mode and scan_en, and all sixteen scan_out ports, whose gates are closed while scan_mode
+# is 0. Later repairs buffered ten of the scan_out nets for their own reasons and left six bare
+# (signoff_pass3).
 buffer_ports -inputs -outputs
 foreach port $case_ports {
   insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $port]] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
-# The repairs took six of the scan_out buffers out again (signoff_pass2), so the port buffers are held.
+set block [ord::get_db_block]
+set bare_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+  incr bare_outputs
+}
+puts "output ports buffered by hand: $bare_outputs"
+
+# Port buffers are held, so that no later repair takes one out.
 set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue

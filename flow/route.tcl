@@ -6,6 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_thread_count $route_threads
 
 # Route
+set clearances [stack_clearances]
 detailed_route \
   -bottom_routing_layer $signal_bottom_layer \
   -top_routing_layer $signal_top_layer \
@@ -28,6 +29,11 @@ if {$antenna_nets > 0} {
     -output_drc $route_reports/5_2_route_drc.rpt \
     -verbose 1
   puts "antenna violations after repair: [check_antennas -report_file $route_reports/5_2_antennas.txt]"
+}
+
+# Clearances off again
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
 }
 
 write_db $route_results/5_2_route.odb

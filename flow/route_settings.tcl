@@ -76,6 +76,14 @@ set antenna_route_time_limit 900
 # Plain fill only, because the decap cells break M1.b next to routed Metal1.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Extraction
+# The platform's setRC.tcl writes its estimate of 2 ohms a via into the cut layers of the database, and
+# extraction takes via resistance from there. Sign-off extracts with the technology LEF's values and scales
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one. Extracted like that, the mbist address
+# broadcast lost 0.66 ns and read as sign-off did (-0.48 ns, signoff_pass3), so the flow does the same.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88}
+
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 0.05
@@ -100,6 +108,126 @@ proc load_route_stage {odb {tree_built 1}} {
   }
   source $platform_dir/setRC.tcl
   set_thread_count $::thread_count
+}
+
+# Parasitics of the routed wires at each corner, or of the global routes where extraction was refused
+# Extraction refuses a layout with shorts. The nominal SPEF is written as named, and a copy for each corner
+# beside it, with its capacitance unit scaled.
+proc read_routed_parasitics {spef} {
+  global rc_rules cut_resistances corner_capacitance platform_dir
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set refused [catch {extract_parasitics -ext_model_file $rc_rules} message]
+  source $platform_dir/setRC.tcl
+  if {$refused} {
+    puts "extraction refused, timing from the global routes: $message"
+    estimate_parasitics -global_routing
+    return
+  }
+  write_spef $spef
+  foreach {corner factor} $corner_capacitance {
+    set corner_spef [file rootname $spef]_$corner.spef
+    set source [open $spef]
+    set copy [open $corner_spef w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $copy "*C_UNIT [expr {$value * $factor}] $unit"
+        break
+      }
+      puts $copy $line
+    }
+    fcopy $source $copy
+    close $source
+    close $copy
+    read_spef -corner $corner $corner_spef
+  }
+}
+
+# Via4 kept clear beside the supply stacks while the router works
+# Each stack from a TopMetal1 strap down to a rail lands on a Metal5 pad under the strap. Where a trunk turned
+# from Metal4 onto Metal5 on the first tracks beside such a pad, its wide end came within the trunk rule's
+# spacing of the pad, so the router pulled the wire back and drew the end at default width (26 trunk nets on
+# route_16). Via4 cuts are kept out of a strip beside each pad, as wide as the rule's spacing and half its
+# width. Pads on Metal5 straps get no strip, because there the strips met the straps' own cuts and moved the
+# tapers elsewhere. Returns the obstructions, which are taken out after routing.
+proc stack_clearances {} {
+  global trunk_rule
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set metal5 [$tech findLayer Metal5]
+  set via4 [$tech findLayer Via4]
+  set top_via [$tech findLayer TopVia1]
+  set reach {}
+  foreach rule [$block getNonDefaultRules] {
+    if {[$rule getName] eq $trunk_rule} {
+      set layer_rule [$rule getLayerRule $metal5]
+      set reach [expr {[$layer_rule getSpacing] + [$layer_rule getWidth] / 2}]
+    }
+  }
+  if {$reach eq ""} {
+    error "no rule $trunk_rule on Metal5"
+  }
+  set supply_boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        lappend supply_boxes {*}[$swire getWires]
+      }
+    }
+  }
+
+  # Metal5 straps in bands of 10 um, to find the pads that lie on a strap
+  set straps [dict create]
+  set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach box $supply_boxes {
+    if {![$box isVia] && [$box getTechLayer] eq $metal5} {
+      for {set band [expr {[$box yMin] / $band_height}]} {$band <= [$box yMax] / $band_height} {incr band} {
+        dict lappend straps $band $box
+      }
+    }
+  }
+
+  set clearances {}
+  foreach box $supply_boxes {
+    if {![$box isVia]} {
+      continue
+    }
+    set pad {}
+    set stacked 0
+    foreach shape [$box getViaBoxes] {
+      if {[$shape getTechLayer] eq $top_via} {
+        set stacked 1
+      } elseif {[$shape getTechLayer] eq $metal5} {
+        set pad $shape
+      }
+    }
+    if {!$stacked || $pad eq ""} {
+      continue
+    }
+    set on_strap 0
+    set band [expr {([$pad yMin] + [$pad yMax]) / 2 / $band_height}]
+    if {[dict exists $straps $band]} {
+      foreach strap [dict get $straps $band] {
+        if {[$strap xMin] <= [$pad xMax] && [$strap xMax] >= [$pad xMin] &&
+            [$strap yMin] <= [$pad yMax] && [$strap yMax] >= [$pad yMin]} {
+          set on_strap 1
+          break
+        }
+      }
+    }
+    if {$on_strap} {
+      continue
+    }
+    set y_low [expr {[$pad yMin] - $reach}]
+    set y_high [expr {[$pad yMax] + $reach}]
+    lappend clearances \
+      [odb::dbObstruction_create $block $via4 [expr {[$pad xMin] - $reach}] $y_low [$pad xMin] $y_high] \
+      [odb::dbObstruction_create $block $via4 [$pad xMax] $y_low [expr {[$pad xMax] + $reach}] $y_high]
+  }
+  puts "Via4 clearances beside supply stacks: [llength $clearances]"
+  return $clearances
 }
 
 # Setup and hold at each corner, with the worst paths
