@@ -96,11 +96,15 @@ ci:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
 
 # Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
-# The own checks run after the sign-off command, since the supply EM and IR scripts read its results.
+# The own checks run after the sign-off command, since the supply EM and IR scripts read its results, and
+# they run whatever its verdict, each one even if another fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) checks
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 .PHONY: cases model-test script-test ci signoff
