@@ -27,9 +27,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 
 # Metal5 straps over the rows
-# Stripe offsets are centre lines. Each strap is centred on a rail of its own net.
-set strap_m5_offset [on_grid [expr {5 * $row_height}]]
-set strap_m5_spacing [on_grid [expr {9 * $row_height - $strap_m5_width}]]
+# Stripe offsets are centre lines. Each strap is centred on a rail of its own net, VDD on row 1 and VSS on
+# row 4 of every ten. Both nets then have a strap in the strips above and below the tile column and in each
+# tile channel, where the rails alone had carried one net across the column (signoff_pass3).
+set strap_m5_offset [on_grid [expr {1 * $row_height}]]
+set strap_m5_spacing [on_grid [expr {3 * $row_height - $strap_m5_width}]]
 add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -spacing $strap_m5_spacing -offset $strap_m5_offset
 
@@ -38,10 +40,34 @@ set tap_pitch [on_grid [expr {$die_w / 5.0}]]
 set first_tap [on_grid [expr {[lindex $tap_fractions 0] * $die_w}]]
 set strap_tm1_pitch [on_grid [expr {$tap_pitch / 4.0}]]
 set strap_pair [expr {2 * $strap_tm1_width + $strap_tm1_spacing}]
-set strap_tm1_offset [on_grid [expr {fmod($first_tap + $strap_tm1_pitch / 2.0 - $strap_pair / 2.0 \
-  + $strap_tm1_width / 2.0 - $core_llx, $strap_tm1_pitch)}]]
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
-  -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+set core_urx [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+
+# Tile column with its halo
+set column_west 1e9
+set column_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_macro} {
+    set column_west [expr {min($column_west, [[$inst getBBox] xMin] / double($dbu) - $macro_halo)}]
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax] / double($dbu) + $macro_halo)}]
+  }
+}
+
+# Pairs
+# The Metal5 straps east of the tile column start at its halo, 0.44 um short of the VDD strap of the pair
+# there, and without a via to that strap the column fed the east only through its channel rails
+# (signoff_pass3). That pair moves 4 um east. A pair beside a spine can't move, since it would come too
+# close to the spine.
+for {set m -4} {$m <= 20} {incr m} {
+  set west_edge [expr {$first_tap + ($m + 0.5) * $strap_tm1_pitch - $strap_pair / 2.0}]
+  if {$west_edge < $core_llx || $west_edge + $strap_pair > $core_urx} {
+    continue
+  }
+  if {$west_edge < $column_east && $west_edge + $strap_tm1_width > $column_east - $macro_halo} {
+    set west_edge [expr {$west_edge + 4.0}]
+  }
+  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
+    -pitch $tap_pitch -offset [on_grid [expr {$west_edge + $strap_tm1_width / 2.0 - $core_llx}]] -number_of_straps 1
+}
 
 # Spine pairs
 # VDD lies west and VSS east of each tap position, so each tap pin sits half a pair off its nominal x.
@@ -136,16 +162,17 @@ foreach net_name {VDD VSS} {
       if {$layer eq "Metal1" && [$box getDY] == $rail_height} {
         lappend rails $box
       } elseif {$layer eq "Metal5" && [$box getDY] == round($strap_m5_width * $dbu)} {
-        lappend strap_rows $centre
+        lappend strap_rows [list $centre [$box xMin] [$box xMax]]
       }
     }
   }
   foreach rail $rails {
     set centre [expr {([$rail yMin] + [$rail yMax]) / 2}]
-    set under_strap 0
+    set strap_spans {}
     foreach row $strap_rows {
-      if {abs($row - $centre) <= $dbu / 2} {
-        set under_strap 1
+      lassign $row strap_centre strap_x1 strap_x2
+      if {abs($strap_centre - $centre) <= $dbu / 2} {
+        lappend strap_spans [list $strap_x1 $strap_x2]
       }
     }
     set own [expr {[dict exists $columns [expr {round(($centre - $rail_height / 2) / 10.0)}]] ?
@@ -163,6 +190,14 @@ foreach net_name {VDD VSS} {
       dict for {x boxes} $stacks {
         if {$x < [$rail xMin] || $x > [$rail xMax]} {
           continue
+        }
+        # A strap may cover only part of the rail. The VDD rail at the top of a tile channel got stacks
+        # without TopVia1 across the channel, where no strap lies over it (signoff_pass3).
+        set under_strap 0
+        foreach span $strap_spans {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            set under_strap 1
+          }
         }
         set blocked 0
         foreach item $own {
@@ -277,6 +312,136 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "rail stacks removed beside macro strap arrays: $removed"
+
+# Bridges over the tile column's edges
+# The core straps stop at the tile column's halo and the macro grid's straps stop inside the macros, so no
+# TopMetal1 strap lies on both, and every current between the column and its sides ran in the channel rails
+# (signoff_pass3). Each macro strap at the east edge is drawn on to the first TopMetal1 strap of its net
+# beyond the halo, and each core strap at the west edge on to the TopMetal1 strap of its net at the start of
+# the macro grid, with a TopVia1 array there. A bridge that would come within 1 um of other Metal5 or
+# TopVia1 is left out, because the first bridges made TopVia1 cut shorts and Metal5 spacing faults
+# beside the arrays already on those straps.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set west_limit [expr {round($column_west * $dbu)}]
+set east_limit [expr {round($column_east * $dbu)}]
+set reach [expr {round(16.0 * $dbu)}]
+set clearance [expr {round(1.0 * $dbu)}]
+set metal5_shapes [dict create]
+set topvias {}
+set straps [dict create]
+set tm1_straps [dict create]
+foreach net_name {VDD VSS} {
+  dict set metal5_shapes $net_name {}
+  dict set straps $net_name {}
+  dict set tm1_straps $net_name {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && "Metal5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          dict lappend metal5_shapes $net_name $area
+        }
+        if {$via ne "NULL" && [[$via getTopLayer] getName] eq "TopMetal1"} {
+          lappend topvias [list $net_name {*}$area]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "Metal5"} {
+        dict lappend metal5_shapes $net_name $area
+        dict lappend straps $net_name $box
+      } elseif {$layer eq "TopMetal1" && [$box getDX] == round($strap_tm1_width * $dbu)} {
+        dict lappend tm1_straps $net_name $area
+      }
+    }
+  }
+}
+# Generated via of a cut layer and size
+proc bridge_via {block cut_name width height} {
+  foreach via [$block getVias] {
+    if {[string match "${cut_name}_${width}_${height}_*" [$via getName]]} {
+      return $via
+    }
+  }
+  return NULL
+}
+set bridged 0
+foreach net_name {VDD VSS} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  # First TopMetal1 strap of the net beyond the east halo, and the one at the start of the macro grid
+  set east_tm1 {}
+  set west_tm1 {}
+  foreach area [dict get $tm1_straps $net_name] {
+    lassign $area x1 y1 x2 y2
+    if {$x1 >= $east_limit && ($east_tm1 eq "" || $x1 < [lindex $east_tm1 0])} {
+      set east_tm1 $area
+    }
+    if {$x1 >= $west_limit && $x2 <= $west_limit + $reach && ($west_tm1 eq "" || $x1 > [lindex $west_tm1 0])} {
+      set west_tm1 $area
+    }
+  }
+  foreach box [dict get $straps $net_name] {
+    set target {}
+    if {[$box xMax] > $east_limit - $macro_halo * $dbu - $reach && [$box xMax] < $east_limit && $east_tm1 ne ""} {
+      set x1 [$box xMax]
+      set target $east_tm1
+    } elseif {[$box xMax] >= $west_limit - $reach && [$box xMax] <= $west_limit && $west_tm1 ne ""} {
+      set x1 [$box xMax]
+      set target $west_tm1
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign $target tx1 ty1 tx2 ty2
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set source [list [$box xMin] $y1 [$box xMax] $y2]
+
+    # Metal5 of the net may touch the bridge only where the bridge covers it across its whole height
+    set blocked 0
+    foreach net_check {VDD VSS} {
+      foreach area [dict get $metal5_shapes $net_check] {
+        lassign $area ax1 ay1 ax2 ay2
+        if {$area eq $source || $ax2 <= $x1 - $clearance || $ax1 >= $tx2 + $clearance ||
+            $ay2 <= $y1 - $clearance || $ay1 >= $y2 + $clearance} {
+          continue
+        }
+        if {$net_check ne $net_name || $ay1 < $y1 || $ay2 > $y2 || $ax2 < $x1 || $ax1 > $tx2} {
+          set blocked 1
+        }
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+
+    # A TopVia1 array of its own, unless another one lies on the bridge
+    set joined 0
+    set via_room 1
+    foreach item $topvias {
+      lassign $item via_net ax1 ay1 ax2 ay2
+      if {$ax2 <= $tx1 - $clearance || $ax1 >= $tx2 + $clearance || $ay2 <= $y1 - $clearance || $ay1 >= $y2 + $clearance} {
+        continue
+      }
+      set via_room 0
+      if {$via_net eq $net_name && $ay1 >= $y1 && $ay2 <= $y2} {
+        set joined 1
+      }
+    }
+    set via [bridge_via $block via5_6 [expr {$tx2 - $tx1}] [expr {$y2 - $y1}]]
+    if {!$joined && (!$via_room || $via eq "NULL")} {
+      continue
+    }
+    odb::dbSBox_create $swire $metal5 $x1 $y1 $tx2 $y2 STRIPE
+    dict lappend metal5_shapes $net_name [list $x1 $y1 $tx2 $y2]
+    if {!$joined} {
+      odb::dbSBox_create $swire $via [expr {($tx1 + $tx2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+    }
+    incr bridged
+  }
+}
+puts "tile column bridges: $bridged"
 
 # Tap pins on the spine ends
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]

@@ -71,7 +71,11 @@ set max_routing_layer Metal5
 #   spine: 80 mA / 9 mA/um = 8.9 um, but the static drop sets the width. A tap feeding its spine from one
 #     end drops I x 0.021 ohm/sq x 1960 um / (2 w), which is 19 mV (1.6%) at 55 mA and w = 60 um. The 60 um
 #     are two 28 um halves and a 4 um slit, since TopMetal1 over 30 um wide needs slits.
-#   Metal5 strap over rows: a 300 um half span of a 75.6 um strip draws 1.3 mA, 1.3 / 1.2 = 1.1 um, so 2.4 um
+#   Metal5 strap over rows: a 300 um half span of a 75.6 um strip draws 1.3 mA, 1.3 / 1.2 = 1.1 um, but the
+#     rails set the size. A net's rails (0.44 um every 7.56 um at 0.135 ohm/sq) conduct 0.43 S/sq across the
+#     rows, against 0.31 for 2.4 um straps every 75.6 um, so the rails took over half of the current between
+#     the TopMetal1 straps and 550 rail segments failed at signoff_pass3. Straps of 3.6 um every 37.8 um
+#     conduct 0.92, which leaves the rails a third.
 #   Metal5 strap over a bank: the strap nearest a feed carried 4.3 mA at 1.25 x peak at the first sign-off,
 #     against 3.6 mA for 3 um, so 4 um
 #   Via4 (0.24 mA a cut): a 3 um strap over a 4.42 um macro pin holds over 20 cuts, 20 pins a net a bank
@@ -83,8 +87,8 @@ set spine_spacing 4.0
 set spine_slit 4.0
 set strap_tm1_width 4.0
 set strap_tm1_spacing 4.0
-set strap_m5_width 2.4
-set strap_m5_pitch 75.6
+set strap_m5_width 3.6
+set strap_m5_pitch 37.8
 set macro_m5_width 4.0
 set macro_m5_pitch 48.0
 set tap_pin_depth 10.0
