@@ -61,15 +61,18 @@ $(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
 	  2>&1 | tee $(ROUTE_LOGS)/6_gds.log
 
 # ECO rounds, each in a session of its own: $(call eco_round,MODE,IN,OUT,SETTINGS). An mbist round mends the
-# BIST broadcast, which only that mode times and which lost 0.48 ns to the routed wires (signoff_pass3), and
-# the functional round comes last. There is no shift round. Rounds in mbist and shift at the test modes' hold
-# margin rerouted over 2,000 nets and left the functional mode 0.22 ns short (route_14).
+# BIST broadcast, which only that mode times and which lost 0.48 ns to the routed wires (signoff_pass3). A
+# shift round mends hold from the scan inputs, which missed by 0.038 ns at the fast corner once the wires
+# were extracted as sign-off does (the first release run of route_21's flow). The functional round comes
+# last. Rounds in mbist and shift at the test modes' hold margin rerouted over 2,000 nets and left the
+# functional mode 0.22 ns short (route_14), so every round keeps the ECO margin.
 eco_round = ECO_MODE=$(1) ECO_IN=$(ROUTE_DIR)/$(2).odb ECO_OUT=$(ROUTE_DIR)/$(3).odb $(4) \
   $(STAGE_TIME) $(ROUTE_LOGS)/$(3).time $(PNR_RUN) -log $(ROUTE_LOGS)/$(3).log flow/eco.tcl
 
-$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
+$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl flow/route.mk $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
 	$(call eco_round,mbist,6_final,7_1_mbist)
-	$(call eco_round,func,7_1_mbist,7_eco,ECO_LAST=1)
+	$(call eco_round,shift,7_1_mbist,7_2_shift)
+	$(call eco_round,func,7_2_shift,7_eco,ECO_LAST=1)
 
 $(ECO_GDS): $(call hashed,$(ECO_ODB) flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py \
