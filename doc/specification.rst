@@ -420,10 +420,17 @@ Power grid
 The block has two rails, VDD (with each macro's ``VDDARRAY!``) and VSS. The chip feeds each rail through five
 TopMetal1 pins on the die edge at x = W/10, 3W/10, W/2, 7W/10 and 9W/10. VDD takes the north edge at W/10, W/2
 and 9W/10 and the south at 3W/10 and 7W/10, and VSS the other five places. The grid uses Metal1 followpins,
-Metal5 horizontal straps (2.4 um, a pair every 75.6 um, each in the middle of a row), 4 um Metal5 straps over
-every macro (crossing their Metal4 supply pins), and TopMetal1 vertical strap pairs (8 um, a pair every
-149.8 um), with a 60 um TopMetal1 spine from each tap. Each rail is fed by a via stack at every TopMetal1
-strap of its net that crosses it. A Metal5 strap laid along a rail, as first built, blocked those stacks.
+Metal5 horizontal straps (3.6 um, a pair every 37.8 um, VDD and VSS three rows apart, each centred on a rail of
+its own net), 4 um Metal5 straps over every macro (crossing their Metal4 supply pins), Metal5 bridges that
+join the macro grid to the core straps at the tile column's edges, and TopMetal1 vertical strap pairs (4 um
+each, a pair every 149.8 um), with a 60 um TopMetal1 spine from each tap. Each rail is fed by a via stack at
+every TopMetal1 strap of its net that crosses it.
+
+The straps are sized by the rails, not by their own current. A net's rails (0.44 um every 7.56 um at 0.135
+ohm/sq) conduct 0.43 S/sq across the rows. Against straps of 2.4 um every 75.6 um (0.31 S/sq), as first
+built, the rails carried over half of the current between the TopMetal1 straps, wherever the straps had
+gaps, and 550 rail segments failed the EM limit below. The present straps conduct 0.92 S/sq and take about
+19% of Metal5 (``runs/second_pass.rst``).
 
 Power is estimated from the Liberty energies at the typical corner (1.2 V), as sign-off computes it: the SRAMs
 about 173 mW (the twelve banks reading and writing every splat cycle 114 mW, eight tile reads a cycle 48 mW),

@@ -6,7 +6,8 @@ PLACED_NETLIST := $(BUILD)/pnr/results/4_place.v
 PLACED_DEF := $(BUILD)/pnr/results/4_place.def
 
 # The routed design once it exists, else the clock tree or the placed one
-LAYOUT_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.v $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
+# The equivalence rule's own default for LAYOUT_NETLIST is the placed netlist, so the checks take theirs here.
+CHECK_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.v $(ROUTE_DIR)/6_final.v) $(PLACED_NETLIST))
 LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.def $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/4_cts.def) $(PLACED_DEF))
 
 .PHONY: checks scan-shift reset-xprop reset-sources
@@ -14,7 +15,7 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.def $(ROUTE_DIR)/6_final
 # Registers of clk and axil_aclk take a reset that their own clock asserts and releases
 reset-sources:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/reset_sources.py $(LAYOUT_NETLIST) --top $(TOP) --clocks clk axil_aclk --case scan_mode=0 \
+	$(PYTHON) scripts/reset_sources.py $(CHECK_NETLIST) --top $(TOP) --clocks clk axil_aclk --case scan_mode=0 \
 	    --out $(CHECKS_DIR)/reset_sources.txt
 
 checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report
@@ -29,18 +30,18 @@ SCAN_LENGTHS := $(BUILD)/checks/scan_shift/chain_lengths.hex
 scan-shift:
 	rm -rf $(SCAN_SHIFT_DIR)
 	mkdir -p $(SCAN_SHIFT_DIR)
-	@echo "scan shift on $(LAYOUT_NETLIST)"
+	@echo "scan shift on $(CHECK_NETLIST)"
 	$(PYTHON) scripts/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)/chain_lengths.hex
 	mkdir -p $(dir $(SCAN_LENGTHS))
 	cmp -s $(SCAN_SHIFT_DIR)/chain_lengths.hex $(SCAN_LENGTHS) || cp $(SCAN_SHIFT_DIR)/chain_lengths.hex $(SCAN_LENGTHS)
-	printf '%s\n' $(KIT_MODELS) $(LAYOUT_NETLIST) scripts/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(CHECK_NETLIST) scripts/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
 	$(MAKE) --no-print-directory sim SIM_FILES=$(SCAN_SHIFT_DIR)/files.f SIM_TOP=scan_shift_tb \
 	    2>&1 | tee $(SCAN_SHIFT_DIR)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/scan_shift.log
 
 # Control outputs after reset, on the RTL and on each netlist
 RESET_XPROP_DIR := $(CHECKS_DIR)/reset_xprop
-RESET_XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
+RESET_XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 
 reset-xprop:
 	rm -rf $(RESET_XPROP_DIR)
