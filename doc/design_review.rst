@@ -113,7 +113,11 @@ repository. Where a run has not been made yet, it says so.
      - Sign-off power on the workload: 228 mW at the typical corner (``signoff_pass3``), below the 320 mW estimate. Static IR drop at that power: 6.22% (VDD) on the first
        grid, where rails under a strap and beside a macro halo were fed from one end, 2.55% after the first
        fix, and 1.02% (VDD) and 1.11% (VSS) on route_16 against the 1.6% limit (``runs/signoff_first.rst``). Supply EM script at 1.25 times that power: vias, Metal5, TopVia1 and TopMetal1 within 60% of the LEF limit, 550 Metal1 rail segments over
-       it (worst 1.10 mA/um against 0.60), listed as open.
+       it (worst 1.10 mA/um against 0.60). The rails had carried the current across rows wherever the
+       Metal5 straps left gaps, so the straps became 3.6 um every 37.8 um with bridges over the tile
+       column's edges (``runs/second_pass.rst``). On the release run the misses fell to 66 segments at the
+       feet of the south spines (worst 0.83 mA/um), still listed as open. IR drop on the release run: 0.73% (VDD)
+       and 0.94% (VSS) at 232.7 mW.
    * - DR-13
      - At 80 um the tile channels need 1,905 of the 1,910 um core height.
      - minor

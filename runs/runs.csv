@@ -62,3 +62,8 @@ route_13,final,0.00,0.00,0.14,,12,4374760
 route_14,eco,-0.22,-0.37,0.37,,12,
 route_15,eco,0.00,0.00,0.12,,12,4245977
 route_16,eco,0.00,0.00,0.11,,1,4244905
+route_18,eco,0.00,0.00,0.09,,0,
+route_19,eco,0.00,0.00,0.07,,0,
+route_20,eco,0.00,0.00,0.08,,0,4243078
+route_21,eco,0.00,0.00,-0.02,,0,
+release_8614d3e,eco,0.00,0.00,0.10,,0,

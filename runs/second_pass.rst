@@ -110,6 +110,56 @@ detailed router still cleared.
      - 0.303
      - 0.91% / 1.18%
 
+Shift hold and the release run
+------------------------------
+
+A first ``make signoff`` from a clean checkout of this flow (route_21's, commit f17723d) passed every
+sign-off check but one item:
+
+::
+
+   fail hold/shift/fast_1p32V_m40C: -0.037734 ns (at least 0), scan_in[0] to u_input.wr_data[24]$_DFFE_PN0P_/SCD
+
+The shift session repairs hold before routing, and with the wires now extracted as sign-off does, the
+scan-in path came out 0.04 ns short at the fast corner. A shift round in the ECO stage, between the mbist
+and the functional rounds, closed it (-0.034 ns before the round on route_21's database). The release run,
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8614d3e, then ended in SIGNOFF PASS
+(``runs/signoff_excerpt.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_pass3 (route_16)
+     - release run (8614d3e)
+   * - worst setup, every mode and corner
+     - -0.482 ns
+     - +0.098 ns
+   * - worst hold
+     - +0.073 ns
+     - +0.091 ns
+   * - IR drop VDD / VSS at the workload
+     - 1.02% / 1.11%
+     - 0.73% / 0.94%
+   * - power on the workload
+     - 228.2 mW
+     - 232.7 mW
+   * - clk insertion / skew over all sinks
+     - 2.069 / 0.399 ns
+     - 2.450 / 0.566 ns
+   * - rail segments over the EM limit
+     - 550
+     - 66
+   * - trunk nets with a default-width segment
+     - 26 of 832
+     - 5 of 835
+   * - DRC markers
+     - 2 (one place)
+     - 0
+
+The own checks of the release build pass except the trunk width and the supply EM, which stay listed.
+The clk skew of 0.566 ns leaves 0.034 ns to the limit.
+
 Not checked
 -----------
 

@@ -9,38 +9,42 @@ memory BIST over all 24 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The whole flow runs at full size from the RTL to a routed, filled and
-merged GDS, and CI runs it through detailed routing with no router violation. The full sign-off run on it
-(`signoff_pass3`) passes every check but three: `slack` (one MBIST setup path), `electrical` (six
-scan_out port buffers) and `drc` (one Metal5 spacing marker, whose cause the committed flow removes).
-What is closed and what is open is listed below. The figures come from the flow at commit `006bdbd` (run
-`route_16`, see the open items for its one difference) and the sign-off run `signoff_pass3`, and `runs/`
-records each run that decided something; `runs/signoff_excerpt.txt` holds the run's verdict lines.
+The sign-off command passes the design: the release run, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `8614d3e`, ended in **SIGNOFF PASS** with all 29 applicable checks passed (the verdict
+lines are in `runs/signoff_excerpt.txt`). The design does not yet meet every target, though. Two of the
+project's own checks fail on the same build and stand in `signoff/pending`: the supply EM limit (66 Metal1
+rail segments at the feet of the south spines) and the double-width clock trunks (5 of 835 nets). The
+figures below come from that release run unless a row says otherwise, and `runs/second_pass.rst` records
+how the runs since the previous pass got there.
 
-The RTL is frozen at commit `02e5a66`; the outline computed from it is in the specification's section
-Floorplan. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `02e5a66`. A second review of the plan changed it at `d19f1f3` (resets asserted
+on clock edges, the MBIST select granted only between tiles, the shift clamp at 2 - 1/256 pixels, TDO from a
+rising-edge flop), each change with its case in the design review's section Second review. The outline of
+the freeze stays, and the floorplan checks that each netlist still fills it within a point of 66%. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | item | target | measured | source |
 |---|---|---|---|
-| core clock | 160 MHz (6.25 ns), slow corner 1.08 V 125 C, 5% OCV | setup and hold met at the slow, typical and fast corners in func | sign-off `slack`, `signoff_pass3` |
-| modes | func, shift at 20 MHz, mbist at 160 MHz, three corners each | 59 of 60 slack items pass; mbist setup at the slow corner misses by 0.482 ns on 2 of 33,551 endpoints (listed) | sign-off `slack`, `signoff_pass3` |
+| core clock | 160 MHz (6.25 ns), slow corner 1.08 V 125 C, 5% OCV | setup +0.098 ns and hold +0.091 ns worst over every mode and corner | sign-off `slack` |
+| modes | func, shift at 20 MHz, mbist at 160 MHz, three corners each | 60 of 60 slack items pass | sign-off `slack` |
 | register clock | 80 MHz from `clk`, synchronous | timed with `clk` in every mode | sign-off `clocks`, `constrained` |
-| uncertainty, budgets | 0.19 / 0.05 ns; port budgets 2.5 / 2.8 / 6.9 / 25 ns | in the SDC of every mode, from the mean clock arrival | sign-off `sdc` |
-| outline | 3:2 at 66% starting utilization | die 2,996.64 x 2,007.18 um (6.0148 mm2), 65.99% entering placement, 72% after the ECO | floorplan stage, `route_16` |
-| clock tree | insertion at most 3.0 ns, skew at most 0.6 ns, macro lead at most 0.1 ns | clk 2.069 ns and 0.399 ns over all sinks, macro pins included; leads 0.014 to 0.038 ns | `make clock-report` (PASS), flow clock report, `route_16` |
-| clock trunks | double width and spacing | 806 of 832 trunk nets; 26 have one Metal5 segment at default width | `make trunk-check` (FAIL, listed) |
-| static IR drop | at most 1.6% a rail at the workload's power (2% at 1.25 x peak) | VDD 1.02%, VSS 1.11% at 228 mW; 1.28% and 1.39% at 1.25 x peak | sign-off `ir` (PASS), `make ir-report` (PASS) |
-| supply EM | 60% of the LEF DC limit at 1.25 x peak | vias, Metal5, TopVia1 and TopMetal1 within; 550 Metal1 rail segments over, worst 1.10 mA/um against 0.60 (listed) | `make supply-em` (FAIL) |
-| power | estimated about 320 mW | 228 mW at the typical corner on the `workload` run | sign-off `power` (workload run) |
-| routing | no DRC violation, no open or short | 1 router violation on `route_16` (Metal5 spacing beside a spine, removed in the committed flow); sign-off `routing` PASS | router check, sign-off |
-| DRC, LVS | kit decks | LVS PASS; DRC one Metal5 spacing marker (M5.b, M5.e) at (1471.68, 1285.03) um on `route_16`, the extra rules left out (listed) | sign-off `drc`, `lvs` |
+| uncertainty, budgets | 0.19 / 0.05 ns; port budgets 2.5 / 2.8 / 6.9 / 25 ns, TDO from the rising edge | in the SDC of every mode, from the mean clock arrival | sign-off `sdc` |
+| outline | 3:2 at 66% starting utilization | die 2,996.64 x 2,007.18 um (6.0148 mm2), frozen core filled to 65.78% entering placement, 71.8% after the ECO | floorplan stage, sign-off `placement` |
+| clock tree | insertion at most 3.0 ns, skew at most 0.6 ns, macro lead at most 0.1 ns | clk 2.450 ns and 0.566 ns over all sinks, macro pins 1.883 to 2.334 ns | `make clock-report` (PASS), flow clock report |
+| clock trunks | double width and spacing | 830 of 835 trunk nets; 5 keep one to three segments at default width | `make trunk-check` (FAIL, listed) |
+| static IR drop | at most 1.6% a rail at the workload's power (2% at 1.25 x peak) | VDD 0.73%, VSS 0.94% at 232.7 mW; 0.92% and 1.17% at 1.25 x peak | sign-off `ir` (PASS), `make ir-report` (PASS) |
+| supply EM | 60% of the LEF DC limit at 1.25 x peak | vias, Metal5, TopVia1 and TopMetal1 within; 66 Metal1 rail segments over, worst 0.83 mA/um against 0.60 (listed) | `make supply-em` (FAIL) |
+| power | estimated about 320 mW | 232.7 mW at the typical corner on the `workload` run | sign-off `power` |
+| routing | no DRC violation, no open or short | router 0 violations; sign-off `routing` PASS | router check, sign-off |
+| DRC, LVS | kit decks | DRC and LVS PASS; the kit's extra rules and density not run (see open items) | sign-off `drc`, `lvs` |
 | throughput | a tile within 6,000 cycles | 5,269 cycles | bench `workload`, sign-off goal `bench_tile_cycles` |
-| size | 164,000-cell ceiling (planned 82,000) | 106,136 synthesized; 141,908 placed instances without fill | synthesis, `route_16` |
-| function | bench on RTL, coverage, mutants | 10 runs pass; lines 99.2%, branches 96.4%; mutants 27 of 30 and 17 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| size | 164,000-cell ceiling (planned 82,000) | 105,244 synthesized; 139,709 placed cells without fill | sign-off `size`, `placement` |
+| function | bench on RTL, coverage, mutants | 12 runs pass; lines 99.2%, branches 96.4%; mutants 28 of 30 and 17 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | gate simulation | bench on both netlists | synthesized and routed netlists pass from 3 random starts and all ones, MBIST through the TAP included | sign-off `gatesim` |
-| equivalence | netlist equal to the RTL | synthesized = RTL; routed = synthesized, register by register | sign-off `equiv`, `rtl`; `make equiv-layout` |
+| equivalence | netlist equal to the RTL | synthesized = RTL; routed = synthesized, register by register | sign-off `equiv`, `rtl`; `make equiv-layout` (CI) |
+| crossings, resets | every crossing listed; clk and axil_aclk reset on clock edges | 10 of 10; no register of the two clocks reset asynchronously | sign-off `crossings`, `make reset-sources` (PASS) |
 | scan | 16 chains, flushed | 16 chains shift clean on the routed netlist | `make scan-shift` (PASS) |
 | reset X | no control output unknown after reset | none on RTL, synthesized and routed netlists | `make reset-xprop` (PASS) |
 
@@ -63,7 +67,7 @@ RTL. It takes about an hour on eight cores. Other targets:
 | `make cts route finish eco` | clock tree and repair in each mode, routing, fill, ECO rounds, `build/route/` |
 | `make gds` | the GDS merge of the ECO stage's DEF (`make eco` builds it too) |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized, and of the last layout, netlist with the RTL |
-| `make checks` | scan shift, reset X propagation, clock tree, trunk width, supply EM and IR on the routed design |
+| `make checks` | scan shift, reset X propagation, reset sources, clock tree, trunk width, supply EM and IR on the routed design |
 | `make route-gate` | router DRC and slack of the ECO stage against the open items |
 | `make route_picture` | the picture of the routed die |
 | `make cases` | regenerates the test vectors from the model |
@@ -90,33 +94,35 @@ of one of its inputs changes. The project needs the sign-off command `signoff` a
 
 ## Open items and known weaknesses
 
-Each item below also stands in `signoff/pending` where it is a sign-off or own-check miss.
+Each sign-off or own-check miss below also stands in `signoff/pending`.
 
-- MBIST setup at the slow corner misses by 0.482 ns on two endpoints, `u_mbist.bist_addr[7]` to
-  `A_BIST_ADDR[7]` of `u_current_b.u_sram_2` (`signoff_pass3`). The flow's own timing of the same
-  layout read +0.098 ns in mbist, so its ECO round did not repair it; the flow's test-mode timing has read
-  0.1 to 0.5 ns more optimistic than sign-off's in every run so far, and the cause is not known.
-- Six `scan_out` ports are driven by their scan gate with no port buffer (sign-off `electrical`), while the
-  other ten keep theirs. The cause is not found.
-- Supply EM: 550 Metal1 rail segments carry more than 60% of the LEF limit at 1.25 times the workload's
-  current (worst 1.10 mA/um against 0.60), on rails under a Metal5 strap that are fed from their ends in the
-  input strip and at the spines' feet. Every via, strap and spine is within its limit.
-- Clock trunks: 26 of 832 trunk nets keep one Metal5 segment at default width away from any pin.
-- DRC ran without the kit's extra rules, as a release run does at this size (the first full run's DRC with
-  them took over two hours and found only the spine slits, since fixed). On `route_16` it found one Metal5 spacing marker, the router violation named in the next item.
-- The figures are those of `route_16`. The committed flow differs from it only in 14 rail stacks beside the
-  macro straps at the W/2 spine, removed whole to clear its one router violation; CI's own run of the
-  committed flow (`route_17`) routes with no router violation and meets setup and hold in every mode in the
-  flow's timing, with clk skew 0.457 ns. The full sign-off has not been run on `route_17`.
+- Supply EM: 66 Metal1 rail segments carry more than 60% of the LEF limit at 1.25 times the workload's
+  current, nearly all within 90 um of the south edge at the feet of the south-fed spines (worst 0.365 mA on
+  a 0.44 um VSS rail at (532.25, 18.9) um, 0.83 mA/um against 0.60). Every via, strap and spine is within its
+  limit. Two tries at the feet (TopMetal1 bars to the neighbouring straps, a VSS strap on the edge row) made
+  it worse and were dropped.
+- Clock trunks: 5 of 835 trunk nets keep one to three short segments at default width where they turn
+  beside a rail stack that lies on a Metal5 strap, and the Via4 clearances that fixed the others do not
+  cover those pads.
+- The clk skew over all sinks is 0.566 ns against 0.6, a margin of 0.034 ns.
+- The denser Metal5 straps take about 19% of Metal5, and the trial global route's overflow rose from about
+  840 to 1,700 before the router cleared it. Routing has less margin than before.
+- DRC ran without the kit's extra rules, as a release run does at this size (the first full run with them
+  took over two hours), and the deck's density checks were not run (sign-off says so in a note). No own
+  density check stands in.
 - The register-bus crossings between `clk` and `axil_aclk` are balanced by hold buffers, not by the trees:
   clk arrives about 1.6 ns after axil_aclk at the slow corner.
-- Surviving mutants with no port-level test: a solver index changed only after its readout ends (7), the
-  splat's forward load for an off-grid column that is never written (19), a redundant synchronous reset of
-  STATUS.busy (30), the estimator's clock-gate enable stuck on, which only costs power (90), bit 18 of
-  `ERROR_COUNT`, which needs 2^18 abandoned tiles (96), and the read enable of a tile macro during writes,
-  whose data nothing uses (109).
+- Surviving mutants of the release run: 7 (a solver index changed only in cycles its valid bit is low), 14
+  (the register file's done sample inverted for both of its readers), 100 (an MBIST element bit changed
+  only while no request is active), 90 (the estimator's clock-gate enable stuck on, which only costs power)
+  and 95 (bit 18 of `ERROR_COUNT`, which needs 2^18 abandoned tiles). The bench has no port-level test for
+  them. 7, 14 and 100 were shown to change no output by module-level equivalence runs, and 90 by comparing
+  every output port of all twelve bench runs cycle by cycle with and without it; those runs were made
+  outside the repository and are not kept.
 - The kit's flip-flop model does not run in Verilator (its delayed nets are driven only from specify
   blocks), so our unit testbenches use small cell models kept outside the repository, and the top-level
   bench relies on the sign-off command's own models.
-- The design is larger than planned: 106,136 synthesized cells against 82,000 and 141,908 routed instances
-  against 100,000. The specification's section Size says where the difference lies.
+- The design is larger than planned: 105,244 synthesized cells against 82,000 and 139,709 placed cells
+  against 100,000 instances. The specification's section Size says where the difference lies.
+- CI's last trial from a clean checkout with an empty HOME passed at commit `8614d3e`; later commits change
+  the own checks' default netlist, the documents and the run records, which CI does not run.
