@@ -77,3 +77,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 6000
+
+# Outline fixed at RTL freeze: 2,996.64 x 2,007.18 um, a 3:2 die at 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6015000
