@@ -443,6 +443,45 @@ foreach net_name {VDD VSS} {
 }
 puts "tile column bridges: $bridged"
 
+# No rail stacks under the fed end of a spine
+# Each spine is fed from one end, so the fed end of one spine faces the unfed ends of its neighbours of the
+# same net, and current crosses between them in the rows near that die edge. The rails took a third of it
+# through their stacks under the fed end, and every Metal1 rail item over the EM limit on the release run of
+# 8614d3e lay within 230 um of a fed end. Under the fed end, within the reach below, rails now have no stack
+# of their own to the spine, so that current crosses on the Metal5 straps, whose arrays on the spine stay.
+# A trial on that run's database took the items over the limit from 66 to 9 (runs/supply_em.rst).
+set foot_reach [expr {round($foot_stack_reach * $dbu)}]
+set die_top [[$block getDieArea] yMax]
+set feet {}
+foreach fraction $tap_fractions {
+  set x [expr {$first_tap + ($fraction - [lindex $tap_fractions 0]) * 5 * $tap_pitch}]
+  set north_net [expr {[lsearch $vdd_north_taps $fraction] >= 0 ? "VDD" : "VSS"}]
+  foreach net_name {VDD VSS} {
+    set x1 [expr {$net_name eq "VDD" ? $x - $spine_spacing / 2.0 - $spine_width : $x + $spine_spacing / 2.0}]
+    lappend feet [list $net_name [expr {round($x1 * $dbu)}] [expr {round(($x1 + $spine_width) * $dbu)}] \
+      [expr {$net_name eq $north_net ? "north" : "south"}]]
+  }
+}
+set foot_removed 0
+foreach foot $feet {
+  lassign $foot net_name x1 x2 edge
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [$box getDY] >= 2 * $dbu} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {$edge eq "south" ? $y : $die_top - $y}]
+      if {$x >= $x1 && $x <= $x2 && $distance < $foot_reach} {
+        odb::dbSBox_destroy $box
+        incr foot_removed
+      }
+    }
+  }
+}
+puts "rail vias removed under the fed ends: $foot_removed"
+
 # Tap pins on the spine ends
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach net_name {VDD VSS} {

@@ -94,6 +94,8 @@ set macro_m5_pitch 48.0
 set tap_pin_depth 10.0
 set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 set vdd_north_taps {0.1 0.5 0.9}
+# Rails near a fed spine end keep no stack to it, up to 230 um seen over the EM limit and some margin
+set foot_stack_reach 320.0
 
 # Scan
 set scan_chain_count 16
