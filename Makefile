@@ -76,24 +76,34 @@ model-test:
 script-test:
 	$(PYTHON) -m unittest discover -s tests/scripts
 
-# Continuous integration: the model and script tests, the bench with its coverage and mutants, synthesis, the
-# layout at full size through detailed routing and the ECO stage, the early sign-off on the placed design, the
-# floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
-# equivalence of the routed netlist with the RTL
+# Continuous integration: the model and script tests, then two parts side by side. One is the sign-off
+# command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores. The other is
+# synthesis, the layout at full size through detailed routing and the ECO stage on the router's eight threads,
+# the early sign-off on the placed design, the floorplan and scan check that the place stage runs, router DRC
+# and slack against the open items, and equivalence of the routed netlist with the RTL.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+CI_FUNCTION_CORES ?= 6
 
 ci:
 	$(MAKE) model-test script-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+	$(MAKE) -j2 --output-sync=line ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	    --out $(SIGNOFF_FUNCTION_OUT)
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def --out $(SIGNOFF_EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
 	$(MAKE) groute
 	$(MAKE) eco
 	$(MAKE) route-gate
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
+
+.PHONY: ci-function ci-layout
 
 # Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
 # The own checks run after the sign-off command, since the supply EM and IR scripts read its results, and
