@@ -2,12 +2,15 @@
 """Current and current density of every supply grid segment against the derated DC limit."""
 
 import argparse
+import bisect
 import csv
 import glob
+import json
 import math
 import os
 import re
 import sys
+import time
 from collections import defaultdict
 
 BIN = 20000
@@ -147,6 +150,7 @@ def read_def(path, cut_layers, fixed_vias):
     if not section:
         raise CannotRun(f"{path}: no SPECIALNETS")
     rectangles = defaultdict(list)
+    pins = defaultdict(list)
     placements = []
     supply_nets = set()
     for statement in statements(tokens_of(section.group(1))):
@@ -218,10 +222,12 @@ def read_def(path, cut_layers, fixed_vias):
                 turn = ORIENTATIONS[statement[index + 5]]
                 for layer, values in shapes:
                     corners = [turn(values[0], values[1]), turn(values[2], values[3])]
-                    rectangles[(net, layer)].append(box_of(corners[0][0] + origin[0], corners[0][1] + origin[1],
-                                                           corners[1][0] + origin[0], corners[1][1] + origin[1]))
+                    box = box_of(corners[0][0] + origin[0], corners[0][1] + origin[1],
+                                 corners[1][0] + origin[0], corners[1][1] + origin[1])
+                    rectangles[(net, layer)].append(box)
+                    pins[(net, layer)].append(box)
                 shapes = []
-    return rectangles, placements
+    return rectangles, pins, placements
 
 
 class Index:
@@ -242,25 +248,271 @@ class Index:
                 yield box, item
 
 
+QUOTED = re.compile(r'"((?:[^"\\]|\\.)*)"')
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def finite(text, where):
+    value = float(text)
+    if not math.isfinite(value):
+        raise CannotRun(f"{where}: {text} is not a number")
+    return value
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# Grid drawing widths
+# Kinds follow the grid script, which draws rails on Metal1, the core and macro straps on Metal5, and the
+# TopMetal1 straps and the spine halves, each at its own width.
+def read_grid_kinds(path, units):
+    values = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*set\s+(\w+)\s+(-?[\d.]+)\s*$", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    needed = ("rail_width", "strap_m5_width", "macro_m5_width", "strap_tm1_width", "spine_width", "spine_slit")
+    missing = [name for name in needed if name not in values]
+    if missing:
+        raise CannotRun(f"{path}: no {', '.join(missing)}")
+    kinds = {}
+    for layer, width, kind in (("Metal1", values["rail_width"], "rail"),
+                               ("Metal5", values["strap_m5_width"], "core strap"),
+                               ("Metal5", values["macro_m5_width"], "macro strap"),
+                               ("TopMetal1", values["strap_tm1_width"], "TopMetal1 strap"),
+                               ("TopMetal1", (values["spine_width"] - values["spine_slit"]) / 2.0, "spine")):
+        key = (layer, round(width * units))
+        if key in kinds:
+            raise CannotRun(f"{path}: {kinds[key]} and {kind} share {width:g} um on {layer}, so width can't tell them")
+        kinds[key] = kind
+    return kinds
+
+
+def kind_of(layer, narrow, on_pin, kinds):
+    if on_pin:
+        return "tap pin"
+    return kinds.get((layer, narrow), f"other {layer}")
+
+
+# Solver inputs
+# The supply voltage, each cell's power, the layer resistances and the source boxes, as the solver's own
+# script sets them
+def read_solver_script(path):
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"set ::so::(volts|watts|ohms|sources)\s+(.*)$", line)
+            if match:
+                found[match.group(1)] = QUOTED.findall(match.group(2))
+    missing = [name for name in ("volts", "watts", "ohms", "sources") if name not in found]
+    if missing:
+        raise CannotRun(f"{path}: no ::so::{', ::so::'.join(missing)}")
+    words = found["volts"]
+    if len(words) != 1 or finite(words[0], path) <= 0:
+        raise CannotRun(f"{path}: supply voltage not understood: {words}")
+    volts = float(words[0])
+    words = found["watts"]
+    if len(words) % 2:
+        raise CannotRun(f"{path}: cell power list has an odd length")
+    watts = {plain_name(name): finite(value, path) for name, value in zip(words[0::2], words[1::2])}
+    words = found["ohms"]
+    if len(words) % 2:
+        raise CannotRun(f"{path}: resistance list has an odd length")
+    ohms = {layer: finite(value, path) for layer, value in zip(words[0::2], words[1::2])}
+    words = found["sources"]
+    if not words or len(words) % 5:
+        raise CannotRun(f"{path}: source list not understood")
+    sources = [(words[index], tuple(int(value) for value in words[index + 1:index + 5]))
+               for index in range(0, len(words), 5)]
+    return volts, watts, ohms, sources
+
+
+def read_solver_log(path):
+    with open(path) as stream:
+        fields = dict(re.findall(r"^(Corner|Total power|Supply voltage)\s*:\s*(\S+)", stream.read(), re.M))
+    missing = [name for name in ("Corner", "Total power", "Supply voltage") if name not in fields]
+    if missing:
+        raise CannotRun(f"{path}: no {', '.join(missing)}")
+    return fields["Corner"], finite(fields["Total power"], path), finite(fields["Supply voltage"], path)
+
+
+def power_basis(run):
+    """Text of the sign-off power check's total, which names the power figure, workload and corner."""
+    path = os.path.join(run, "report.json")
+    with open(path) as stream:
+        report = json.load(stream)
+    power = report.get("checks", {}).get("power", {})
+    for item in power.get("items", []):
+        if item.get("name") == "total" and re.search(r"\bcorner \S+", item.get("text", "")):
+            return f"{item['text']} (power check: {power.get('status')})"
+    raise CannotRun(f"{path}: the power check states no total with its corner")
+
+
+class Terminals:
+    """Cell supply terminals with their voltage and current, sorted by y."""
+
+    def __init__(self, path, units, watts, volts):
+        rows = []
+        self.unpowered = 0
+        with open(path) as stream:
+            reader = csv.DictReader(stream)
+            needed = {"Instance", "Layer", "X location", "Y location", "Voltage"}
+            missing = needed - set(reader.fieldnames or [])
+            if missing:
+                raise CannotRun(f"{path}: no column {', '.join(sorted(missing))}")
+            for row in reader:
+                if None in row or None in row.values():
+                    raise CannotRun(f"{path}: line {reader.line_num} not understood")
+                name = plain_name(row["Instance"])
+                if name not in watts:
+                    self.unpowered += 1
+                rows.append((round(finite(row["Y location"], path) * units), round(finite(row["X location"], path) * units),
+                             row["Layer"], name, finite(row["Voltage"], path), 1e3 * watts.get(name, 0.0) / volts))
+        if not rows:
+            raise CannotRun(f"{path} has no terminals")
+        rows.sort()
+        self.rows = rows
+        self.ys = [row[0] for row in rows]
+
+    def between(self, y_low, y_high):
+        return self.rows[bisect.bisect_left(self.ys, y_low):bisect.bisect_right(self.ys, y_high)]
+
+    def current_near(self, point, radius):
+        """Current of every cell terminal within the radius, on any layer. A cell with several terminals
+        counts in full at each of them, so this bounds what the solver can attach to one node."""
+        return sum(row[5] for row in self.between(point[1] - radius, point[1] + radius)
+                   if math.hypot(row[1] - point[0], row[0] - point[1]) <= radius)
+
+
+# Current balance
+# Segments in series carry one current, so the test walks from an item's end node along any segment that
+# carries the same current within the tolerance, and tests the node where that run of segments ends.
+def balance_of(segment_ids, segments, adjacent, cells_near, fed, tolerance, steps=10000):
+    """Worst shortfall at the ends of an item's solver segments, as (shortfall, node, current, other branches,
+    cell current) in solved mA, or None where every end balances. A node inside a source box is fed from
+    outside the grid and always balances."""
+    worst = None
+    for first in segment_ids:
+        for node in segments[first][:2]:
+            index = first
+            current = segments[first][2]
+            visited = {first}
+            for _ in range(steps):
+                if fed(node):
+                    break
+                others = [other for other in adjacent[node] if other != index]
+                following = [other for other in others if other not in visited
+                             and abs(segments[other][2] - current) <= tolerance * current]
+                if following:
+                    index = following[0]
+                    visited.add(index)
+                    current = segments[index][2]
+                    start, end = segments[index][:2]
+                    node = end if start == node else start
+                    continue
+                branches = sum(segments[other][2] for other in others)
+                cells = cells_near(node)
+                shortfall = current - branches - cells
+                if shortfall > tolerance * current and (worst is None or shortfall > worst[0]):
+                    worst = (shortfall, node, current, branches, cells)
+                break
+            else:
+                raise CannotRun(f"no end found in {steps} segments of equal current from {node}")
+    return worst
+
+
+def stand_in(item, terminals, ohms, units, reach):
+    """Rail current from the voltages of the nearest cell terminals on the same rail either side of the
+    segment, in solved mA, with the two terminals' x."""
+    box = item["box"]
+    (x0, y0), (x1, y1) = item["ends"]
+    if y0 != y1 or item["layer"] not in ohms:
+        return None
+    centre = (box[1] + box[3]) / 2.0
+    west = east = None
+    for row in terminals.between(centre - reach, centre + reach):
+        if row[2] != item["layer"] or not box[0] <= row[1] <= box[2]:
+            continue
+        if row[1] <= min(x0, x1) and (west is None or row[1] > west[1]):
+            west = row
+        if row[1] >= max(x0, x1) and (east is None or row[1] < east[1]):
+            east = row
+    if west is None or east is None:
+        return None
+    width = box[3] - box[1]
+    resistance = ohms[item["layer"]] * (east[1] - west[1]) / width
+    return 1e3 * abs(east[4] - west[4]) / resistance, west[1], east[1]
+
+
+def rail_gaps(segments, spans):
+    """Whether the solver's segments along a rail's centre line leave a gap in each span (layer, y, west, east).
+    At such a gap the solver took the rail through a cell pin's nodes instead, and its voltage can step."""
+    wanted = {(layer, y) for layer, y, _, _ in spans}
+    pieces = defaultdict(list)
+    for start, end, _ in segments:
+        if start[0] == end[0] and start[2] == end[2] and (start[0], start[2]) in wanted:
+            pieces[(start[0], start[2])].append((min(start[1], end[1]), max(start[1], end[1])))
+    gaps = []
+    for layer, y, west, east in spans:
+        reached = west
+        for low, high in sorted(pieces[(layer, y)]):
+            if low > reached or reached >= east:
+                break
+            reached = max(reached, high)
+        gaps.append(reached < east)
+    return gaps
+
+
+def tap_currents(segments, sources):
+    """Solved current in the segments that leave each source box, in mA."""
+    by_layer = defaultdict(list)
+    for index, (layer, box) in enumerate(sources):
+        by_layer[layer].append((index, box))
+    leaving = [0.0] * len(sources)
+    for start, end, current in segments:
+        for node, other in ((start, end), (end, start)):
+            for index, box in by_layer.get(node[0], ()):
+                if inside(node[1:], box) and not (other[0] == node[0] and inside(other[1:], box)):
+                    leaving[index] += current
+    return leaving
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="sign-off output folder holding ir/NET.current.csv")
     parser.add_argument("--def", dest="def_file", help="layout of that run (default: RUN/layout/final.def)")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--grid-settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                                "flow", "settings.tcl"),
+                        help="flow settings holding the grid's wire widths")
     parser.add_argument("--scale", type=float, default=1.25, help="peak current over the run's current")
     parser.add_argument("--derate", type=float, default=0.6, help="share of the LEF limit allowed")
+    parser.add_argument("--tolerance", type=float, default=0.1,
+                        help="share of an item's current that its end nodes may fail to balance")
+    parser.add_argument("--radius", type=float, default=1.0,
+                        help="um around a node, and around a rail's centre line, in which cell terminals count")
     parser.add_argument("--out", required=True, help="folder for the reports")
     args = parser.parse_args()
 
     try:
         failures = check(args)
-    except (CannotRun, OSError, ValueError, OverflowError, IndexError, KeyError, StopIteration) as error:
+    except (CannotRun, OSError, ValueError, OverflowError, IndexError, KeyError, StopIteration, ZeroDivisionError) as error:
         print(f"SUPPLY EM FAIL: cannot run: {error}")
         sys.exit(2)
     sys.exit(1 if failures else 0)
 
 
+def um(value, units):
+    return f"{value / units:.4f}"
+
+
 def check(args):
+    started = time.time()
     current_files = sorted(glob.glob(os.path.join(args.run, "ir", "*.current.csv")))
     if not current_files:
         raise CannotRun(f"no ir/*.current.csv in {args.run}")
@@ -269,6 +521,8 @@ def check(args):
         units = next(int(match.group(1)) for line in stream
                      if (match := re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)))
 
+    basis = power_basis(args.run)
+    kinds = read_grid_kinds(args.grid_settings, units)
     layers, limits, fixed_vias = read_tech(args.tech_lef, units)
     order = [name for name, _ in layers]
     routing = [name for name, kind in layers if kind == "ROUTING"]
@@ -278,7 +532,7 @@ def check(args):
             cut_between[(layers[index - 1][0], layers[index + 1][0])] = name
     cut_below = {upper: cut for (lower, upper), cut in cut_between.items()}
     cut_above = {lower: cut for (lower, upper), cut in cut_between.items()}
-    rectangles, placements = read_def(def_file, {name for name, kind in layers if kind == "CUT"}, fixed_vias)
+    rectangles, pins, placements = read_def(def_file, {name for name, kind in layers if kind == "CUT"}, fixed_vias)
 
     wires = Index()
     for (net, layer), boxes in rectangles.items():
@@ -288,22 +542,49 @@ def check(args):
     via_index = Index()
     for via in placements:
         via_index.add((via["net"], via["cut"]), via["box"], via)
+    radius = round(args.radius * units)
 
     os.makedirs(args.out, exist_ok=True)
-    lines = [
+    head = [
         f"run: {args.run}",
         f"layout: {def_file}",
+        f"power: {basis}",
         f"current scaled by {args.scale:g}, limit {args.derate:g} x DCCURRENTDENSITY of {args.tech_lef}",
         "wires in mA per um of width, vias in mA per cut",
+        f"balance: an item over the limit is unbalanced where one of its solver segments, followed through every"
+        f" node at which another segment carries the same current, ends at a node whose other branches and cell"
+        f" terminals within {args.radius:g} um take less than its current by over {100 * args.tolerance:g}% of"
+        f" it; a cell's current is its power in ir/NET.tcl over the supply voltage",
+        f"stand-in: for an unbalanced rail segment, the voltage difference of the nearest cell terminals either"
+        f" side on the same rail (within {args.radius:g} um of its centre line) over the rail's resistance"
+        f" between them",
         "",
-        f"{'net':<8} {'layer':<10} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} {'margin':>8}  at (um)",
     ]
-    failures = 0
+    solver_lines = [f"{'net':<8} {'corner':<10} {'power W':>9} {'rail V':>7} {'cells mA':>9}"]
+    drop_lines = [f"{'net':<8} {'terminals':>9} {'worst mV':>9} {'worst %':>8} {'mean mV':>8} {'mean %':>7}  at"]
+    tap_lines = [f"{'net':<8} {'layer':<10} {'pin box (um)':<40} {'mA':>8}"]
+    layer_lines = [f"{'net':<8} {'layer':<10} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} "
+                   f"{'margin':>8}  at (um)"]
+    kind_lines = [f"{'net':<8} {'kind':<20} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} "
+                  f"{'margin':>8}  at (um)"]
+    over_lines = [f"{'net':<5} {'kind':<16} {'from (um)':<20} {'to (um)':<20} {'mA':>7} {'density':>8} {'margin':>7} "
+                  f"{'balance':<10} {'others':>7} {'cells':>7} {'stand-in':>8} {'density':>8} {'margin':>7}"]
+    notes = []
+    balanced_over = 0
+    unbalanced_over = []
     for path in current_files:
         net = os.path.basename(path)[:-len(".current.csv")]
-        rows = []
-        in_pads = 0
-        unmatched = defaultdict(lambda: [0, 0.0])
+        volts, watts, ohms, sources = read_solver_script(os.path.join(args.run, "ir", f"{net}.tcl"))
+        corner, total_power, rail_volts = read_solver_log(os.path.join(args.run, "ir", f"{net}.log"))
+        terminals = Terminals(os.path.join(args.run, "ir", f"{net}.voltage.csv"), units, watts, volts)
+        net_pins = {(layer, box) for (pin_net, layer), boxes in pins.items() if pin_net == net for box in boxes}
+        for source in sources:
+            if source not in net_pins:
+                raise CannotRun(f"source {source[0]} {source[1]} of ir/{net}.tcl is no pin of {net} in {def_file}")
+
+        # Solver segments and the current summed at each node
+        segments = []
+        adjacent = defaultdict(list)
         with open(path) as stream:
             reader = csv.reader(stream)
             header = next(reader)
@@ -312,101 +593,240 @@ def check(args):
             for row in reader:
                 if len(row) != 7:
                     raise CannotRun(f"{path}: row not understood: {row}")
-                start = (round(float(row[1]) * units), round(float(row[2]) * units))
-                end = (round(float(row[4]) * units), round(float(row[5]) * units))
-                current = abs(float(row[6])) * 1e3 * args.scale
+                start = (row[0], round(float(row[1]) * units), round(float(row[2]) * units))
+                end = (row[3], round(float(row[4]) * units), round(float(row[5]) * units))
+                current = abs(float(row[6])) * 1e3
                 if not math.isfinite(current):
                     raise CannotRun(f"{path}: current not a number: {row}")
-                if row[0] != row[3]:
-                    pair = tuple(sorted((row[0], row[3]), key=routing.index))
-                    cut = cut_between.get(pair)
-                    if cut is None:
-                        raise CannotRun(f"{path}: no cut layer between {pair}")
-                    via = next((item for point in (start, end) for _, item in via_index.holding((net, cut), point)), None)
-                    if via is None:
-                        unmatched[cut][0] += 1
-                        unmatched[cut][1] = max(unmatched[cut][1], current)
-                    else:
-                        via["current"] += current
-                        via["segments"] += 1
-                    continue
                 if start == end:
                     continue
-                layer = row[0]
-                widths = []
-                for box, _ in wires.holding((net, layer), start, end):
-                    if start[1] == end[1]:
-                        widths.append(box[3] - box[1])
-                    elif start[0] == end[0]:
-                        widths.append(box[2] - box[0])
-                    else:
-                        widths.append(min(box[2] - box[0], box[3] - box[1]))
-                if widths:
-                    rows.append(("wire", layer, row[1], row[2], row[4], row[5], current, max(widths) / units))
-                    continue
-                pad = any(True for cut in (cut_below.get(layer), cut_above.get(layer)) if cut
-                          for _ in via_index.holding((net, cut), start, end))
-                if pad:
-                    in_pads += 1
+                adjacent[start].append(len(segments))
+                adjacent[end].append(len(segments))
+                segments.append((start, end, current))
+
+        # Items of the grid
+        items = []
+        in_pads = 0
+        unmatched = defaultdict(lambda: [0, 0.0])
+        for index, (start, end, current) in enumerate(segments):
+            if start[0] != end[0]:
+                pair = tuple(sorted((start[0], end[0]), key=routing.index))
+                cut = cut_between.get(pair)
+                if cut is None:
+                    raise CannotRun(f"{path}: no cut layer between {pair}")
+                via = next((item for point in (start[1:], end[1:]) for _, item in via_index.holding((net, cut), point)),
+                           None)
+                if via is None:
+                    unmatched[cut][0] += 1
+                    unmatched[cut][1] = max(unmatched[cut][1], current * args.scale)
                 else:
-                    unmatched[layer][0] += 1
-                    unmatched[layer][1] = max(unmatched[layer][1], current)
+                    via["current"] += current
+                    via["segments"] += 1
+                    via.setdefault("segment_ids", []).append(index)
+                continue
+            layer = start[0]
+            best = None
+            for box, _ in wires.holding((net, layer), start[1:], end[1:]):
+                if start[2] == end[2]:
+                    width = box[3] - box[1]
+                elif start[1] == end[1]:
+                    width = box[2] - box[0]
+                else:
+                    width = min(box[2] - box[0], box[3] - box[1])
+                if best is None or width > best[0]:
+                    best = (width, box)
+            if best:
+                on_pin = any(inside(point, pin) for point in (start[1:], end[1:]) for pin in pins.get((net, layer), ()))
+                narrow = min(best[1][2] - best[1][0], best[1][3] - best[1][1])
+                items.append({"kind": kind_of(layer, narrow, on_pin, kinds), "layer": layer,
+                              "ends": (start[1:], end[1:]), "current": current * args.scale,
+                              "size": best[0] / units, "box": best[1], "segment_ids": [index]})
+                continue
+            pad = any(True for cut in (cut_below.get(layer), cut_above.get(layer)) if cut
+                      for _ in via_index.holding((net, cut), start[1:], end[1:]))
+            if pad:
+                in_pads += 1
+            else:
+                unmatched[layer][0] += 1
+                unmatched[layer][1] = max(unmatched[layer][1], current * args.scale)
 
         idle_vias = 0
         for via in placements:
             if via["net"] == net and via["segments"] == 0:
                 idle_vias += 1
             elif via["net"] == net:
-                x, y = via["at"]
-                rows.append(("via", via["cut"], f"{x / units:.4f}", f"{y / units:.4f}", f"{x / units:.4f}",
-                             f"{y / units:.4f}", via["current"], via["cuts"]))
+                items.append({"kind": f"via array {via['cut']}", "layer": via["cut"], "ends": (via["at"], via["at"]),
+                              "current": via["current"] * args.scale, "size": via["cuts"], "box": None,
+                              "segment_ids": via["segment_ids"]})
+        if not items:
+            raise CannotRun(f"{path}: no segment matched the grid of {def_file}")
 
-        # Segment report and worst per layer
-        worst = {}
-        counts = defaultdict(int)
-        over = 0
+        # Limits, then balance and stand-in for the items over them
+        def fed(node):
+            return any(layer == node[0] and inside(node[1:], box) for layer, box in sources)
+
+        def cells_near(node):
+            return terminals.current_near(node[1:], radius)
+
+        for item in items:
+            if item["layer"] not in limits:
+                raise CannotRun(f"{args.tech_lef}: no DCCURRENTDENSITY for {item['layer']}")
+            item["density"] = item["current"] / item["size"]
+            item["limit"] = args.derate * limits[item["layer"]]
+            item["margin"] = 100.0 * (1.0 - item["density"] / item["limit"])
+            item["balance"] = "within"
+            if item["density"] <= item["limit"]:
+                continue
+            short = balance_of(item["segment_ids"], segments, adjacent, cells_near, fed, args.tolerance)
+            item["short"] = short
+            if short is None:
+                item["balance"] = "balanced"
+                balanced_over += 1
+                continue
+            item["balance"] = "unbalanced"
+            unbalanced_over.append(item)
+            figure = stand_in(item, terminals, ohms, units, radius) if item["kind"] == "rail" else None
+            if figure:
+                current = figure[0] * args.scale
+                density = current / item["size"]
+                item["stand_in"] = (current, density, 100.0 * (1.0 - density / item["limit"]), figure[1], figure[2])
+
+        standing = [item for item in items if "stand_in" in item]
+        spans = [(item["layer"], item["ends"][0][1], item["stand_in"][3], item["stand_in"][4]) for item in standing]
+        for item, gap in zip(standing, rail_gaps(segments, spans)):
+            item["stand_in"] += (gap,)
+
+        items.sort(key=lambda item: item["margin"])
         report_path = os.path.join(args.out, f"{net}.em.csv")
         with open(report_path, "w", newline="") as output:
             writer = csv.writer(output)
             writer.writerow(["kind", "layer", "x0_um", "y0_um", "x1_um", "y1_um", "current_ma", "width_um_or_cuts",
-                             "density", "limit", "margin_pct"])
-            for kind, layer, x0, y0, x1, y1, current, size in rows:
-                if layer not in limits:
-                    raise CannotRun(f"{args.tech_lef}: no DCCURRENTDENSITY for {layer}")
-                density = current / size
-                limit = args.derate * limits[layer]
-                margin = 100.0 * (1.0 - density / limit)
-                writer.writerow([kind, layer, x0, y0, x1, y1, f"{current:.5g}", f"{size:g}", f"{density:.5g}",
-                                 f"{limit:g}", f"{margin:.1f}"])
-                counts[layer] += 1
-                if density > limit:
-                    over += 1
-                if layer not in worst or density > worst[layer][2]:
-                    worst[layer] = (current, size, density, (x0, y0))
-        if not worst:
-            raise CannotRun(f"{path}: no segment matched the grid of {def_file}")
+                             "density", "limit", "margin_pct", "balance", "short_node_um", "other_branches_ma",
+                             "cell_ma", "stand_in_ma", "stand_in_density", "stand_in_margin_pct",
+                             "stand_in_from_x_um", "stand_in_to_x_um", "stand_in_over_rail_gap"])
+            for item in items:
+                (x0, y0), (x1, y1) = item["ends"]
+                row = [item["kind"], item["layer"], um(x0, units), um(y0, units), um(x1, units), um(y1, units),
+                       f"{item['current']:.5g}", f"{item['size']:g}", f"{item['density']:.5g}", f"{item['limit']:g}",
+                       f"{item['margin']:.1f}", item["balance"]]
+                short = item.get("short")
+                if short:
+                    row += [f"{short[1][0]} ({um(short[1][1], units)} {um(short[1][2], units)})",
+                            f"{short[3] * args.scale:.5g}", f"{short[4] * args.scale:.5g}"]
+                else:
+                    row += ["", "", ""]
+                figure = item.get("stand_in")
+                if figure:
+                    row += [f"{figure[0]:.5g}", f"{figure[1]:.5g}", f"{figure[2]:.1f}", um(figure[3], units),
+                            um(figure[4], units), "yes" if figure[5] else "no"]
+                else:
+                    row += [""] * 6
+                writer.writerow(row)
 
-        for layer in sorted(worst, key=order.index):
-            current, size, density, point = worst[layer]
-            limit = args.derate * limits[layer]
-            lines.append(f"{net:<8} {layer:<10} {counts[layer]:>8} {current:>10.4g} {density:>9.4g} {limit:>7.3g} "
-                         f"{100.0 * (1.0 - density / limit):>7.1f}%  ({point[0]}, {point[1]})")
-        lines.append(f"{net}: {in_pads} segments inside via pads, counted with their vias")
+        # Worst per layer and per kind
+        for key, lines in (("layer", layer_lines), ("kind", kind_lines)):
+            worst = {}
+            counts = defaultdict(int)
+            for item in items:
+                counts[item[key]] += 1
+                if item[key] not in worst:
+                    worst[item[key]] = item
+            for name in sorted(worst, key=lambda name: (order.index(worst[name]["layer"]), name)):
+                item = worst[name]
+                x, y = item["ends"][0]
+                lines.append(f"{net:<8} {name:<{10 if key == 'layer' else 20}} {counts[name]:>8} "
+                             f"{item['current']:>10.4g} {item['density']:>9.4g} {item['limit']:>7.3g} "
+                             f"{item['margin']:>7.1f}%  ({um(x, units)}, {um(y, units)})")
+
+        for item in items:
+            if item["balance"] == "within":
+                break
+            (x0, y0), (x1, y1) = item["ends"]
+            short = item.get("short")
+            figure = item.get("stand_in")
+            line = (f"{net:<5} {item['kind']:<16} {'(' + um(x0, units) + ', ' + um(y0, units) + ')':<20} "
+                    f"{'(' + um(x1, units) + ', ' + um(y1, units) + ')':<20} {item['current']:>7.4g} "
+                    f"{item['density']:>8.4g} {item['margin']:>6.1f}% {item['balance']:<10}")
+            if short:
+                line += f" {short[3] * args.scale:>7.3g} {short[4] * args.scale:>7.3g}"
+                line += (f" {figure[0]:>8.3g} {figure[1]:>8.3g} {figure[2]:>6.1f}%{' gap' if figure[5] else ''}"
+                         if figure else "     none")
+            over_lines.append(line)
+
+        # Solver basis, static drop and taps
+        solver_lines.append(f"{net:<8} {corner:<10} {total_power:>9.4g} {rail_volts:>7g} "
+                            f"{1e3 * sum(watts.values()) / volts * args.scale:>9.4g}")
+        drops = [(abs(row[4] - rail_volts) * args.scale, row) for row in terminals.rows]
+        worst_drop, worst_row = max(drops, key=lambda entry: entry[0])
+        mean_drop = sum(drop for drop, _ in drops) / len(drops)
+        drop_lines.append(f"{net:<8} {len(drops):>9} {1e3 * worst_drop:>9.2f} {100 * worst_drop / volts:>8.3f} "
+                          f"{1e3 * mean_drop:>8.2f} {100 * mean_drop / volts:>7.3f}  {worst_row[3]} "
+                          f"({um(worst_row[1], units)}, {um(worst_row[0], units)})")
+        leaving = tap_currents(segments, sources)
+        for (layer, box), current in zip(sources, leaving):
+            position = f"({um(box[0], units)}, {um(box[1], units)})-({um(box[2], units)}, {um(box[3], units)})"
+            tap_lines.append(f"{net:<8} {layer:<10} {position:<40} {current * args.scale:>8.3f}")
+        tap_lines.append(f"{net:<8} {'together':<51} {sum(leaving) * args.scale:>8.3f}")
+
+        notes.append(f"{net}: {in_pads} segments inside via pads, counted with their vias")
         if idle_vias:
-            lines.append(f"{net}: {idle_vias} vias met by no solver segment, so they carry no current")
+            notes.append(f"{net}: {idle_vias} vias met by no solver segment, so they carry no current")
         for layer, (count, largest) in sorted(unmatched.items(), key=lambda entry: order.index(entry[0])):
-            lines.append(f"{net}: {count} segments on {layer} on no grid wire, pin or via (cell and macro pins),"
+            notes.append(f"{net}: {count} segments on {layer} on no grid wire, pin or via (cell and macro pins),"
                          f" largest {largest:.3g} mA, not judged")
+        others = sum(1 for item in items if item["kind"].startswith("other"))
+        if others:
+            notes.append(f"{net}: {others} wires of no width that the grid script draws, listed as other")
+        if terminals.unpowered:
+            notes.append(f"{net}: {terminals.unpowered} terminals of cells with no power in ir/{net}.tcl, taken at 0 mA")
+        over = sum(1 for item in items if item["balance"] != "within")
         if over:
-            lines.append(f"{net}: {over} items over the limit, see {report_path}")
-            failures += over
+            notes.append(f"{net}: {over} items over the limit, see {report_path}")
 
+    # Verdict
+    over = balanced_over + len(unbalanced_over)
+    figures = [item["stand_in"] for item in unbalanced_over if "stand_in" in item]
+    lines = head
+    lines += ["solver inputs (cells: every cell's power over the supply, at the scale)"] + solver_lines + [""]
+    lines += [f"static IR drop of the cell terminals at {args.scale:g} x"] + drop_lines + [""]
+    lines += [f"tap currents at {args.scale:g} x (solved current leaving each source box)"] + tap_lines + [""]
+    lines += ["worst item per layer"] + layer_lines + [""]
+    lines += ["worst item per kind"] + kind_lines + [""]
+    lines += notes + [""]
+    if over:
+        lines += [f"items over the limit, worst first (mA at {args.scale:g} x; others and cells at the short node)"]
+        lines += over_lines + [""]
+    lines.append(f"balanced items over the limit: {balanced_over}")
+    lines.append(f"unbalanced items over the limit: {len(unbalanced_over)}, {len(figures)} of them with a stand-in")
     lines.append("")
-    lines.append(f"SUPPLY EM {'FAIL' if failures else 'PASS'}: {failures} items over the limit")
+    lines.append(f"SUPPLY EM {'FAIL' if over else 'PASS'}: {over} items over the limit "
+                 f"({balanced_over} balanced, {len(unbalanced_over)} unbalanced)")
+    if unbalanced_over:
+        if not balanced_over:
+            lines.append("every item over the limit is unbalanced: the solver's currents break current balance there")
+        missing = len(unbalanced_over) - len(figures)
+        if figures:
+            worst = max(figures, key=lambda figure: figure[1])
+            item = next(item for item in unbalanced_over if item.get("stand_in") is worst)
+            verdict = "PASS" if not missing and all(figure[2] >= 0 for figure in figures) else "FAIL"
+            text = (f"stand-in from instance voltages: worst {worst[1]:.3g} mA/um against {item['limit']:g}"
+                    f" ({worst[0]:.3g} mA, margin {worst[2]:.1f}%), {verdict}")
+        else:
+            text = "stand-in from instance voltages: none, FAIL"
+        if missing:
+            text += f", {missing} unbalanced items have no stand-in"
+        lines.append(text)
+        gapped = [figure for figure in figures if figure[5]]
+        if gapped:
+            rest = [figure[1] for figure in figures if not figure[5]]
+            lines.append(f"the stand-in spans of {len(gapped)} items cross a gap in the solver's rail centre line (gap),"
+                         f" worst {max(figure[1] for figure in gapped):.3g} mA/um; the others' worst is "
+                         + (f"{max(rest):.3g} mA/um" if rest else "none"))
+    lines.append(f"run time {time.time() - started:.0f} s")
     with open(os.path.join(args.out, "summary.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return failures
+    return over
 
 
 if __name__ == "__main__":
