@@ -1,0 +1,128 @@
+# Hand-off views of the routed block for the chip, from the database that sign-off signed
+# Point VIEWS_ROUTE and VIEWS_SIGNOFF at another build to make its views, for example
+#   make views VIEWS_ROUTE=/path/build/route VIEWS_SIGNOFF=/path/build/signoff/woolly_srs
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_RUN = $(VIEWS_DIR)/run
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_ROUTE ?= $(BUILD)/route
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+VIEWS_ODB = $(VIEWS_ROUTE)/7_eco.odb
+VIEWS_PNR_FLAGS ?= -exit -no_splash -threads 4
+VIEWS_PNR = $(PNR) $(VIEWS_PNR_FLAGS)
+
+# Corners
+# Named as sign-off names them. Its parasitics folder holds one extraction a corner, with the capacitance
+# scaled by 1.12 for the slow corner and 0.88 for the fast one, and its timing pairs each with the
+# libraries of the same name. The macros' fast views are characterized at -55 C.
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MACRO_CORNER_slow_1p08V_125C := slow_1p08V_125C
+VIEWS_MACRO_CORNER_typ_1p20V_25C := typ_1p20V_25C
+VIEWS_MACRO_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+VIEWS_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+views_stdcell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
+views_libs = $(call views_stdcell_lib,$(1)) \
+  $(VIEWS_SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$(VIEWS_MACRO_CORNER_$(1)).lib \
+  $(VIEWS_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(VIEWS_MACRO_CORNER_$(1)).lib
+VIEWS_MODES := func shift mbist
+
+VIEWS_SIGNED := $(VIEWS_RUN)/signed.txt
+VIEWS_GDS := $(VIEWS_DIR)/$(TOP).gds
+VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEWS_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v
+VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEWS_SDCS := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP).%.sdc)
+VIEWS_MODEL_SDC := $(VIEWS_RUN)/constraints/func.sdc
+
+.PHONY: views views-check
+
+views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS)
+	$(MAKE) --no-print-directory views-check
+
+# The routed DEF and GDS must be the files that sign-off read.
+$(VIEWS_SIGNED): $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/7_eco.def $(VIEWS_ROUTE)/7_eco.gds flow/views_signed.py
+	mkdir -p $(VIEWS_RUN)
+	$(PYTHON) flow/views_signed.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/7_eco.def $(VIEWS_ROUTE)/7_eco.gds > $@.new
+	mv $@.new $@
+
+$(VIEWS_GDS): $(VIEWS_SIGNED)
+	cp $(VIEWS_ROUTE)/7_eco.gds $@
+
+$(VIEWS_LEF) $(VIEWS_NETLISTS) &: $(VIEWS_SIGNED) $(VIEWS_ODB) flow/views_abstract.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_ODB=$(VIEWS_ODB) \
+	  $(VIEWS_PNR) -log $(VIEWS_RUN)/abstract.log flow/views_abstract.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_SIGNED) $(VIEWS_SIGNOFF)/parasitics/%.spef
+	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
+
+# The functional SDC without a driving cell on the clock ports, for the timing models. Only the clock
+# ports lose it, since every other input keeps the drive that the chip gives it.
+$(VIEWS_MODEL_SDC): constraints/func.sdc constraints/common.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp constraints/*.sdc $(@D)/
+	sed -i 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $(@D)/common.sdc
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $(@D)/common.sdc
+
+# One corner a session
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_MODEL_SDC) $(VIEWS_ODB) flow/views_timing.tcl
+	VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
+	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_LIB=$(VIEWS_RUN)/$(@F) \
+	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(TOP)_$*.log flow/views_timing.tcl
+	mv $(VIEWS_RUN)/$(@F) $@
+
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEFS) $(VIEWS_ODB) flow/views_sdc.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_MODE=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_CONSTRAINTS=constraints \
+	  VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(call views_libs,$(corner))" \
+	    VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(TOP).$*.log flow/views_sdc.tcl
+
+# Own check of the views
+# For each corner the routed block is timed with that corner's parasitics and the models' SDC, and the
+# abstract and model are read back into a small top that holds the block alone. Each mode's SDC is read
+# alone against the routed netlist. The sessions only write facts, and their exit status is kept, so
+# that the script judges everything, a session that failed included.
+# The margin between the models' clock-to-output and setup at the pixel ports and the routed block's is
+# 50 ps, under 1% of the clk period. Model and routed block agreed within 6 ps on the release build. A model
+# without the derates lies 5% (about 140 ps at the typical corner) off the routed clock-to-output, and one
+# of another corner far more, so both fail.
+# The check was seen to fail on views of the release build with three faults put in: the arcs of
+# m_axis_tdata[5] deleted from the slow model, the fast model in place of the typical one (clock-to-output
+# up to 1.05 ns short), and a misspelt pin in the mbist SDC, which the timer warned of.
+VIEWS_MARGIN ?= 0.050
+VIEWS_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEWS_CHECK_LEFS ?= $(VIEWS_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(VIEWS_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+VIEWS_CHECK_CORNER ?= typ_1p20V_25C
+
+# $(call views_check_corner,CORNER) times the routed block and the model of one corner.
+views_check_corner = \
+  VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
+  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv \
+  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/routed_$(1).log scripts/views_check_routed.tcl > /dev/null; \
+  echo $$? > $(VIEWS_CHECK_DIR)/routed_$(1).status; \
+  VIEWS_TOP=$(TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF) \
+  VIEWS_STDCELL_LIB=$(call views_stdcell_lib,$(1)) VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+  VIEWS_ROUTED_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv VIEWS_FUNC_SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
+  VIEWS_DRIVER=sg13g2_buf_4 VIEWS_DRIVER_PIN=X VIEWS_LOAD=0.020 VIEWS_RUN=$(VIEWS_CHECK_DIR) \
+  VIEWS_FACTS=$(VIEWS_CHECK_DIR)/view_$(1).tsv \
+  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/view_$(1).log scripts/views_check_view.tcl > /dev/null; \
+  echo $$? > $(VIEWS_CHECK_DIR)/view_$(1).status;
+
+views-check: $(VIEWS_MODEL_SDC)
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_check_corner,$(corner)))
+	for mode in $(VIEWS_MODES); do \
+	  VIEWS_TOP=$(TOP) VIEWS_LEFS="$(VIEWS_CHECK_LEFS)" VIEWS_LIBS="$(call views_libs,$(VIEWS_CHECK_CORNER))" \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_MODE_SDC=$(VIEWS_DIR)/$(TOP).$$mode.sdc \
+	  VIEWS_ALONE=$(VIEWS_CHECK_DIR)/alone_$$mode VIEWS_FACTS=$(VIEWS_CHECK_DIR)/sdc_$$mode.tsv \
+	    $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/sdc_$$mode.log scripts/views_check_sdc.tcl > /dev/null; \
+	  echo $$? > $(VIEWS_CHECK_DIR)/sdc_$$mode.status; \
+	done
+	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --check-dir $(VIEWS_CHECK_DIR) --top $(TOP) \
+	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --def $(VIEWS_ROUTE)/7_eco.def \
+	  --signoff-report $(VIEWS_SIGNOFF)/report.json --signoff-gds 7_eco.gds --margin $(VIEWS_MARGIN) \
+	  | tee $(VIEWS_CHECK_DIR)/views_check.txt
