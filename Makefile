@@ -34,6 +34,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 # Lint
 # Kit models are read for their ports alone, so their own warnings are switched off in a generated
@@ -95,9 +96,10 @@ ci:
 	$(MAKE) route-gate
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
 
-# Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off and our own checks.
-# The own checks run after the sign-off command, since the supply EM and IR scripts read its results, and
-# they run whatever its verdict, each one even if another fails.
+# Everything from a clean checkout to GDS, the ECO stage included, then the whole sign-off, our own checks and
+# the hand-off views. The own checks run after the sign-off command, since the supply EM and IR scripts read
+# its results, and they run whatever its verdict, each one even if another fails. The views follow in the
+# same way.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -105,6 +107,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) eco
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks || status=1; exit $$status
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) views || status=1; exit $$status
 
 .PHONY: cases model-test script-test ci signoff
