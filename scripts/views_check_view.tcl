@@ -45,7 +45,8 @@ foreach pin [get_lib_pins -of_objects $cell] {
   set name [get_full_name $pin]
   puts $facts "lib_port $name [get_property $pin direction]"
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-    dict set buses $bus [expr {max($bit, [expr {[dict exists $buses $bus] ? [dict get $buses $bus] : 0}])}]
+    set highest [expr {[dict exists $buses $bus] ? [dict get $buses $bus] : 0}]
+    dict set buses $bus [expr {max($bit, $highest)}]
   } else {
     dict set buses $name -1
   }
