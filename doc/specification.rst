@@ -251,7 +251,7 @@ An iteration sweeps 24 rows of 32 pixels with eight lanes in 96 cycles, and the 
 broadcast add at most 24, so four iterations take at most 480. A frame's buffer is busy for load, estimate and
 splat (1,081 cycles), and two buffers give each frame 541 cycles. A tile then takes about 5,300 cycles against
 the 6,000 allowed. With seven lanes a tile takes about 5,700 cycles and with six about 6,000, so fewer than
-seven lanes miss the target.
+seven lanes miss the target (the bench measures 5,637 and 6,092, section Size).
 
 The testbench's workload run (four tiles back to back, four iterations on every frame) measures 5,269
 cycles for the largest tile, from its first header beat accepted to its last output beat accepted.
@@ -340,8 +340,24 @@ Size
 ----
 
 ``LANES`` sets the size, 8 planned and 4 to 8 accepted, with the same macros throughout. A row takes
-ceil(32/``LANES``) cycles of an iteration, and below seven lanes the throughput target is missed, so
-``LANES`` stays at 8. The plan estimated about 82,000 synthesized cells with 14,000 flip-flops. The first
+ceil(32/``LANES``) cycles of an iteration. Seven lanes would save a lane of about 5,600 cells and bring the
+design nearer its planned size, but the testbench's workload run then takes 5,637 cycles for its largest
+tile, which leaves 363 cycles (6%) of the 6,000 allowed, against 731 cycles (12%) with eight. Six lanes take
+6,092 cycles and miss the target. ``LANES`` stays at 8 for that margin.
+
+The model has no cycle schedule, so these figures come from the bench. They were measured on the RTL of
+commit ``9599465`` (unchanged since ``d19f1f3``, the RTL of the release run) with the default of ``LANES`` in
+a copy of the top module set to 7 or 6, and a file list of the kit models, the RTL with that copy, the
+testbench and ``+test=workload``:
+
+.. code-block:: text
+
+    sed 's/LANES = 8/LANES = 7/' rtl/woolly_srs.sv > build/lanes7/woolly_srs.sv
+    make sim SIM_FILES=build/lanes7/files.f SIM_TOP=woolly_srs_tb
+
+The same run at 8 lanes gives 5,269 cycles, as the release run's bench did.
+
+The plan estimated about 82,000 synthesized cells with 14,000 flip-flops. The first
 synthesis of the full RTL (slow corner, register names and polarity kept) gave 106,136 cells, 99,902 of them
 logic without buffers and ties, and 16,690 flip-flops, so the planned size is corrected to that figure. The
 estimator is most of the difference: each lane has 5,610 cells against 5,000 planned, the fetch 7,842 against
