@@ -120,8 +120,8 @@ Each sign-off or own-check miss below also stands in `signoff/pending`.
   every output port of all twelve bench runs cycle by cycle with and without it; those runs were made
   outside the repository and are not kept.
 - The kit's flip-flop model does not run in Verilator (its delayed nets are driven only from specify
-  blocks), so our unit testbenches use small cell models kept outside the repository, and the top-level
-  bench relies on the sign-off command's own models.
+  blocks), so our unit testbenches use small stand-ins for the flip-flop, multiplexer and clock gate, kept in
+  `tb/units/control/cells`, and the top-level bench relies on the sign-off command's own models.
 - The design is larger than planned: 105,244 synthesized cells against 82,000 and 139,709 placed cells
   against 100,000 instances. The specification's section Size says where the difference lies.
 - CI's last trial from a clean checkout with an empty HOME passed at commit `8614d3e`; later commits change
