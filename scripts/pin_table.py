@@ -230,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--ir", help="folder with VDD.current.csv and VSS.current.csv of a static grid solve")
+    parser.add_argument("--run", help="name of the run, added to each table's caption")
     arguments = parser.parse_args()
     try:
         width, height, pins = read_def(arguments.def_path)
@@ -239,6 +240,7 @@ def main():
         print(f"PIN TABLE FAIL: {error}", file=sys.stderr)
         return 1
 
+    suffix = f", {arguments.run}" if arguments.run else ""
     print(f"die {width:.2f} x {height:.2f} um, {len({pin[0] for pin in pins})} pins, from {arguments.def_path}\n")
     for edge in EDGES:
         if not rows[edge]:
@@ -247,7 +249,7 @@ def main():
         body = [[f"``{bus}``", bits, direction, layer, count, f"{low:.2f} to {high:.2f}"]
                 for bus, low, high, bits, direction, layer, count in rows[edge]]
         print(list_table(["Port", "Bits", "Dir", "Layer", "Pins", f"Span in {coordinate} (um)"], body,
-                         f"{edge.capitalize()} edge"))
+                         f"{edge.capitalize()} edge{suffix}"))
 
     header = ["Net", "Tap", "Edge", "Layer", "x (um)", "y (um)", "Shapes"]
     body = []
@@ -259,7 +261,7 @@ def main():
         body.append(cells)
     if arguments.ir:
         header.append("Current (mA)")
-    print(list_table(header, body, "Supply taps"))
+    print(list_table(header, body, f"Supply taps{suffix}"))
     if arguments.ir:
         for net in ("VDD", "VSS"):
             total = sum(row[9] for row in taps if row[0] == net)

@@ -60,7 +60,7 @@ def currents(net, skip=0, bad_line=False):
 
 
 class PinTable(unittest.TestCase):
-    def run_table(self, text, vdd=None, vss=None, ir=True):
+    def run_table(self, text, vdd=None, vss=None, ir=True, run=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "tiny.def")
             if text is not None:
@@ -74,6 +74,8 @@ class PinTable(unittest.TestCase):
             command = [sys.executable, SCRIPT, "--def", def_path]
             if ir:
                 command += ["--ir", folder]
+            if run:
+                command += ["--run", run]
             result = subprocess.run(command, capture_output=True, text=True)
             return result.returncode, result.stdout + result.stderr
 
@@ -92,6 +94,12 @@ class PinTable(unittest.TestCase):
         self.assertIn("   * - VSS\n     - 9W/10\n     - south\n     - TopMetal1\n     - 902.00 to 962.00\n"
                       "     - 0.00 to 10.00\n     - 2\n     - 39.0", out)
         self.assertIn("VDD taps 155.0 mA in all", out)
+
+    def test_run_in_captions(self):
+        code, out = self.run_table(layout(), ir=False, run="trial run")
+        self.assertEqual(code, 0, out)
+        self.assertIn(".. list-table:: West edge, trial run\n", out)
+        self.assertIn(".. list-table:: Supply taps, trial run\n", out)
 
     def test_tables_without_currents(self):
         code, out = self.run_table(layout(), ir=False)
