@@ -88,7 +88,7 @@ of one of its inputs changes. The project needs the sign-off command `signoff` a
 | `flow/` | one Tcl script per layout stage, settings by stage, make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, the layout picture |
+| `doc/` | specification, interface, integration notes, design review, the layout picture |
 | `runs/` | the run table, sign-off excerpts and records of the runs that decided something |
 | `tools/` | everything that names a particular tool |
 
