@@ -251,7 +251,7 @@ An iteration sweeps 24 rows of 32 pixels with eight lanes in 96 cycles, and the 
 broadcast add at most 24, so four iterations take at most 480. A frame's buffer is busy for load, estimate and
 splat (1,081 cycles), and two buffers give each frame 541 cycles. A tile then takes about 5,300 cycles against
 the 6,000 allowed. With seven lanes a tile takes about 5,700 cycles and with six about 6,000, so fewer than
-seven lanes miss the target (the bench measures 5,637 and 6,092, section Size).
+seven lanes miss the target (the bench measures 5,637 and 6,092 cycles, see section Size).
 
 The testbench's workload run (four tiles back to back, four iterations on every frame) measures 5,269
 cycles for the largest tile, from its first header beat accepted to its last output beat accepted.
