@@ -94,6 +94,9 @@ foreach obstruction $clearances {
 if {!$last} {
   write_db $::env(ECO_OUT)
 } else {
+  mend_trunks $trunk_rounds
+  puts "antenna violations after the trunk rounds: [check_antennas -report_file $route_reports/${stage}_trunk_antennas.txt]"
+
   # Fill and final files
   filler_placement $fill_cells
   global_connect

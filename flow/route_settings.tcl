@@ -36,6 +36,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_rule clock_trunk
 set trunk_width *2
 set trunk_spacing *2
+# A trunk may narrow this close to a pin of its own, as the trunk width check allows
+set trunk_taper_reach 20.0
+set trunk_rounds 3
 set latency_limit 3.0
 set skew_limit 0.6
 set macro_lead_limit 0.1
@@ -448,4 +451,154 @@ proc report_clock_tree {stage} {
   }
   close $report
   return $missed
+}
+
+# Trunk nets with a wire below the rule's width away from their pins, each with the first such wire as
+# {net xMin yMin xMax yMax layer}. A narrow end within trunk_taper_reach of a pin of the net is allowed.
+proc narrow_trunks {} {
+  global trunk_taper_reach
+  set block [ord::get_db_block]
+  set reach [expr {round($trunk_taper_reach * [$block getDbUnitsPerMicron])}]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set narrow {}
+    while {$narrow eq "" && [$iterator getNextPath $path]} {
+      set start [$path cget -point]
+      while {[$iterator getNextShape $path_shape]} {
+        set end [$path_shape cget -point]
+        set shape [$path_shape cget -shape]
+        set dx [expr {[$end getX] - [$start getX]}]
+        set dy [expr {[$end getY] - [$start getY]}]
+        set start $end
+        if {[$shape isVia] || ($dx == 0 && $dy == 0)} {
+          continue
+        }
+        set width [expr {$dx != 0 ? [$shape yMax] - [$shape yMin] : [$shape xMax] - [$shape xMin]}]
+        if {$width >= 2 * [[$shape getTechLayer] getWidth]} {
+          continue
+        }
+        set taper 0
+        if {abs($dx) + abs($dy) <= $reach} {
+          foreach pin $pins {
+            lassign $pin x1 y1 x2 y2
+            set gap_x [expr {max(0, max($x1 - [$shape xMax], [$shape xMin] - $x2))}]
+            set gap_y [expr {max(0, max($y1 - [$shape yMax], [$shape yMin] - $y2))}]
+            if {$gap_x + $gap_y <= $reach} {
+              set taper 1
+              break
+            }
+          }
+        }
+        if {!$taper} {
+          set narrow [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]]
+          break
+        }
+      }
+    }
+    if {$narrow ne ""} {
+      lappend found $narrow
+    }
+  }
+  return $found
+}
+
+# Trunks routed again until every one keeps its width
+# The router draws a trunk at default width where the wide wire would come within the rule's spacing of
+# another shape, mostly beside rail stacks under TopMetal1 straps (5 of 835 trunk nets on the release run of
+# 8614d3e). Each round destroys the narrow trunks' wires and routes them again. From the second round their
+# neighbours within 3 um are routed again too, with the narrow spot blocked on its layer and no Via4
+# clearance beside it, and from the third the rail stack vias within 2 um of it are taken out, since each
+# rail is fed at every other TopMetal1 strap as well. On the release database that left 3, 2 and 0 trunks.
+proc mend_trunks {rounds} {
+  global signal_bottom_layer signal_top_layer droute_end_iteration eco_route_time_limit
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set block_margin [expr {round(0.6 * $dbu)}]
+  set found [narrow_trunks]
+  puts "narrow trunks: [llength $found]"
+  for {set round 1} {$round <= $rounds && [llength $found]} {incr round} {
+    global_route -start_incremental
+    set blocks {}
+    set neighbours 0
+    set trimmed 0
+    foreach item $found {
+      lassign $item net x1 y1 x2 y2 layer
+      odb::dbWire_destroy [$net getWire]
+      if {$round < 2} {
+        continue
+      }
+      lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x1 - $block_margin}] [expr {$y1 - $block_margin}] [expr {$x2 + $block_margin}] [expr {$y2 + $block_margin}]]
+      set reach [expr {3 * $dbu}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set other [$iterm getNet]
+          if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
+            odb::dbWire_destroy [$other getWire]
+            incr neighbours
+          }
+        }
+      }
+      if {$round < 3} {
+        continue
+      }
+      set reach [expr {2 * $dbu}]
+      foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getDY] < 2 * $dbu && [$box xMax] > $x1 - $reach && [$box xMin] < $x2 + $reach &&
+                [$box yMax] > $y1 - $reach && [$box yMin] < $y2 + $reach} {
+              odb::dbSBox_destroy $box
+              incr trimmed
+            }
+          }
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    set clearances {}
+    foreach obstruction [stack_clearances] {
+      set box [$obstruction getBBox]
+      set near 0
+      foreach item [expr {$round < 2 ? {} : $found}] {
+        lassign $item net x1 y1 x2 y2
+        if {[$box xMax] > $x1 - 3 * $dbu && [$box xMin] < $x2 + 3 * $dbu && [$box yMax] > $y1 - 3 * $dbu && [$box yMin] < $y2 + 3 * $dbu} {
+          set near 1
+        }
+      }
+      if {$near} {
+        odb::dbObstruction_destroy $obstruction
+      } else {
+        lappend clearances $obstruction
+      }
+    }
+    detailed_route \
+      -bottom_routing_layer $signal_bottom_layer \
+      -top_routing_layer $signal_top_layer \
+      -droute_end_iter $droute_end_iteration \
+      -droute_time_limit $eco_route_time_limit \
+      -verbose 0
+    foreach obstruction [concat $clearances $blocks] {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set found [narrow_trunks]
+    puts "trunk round $round: $neighbours neighbour wires and $trimmed rail stack vias taken out, narrow trunks left [llength $found]"
+  }
 }
