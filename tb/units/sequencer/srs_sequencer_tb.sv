@@ -706,6 +706,42 @@ module srs_sequencer_tb;
     end
   end
 
+  // Estimator clock gate
+  // The sequencer gates the clocks of idle units (specification, section Units), so est_clock_en must be low
+  // once the estimator has been quiet for eight cycles, seven of hangover after its last start, busy or done
+  // and one for the enable register. With seven the real RTL fails here. A scratch copy of the RTL with mutant
+  // 90 of the release run (est_clock_en stuck at 1) failed every test, from the sweep after reset on.
+  localparam int EST_GATE_CLOSE = 8;
+  bit est_pass_open = 1'b0;
+  int est_quiet = 0;
+  int est_gate_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      est_pass_open <= 1'b0;
+      est_quiet <= 0;
+    end else begin
+      if (est_start_hessian || est_start_frame) begin
+        est_pass_open <= 1'b1;
+      end else if (est_done) begin
+        est_pass_open <= 1'b0;
+      end
+      if (est_start_hessian || est_start_frame || est_busy || est_done || est_pass_open) begin
+        est_quiet <= 0;
+      end else begin
+        est_quiet <= est_quiet + 1;
+      end
+
+      // The enable rises with a start, both a cycle after the sequencer decides on a pass
+      if (est_quiet >= EST_GATE_CLOSE && !(est_start_hessian || est_start_frame)) begin
+        est_gate_checks <= est_gate_checks + 1;
+        if (est_clock_en !== 1'b0) begin
+          fail($sformatf("estimator clock enabled %0d cycles after its last activity", est_quiet + 1));
+        end
+      end
+    end
+  end
+
   // Status after each tile, checked a few cycles after the last beat
   logic [2:0] done_delay = '0;
   always @(posedge clk) begin
@@ -1015,10 +1051,44 @@ module srs_sequencer_tb;
         check_counts(1);
       end
 
+      "error_carry": begin
+        // ERROR_COUNT from preloaded values, across the carry into bit 18 and through the wrap (interface,
+        // section Registers). The count is written straight into the sequencer's register, because 2^18
+        // abandoned tiles would take hours. A scratch copy of the RTL with mutant 95 of the release run (bit 18
+        // stuck at 0) failed with 00000000 for 00040000 and fff80000 for 00000000.
+        @(negedge clk);
+        u_sequencer.error_count = 32'h0003_FFFF;
+        stream.push_back(header_beat(16'h0E00, 0));
+        stream.push_back(header_beat(16'h0E00, 1));
+        add_tile(16'h0E01);
+        wait_idle(1);
+        if (error_count !== 32'h0004_0000) begin
+          fail($sformatf("ERROR_COUNT %h after one error from 0003FFFF, expected 00040000", error_count));
+        end
+
+        @(negedge clk);
+        u_sequencer.error_count = 32'hFFFF_FFFF;
+        stream.push_back(header_beat(16'h0E02, 0));
+        stream.push_back(header_beat(16'h0E02, 1));
+        add_tile(16'h0E03);
+        wait_idle(2);
+        if (error_count !== 32'h0000_0000) begin
+          fail($sformatf("ERROR_COUNT %h after one error from FFFFFFFF, expected 00000000", error_count));
+        end
+        if (model_errors != 2 || error_flips != 2) begin
+          fail($sformatf("%0d errors in the model and %0d toggle flips, expected 2", model_errors, error_flips));
+        end
+        $display("tiles %0d  errors %0d  error count %h", tiles_done, model_errors, error_count);
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    if (est_gate_checks == 0) begin
+      fail("estimator clock gate never checked");
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
