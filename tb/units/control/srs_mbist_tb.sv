@@ -121,10 +121,14 @@ module srs_mbist_tb;
     end
   endtask
 
+  // The background line reaches the data pins of all 24 macros, so it must hold still as well.
   task automatic expect_no_run(input string name, input int length);
+    logic background;
+    background = bist_background;
     repeat (length) begin
       @(negedge clk);
-      if (bist_en != '0 || bist_men != '0 || mbist_done) begin
+      if (bist_en != '0 || bist_men != '0 || bist_wen || bist_check || bist_background !== background
+          || mbist_done) begin
         errors++;
         $display("%s: BIST port active", name);
         break;
@@ -232,6 +236,17 @@ module srs_mbist_tb;
     repeat (4) @(negedge clk);
     expect_select("granted again", 1'b1, 1'b1);
     expect_no_run("stale start", 200);
+
+    // granted from reset and waiting for a start, the BIST port stays still. A scratch copy of the RTL with
+    // mutant 100 of the release run (element[1] inverted while select holds the state) toggled the background
+    // here and failed.
+    start_tck = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_select("granted after reset", 1'b1, 1'b1);
+    expect_no_run("granted after reset", 200);
 
     if (errors == 0) begin
       $display("BENCH PASS");
