@@ -67,3 +67,4 @@ sim:
 	$(SIM_TOOL) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
 
 .PHONY: synth equiv sim
+include tools/mutants.mk
