@@ -76,6 +76,19 @@ model-test:
 script-test:
 	$(PYTHON) -m unittest discover -s tests/scripts
 
+# Unit testbenches, each one run even if another fails
+UNIT_BUILD = $(abspath $(BUILD))/units
+
+unit-tests:
+	status=0; \
+	$(MAKE) -C tb/units/control BUILD=$(UNIT_BUILD)/control all || status=1; \
+	for unit in sequencer estimator accumulator; do \
+	  BUILD=$(UNIT_BUILD)/$$unit sh tb/units/$$unit/run.sh || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: unit-tests
+
 # Continuous integration: the model and script tests, the bench with its coverage and mutants, synthesis, the
 # layout at full size through detailed routing and the ECO stage, the early sign-off on the placed design, the
 # floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
