@@ -31,7 +31,9 @@ endef
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
+# The folder is taken through realpath for the checker, so a missing build folder must stop the rule first.
 mutant-proof-%:
+	test -d "$(realpath $(BUILD))"
 	rm -rf $(MUTANT_DIR)/$*
 	mkdir -p $(MUTANT_DIR)/$*/in
 	$(PYTHON) tests/mutants/mutate.py $(MUTANT_LIST) $* $(MUTANT_DIR)/$*
