@@ -77,11 +77,25 @@ model-test:
 script-test:
 	$(PYTHON) -m unittest discover -s tests/scripts
 
+# Unit testbenches, each one run even if another fails
+UNIT_BUILD = $(abspath $(BUILD))/units
+
+unit-tests:
+	status=0; \
+	$(MAKE) -C tb/units/control BUILD=$(UNIT_BUILD)/control all || status=1; \
+	for unit in sequencer estimator accumulator; do \
+	  BUILD=$(UNIT_BUILD)/$$unit sh tb/units/$$unit/run.sh || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: unit-tests
+
 # Continuous integration: the model and script tests, then two parts side by side. One is the sign-off
-# command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores. The other is
-# synthesis, the layout at full size through detailed routing and the ECO stage on the router's eight threads,
-# the early sign-off on the placed design, the floorplan and scan check that the place stage runs, router DRC
-# and slack against the open items, and equivalence of the routed netlist with the RTL.
+# command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores, the unit
+# testbenches and the proofs of the surviving mutants. The other is synthesis, the layout at full size
+# through detailed routing and the ECO stage on the router's eight threads, the early sign-off on the placed
+# design, the floorplan and scan check that the place stage runs, router DRC and slack against the open
+# items, and equivalence of the routed netlist with the RTL.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -94,6 +108,8 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out $(SIGNOFF_FUNCTION_OUT)
+	$(MAKE) unit-tests
+	$(MAKE) mutant-proofs
 
 ci-layout:
 	$(MAKE) synth
