@@ -426,9 +426,9 @@ def balance_of(segment_ids, segments, adjacent, cells_near, fed, tolerance, step
     return worst
 
 
-def stand_in(item, terminals, ohms, units, reach):
+def solver_rail_figure(item, terminals, ohms, reach):
     """Rail current from the voltages of the nearest cell terminals on the same rail either side of the
-    segment, in solved mA, with the two terminals' x."""
+    segment, in solved mA, with the two terminals' x. It inherits the solver's rail model, so it is shown only."""
     box = item["box"]
     (x0, y0), (x1, y1) = item["ends"]
     if y0 != y1 or item["layer"] not in ohms:
@@ -447,6 +447,61 @@ def stand_in(item, terminals, ohms, units, reach):
     width = box[3] - box[1]
     resistance = ohms[item["layer"]] * (east[1] - west[1]) / width
     return 1e3 * abs(east[4] - west[4]) / resistance, west[1], east[1]
+
+
+# Rail feeds
+# A rail is fed only where a via stack of its net lands on it, so between two such feeds the rail is a plain
+# resistor loaded by the cells on it. Any piece of that stretch then carries at most the current of those
+# cells plus the current that the two feeds' voltage difference drives through the whole stretch.
+def rail_feeds(placements, net, cut, box):
+    """Via placements of the net on the cut above a rail whose pad covers the rail's centre line, as
+    (x, pad west, pad east), sorted by x."""
+    centre = (box[1] + box[3]) / 2.0
+    feeds = {(via["at"][0], via["box"][0], via["box"][2]) for via in placements
+             if via["net"] == net and via["cut"] == cut and via["box"][1] <= centre <= via["box"][3]
+             and box[0] <= via["at"][0] <= box[2]}
+    return sorted(feeds)
+
+
+def stretch_bound(west, east, layer, box, terminals, ohms, reach, feed_reach, units):
+    """Solved current bound of a rail stretch between two feeds, from the cells whose terminal lies on the rail
+    within it and from the two feeds' voltages, taken at the cell terminals within reach of each feed's pad.
+    Several terminals at a feed give the largest difference. A cell counts in full, although it shares its
+    current with its other rail."""
+    centre = (box[1] + box[3]) / 2.0
+    on_rail = [row for row in terminals.between(centre - reach, centre + reach) if row[2] == layer]
+    cells = {row[3]: row[5] for row in on_rail if west[1] <= row[1] <= east[2]}
+    volts = []
+    for feed in (west, east):
+        found = [row[4] for row in on_rail if feed[1] - feed_reach <= row[1] <= feed[2] + feed_reach]
+        if not found:
+            raise CannotRun(f"no cell terminal within {feed_reach / units:g} um of the feed at x = {feed[0] / units:.4f}"
+                            f" on the {layer} rail at y = {centre / units:.4f}, so its voltage is unknown")
+        volts.append(found)
+    step = max(max(volts[0]) - min(volts[1]), max(volts[1]) - min(volts[0]))
+    resistance = ohms[layer] * (east[0] - west[0]) / (box[3] - box[1])
+    through = 1e3 * step / resistance
+    return {"west": west[0], "east": east[0], "cells": len(cells), "cell_ma": sum(cells.values()),
+            "volts": (volts[0], volts[1]), "step": step, "ohms": resistance, "through_ma": through,
+            "ma": sum(cells.values()) + through}
+
+
+def stretches_of(item, feeds, net, units):
+    """Pairs of neighbouring feeds whose stretch holds part of the item. An item reaching past the last feed
+    on either side has a stretch with one feed only, and can't be bounded."""
+    (x0, _), (x1, _) = item["ends"]
+    low, high = min(x0, x1), max(x0, x1)
+    xs = [feed[0] for feed in feeds]
+    pairs = [(feeds[index], feeds[index + 1]) for index in range(len(feeds) - 1)
+             if xs[index] < high and xs[index + 1] > low]
+    if not pairs:
+        pairs = [(feeds[index], feeds[index + 1]) for index in range(len(feeds) - 1)
+                 if xs[index] <= low and xs[index + 1] >= high]
+    if not feeds or low < xs[0] or high > xs[-1] or not pairs:
+        side = "west" if not feeds or low < xs[0] else "east"
+        raise CannotRun(f"{net} {item['layer']} rail segment ({low / units:.4f} to {high / units:.4f},"
+                        f" {item['ends'][0][1] / units:.4f}) has no feed to its {side} on that rail")
+    return pairs
 
 
 def rail_gaps(segments, spans):
@@ -496,6 +551,8 @@ def main():
                         help="share of an item's current that its end nodes may fail to balance")
     parser.add_argument("--radius", type=float, default=1.0,
                         help="um around a node, and around a rail's centre line, in which cell terminals count")
+    parser.add_argument("--feed-reach", type=float, default=1.0,
+                        help="um around a feed's via pad in which cell terminals on the rail give its voltage")
     parser.add_argument("--out", required=True, help="folder for the reports")
     args = parser.parse_args()
 
@@ -543,6 +600,7 @@ def check(args):
     for via in placements:
         via_index.add((via["net"], via["cut"]), via["box"], via)
     radius = round(args.radius * units)
+    feed_reach = round(args.feed_reach * units)
 
     os.makedirs(args.out, exist_ok=True)
     head = [
@@ -555,9 +613,17 @@ def check(args):
         f" node at which another segment carries the same current, ends at a node whose other branches and cell"
         f" terminals within {args.radius:g} um take less than its current by over {100 * args.tolerance:g}% of"
         f" it; a cell's current is its power in ir/NET.tcl over the supply voltage",
-        f"stand-in: for an unbalanced rail segment, the voltage difference of the nearest cell terminals either"
-        f" side on the same rail (within {args.radius:g} um of its centre line) over the rail's resistance"
-        f" between them",
+        f"bound: an unbalanced rail segment lies in a stretch of its DEF rail between the nearest vias of the"
+        f" net on the rail either side (feeds), and carries at most the current of every cell whose terminal"
+        f" lies on the rail (within {args.radius:g} um of its centre line) in that stretch, counted in full, plus"
+        f" the feeds' voltage difference over the stretch's resistance (layer resistance of ir/NET.tcl times"
+        f" length over the rail's DEF width), both at the scale",
+        f"feed voltage: ir/NET.current.csv holds unsigned currents and no node voltage, so it is read from the"
+        f" cell terminals on the rail within {args.feed_reach:g} um of the feed's via pad in ir/NET.voltage.csv,"
+        f" taking the largest difference where there are several",
+        "solver's figure: the voltage difference of the nearest cell terminals either side of the"
+        " segment over the rail between them, marked gap where the solver's rail centre line breaks in that"
+        " span; shown, not judged",
         "",
     ]
     solver_lines = [f"{'net':<8} {'corner':<10} {'power W':>9} {'rail V':>7} {'cells mA':>9}"]
@@ -568,13 +634,19 @@ def check(args):
     kind_lines = [f"{'net':<8} {'kind':<20} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} "
                   f"{'margin':>8}  at (um)"]
     over_lines = [f"{'net':<5} {'kind':<16} {'from (um)':<20} {'to (um)':<20} {'mA':>7} {'density':>8} {'margin':>7} "
-                  f"{'balance':<10} {'others':>7} {'cells':>7} {'stand-in':>8} {'density':>8} {'margin':>7}"]
+                  f"{'balance':<10} {'others':>8} {'cells':>8} {'bound':>8} {'density':>8} {'margin':>7} "
+                  f"{'feeds x (um)':>15} {'solver':>8}"]
+    stretch_lines = [f"{'net':<5} {'layer':<7} {'y (um)':>8} {'west x':>9} {'east x':>9} {'ohm':>7} {'cells':>5} "
+                     f"{'cell mA':>8} {'west mV':>17} {'east mV':>17} {'thru mA':>8} {'mA':>7} {'density':>8} "
+                     f"{'margin':>7} {'items':>5}"]
+    stretches = {}
     notes = []
     balanced_over = 0
     unbalanced_over = []
     for path in current_files:
         net = os.path.basename(path)[:-len(".current.csv")]
         volts, watts, ohms, sources = read_solver_script(os.path.join(args.run, "ir", f"{net}.tcl"))
+        feeds_of = {}
         corner, total_power, rail_volts = read_solver_log(os.path.join(args.run, "ir", f"{net}.log"))
         terminals = Terminals(os.path.join(args.run, "ir", f"{net}.voltage.csv"), units, watts, volts)
         net_pins = {(layer, box) for (pin_net, layer), boxes in pins.items() if pin_net == net for box in boxes}
@@ -661,7 +733,7 @@ def check(args):
         if not items:
             raise CannotRun(f"{path}: no segment matched the grid of {def_file}")
 
-        # Limits, then balance and stand-in for the items over them
+        # Limits, then balance and rail bound for the items over them
         def fed(node):
             return any(layer == node[0] and inside(node[1:], box) for layer, box in sources)
 
@@ -685,16 +757,38 @@ def check(args):
                 continue
             item["balance"] = "unbalanced"
             unbalanced_over.append(item)
-            figure = stand_in(item, terminals, ohms, units, radius) if item["kind"] == "rail" else None
+            if item["kind"] != "rail":
+                continue
+            if item["layer"] not in ohms:
+                raise CannotRun(f"ir/{net}.tcl: no resistance for {item['layer']}")
+            cut = cut_above.get(item["layer"])
+            rail = (item["layer"], item["box"])
+            if rail not in feeds_of:
+                feeds_of[rail] = rail_feeds(placements, net, cut, item["box"])
+            worst = None
+            for west, east in stretches_of(item, feeds_of[rail], net, units):
+                key = (net, item["layer"], item["box"], west, east)
+                if key not in stretches:
+                    stretches[key] = stretch_bound(west, east, item["layer"], item["box"], terminals, ohms, radius,
+                                                   feed_reach, units)
+                    stretches[key]["items"] = 0
+                    stretches[key]["limit"] = item["limit"]
+                stretches[key]["items"] += 1
+                if worst is None or stretches[key]["ma"] > worst["ma"]:
+                    worst = stretches[key]
+            current = worst["ma"] * args.scale
+            density = current / item["size"]
+            item["bound"] = (current, density, 100.0 * (1.0 - density / item["limit"]), worst)
+            figure = solver_rail_figure(item, terminals, ohms, radius)
             if figure:
                 current = figure[0] * args.scale
                 density = current / item["size"]
-                item["stand_in"] = (current, density, 100.0 * (1.0 - density / item["limit"]), figure[1], figure[2])
+                item["solver_rail"] = (current, density, figure[1], figure[2])
 
-        standing = [item for item in items if "stand_in" in item]
-        spans = [(item["layer"], item["ends"][0][1], item["stand_in"][3], item["stand_in"][4]) for item in standing]
-        for item, gap in zip(standing, rail_gaps(segments, spans)):
-            item["stand_in"] += (gap,)
+        shown = [item for item in items if "solver_rail" in item]
+        spans = [(item["layer"], item["ends"][0][1], item["solver_rail"][2], item["solver_rail"][3]) for item in shown]
+        for item, gap in zip(shown, rail_gaps(segments, spans)):
+            item["solver_rail"] += (gap,)
 
         items.sort(key=lambda item: item["margin"])
         report_path = os.path.join(args.out, f"{net}.em.csv")
@@ -702,8 +796,10 @@ def check(args):
             writer = csv.writer(output)
             writer.writerow(["kind", "layer", "x0_um", "y0_um", "x1_um", "y1_um", "current_ma", "width_um_or_cuts",
                              "density", "limit", "margin_pct", "balance", "short_node_um", "other_branches_ma",
-                             "cell_ma", "stand_in_ma", "stand_in_density", "stand_in_margin_pct",
-                             "stand_in_from_x_um", "stand_in_to_x_um", "stand_in_over_rail_gap"])
+                             "cell_ma", "bound_ma", "bound_density", "bound_margin_pct", "feed_west_x_um",
+                             "feed_east_x_um", "stretch_cell_ma", "stretch_through_ma", "solver_rail_ma",
+                             "solver_rail_density", "solver_rail_from_x_um", "solver_rail_to_x_um",
+                             "solver_rail_over_gap"])
             for item in items:
                 (x0, y0), (x1, y1) = item["ends"]
                 row = [item["kind"], item["layer"], um(x0, units), um(y0, units), um(x1, units), um(y1, units),
@@ -715,12 +811,20 @@ def check(args):
                             f"{short[3] * args.scale:.5g}", f"{short[4] * args.scale:.5g}"]
                 else:
                     row += ["", "", ""]
-                figure = item.get("stand_in")
-                if figure:
-                    row += [f"{figure[0]:.5g}", f"{figure[1]:.5g}", f"{figure[2]:.1f}", um(figure[3], units),
-                            um(figure[4], units), "yes" if figure[5] else "no"]
+                bound = item.get("bound")
+                if bound:
+                    stretch = bound[3]
+                    row += [f"{bound[0]:.5g}", f"{bound[1]:.5g}", f"{bound[2]:.1f}", um(stretch["west"], units),
+                            um(stretch["east"], units), f"{stretch['cell_ma'] * args.scale:.5g}",
+                            f"{stretch['through_ma'] * args.scale:.5g}"]
                 else:
-                    row += [""] * 6
+                    row += [""] * 7
+                figure = item.get("solver_rail")
+                if figure:
+                    row += [f"{figure[0]:.5g}", f"{figure[1]:.5g}", um(figure[2], units), um(figure[3], units),
+                            "yes" if figure[4] else "no"]
+                else:
+                    row += [""] * 5
                 writer.writerow(row)
 
         # Worst per layer and per kind
@@ -743,15 +847,36 @@ def check(args):
                 break
             (x0, y0), (x1, y1) = item["ends"]
             short = item.get("short")
-            figure = item.get("stand_in")
+            bound = item.get("bound")
+            figure = item.get("solver_rail")
             line = (f"{net:<5} {item['kind']:<16} {'(' + um(x0, units) + ', ' + um(y0, units) + ')':<20} "
                     f"{'(' + um(x1, units) + ', ' + um(y1, units) + ')':<20} {item['current']:>7.4g} "
                     f"{item['density']:>8.4g} {item['margin']:>6.1f}% {item['balance']:<10}")
             if short:
-                line += f" {short[3] * args.scale:>7.3g} {short[4] * args.scale:>7.3g}"
-                line += (f" {figure[0]:>8.3g} {figure[1]:>8.3g} {figure[2]:>6.1f}%{' gap' if figure[5] else ''}"
-                         if figure else "     none")
+                line += f" {short[3] * args.scale:>8.3g} {short[4] * args.scale:>8.3g}"
+                if bound:
+                    stretch = f"{bound[3]['west'] / units:.2f}-{bound[3]['east'] / units:.2f}"
+                    line += f" {bound[0]:>8.3g} {bound[1]:>8.3g} {bound[2]:>6.1f}% {stretch:>15}"
+                else:
+                    line += f" {'none':>8} {'':>8} {'':>7} {'':>15}"
+                if figure:
+                    line += f" {figure[1]:>8.3g}{' gap' if figure[4] else ''}"
             over_lines.append(line)
+
+        for key, stretch in sorted(stretches.items(), key=lambda entry: entry[0][1:]):
+            if key[0] != net:
+                continue
+            layer, box = key[1], key[2]
+            current = stretch["ma"] * args.scale
+            density = current / ((box[3] - box[1]) / units)
+            west_mv, east_mv = (f"{1e3 * min(volts):.3f}" + (f"-{1e3 * max(volts):.3f}" if max(volts) > min(volts) else "")
+                                for volts in stretch["volts"])
+            stretch_lines.append(
+                f"{net:<5} {layer:<7} {(box[1] + box[3]) / 2 / units:>8.3f} {stretch['west'] / units:>9.2f} "
+                f"{stretch['east'] / units:>9.2f} {stretch['ohms']:>7.2f} {stretch['cells']:>5} "
+                f"{stretch['cell_ma'] * args.scale:>8.4f} {west_mv:>17} {east_mv:>17} "
+                f"{stretch['through_ma'] * args.scale:>8.4f} {current:>7.4f} {density:>8.4f} "
+                f"{100.0 * (1.0 - density / stretch['limit']):>6.1f}% {stretch['items']:>5}")
 
         # Solver basis, static drop and taps
         solver_lines.append(f"{net:<8} {corner:<10} {total_power:>9.4g} {rail_volts:>7g} "
@@ -785,7 +910,8 @@ def check(args):
 
     # Verdict
     over = balanced_over + len(unbalanced_over)
-    figures = [item["stand_in"] for item in unbalanced_over if "stand_in" in item]
+    bounds = [item for item in unbalanced_over if "bound" in item]
+    shown = [item["solver_rail"] for item in unbalanced_over if "solver_rail" in item]
     lines = head
     lines += ["solver inputs (cells: every cell's power over the supply, at the scale)"] + solver_lines + [""]
     lines += [f"static IR drop of the cell terminals at {args.scale:g} x"] + drop_lines + [""]
@@ -794,34 +920,37 @@ def check(args):
     lines += ["worst item per kind"] + kind_lines + [""]
     lines += notes + [""]
     if over:
-        lines += [f"items over the limit, worst first (mA at {args.scale:g} x; others and cells at the short node)"]
+        lines += [f"items over the limit, worst first (mA at {args.scale:g} x; others and cells at the short node;"
+                  f" bound in mA with its density and margin; solver's figure in mA/um)"]
         lines += over_lines + [""]
+    if stretches:
+        lines += [f"rail stretches between feeds (mA at {args.scale:g} x; feed voltages of the terminals near each)"]
+        lines += stretch_lines + [""]
     lines.append(f"balanced items over the limit: {balanced_over}")
-    lines.append(f"unbalanced items over the limit: {len(unbalanced_over)}, {len(figures)} of them with a stand-in")
+    lines.append(f"unbalanced items over the limit: {len(unbalanced_over)}, {len(bounds)} of them rail segments"
+                 f" with a bound")
     lines.append("")
     lines.append(f"SUPPLY EM {'FAIL' if over else 'PASS'}: {over} items over the limit "
                  f"({balanced_over} balanced, {len(unbalanced_over)} unbalanced)")
     if unbalanced_over:
         if not balanced_over:
             lines.append("every item over the limit is unbalanced: the solver's currents break current balance there")
-        missing = len(unbalanced_over) - len(figures)
-        if figures:
-            worst = max(figures, key=lambda figure: figure[1])
-            item = next(item for item in unbalanced_over if item.get("stand_in") is worst)
-            verdict = "PASS" if not missing and all(figure[2] >= 0 for figure in figures) else "FAIL"
-            text = (f"stand-in from instance voltages: worst {worst[1]:.3g} mA/um against {item['limit']:g}"
-                    f" ({worst[0]:.3g} mA, margin {worst[2]:.1f}%), {verdict}")
+        missing = len(unbalanced_over) - len(bounds)
+        if bounds:
+            worst = max(bounds, key=lambda item: item["bound"][1])
+            current, density, margin, _ = worst["bound"]
+            verdict = "PASS" if not missing and all(item["bound"][2] >= 0 for item in bounds) else "FAIL"
+            text = (f"bound from the rail feeds: worst {density:.3g} mA/um against {worst['limit']:g}"
+                    f" ({current:.3g} mA, margin {margin:.1f}%), {verdict}")
         else:
-            text = "stand-in from instance voltages: none, FAIL"
+            text = "bound from the rail feeds: none, FAIL"
         if missing:
-            text += f", {missing} unbalanced items have no stand-in"
+            text += f", {missing} unbalanced items are no rail segment and have no bound"
         lines.append(text)
-        gapped = [figure for figure in figures if figure[5]]
-        if gapped:
-            rest = [figure[1] for figure in figures if not figure[5]]
-            lines.append(f"the stand-in spans of {len(gapped)} items cross a gap in the solver's rail centre line (gap),"
-                         f" worst {max(figure[1] for figure in gapped):.3g} mA/um; the others' worst is "
-                         + (f"{max(rest):.3g} mA/um" if rest else "none"))
+        if shown:
+            gapped = [figure[1] for figure in shown if figure[4]]
+            lines.append(f"solver's figure from instance voltages, not judged: worst {max(figure[1] for figure in shown):.3g}"
+                         f" mA/um, {len(gapped)} of {len(shown)} spans across a gap in the solver's rail centre line")
     lines.append(f"run time {time.time() - started:.0f} s")
     with open(os.path.join(args.out, "summary.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -34,7 +34,8 @@ LAYER Metal2
 END Metal2
 """
 
-# A 2 um Metal1 strap at y = 10, a 2 um Metal2 strap at x = 50, and a via of two cuts where they cross
+# A 2 um Metal1 strap at y = 10, a 2 um Metal2 strap at x = 50, and a via of two cuts where they cross. Vias at
+# x = 2 and 90 stand for the rail's other stacks, so the rail has feeds at 2, 50 and 90 um.
 LAYOUT = """\
 VERSION 5.8 ;
 DESIGN tiny ;
@@ -48,7 +49,9 @@ SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED Metal1 2000 + SHAPE STRIPE ( 0 10000 ) ( 100000 10000 )
       NEW Metal2 2000 + SHAPE STRIPE ( 50000 0 ) ( 50000 100000 )
-      NEW Metal1 0 + SHAPE STRIPE ( 50000 10000 ) via1_grid ;
+      NEW Metal1 0 + SHAPE STRIPE ( 50000 10000 ) via1_grid
+      NEW Metal1 0 + SHAPE STRIPE ( 2000 10000 ) via1_grid
+      NEW Metal1 0 + SHAPE STRIPE ( 90000 10000 ) via1_grid ;
 END SPECIALNETS
 PINS 1 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -89,10 +92,15 @@ REPORT = {"checks": {"power": {"status": "pass", "items": [
     {"name": "total", "status": "pass", "text": "1.2 mW on the run test=tiny, mode func, corner typ_1p20V_25C"}]}}}
 
 
-def voltages(west=1.199, east=1.19899, west_x=5.0, east_x=25.0):
+# Unpowered cells beside each feed's via pad, which spans 0.35 um either side of the feed
+FEED_TERMINALS = (("u_tie_w", 2.5, 1.199), ("u_tie_m", 50.5, 1.199), ("u_tie_e", 89.5, 1.199))
+
+
+def voltages(west=1.199, east=1.19899, west_x=5.0, east_x=25.0, feeds=FEED_TERMINALS):
     return ("Instance,Terminal,Layer,X location,Y location,Voltage\n"
             f"cell_a,VDD,Metal1,{west_x:.4f},10.0000,{west:.6f}\n"
-            f"u_cell\\[0\\],VDD,Metal1,{east_x:.4f},10.0000,{east:.6f}\n")
+            f"u_cell\\[0\\],VDD,Metal1,{east_x:.4f},10.0000,{east:.6f}\n"
+            + "".join(f"{name},VDD,Metal1,{x:.4f},10.0000,{volts:.6f}\n" for name, x, volts in feeds))
 
 HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\n"
 
@@ -242,7 +250,7 @@ class CurrentBalance(SupplyEm):
         self.assertEqual(code, 1, out)
         self.assertIn("SUPPLY EM FAIL: 3 items over the limit (3 balanced, 0 unbalanced)", out)
         self.assertNotIn("break current balance", out)
-        self.assertNotIn("stand-in from instance voltages", out)
+        self.assertNotIn("bound from the rail feeds", out)
 
     def test_cell_far_from_node_does_not_balance(self):
         # cell_a 1.5 um west of the path's start, beyond the 1 um radius
@@ -251,27 +259,59 @@ class CurrentBalance(SupplyEm):
         self.assertIn("(0 balanced, 3 unbalanced)", out)
 
     def test_unbalanced_rail_fails_with_tool_line(self):
-        rows = []
-        code, out = self.run_check(stranded_rail(), rows=rows)
+        code, out = self.run_check(stranded_rail())
         self.assertEqual(code, 1, out)
         self.assertIn("SUPPLY EM FAIL: 1 items over the limit (0 balanced, 1 unbalanced)", out)
         self.assertIn("the solver's currents break current balance there", out)
-        # 10 uV over 20 um of 2 um Metal1 (1.35 ohm) is 7.4 uA, 0.0046 mA/um at 1.25 x
-        self.assertRegex(out, r"stand-in from instance voltages: worst 0\.0046\d* mA/um against 0\.6 .*, PASS")
-        self.assertEqual(rows[0]["balance"], "unbalanced")
-        self.assertAlmostEqual(float(rows[0]["stand_in_density"]), 0.00463, places=5)
-        self.assertEqual(rows[0]["stand_in_over_rail_gap"], "no")
 
-    def test_stand_in_over_limit_fails(self):
-        # 2 mV over 1.35 ohm is 1.48 mA, 0.93 mA/um at 1.25 x
-        code, out = self.run_check(stranded_rail(), volts=voltages(east=1.197))
+    def test_bound_within_limit_passes(self):
+        # Only u_cell[0] (1 uA) lies in the stretch from 2 to 50 um, and both feeds sit at 1.199 V:
+        # 1.25 uA on 2 um is 0.000625 mA/um
+        rows = []
+        code, out = self.run_check(stranded_rail(), volts=voltages(west_x=60.0), rows=rows)
         self.assertEqual(code, 1, out)
-        self.assertRegex(out, r"stand-in from instance voltages: worst 0\.926 mA/um .*, FAIL")
+        self.assertRegex(out, r"bound from the rail feeds: worst 0\.000625 mA/um against 0\.6 .*, PASS")
+        self.assertRegex(out, r"VDD\s+Metal1\s+10\.000\s+2\.00\s+50\.00\s+3\.24\s+2\s+0\.0013\s")
+        self.assertEqual((rows[0]["feed_west_x_um"], rows[0]["feed_east_x_um"]), ("2.0000", "50.0000"))
+        self.assertAlmostEqual(float(rows[0]["bound_margin_pct"]), 99.9, places=1)
+        # The solver's figure stays a column: 10 uV from 2.5 to 25 um (1.52 ohm) is 6.6 uA, 0.0041 mA/um at 1.25 x
+        self.assertAlmostEqual(float(rows[0]["solver_rail_density"]), 0.0041152, places=6)
+        self.assertEqual(rows[0]["solver_rail_over_gap"], "no")
+        self.assertIn("solver's figure from instance voltages, not judged", out)
 
-    def test_stand_in_needs_terminals_on_both_sides(self):
-        code, out = self.run_check(stranded_rail(), volts=voltages(east_x=15.0))
+    def test_bound_over_limit_from_cells_fails(self):
+        # cell_a (1 mA) at 5 um joins the stretch: 1.001 mA x 1.25 on 2 um is 0.626 mA/um
+        rows = []
+        code, out = self.run_check(stranded_rail(), rows=rows)
         self.assertEqual(code, 1, out)
-        self.assertIn("stand-in from instance voltages: none, FAIL, 1 unbalanced items have no stand-in", out)
+        self.assertRegex(out, r"bound from the rail feeds: worst 0\.626 mA/um against 0\.6 \(1\.25 mA, margin -4\.3%\), FAIL")
+        self.assertAlmostEqual(float(rows[0]["stretch_cell_ma"]), 1.25125, places=4)
+        self.assertAlmostEqual(float(rows[0]["stretch_through_ma"]), 0.0, places=9)
+
+    def test_bound_over_limit_from_feed_voltages_fails(self):
+        # The largest difference of the feeds' terminals is 1.1995 - 1.195 V, over 48 um of rail (3.24 ohm):
+        # 1.389 mA, with u_cell[0] 1.737 mA at 1.25 x, 0.869 mA/um
+        feeds = (("u_tie_w", 2.5, 1.199), ("u_tie_w2", 1.0, 1.1995), ("u_tie_m", 50.5, 1.197),
+                 ("u_tie_m2", 50.9, 1.195), ("u_tie_e", 89.5, 1.199))
+        rows = []
+        code, out = self.run_check(stranded_rail(), volts=voltages(west_x=60.0, feeds=feeds), rows=rows)
+        self.assertEqual(code, 1, out)
+        self.assertRegex(out, r"bound from the rail feeds: worst 0\.869 mA/um against 0\.6 .*margin -44\.8%\), FAIL")
+        self.assertAlmostEqual(float(rows[0]["stretch_through_ma"]), 1.25 * 4.5 / 3.24, places=4)
+
+    def test_bound_needs_a_feed_on_both_sides(self):
+        layout = LAYOUT.replace("      NEW Metal1 0 + SHAPE STRIPE ( 2000 10000 ) via1_grid\n", "")
+        code, out = self.run_check(stranded_rail(), layout=layout, volts=voltages(west_x=60.0))
+        self.assertEqual(code, 2, out)
+        self.assertIn("SUPPLY EM FAIL: cannot run: VDD Metal1 rail segment (10.0000 to 20.0000, 10.0000) has no feed"
+                      " to its west", out)
+
+    def test_bound_needs_a_terminal_at_each_feed(self):
+        # u_tie_w 1.1 um beyond the west feed's pad
+        feeds = (("u_tie_w", 3.45, 1.199), ("u_tie_m", 50.5, 1.199))
+        code, out = self.run_check(stranded_rail(), volts=voltages(west_x=60.0, feeds=feeds))
+        self.assertEqual(code, 2, out)
+        self.assertIn("no cell terminal within 1 um of the feed at x = 2.0000", out)
 
     def test_balanced_and_unbalanced_items_both_counted(self):
         # The stranded piece from 70 to 80 um, beside the fed path
@@ -281,7 +321,7 @@ class CurrentBalance(SupplyEm):
         self.assertEqual(code, 1, out)
         self.assertIn("(3 balanced, 1 unbalanced)", out)
         self.assertNotIn("break current balance", out)
-        self.assertRegex(out, r"stand-in from instance voltages: worst 0 mA/um .*, PASS")
+        self.assertRegex(out, r"bound from the rail feeds: worst 0 mA/um .*, PASS")
 
     def test_report_sorted_worst_first_with_kinds(self):
         rows = []
@@ -297,8 +337,9 @@ class CurrentBalance(SupplyEm):
         code, out = self.run_check(fed_path())
         # 1 mA leaves the pin box, 1.25 mA at 1.25 x
         self.assertRegex(out, r"VDD\s+Metal2\s+\(49\.0000, 95\.0000\)-\(51\.0000, 100\.0000\)\s+1\.250\n")
-        # 1.01 mV below 1.2 V at the worst terminal, 1.26 mV at 1.25 x, 1.256 mV on average
-        self.assertRegex(out, r"VDD\s+2\s+1\.26\s+0\.105\s+1\.26\s+0\.105\s+u_cell\[0\] \(25\.0000, 10\.0000\)")
+        # 1.01 mV below 1.2 V at the worst terminal, 1.26 mV at 1.25 x, and 1.002 mV on average over the five
+        # terminals, 1.25 mV at 1.25 x
+        self.assertRegex(out, r"VDD\s+5\s+1\.26\s+0\.105\s+1\.25\s+0\.104\s+u_cell\[0\] \(25\.0000, 10\.0000\)")
         self.assertIn("corner typ_1p20V_25C", out)
         self.assertRegex(out, r"VDD\s+default\s+0\.0012\s+1\.2\s+1\.251")
 
@@ -352,6 +393,19 @@ class Functions(unittest.TestCase):
                     (("Metal1", 11, 200), ("Metal1", 12, 0), 1.0), (("Metal1", 12, 0), ("Metal1", 30, 0), 1.0)]
         spans = [("Metal1", 0, 2, 9), ("Metal1", 0, 5, 20), ("Metal1", 0, 13, 30), ("Metal1", 0, 20, 40)]
         self.assertEqual(supply_em.rail_gaps(segments, spans), [False, True, False, True])
+
+    def test_stretches_of_a_segment(self):
+        feeds = [(0, -5, 5), (100, 95, 105), (200, 195, 205)]
+        item = {"layer": "Metal1", "ends": ((20, 0), (40, 0))}
+        self.assertEqual(supply_em.stretches_of(item, feeds, "VDD", 1), [(feeds[0], feeds[1])])
+        # Across the middle feed, both stretches hold part of it; starting at a feed, only the one it runs into
+        item["ends"] = ((90, 0), (110, 0))
+        self.assertEqual(supply_em.stretches_of(item, feeds, "VDD", 1), [(feeds[0], feeds[1]), (feeds[1], feeds[2])])
+        item["ends"] = ((100, 0), (104, 0))
+        self.assertEqual(supply_em.stretches_of(item, feeds, "VDD", 1), [(feeds[1], feeds[2])])
+        item["ends"] = ((190, 0), (210, 0))
+        with self.assertRaisesRegex(supply_em.CannotRun, "no feed to its east"):
+            supply_em.stretches_of(item, feeds, "VDD", 1)
 
     def test_kind_from_width(self):
         with tempfile.NamedTemporaryFile("w", suffix=".tcl") as handle:
