@@ -2,6 +2,8 @@
 
 set max_insertion_ns 3.0
 set max_skew_ns 0.6
+# Synchronous pair whose registers exchange data, judged against the same skew limit
+set crossing_clocks {clk axil_aclk}
 # More sinks than this hanging on a clock port or a clock gate, with no buffer between, means that no
 # tree has been built. It is the kit's fanout limit.
 set unbuffered_limit 8
@@ -211,6 +213,160 @@ foreach clock [all_clocks] {
   } else {
     say "  pass"
   }
+}
+
+# Crossings between the synchronous pair
+# The crossing registers are the launch and capture registers of every path timed from one clock of the pair
+# to the other, in either direction. Paths from or to ports are left out. The skew judged is the worst
+# |launch latency - capture latency| over those register pairs, and the spread of latency over the whole set
+# is printed beside it. A capture register's launch registers are the startpoints of the other clock in its
+# fanin, each confirmed by a timed path between the two.
+proc clock_pin_of {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc clocks_of {pin} {
+  return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+proc instance_of {pin} {
+  return [$pin instance]
+}
+
+say ""
+lassign $crossing_clocks first_clock second_clock
+say "crossings between $first_clock and $second_clock:"
+set crossing_latency [dict create]
+set crossing_clock [dict create]
+set pairs {}
+set port_paths 0
+set cones {}
+foreach {launch_clock capture_clock} [list $first_clock $second_clock $second_clock $first_clock] {
+  set ends [find_timing_paths -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+    -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  set direction_pairs 0
+  set launch_outputs {}
+  set capture_pins {}
+  foreach path_end $ends {
+    set end_pin [get_property $path_end endpoint]
+    set capture_clock_pin ""
+    if {![get_property $end_pin is_port]} {
+      set capture_clock_pin [clock_pin_of [instance_of $end_pin]]
+    }
+    if {$capture_clock_pin eq ""} {
+      incr port_paths
+      continue
+    }
+    foreach start [get_fanin -to $end_pin -flat -startpoints_only] {
+      if {![get_property $start is_register_clock] || [lsearch -exact [clocks_of $start] $launch_clock] < 0} {
+        continue
+      }
+      if {[llength [find_timing_paths -from $start -to $end_pin -path_delay max]] == 0} {
+        continue
+      }
+      foreach pin [list $start $capture_clock_pin] clock [list $launch_clock $capture_clock] {
+        set name [get_full_name $pin]
+        if {![dict exists $crossing_latency $name]} {
+          dict set crossing_latency $name [sink_latency $pin]
+          dict set crossing_clock $name $clock
+        }
+      }
+      lappend pairs [list [get_full_name $start] [get_full_name $capture_clock_pin]]
+      lappend launch_outputs {*}[get_pins -of_objects [instance_of $start] -filter "direction == output"]
+      lappend capture_pins $end_pin
+      incr direction_pairs
+    }
+  }
+  lappend cones "$launch_clock to $capture_clock" $launch_outputs $capture_pins
+  say "  $launch_clock to $capture_clock: [llength $ends] endpoints, $direction_pairs register pairs"
+}
+if {$port_paths > 0} {
+  say "  $port_paths endpoints at ports left out"
+}
+
+if {[llength $pairs] == 0} {
+  say "  FAIL: no register pairs between $first_clock and $second_clock"
+  lappend failures "$first_clock/$second_clock crossings"
+} else {
+  set unclocked [dict keys [dict filter $crossing_latency value {}]]
+  if {[llength $unclocked] > 0} {
+    say "  FAIL: [llength $unclocked] crossing registers without a clock arrival, first [lindex $unclocked 0]"
+    lappend failures "$first_clock/$second_clock crossings"
+  } else {
+    set worst {}
+    set worst_skew -1.0
+    foreach pair $pairs {
+      lassign $pair launch capture
+      set skew [expr {abs([dict get $crossing_latency $launch] - [dict get $crossing_latency $capture])}]
+      if {$skew > $worst_skew} {
+        set worst_skew $skew
+        set worst $pair
+      }
+    }
+    set ordered [lsort -real -stride 2 -index 1 $crossing_latency]
+    say [format "  %d registers, latency %.3f ns at %s to %.3f ns at %s" [dict size $crossing_latency] \
+      [lindex $ordered 1] [lindex $ordered 0] [lindex $ordered end] [lindex $ordered end-1]]
+    foreach clock $crossing_clocks {
+      set times {}
+      dict for {name latency} $crossing_latency {
+        if {[dict get $crossing_clock $name] eq $clock} {
+          lappend times $latency
+        }
+      }
+      say [format "  %s registers: %d, latency %.3f to %.3f ns" $clock [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    lassign $worst launch capture
+    say [format "  worst pair: launch %s at %.3f ns, capture %s at %.3f ns" $launch \
+      [dict get $crossing_latency $launch] $capture [dict get $crossing_latency $capture]]
+    say [format "  inter-clock skew %.3f ns (spread over the set %.3f ns)" $worst_skew \
+      [expr {[lindex $ordered end] - [lindex $ordered 1]}]]
+    if {$worst_skew > $max_skew_ns} {
+      say "  FAIL"
+      lappend failures "$first_clock/$second_clock crossings"
+    } else {
+      say "  pass"
+    }
+  }
+
+  # Hold cells on the crossings
+  # For each direction, a cell counts when it lies both in the fanout of a launch register and in the fanin
+  # of a capture pin of that direction, and is a delay cell (sg13g2_dly*) or carries the hold repair's name
+  # (hold*). The delay cells among them are also counted on their own.
+  set hold_cells [dict create]
+  set delay_cells 0
+  set by_direction {}
+  foreach {direction launch_outputs capture_pins} $cones {
+    set before [dict size $hold_cells]
+    if {[llength $capture_pins] == 0} {
+      continue
+    }
+    set launch_cone [dict create]
+    foreach cell [get_fanout -from $launch_outputs -flat -only_cells] {
+      dict set launch_cone [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to $capture_pins -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {$name eq "" || ![dict exists $launch_cone $name] || [dict exists $hold_cells $name]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[string match hold* $name] || [string match sg13g2_dly* $master]} {
+        dict set hold_cells $name $master
+        if {[string match sg13g2_dly* $master]} {
+          incr delay_cells
+        }
+      }
+    }
+    lappend by_direction "[expr {[dict size $hold_cells] - $before}] $direction"
+  }
+  say "  hold cells on crossing paths: [dict size $hold_cells] ($delay_cells of them delay cells;\
+       [join $by_direction {, }])"
 }
 
 # Registers off every tree
