@@ -337,9 +337,11 @@ if {[llength $pairs] == 0} {
   # Hold cells on the crossings
   # For each direction, a cell counts when it lies both in the fanout of a launch register and in the fanin
   # of a capture pin of that direction, and is a delay cell (sg13g2_dly*) or carries the hold repair's name
-  # (hold*). The delay cells among them are also counted on their own.
+  # (hold*). The delay cells among them are also counted on their own, and so are those that also drive a
+  # scan data input (SCD), which the shift mode's hold repair may have placed for the chain.
   set hold_cells [dict create]
   set delay_cells 0
+  set scan_shared 0
   set by_direction {}
   foreach {direction launch_outputs capture_pins} $cones {
     set before [dict size $hold_cells]
@@ -361,12 +363,19 @@ if {[llength $pairs] == 0} {
         if {[string match sg13g2_dly* $master]} {
           incr delay_cells
         }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+          if {[string match */SCD [get_full_name $end]]} {
+            incr scan_shared
+            break
+          }
+        }
       }
     }
     lappend by_direction "[expr {[dict size $hold_cells] - $before}] $direction"
   }
-  say "  hold cells on crossing paths: [dict size $hold_cells] ($delay_cells of them delay cells;\
-       [join $by_direction {, }])"
+  say "  hold cells on crossing paths: [dict size $hold_cells] ($delay_cells of them delay cells,\
+       $scan_shared also on scan paths; [join $by_direction {, }])"
 }
 
 # Registers off every tree
