@@ -201,6 +201,253 @@ foreach macro $macros {
     [get_property [get_cells [get_full_name $buffer]] ref_name] $lead $start]
 }
 
+# Branch balance of clk
+# The capture trees hang two levels above their old leaves, and the builder's branches are 10 to 13 levels
+# deep, so some capture trees and their macros came 0.2 ns before the other registers. A few branches
+# behind weak buf_4 trunk buffers (sequencer shifts, MBIST control) came 0.15 ns after them (clk skew
+# 0.567 ns on the routed release build). A branch whose sinks all arrive more than the window before the
+# median gets a buffer ahead of its top buffer. A branch whose sinks all arrive more than the window after it
+# gets its top buffer upsized, or that buffer's driver once the top one is at the largest size. Macro
+# buffers and capture leaves are left alone, so that each macro keeps its lead over its capture registers.
+# The trunk rule is assigned after this. With it, the estimate put the release build's latest branches
+# 0.26 ns ahead of their routed arrivals and the bulk only 0.09 ns, and a balance on it came out 0.03 ns
+# worse in the clock report (runs hclk_4 and hclk_5).
+proc clock_branch {net} {
+  set low 1e9
+  set high -1e9
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output NULL
+    if {[string match sg13g2_buf_* $master]} {
+      set kind buffer
+      set output [$inst findITerm X]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set kind inverter
+      set output [$inst findITerm Y]
+    } elseif {[string match sg13g2_*gcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set kind gate
+      set output [$inst findITerm GCLK]
+    }
+    if {$output eq "NULL"} {
+      set time [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} {
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+      }
+      continue
+    }
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [clock_branch [$output getNet]] branch_low branch_high children
+    lappend nodes [list $inst $kind $branch_low $branch_high $children]
+    set low [expr {min($low, $branch_low)}]
+    set high [expr {max($high, $branch_high)}]
+  }
+  return [list $low $high $nodes]
+}
+
+proc balance_fixed {inst} {
+  return [regexp {macro_clock_buffer|capture_clock_leaf} [$inst getName]]
+}
+
+proc early_branches {nodes low} {
+  set found {}
+  foreach node $nodes {
+    lassign $node inst kind branch_low branch_high children
+    if {$branch_high < -1e8 || [balance_fixed $inst]} {
+      continue
+    }
+    if {$kind eq "buffer" && $branch_high < $low} {
+      lappend found $inst
+    } elseif {$branch_low < $low} {
+      lappend found {*}[early_branches $children $low]
+    }
+  }
+  return $found
+}
+
+proc late_branches {nodes high {driver ""}} {
+  set largest [lindex $::cts_buffers end]
+  set found {}
+  foreach node $nodes {
+    lassign $node inst kind branch_low branch_high children
+    if {$branch_high < -1e8 || [balance_fixed $inst]} {
+      continue
+    }
+    if {$kind eq "buffer" && $branch_low > $high && [[$inst getMaster] getName] ne $largest} {
+      lappend found $inst
+    } elseif {$kind eq "buffer" && $branch_low > $high && $driver ne "" &&
+              [[$driver getMaster] getName] ne $largest} {
+      lappend found $driver
+    } elseif {$branch_high > $high} {
+      lappend found {*}[late_branches $children $high [expr {$kind eq "buffer" ? $inst : ""}]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_pad {inst master name} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set input [$inst findITerm A]
+  set location [$inst getLocation]
+  set pad [clock_buffer $master $name [expr {[lindex $location 0] / double($dbu)}] \
+    [expr {[lindex $location 1] / double($dbu)}] [$input getNet]]
+  $input disconnect
+  $input connect [[$pad findITerm X] getNet]
+  return $pad
+}
+
+# The window is about half the spread of the bulk of the registers, and a pad buffer adds less than twice it.
+set clock_balance_window 0.08
+set clock_balance_rounds 5
+set clock_pad_cell sg13g2_buf_4
+set clk_net [[$block findBTerm clk] getNet]
+set clk_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend clk_arrivals $time
+    }
+  }
+}
+set clk_median [lindex [lsort -real $clk_arrivals] [expr {[llength $clk_arrivals] / 2}]]
+set balance_low [expr {$clk_median - $clock_balance_window}]
+set balance_high [expr {$clk_median + $clock_balance_window}]
+set pad_count 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  lassign [clock_branch $clk_net] low high nodes
+  set early [early_branches $nodes $balance_low]
+  set late [late_branches $nodes $balance_high]
+  puts [format "clk balance round %d: sinks %.3f to %.3f ns, median %.3f, %d early and %d late branches" \
+    $round $low $high $clk_median [llength $early] [llength $late]]
+  if {![llength $early] && ![llength $late]} {
+    break
+  }
+  foreach inst $early {
+    clock_pad $inst $clock_pad_cell clock_pad_$pad_count
+    incr pad_count
+  }
+  foreach inst $late {
+    set index [lsearch -exact $cts_buffers [[$inst getMaster] getName]]
+    replace_cell [sta::db_to_sta_inst $inst] [lindex $cts_buffers [expr {$index + 1}]]
+  }
+  estimate_parasitics -placement
+}
+lassign [clock_branch $clk_net] low high nodes
+puts [format "clk balance: sinks %.3f to %.3f ns at the slow corner, %d pad buffers" $low $high $pad_count]
+
+# Delay of axil_aclk
+# axil_aclk is clk divided by two outside the block with its rising edges aligned at the pins, and its
+# short tree reached the registers 1.5 ns before the clk registers that they exchange data with, so hold
+# repair padded every path from the register bus into the core. A chain of clock buffers between the port
+# and the tree's root gives it the mean latency of those clk registers. A buf_4 stage adds 0.128 ns at the
+# slow corner and 0.054 ns at the fast one, where 1.69 and 0.87 ns are missing, so no length matches both,
+# and the length with the smaller of the two corners' mismatches is kept. Stages 300 um apart kept the
+# same ratio (run hclk_6).
+proc crossing_clock_pins {clock other} {
+  set pins {}
+  foreach {from to side} [list $clock $other startpoint $other $clock endpoint] {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      foreach candidate [get_pins -of_objects [$pin instance]] {
+        if {[get_property $candidate is_register_clock]} {
+          lappend pins $candidate
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc mean_arrival {pins clock corner} {
+  set total 0.0
+  foreach pin $pins {
+    set time [clock_arrival $pin $clock $corner]
+    if {$time eq ""} {
+      error "no arrival of $clock at [get_full_name $pin]"
+    }
+    set total [expr {$total + $time}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc axil_mismatch {clk_pins axil_pins} {
+  set mismatch {}
+  foreach corner {slow fast} {
+    lappend mismatch [expr {[mean_arrival $axil_pins axil_aclk $corner] - [mean_arrival $clk_pins clk $corner]}]
+  }
+  return $mismatch
+}
+
+set clk_pins [crossing_clock_pins clk axil_aclk]
+set axil_pins [crossing_clock_pins axil_aclk clk]
+if {![llength $clk_pins] || ![llength $axil_pins]} {
+  error "no registers between clk and axil_aclk"
+}
+set axil_port_net [[$block findBTerm axil_aclk] getNet]
+set axil_root {}
+foreach iterm [$axil_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axil_root [$iterm getInst]
+  }
+}
+if {[llength $axil_root] != 1 || ![string match sg13g2_buf_* [[[lindex $axil_root 0] getMaster] getName]]} {
+  error "axil_aclk port drives [llength $axil_root] cells, expected its tree's root buffer"
+}
+set axil_root [lindex $axil_root 0]
+set start [axil_mismatch $clk_pins $axil_pins]
+set chain {}
+set mismatch $start
+set best [list 0 $start]
+set axil_chain_limit 40
+set stages 1
+while {[lindex $mismatch 0] < 0.0 && [llength $chain] < $axil_chain_limit} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lappend chain [clock_pad $axil_root $clock_pad_cell axil_aclk_delay_[llength $chain]]
+  }
+  estimate_parasitics -placement
+  set mismatch [axil_mismatch $clk_pins $axil_pins]
+  # After the first stage, the rest less one go in at once, by the first stage's delay.
+  set stages 1
+  if {[llength $chain] == 1} {
+    set stage_delay [expr {[lindex $mismatch 0] - [lindex $start 0]}]
+    if {$stage_delay > 0.0} {
+      set stages [expr {max(1, int(-[lindex $mismatch 0] / $stage_delay) - 1)}]
+    }
+  }
+  set worst [tcl::mathfunc::max {*}[lmap value $mismatch {expr {abs($value)}}]]
+  if {$worst < [tcl::mathfunc::max {*}[lmap value [lindex $best 1] {expr {abs($value)}}]]} {
+    set best [list [llength $chain] $mismatch]
+  }
+}
+# Stages past the best count go again
+while {[llength $chain] > [lindex $best 0]} {
+  set last [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  set input_net [[$last findITerm A] getNet]
+  set output_net [[$last findITerm X] getNet]
+  [$axil_root findITerm A] disconnect
+  [$axil_root findITerm A] connect $input_net
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output_net
+}
+estimate_parasitics -placement
+set mismatch [axil_mismatch $clk_pins $axil_pins]
+puts [format "axil_aclk delay: %d %s, %d axil_aclk and %d clk crossing registers,\
+  axil_aclk - clk %.3f ns slow, %.3f ns fast (before %.3f and %.3f)" [llength $chain] $clock_pad_cell \
+  [llength $axil_pins] [llength $clk_pins] {*}$mismatch {*}$start]
+
 # Trunk nets at double width and spacing
 create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
 set trunk_count 0
