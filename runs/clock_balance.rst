@@ -26,8 +26,8 @@ buffers such as this buf_4 (release build, tree stage, placement estimate):
    5    0.13    0.07    0.21    8.11 ^ clkbuf_9_182_0_clk/X (sg13g2_buf_16)
    2    0.04    0.09    0.20    8.31 ^ clkbuf_10_41__f_clk/X (sg13g2_buf_4)
 
-Sinks of clk by 50 ps bins of arrival at the slow corner, in the clock report's estimate on the tree
-stage's DEF:
+Sinks of clk by 50 ps bins of arrival at the slow corner, read from the tree stage's DEF with the clock
+report's placement estimate by a scratch script that is not in the repository:
 
 ========  ============  ========
 from ns   release       hclk_5
