@@ -91,8 +91,14 @@ EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 
 .PHONY: supply-em ir-report
 
+# Capture cells stand up to 13 um apart along a rail, and on the release run of 8614d3e 9 of 16 rail feeds
+# had no cell terminal within 1 um, so the feed voltages are read over 8 um. The largest voltage difference
+# in that reach is taken, which only adds to the bound.
+EM_FEED_REACH ?= 8
+
 supply-em:
-	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --tech-lef $(EM_TECH_LEF) --out $(CHECKS_DIR)/supply_em
+	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --tech-lef $(EM_TECH_LEF) --feed-reach $(EM_FEED_REACH) \
+	    --out $(CHECKS_DIR)/supply_em
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt
