@@ -156,6 +156,26 @@ module srs_wrappers_tb;
     end
     idle();
 
+    // read data holds through a write
+    // The macro's read enable stays low while it writes, so its output and the capture register keep the last
+    // read. Write-through would put the written word on rdata one cycle after the read data lands. A scratch
+    // copy of the RTL with mutant 110 of the release run (~wen stuck at 1 at the read enable) showed
+    // 14ebb1d71b14 for 1ee1bbdd111e from the second check on and failed.
+    next_men = 1'b1;
+    next_wen = 1'b0;
+    next_addr = 8'd30;
+    @(negedge clk);
+    next_wen = 1'b1;
+    next_addr = 8'd20;
+    next_din = pattern(8'd20);
+    @(negedge clk);
+    idle();
+    @(negedge clk);
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      expect_data("read data held through a write", pattern(8'd30), pattern(8'd30)[31:0]);
+      @(negedge clk);
+    end
+
     // enter test mode with an idle cycle before BIST_EN
     next_select = 1'b1;
     @(negedge clk);
