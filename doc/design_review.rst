@@ -200,3 +200,87 @@ assertion or a timing check, run on the design as it stood and again after any f
      - ``make reset-sources`` traces every reset pin in the netlist: 16,128 registers of the two clocks were
        reset asynchronously in the synthesized netlist before the fix, none after. The reset tests of the
        bench (``reset_min``, ``reset_traffic``) run with the ports judged from the second edge.
+
+Closure review
+--------------
+
+A review of the release run of ``8614d3e`` found the block passing the sign-off command with two own checks
+failing and some thin margins. Each finding below was fixed at its cause or answered with a run. The figures
+under "Covered by" come from the release run of ``970b22b`` (the same figures as release 1.0, ``adda95f``) unless they name another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-20
+     - 66 Metal1 rail segments at the feet of the spines carried up to 0.83 mA/um against 0.60 at 1.25
+       times the workload's current.
+     - fixed
+     - Each spine is fed from one end, so current crosses from a fed end to its neighbours' unfed ends in
+       the rows along that edge (5 to 6 mV of difference along the bottom rows). Rails keep no stack to a
+       spine within 320 um of its fed end, so that current crosses on the Metal5 straps.
+     - ``make supply-em`` and the record ``runs/supply_em.rst``: no item over the limit, thinnest margins 1.5% (Metal5 over an SRAM) and 2.1%
+       (VDD rails), against 66 items on ``8614d3e``. The check now also tests the current balance at both ends
+       of an item over the limit, since the solver's rail currents broke it at all 25 items of the run w1,
+       and gives a bound from the rail's own feeds for such items.
+   * - DR-21
+     - 5 of 835 clock trunk nets kept default-width segments beside supply pads and other wires.
+     - fixed
+     - The last ECO round routes narrow trunks again, with their neighbours and the narrow spot blocked from
+       the second round and the rail stack beside it taken out from the third.
+     - ``make trunk-check``: 724 of 724 trunk nets at double width (PASS); the ECO stage mended 3 in two rounds. ``runs/trunk_width.rst`` has the rounds on the old database.
+   * - DR-22
+     - clk reached the registers about 1.8 ns after ``axil_aclk``, and the register-bus crossings were held
+       by 329 hold cells instead of balanced trees.
+     - fixed
+     - A chain of buf_4 between the ``axil_aclk`` port and its root, sized at both corners. ``make
+       clock-report`` judges the worst launch-to-capture latency difference over the crossing register
+       pairs against 0.6 ns and counts the hold cells on those paths.
+     - ``make clock-report``: 0.164 ns between the crossing registers (PASS), 93 hold cells left on the crossings. On the routed design of ``8614d3e`` the same check fails with
+       1.769 ns (``runs/clock_balance.rst``).
+   * - DR-23
+     - The clk skew of 0.567 ns left 0.033 ns to the 0.6 ns limit.
+     - fixed
+     - The capture trees of the macros hung up to two levels short, and a few branches sat behind weak
+       trunk buffers. The tree stage now pads early branches and upsizes late ones until every branch lies
+       within 0.08 ns of the median, before the trunk rule is assigned.
+     - ``make clock-report``: clk skew 0.220 ns over all 16,483 sinks, insertion 2.163 ns (PASS).
+   * - DR-24
+     - The denser Metal5 straps took 19% of Metal5, and the trial global route's overflow had doubled.
+     - answered
+     - The EM fix takes no metal. Each grid change's global-route overflow by layer is recorded.
+     - ``runs/supply_em.rst``, table of overflow by layer, and the run table: 1,535 on ``8614d3e``, 1,890 on w1, 1,791 on ``970b22b``, each cleared by the detailed router.
+   * - DR-25
+     - Mutants 7, 14, 90, 95 and 100 survived the bench, and the proofs that they change no output were
+       not kept.
+     - fixed
+     - Unit tests for 90 (the estimator's clock gate closed while idle), 95 (the carry into bit 18 of
+       ``ERROR_COUNT`` from a preloaded count) and 100 (the MBIST controller's outputs while it waits),
+       and proofs kept as make targets for 7 and 14. The next draw left 110 (the single-port wrapper's
+       read enable stuck on), and the wrapper's unit bench now holds read data through a write.
+     - ``make unit-tests`` and ``make mutant-proofs``, both in CI. Each test fails on a copy of the RTL
+       with its mutation (``tests/mutants/``), and each proof fails on a control mutation.
+   * - DR-26
+     - The README placed the unit benches' cell models outside the repository and rested claims on runs
+       that were not kept.
+     - fixed
+     - The cell stand-ins are named in ``tb/units/control/cells``. The README names the run of each figure,
+       and the runs it cites are recorded in ``runs/``.
+     - README, section Open items.
+   * - DR-27
+     - Seven lanes are within the accepted range and nearer the planned size, but the specification gave
+       no figure for them.
+     - answered
+     - The specification states the tile cycles at seven and six lanes.
+     - Bench run ``workload`` with ``LANES`` set in a copy of the top module: 5,637 cycles at seven lanes (363
+       cycles, 6%, to spare against 6,000), 6,092 at six, 5,269 at eight.
+   * - DR-28
+     - ``make ci`` took about an hour, against the 30-minute aim.
+     - fixed
+     - The function checks run beside synthesis and the layout flow, at pinned core counts (6 and 8).
+     - CI trial from a clean checkout: @@CI@@.

@@ -440,7 +440,12 @@ Metal5 horizontal straps (3.6 um, a pair every 37.8 um, VDD and VSS three rows a
 its own net), 4 um Metal5 straps over every macro (crossing their Metal4 supply pins), Metal5 bridges that
 join the macro grid to the core straps at the tile column's edges, and TopMetal1 vertical strap pairs (4 um
 each, a pair every 149.8 um), with a 60 um TopMetal1 spine from each tap. Each rail is fed by a via stack at
-every TopMetal1 strap of its net that crosses it.
+every TopMetal1 strap of its net that crosses it, except under a spine within 320 um of its fed end.
+
+That exception follows from the taps. Each spine is fed from one end, so along each die edge a fed end stands
+between two unfed ends of its net, with 5 to 6 mV of difference along the rows there. Rails with their own
+stack to the fed end carried part of that cross current, and 66 rail segments near fed ends failed the EM
+limit below. Without those stacks the cross current takes the Metal5 straps (``runs/supply_em.rst``).
 
 The straps are sized by the rails, not by their own current. A net's rails (0.44 um every 7.56 um at 0.135
 ohm/sq) conduct 0.43 S/sq across the rows. Against straps of 2.4 um every 75.6 um (0.31 S/sq), as first
@@ -463,7 +468,15 @@ Clock tree
 ``clk`` enters at the middle of the south edge. A trunk runs north to the die centre and branches to the tile
 column, the lanes, the bank block and the south logic. The trunk nets are routed with a non-default rule at
 double width and spacing. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns over all sinks,
-macro clock pins included, which leaves the tree 0.5 ns of its own spread after the 0.1 ns macro lead.
+macro clock pins included, which leaves the tree 0.5 ns of its own spread after the 0.1 ns macro lead. After
+the trees are built, a branch whose sinks all arrive more than 0.08 ns from the median gets a pad buffer or a
+larger top buffer, and the trunk rule is assigned after that. Where the router cannot keep a trunk at its
+width, the ECO stage routes it again (``runs/trunk_width.rst``).
+
+``axil_aclk`` is ``clk`` divided by two with aligned edges, so the two trees are balanced at the registers
+that exchange data: a chain of buf_4 ahead of the ``axil_aclk`` root brings its insertion delay to that of
+``clk``, and the skew between the two at those registers must stay within the same 0.6 ns
+(``runs/clock_balance.rst``).
 
 Each SRAM and its capture registers hang on a small tree of their own: a root buffer two levels above where
 the tree builder put the registers, leaf buffers of eight capture registers, and the macro's buffer beside

@@ -157,3 +157,36 @@ over 0.17 ns. The balance judges clk at the slow corner only, where the fast cor
 read but not bounded. The tree stage's sessions set their own thread count from the settings (8), which
 the make command line cannot override, so these runs held the tool to 4 threads through a wrapper outside
 the repository.
+
+Routed result
+-------------
+
+The release run of 970b22b routed the new trees. ``make clock-report`` on its routed design, slow corner:
+
+::
+
+   clock clk (port clk): 16483 sinks, 72 of them macro clock pins, 3660 buffers and inverters, 3 clock gates
+     insertion delay 2.163 ns at u_input.wr_data[13]$_DFFE_PN0P_/CLK
+     earliest sink   1.943 ns at u_current_a.u_sram_3.u_macro/A_CLK
+     macro clock pins 1.943 to 2.113 ns
+     skew 0.220 ns
+   clock axil_aclk (port axil_aclk): 172 sinks, 0 of them macro clock pins, 53 buffers and inverters, 0 clock gates
+     insertion delay 2.152 ns at u_registers.s_axil_rdata[2]$_DFFE_PN0P_/CLK
+     skew 0.019 ns
+     inter-clock skew 0.164 ns (spread over the set 0.177 ns)
+     hold cells on crossing paths: 93 (26 of them delay cells, 42 also on scan paths; 28 clk to axil_aclk, 65 axil_aclk to clk)
+   CLOCK REPORT PASS
+
+====================================  ===============  ===============
+figure (ns, or cells)                 release 8614d3e  release 970b22b
+====================================  ===============  ===============
+clk insertion delay                   2.450            2.163
+clk skew                              0.567            0.220
+axil_aclk insertion delay             0.524            2.152
+clk/axil_aclk skew                    1.769 FAIL       0.164
+hold cells on crossings               329              93
+setup, hold at sign-off               0.098, 0.091     0.144, 0.088
+====================================  ===============  ===============
+
+The routed skew came out below the tree stage's estimate on hclk_5 (0.220 against 0.241 ns), where routing
+had added 0.098 ns on the release build of 8614d3e. We have not looked into why.

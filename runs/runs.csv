@@ -67,3 +67,6 @@ route_19,eco,0.00,0.00,0.07,,0,
 route_20,eco,0.00,0.00,0.08,,0,4243078
 route_21,eco,0.00,0.00,-0.02,,0,
 release_8614d3e,eco,0.00,0.00,0.10,,0,
+w1,eco,0.00,0.00,0.11,1890,0,
+hclk_5,cts,0.00,0.00,0.01,,,4234126
+release_970b22b,eco,0.00,0.00,0.09,1791,0,

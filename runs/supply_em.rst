@@ -48,7 +48,20 @@ release of 8614d3e     66 (13, 53)     0.83         8.79, 11.23  1.2 to 7.0 / 3.
 trial, reach 200 um    12 (3, 9)       0.75         8.94, 11.29
 trial, reach 320 um    9 (0, 9)        0.76         8.99, 11.32
 w1, reach 320 um       25 (0, 25)      0.79         9.48, 11.4   3.5 to 7.3 / 5.4 to 7.4
+release of 970b22b     0               0.588        9.58, 11.5
 =====================  ==============  ===========  ===========  ==========================
+
+The release run of 970b22b also has the balanced clock trees and the trunk rounds, and its placement
+differs again. Every item is within the limit there, the thinnest being the Metal5 strap over an SRAM
+beside the VDD tap at W/2 (1.182 mA/um, margin 1.5%) and the rails (VDD 0.588 mA/um at (519.41, 1844.64) um,
+margin 2.1%; VSS 0.582 mA/um, margin 3.0%):
+
+::
+
+   VDD      rail                   544767     0.2585    0.5875     0.6     2.1%  (519.4050, 1844.6400)
+   VDD      macro strap              9539      4.726     1.182     1.2     1.5%  (1494.5000, 1968.1300)
+   VSS      rail                   530042     0.2561    0.5821     0.6     3.0%  (384.5250, 548.1000)
+   SUPPLY EM PASS: 0 items over the limit (0 balanced, 0 unbalanced)
 
 The drop rose by 0.2 mV and stays within the 1.6% limit (0.79% and 0.95% on w1). The change takes no
 Metal5 and frees a few Metal2 to Metal4 tracks under the spines. The global route after the tree
@@ -88,7 +101,8 @@ cell pin shapes, its own node voltages step as well. So ``make supply-em`` now t
 both ends of every item over the limit, and for the unbalanced rail segments gives a bound that does not
 rest on the solver's rail: the current of every cell on that rail between the two nearest feeds, plus the
 feeds' voltage difference over the rail's resistance between them. The verdict stays FAIL while any item is
-over the limit, and ``signoff/pending`` lists it as a fault of the analysis with the bound beside it.
+over the limit, balanced or not, so an unbalanced item would have to be listed in ``signoff/pending`` as a
+fault of the analysis, with the bound beside it. On w1 that would have been the case:
 
 =====================  ============  ===========  ====================================
 run                    unbalanced    balanced     bound from the rail feeds, worst
@@ -97,6 +111,7 @@ release of 8614d3e     66 of 66      0            0.394 mA/um, margin 34.4%
 w1                     25 of 25      0            0.343 mA/um, margin 42.8%
 =====================  ============  ===========  ====================================
 
-Not checked: the solver was not run with another model of the rails, and no own solve stands in, so the
-bound is the only figure for those segments. The bound counts each cell's whole current on the rail and
+On the release run of 970b22b no item was over the limit, so neither the balance test nor the bound came
+into play. Not checked: the solver was not run with another model of the rails, and no own solve stands
+in, so on w1 the bound was the only figure for those segments. The bound counts each cell's whole current on the rail and
 reads the feed voltages from cell terminals up to 8 um from each feed.

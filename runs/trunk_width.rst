@@ -48,3 +48,17 @@ start                                              5
 No antenna violation followed. The five vias taken out are one stack, Via1 to TopVia1, of a rail that keeps
 its stacks at the other TopMetal1 straps.
 The rounds took about five minutes at four threads.
+
+On the release run of 970b22b, with the new clock trees, the ECO stage found 3 narrow trunks and mended them
+in two rounds with no antenna violation, and the trunk check passed:
+
+::
+
+   narrow trunks: 3
+   trunk round 1: 0 neighbour wires and 0 rail stack vias taken out, narrow trunks left 3
+   trunk round 2: 266 neighbour wires and 0 rail stack vias taken out, narrow trunks left 0
+   antenna violations after the trunk rounds: 0
+   TRUNK CHECK PASS: 724 trunk nets
+
+The ECO's slack after the rounds stayed at +0.057 ns setup at the slow corner and +0.098 ns hold at the fast
+one (flow's own extraction), and sign-off read +0.144 and +0.088 ns.
