@@ -283,4 +283,5 @@ under "Covered by" come from the release run of ``970b22b`` (the same figures as
      - ``make ci`` took about an hour, against the 30-minute aim.
      - fixed
      - The function checks run beside synthesis and the layout flow, at pinned core counts (6 and 8).
-     - CI trial from a clean checkout: @@CI@@.
+     - CI trial from a clean checkout of ``adda95f`` with an empty HOME: passed in
+       24 minutes. The function part took about 11 of them beside the layout chain, which now sets the time.
