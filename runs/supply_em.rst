@@ -15,12 +15,12 @@ at 0.3 and 0.7, VSS the other way round. So along each die edge a fed spine end 
 ends of the same net. The cells' drop along the bottom rows (mean of the cell terminals below y = 30 um,
 in 100 um bins, release run of 8614d3e) shows the difference that drives current sideways there:
 
-===========  =========================================  =========================================
-net          at a fed end                                at the unfed end between two fed ends
-===========  =========================================  =========================================
-VSS          1.2 to 1.9 mV (x = 300, 1,500, 2,700 um)    7.0 mV (x = 900 um), 5.1 mV (x = 2,000 um)
-VDD          3.1 mV (x = 800 um), 1.8 mV (x = 2,000 um)  6.9 mV (x = 1,400 um)
-===========  =========================================  =========================================
+===========  ============================================  ============================================
+net          at a fed end                                  at the unfed end between two fed ends
+===========  ============================================  ============================================
+VSS          1.2 to 1.9 mV (x = 300, 1,500, 2,700 um)      7.0 mV (x = 900 um), 5.1 mV (x = 2,000 um)
+VDD          3.1 mV (x = 800 um), 1.8 mV (x = 2,000 um)    6.9 mV (x = 1,400 um)
+===========  ============================================  ============================================
 
 That current has three paths: the Metal5 straps (the first VDD strap is 3.78 um above the core's south
 edge, the first VSS strap 15.12 um), the TopMetal1 straps, which are joined to the spines only through
