@@ -206,7 +206,7 @@ Closure review
 
 A review of the release run of ``8614d3e`` found the block passing the sign-off command with two own checks
 failing and some thin margins. Each finding below was fixed at its cause or answered with a run. The figures
-under "Covered by" come from the release run of ``970b22b`` (the same figures as release 1.0, ``adda95f``) unless they name another run.
+under "Covered by" come from the release run of ``970b22b`` (the same figures as release 1.0, ``cf40328``) unless they name another run.
 
 .. list-table::
    :header-rows: 1

@@ -17,10 +17,11 @@ Runs
 
 w1 (commit 6bdf082) took the grid change alone through the flow, with sign-off's ``power``, ``ir`` and
 ``slack`` checks. The release run of 970b22b was ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout with every change, and after it passed with every own check, the release run of adda95f (the same
-flow with the pending list emptied) was ``make signoff SIGNOFF_FLAGS="--record --release"`` from a clean
-checkout. The flow repeats exactly at its fixed thread count, and the two release runs gave the same
-figures.
+checkout with every change. Once it had passed with every own check, the pending list was emptied and its
+figures committed to ``runs/signoff.csv``, and the release run of cf40328 was ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, which compares its figures with that record. A first try
+with ``--record --release`` at adda95f stopped after the flow, when the sign-off command refused to record
+in a release run. The flow repeats exactly at its fixed thread count, and the two release runs gave the same figures.
 
 ================================  ===============  ===============  ===============
 figure                            8614d3e          w1               970b22b

@@ -70,3 +70,4 @@ release_8614d3e,eco,0.00,0.00,0.10,,0,
 w1,eco,0.00,0.00,0.11,1890,0,
 hclk_5,cts,0.00,0.00,0.01,,,4234126
 release_970b22b,eco,0.00,0.00,0.09,1791,0,
+release_cf40328,eco,0.00,0.00,0.09,1791,0,

@@ -9,13 +9,14 @@ memory BIST over all 24 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is commit `adda95f`. Its release run, `make signoff SIGNOFF_FLAGS="--record --release"` from a
-clean checkout, ended in **SIGNOFF PASS** with all 29 applicable checks passed and no open item, and every
-own check passed on the same routed database: scan shift, reset X, reset sources, the clock report with
-the skew between `clk` and `axil_aclk`, the trunk width check, supply EM, IR and the utilization check of the
-floorplan stage. `make views` built the hand-off views from that database and its read-back check passed.
-`signoff/pending` is empty. The verdict lines are in `runs/signoff_excerpt.txt`, the figures in
-`runs/signoff.csv`, and the run before it (commit `970b22b`, plain `--record`) gave the same figures.
+Release 1.0 is commit `cf40328`. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, ended in **SIGNOFF PASS** with all 30 applicable checks passed, among them the comparison of its
+figures with the record, and no open item. Every own check passed on the same routed database: scan shift,
+reset X, reset sources, the clock report with the skew between `clk` and `axil_aclk`, the trunk width
+check, supply EM, IR and the utilization check of the floorplan stage. `make views` built the hand-off
+views from that database and their read-back check passed. `signoff/pending` is empty. The record in
+`runs/signoff.csv` and most verdict lines in `runs/signoff_excerpt.txt` come from the run before it, `make
+signoff SIGNOFF_FLAGS=--record` at commit `970b22b`, whose flow and figures are the same.
 `runs/closure.rst` says what the closure runs changed and gained.
 
 The RTL was frozen at commit `02e5a66`. A second review of the plan changed it at `d19f1f3` (resets asserted
@@ -26,7 +27,7 @@ freeze on, an RTL change needs a reason from a report, a review or a failing tes
 
 ## Targets and results
 
-Figures from the release run of `adda95f` unless a row says otherwise.
+Figures from the release run of `cf40328` (the same as those of `970b22b`) unless a row says otherwise.
 
 | item | target | measured | source |
 |---|---|---|---|
