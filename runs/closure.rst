@@ -21,7 +21,8 @@ checkout with every change. Once it had passed with every own check, the pending
 figures committed to ``runs/signoff.csv``, and the release run of cf40328 was ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout, which compares its figures with that record. A first try
 with ``--record --release`` at adda95f stopped after the flow, when the sign-off command refused to record
-in a release run. The flow repeats exactly at its fixed thread count, and the two release runs gave the same figures.
+in a release run. The flow repeats exactly at its fixed thread count, and the two release runs gave the
+same figures.
 
 ================================  ===============  ===============  ===============
 figure                            8614d3e          w1               970b22b
