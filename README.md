@@ -65,8 +65,8 @@ It runs the model's and the scripts' tests, and then two parts side by side. One
 the surviving mutants. The other is synthesis, the layout flow at full size through detailed routing and the
 ECO stage on eight threads, the early sign-off on the placed design, the floorplan and scan check, a gate on
 router DRC violations and negative slack in every mode against `signoff/pending`, and the proof that the
-routed netlist equals the RTL. A trial from a clean checkout with an empty HOME took 24 minutes on the
-machine's fifteen cores (commit `adda95f`). Other targets:
+routed netlist equals the RTL. A trial from a clean checkout with an empty HOME took 23 to 24 minutes on
+the machine's fifteen cores (commits `adda95f` and `c12ace0`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -133,5 +133,5 @@ of one of its inputs changes. The project needs the sign-off command `signoff` a
 - The design is larger than planned: 105,244 synthesized cells against 82,000 and 139,855 placed cells
   against 100,000 instances. The specification's section Size says where the difference lies, and why eight
   lanes stay (seven would leave 363 cycles, 6%, against the 6,000-cycle target).
-- CI's last trial from a clean checkout with an empty HOME passed at commit `adda95f`. Later commits add the
-  unit test for mutant 110, which `make unit-tests` passed on its own, and change documents and run records.
+- CI's last trial from a clean checkout with an empty HOME passed at commit `c12ace0`; the commit after it
+  changes only this README.
