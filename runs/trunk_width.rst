@@ -34,7 +34,7 @@ Via4 clearances near it. The third also takes out the rail stack vias within 2 u
 rail is fed at every other TopMetal1 strap of its net as well. Each round runs the incremental global
 route and the detailed router, and the stage checks antennas again after the rounds.
 
-On a copy of the release run's database (scratch run, laypnr session sourcing the routing settings):
+On a copy of the release run's database (a scratch session of the router sourcing the routing settings):
 
 =======  ======================  ===============  ====================
 round    neighbour wires         rail stack vias   narrow trunks left
