@@ -133,5 +133,5 @@ of one of its inputs changes. The project needs the sign-off command `signoff` a
 - The design is larger than planned: 105,244 synthesized cells against 82,000 and 139,855 placed cells
   against 100,000 instances. The specification's section Size says where the difference lies, and why eight
   lanes stay (seven would leave 363 cycles, 6%, against the 6,000-cycle target).
-- CI's last trial from a clean checkout with an empty HOME passed at commit `c12ace0`; the commit after it
-  changes only this README.
+- CI's last trial from a clean checkout with an empty HOME passed at commit `c12ace0`; the commits after it
+  change only this README and the wording of one run record.
