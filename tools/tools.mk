@@ -27,20 +27,24 @@ synth: $(SYNTH_NETLIST)
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_CLOCKS ?= clk, axil_aclk, jtag_tck
 EQUIV_CONSTANTS ?=
+# The netlist, its synthesis folder and the RTL that the proofs take; the ECO points them at its copy.
+EQUIV_SYNTH ?= $(SYNTH_NETLIST)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_RTL ?= $(RTL_FILES)
 
 define EQUIV_RUN
-cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+cp -r $(EQUIV_SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
     -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' tools/eqcheck/woolly_srs.yaml > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
 
-equiv: $(SYNTH_NETLIST)
+equiv: $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
-	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
+	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
+	cp $(EQUIV_SYNTH) $(EQUIV_DIR)/in/$(TOP).v
 	$(EQUIV_RUN)
 
 # Equivalence of the last layout netlist with scan stitched in, in two steps. The synthesized netlist is
@@ -53,7 +57,7 @@ EQUIV_LAYOUT_DIR = $(realpath $(BUILD))/equiv_layout
 equiv-layout: equiv
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
-	$(PYTHON) scripts/drop_output.py $(SYNTH_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/synthesized.v
+	$(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/synthesized.v
 	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/$(TOP).v
 	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
 	    tools/eqcheck/layout_vs_synth.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
