@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include flow/func_eco.mk
 
 # Lint
 # Kit models are read for their ports alone, so their own warnings are switched off in a generated

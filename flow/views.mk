@@ -7,7 +7,8 @@ VIEWS_RUN = $(VIEWS_DIR)/run
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_ROUTE ?= $(BUILD)/route
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-VIEWS_ODB = $(VIEWS_ROUTE)/7_eco.odb
+VIEWS_STAGE ?= 7_eco
+VIEWS_ODB = $(VIEWS_ROUTE)/$(VIEWS_STAGE).odb
 VIEWS_PNR_FLAGS ?= -exit -no_splash -threads 4
 VIEWS_PNR = $(PNR) $(VIEWS_PNR_FLAGS)
 
@@ -41,13 +42,13 @@ views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_LIBS) 
 	$(MAKE) --no-print-directory views-check
 
 # The routed DEF and GDS must be the files that sign-off read.
-$(VIEWS_SIGNED): $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/7_eco.def $(VIEWS_ROUTE)/7_eco.gds flow/views_signed.py
+$(VIEWS_SIGNED): $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/$(VIEWS_STAGE).def $(VIEWS_ROUTE)/$(VIEWS_STAGE).gds flow/views_signed.py
 	mkdir -p $(VIEWS_RUN)
-	$(PYTHON) flow/views_signed.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/7_eco.def $(VIEWS_ROUTE)/7_eco.gds > $@.new
+	$(PYTHON) flow/views_signed.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROUTE)/$(VIEWS_STAGE).def $(VIEWS_ROUTE)/$(VIEWS_STAGE).gds > $@.new
 	mv $@.new $@
 
 $(VIEWS_GDS): $(VIEWS_SIGNED)
-	cp $(VIEWS_ROUTE)/7_eco.gds $@
+	cp $(VIEWS_ROUTE)/$(VIEWS_STAGE).gds $@
 
 $(VIEWS_LEF) $(VIEWS_NETLISTS) &: $(VIEWS_SIGNED) $(VIEWS_ODB) flow/views_abstract.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_ODB=$(VIEWS_ODB) \
@@ -123,6 +124,6 @@ views-check: $(VIEWS_MODEL_SDC)
 	  echo $$? > $(VIEWS_CHECK_DIR)/sdc_$$mode.status; \
 	done
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --check-dir $(VIEWS_CHECK_DIR) --top $(TOP) \
-	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --def $(VIEWS_ROUTE)/7_eco.def \
-	  --signoff-report $(VIEWS_SIGNOFF)/report.json --signoff-gds 7_eco.gds --margin $(VIEWS_MARGIN) \
+	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --def $(VIEWS_ROUTE)/$(VIEWS_STAGE).def \
+	  --signoff-report $(VIEWS_SIGNOFF)/report.json --signoff-gds $(VIEWS_STAGE).gds --margin $(VIEWS_MARGIN) \
 	  | tee $(VIEWS_CHECK_DIR)/views_check.txt
