@@ -184,8 +184,8 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5753_5201
-     - block identifier and revision 1
+     - 0x5753_5202
+     - block identifier and revision 2
    * - 0x004
      - ``CONFIG``
      - RO
@@ -201,7 +201,7 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - ``[0]`` TILE_DONE, ``[1]`` TILE_ERROR, ``[2]`` SINGULAR
+     - ``[0]`` TILE_DONE, ``[1]`` TILE_ERROR, ``[2]`` SINGULAR, ``[3]`` CLAMPED
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -246,7 +246,7 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``LAST_FLAGS``
      - RO
      - 0
-     - ``[0]`` the last completed tile was flagged singular
+     - ``[0]`` the last completed tile was flagged singular, ``[15:8]`` CLAMPED, one bit a frame
    * - 0x034
      - ``LAST_ITERATIONS``
      - RO
@@ -259,9 +259,36 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - total shift of frame f of the last completed tile in 1/256 pixel: ``[15:0]`` x, ``[31:16]`` y, signed
 
 A tile is completed when its last output beat is accepted. ``TILE_COUNT``, ``LAST_*`` and ``SHIFT_f`` change
-together in that cycle, and ``IRQ_STATUS.TILE_DONE`` is set two ``axil_aclk`` cycles or less later, together
-with ``SINGULAR`` when the tile was flagged. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered.
-The total shift is the header's coarse offset times 256 plus the estimated residual.
+together in that cycle, and an abandoned tile changes none of them. ``IRQ_STATUS.TILE_DONE`` is set two
+``axil_aclk`` cycles or less later. ``SINGULAR`` is set in the same cycle when the tile was flagged, and
+``CLAMPED`` when any of its ``CLAMPED`` bits is 1. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``,
+registered. The total shift is the header's coarse offset times 256 plus the estimated residual.
+
+.. list-table:: ``LAST_FLAGS``
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning for the last completed tile
+   * - ``[0]``
+     - SINGULAR
+     - the tile was flagged singular
+   * - ``[7:1]``
+     - reserved
+     - read as 0
+   * - ``[8+f]``, f = 0 to 7
+     - CLAMPED
+     - at least one update of frame f's shift was clamped, in x or in y, because p - dp lay outside +-511.
+       Frame 0 is the reference and has no update, so bit 8 is always 0.
+   * - ``[31:16]``
+     - reserved
+     - read as 0
+
+A clamped frame's final shift may still lie inside +-511, because a later iteration can bring it back, as
+after a large first step on a dark reference. A frame that stays at +-511 lies beyond the residual that the
+stream format allows, for example after a wrong coarse offset. The clamp itself is defined in the
+specification, section Iteration.
 
 The core samples ``LAMBDA``, ``THRESHOLD`` and ``DET_FLOOR`` in the ``clk`` cycle in which it accepts a tile's
 frame-0 header, and uses those values for the whole tile. A write whose W handshake ends at least two ``clk``
@@ -276,7 +303,14 @@ the cycle after both have been accepted. One write and one read are outstanding 
 ``wready`` stay low from the write's acceptance until its B handshake, and ``arready`` stays low until the R
 handshake. When a write and a read of the same register take effect in the same cycle, the read returns the
 value before the write. A W1C write and a hardware event that set the same ``IRQ_STATUS`` bit in the same cycle
-leave the bit set.
+leave the bit set. This holds for all four bits.
+
+Revisions
+~~~~~~~~~
+
+``ID`` tells the revision in its low byte. Revision 2 (0x5753_5202) is described here. Revision 1
+(0x5753_5201) lacks the ``CLAMPED`` bits of ``LAST_FLAGS`` and bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+which read as 0 there and ignore writes. Everything else is the same in both.
 
 Test access port
 ----------------
@@ -360,9 +394,10 @@ requires, and is released through a synchronizer of ``jtag_tck``.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - The core returns to idle. A tile in flight is lost and its output stops mid-tile with
-       ``m_axis_tvalid`` low. Status registers return to 0. After the release the banks are cleared in 256
-       cycles, and ``s_axis_tready`` stays low until the clearing ends. The register file keeps its
-       values and keeps answering.
+       ``m_axis_tvalid`` low. Status registers return to 0, the ``CLAMPED`` bits of ``LAST_FLAGS`` among
+       them, and a read in the first ``axil_aclk`` cycle after the reset returns 0. After the release the
+       banks are cleared in 256 cycles, and ``s_axis_tready`` stays low until the clearing ends. The
+       register file keeps its values and keeps answering.
    * - ``axil_aresetn``
      - 8 ``axil_aclk`` cycles
      - The register file and the AXI4-Lite slave return to their reset values, ``IRQ_STATUS`` clears and

@@ -7,7 +7,8 @@ inverse-compositional Lucas-Kanade loop, adds every frame onto a 64 x 48 grid of
 area weights, and sends out the weighted mean of each cell. The block is built flat as one level,
 ``woolly_srs``, in IHP SG13G2, with its core clock at 160 MHz. What the ports and registers show is in the
 interface document. This document gives the design behind them: the arithmetic, the units, the schedule, the
-memories, the clocks and resets, and the floorplan, power grid and clock tree.
+memories, the clocks and resets, and the floorplan, power grid and clock tree. It describes revision 2, whose
+``ID`` reads 0x5753_5202. The interface document, section Revisions, says what revision 1 lacks.
 
 Operation
 ---------
@@ -84,6 +85,12 @@ negative shift is a left shift. dp is saturated to -2048 to 2047, and p becomes 
 after four iterations, or after an iteration whose abs(dpx) and abs(dpy) are both at most ``THRESHOLD`` when
 ``THRESHOLD`` is not 0.
 
+A frame is marked clamped when p - dp lay outside +-511 in x or in y in any of its updates. The test is made
+on the unclamped 13-bit difference, so a p - dp of exactly +-511 is no clamp. The mark is cleared with p at
+the start of each frame and stays set for the rest of it, even when a later update brings p back inside.
+Frame 0 has no update and is never marked. The marks of frames 1 to 7 go into ``LAST_FLAGS[15:8]`` when the
+tile completes.
+
 Splat
 ~~~~~
 
@@ -133,7 +140,7 @@ Units
      - gradient, bilinear warp, error, products and the lane's own 40-bit sums
    * - ``srs_solver``
      - gated ``clk``
-     - adder tree over the lanes, inverse, dp = M b, update, clamp, stop test, broadcast of p
+     - adder tree over the lanes, inverse, dp = M b, update, clamp and its mark, stop test, broadcast of p
    * - ``srs_splat``
      - gated ``clk``
      - reads the current buffer, forms the frame's kernel, sends each bank lane its contributions
@@ -290,6 +297,14 @@ is reset some edges later, and the core could sample it at a tile's first header
 ``make reset-sources`` traces every reset pin of the two domains back through the netlist. ``jtag_trst_n``
 stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
 is never lost between the slower clock's edges. ``jtag_tck`` signals cross through two-flop synchronizers.
+
+The solver's clamp mark of each frame travels with the frame's shift and iteration count through the
+sequencer's three tile records (working, waiting for the normalizer, and last). Only the last output beat
+moves a record into the last one, which ``LAST_FLAGS`` shows, so an abandoned tile never reaches it. The done
+toggle and the OR of the last record's marks change on the same ``clk`` edge, and the register file samples
+both on one ``axil_aclk`` edge, so ``IRQ_STATUS.CLAMPED`` is set in the same cycle as ``TILE_DONE``. A core
+reset clears the marks in the solver and in all three records, and ``axil_aresetn`` clears bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` with the other bits.
 
 The minimum reset lengths are 8 cycles of the reset's own clock for ``rst_n`` and ``axil_aresetn``, and two
 ``jtag_tck`` periods for ``jtag_trst_n``. A domain enters reset at the second rising edge that sees its pin
@@ -486,3 +501,42 @@ capture registers of one macro sat on a dozen branches 0.2 ns apart, and the rea
 The resets are distributed as buffer trees too. Each synchronizer drives a strong root buffer and a tree of
 fanout 8 over its reset pins, held against later repair. A plain repair had chained the core reset's 16,030 pins
 behind about 50 buffers.
+
+Release 1.1 ECO
+---------------
+
+Revision 2 of the register interface goes into the released layout as a functional ECO, so that placement,
+the clock tree and the grid of release 1.0 stay. The change adds 25 registers: one clamp flag in the solver,
+three copies of the seven frame flags in the sequencer (working record, finished tile and last tile, as the
+other tile record fields have), and three in the register file (``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]`` and the
+sampled OR of the last tile's flags). Resynthesis changes the next state of 11 existing registers: bits 0, 1,
+3 and 9 to 15 of the read data (``ID``, the interrupt bits and ``LAST_FLAGS[15:9]``) and ``irq``.
+
+The patch takes the fan-in cone of each changed register from the new netlist down to the nets that the
+layout already has. Synthesis builds the read multiplexer afresh, so a changed read data bit takes its
+multiplexer of about 15 to 20 gates, and the 11 cones come to about 200 gates. The reset leaves and many
+register outputs already drive eight loads, the library's fanout limit, so about one buffer is split off a
+full net for each new flop. We estimate the change at about 250 added cells, 25 flops included, plus up to
+50 hold buffers from the ECO rounds, and about 150 removed cells of the old cones. Each added or removed cell
+changes three to four nets, and the router moves about as many neighbours again, so about 1,000 nets are
+rerouted. The ECO's sign-off holds it to these figures with some margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - bound
+   * - cells added
+     - 300
+     - 400
+   * - cells removed
+     - 150
+     - 300
+   * - nets rerouted
+     - 1,000
+     - 1,500
+
+New flops are scan flops. Each joins the scan chain whose member lies nearest, right after that member, and
+takes its clock from a leaf buffer of its own clock branch and gate that has room for another load. Every
+start cell stays where it is, and the new cells take free sites beside the logic they join.
