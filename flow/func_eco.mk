@@ -20,7 +20,7 @@ CLAMP_SOURCES := $(shell git ls-files $(CLAMP_COPIED) 2>/dev/null)
 clamp_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CLAMP_DESIGN)"))["files"]))')
 
 .PHONY: clamp-src clamp-synth clamp-plan clamp-eco clamp-gds clamp-checks clamp-views clamp-frozen \
-        clamp-frozen-check clamp-signoff clamp-equiv clamp-route-gate
+        clamp-frozen-check clamp-equiv clamp-route-gate clamp-em-compare
 
 clamp-src: $(CLAMP_DESIGN)
 clamp-synth: $(CLAMP_NETLIST)
@@ -112,3 +112,8 @@ clamp-checks:
 clamp-views:
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(CLAMP_DIR)/views VIEWS_ROUTE=$(CLAMP_ROUTE) \
 	    VIEWS_SIGNOFF=$(CLAMP_SIGNOFF_OUT) VIEWS_STAGE=8_eco
+
+# Supply EM margins of every grid item before and after the ECO, from the two supply-em runs
+clamp-em-compare:
+	$(PYTHON) scripts/em_compare.py $(BUILD)/checks/supply_em $(CLAMP_DIR)/checks/supply_em \
+	    --csv $(CLAMP_DIR)/checks/em_compare.csv | tee $(CLAMP_DIR)/checks/em_compare.txt
