@@ -20,7 +20,7 @@ CLAMP_SOURCES := $(shell git ls-files $(CLAMP_COPIED) 2>/dev/null)
 clamp_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CLAMP_DESIGN)"))["files"]))')
 
 .PHONY: clamp-src clamp-synth clamp-plan clamp-eco clamp-gds clamp-checks clamp-views clamp-frozen \
-        clamp-frozen-check clamp-equiv clamp-route-gate clamp-em-compare
+        clamp-frozen-check clamp-equiv clamp-route-gate clamp-em-compare clamp-picture
 
 clamp-src: $(CLAMP_DESIGN)
 clamp-synth: $(CLAMP_NETLIST)
@@ -117,3 +117,9 @@ clamp-views:
 clamp-em-compare:
 	$(PYTHON) scripts/em_compare.py $(BUILD)/checks/supply_em $(CLAMP_DIR)/checks/supply_em \
 	    --csv $(CLAMP_DIR)/checks/em_compare.csv | tee $(CLAMP_DIR)/checks/em_compare.txt
+
+# Picture of the ECO's routed die
+clamp-picture:
+	PICTURE_STAGE=8_eco RESULTS_DIR=$(CLAMP_ROUTE) REPORTS_DIR=$(CLAMP_ROUTE)/reports QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash -log $(CLAMP_ROUTE)/logs/picture.log flow/picture.tcl
+	magick $(CLAMP_ROUTE)/reports/8_eco_layout.png -resize 1200x -colors 64 -strip $(CLAMP_ROUTE)/reports/8_eco_layout_small.png
