@@ -71,6 +71,6 @@ w1,eco,0.00,0.00,0.11,1890,0,
 hclk_5,cts,0.00,0.00,0.01,,,4234126
 release_970b22b,eco,0.00,0.00,0.09,1791,0,
 release_cf40328,eco,0.00,0.00,0.09,1791,0,
-eco_clamp_1,eco,-4.755,-117.77,0.26,,0,
+eco_clamp_1,eco,-4.755,-117.77,0.10,,0,
 eco_clamp_2,eco,0.00,0.00,0.07,,0,
 eco_clamp_3,eco,0.00,0.00,0.10,,0,
