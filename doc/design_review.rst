@@ -285,3 +285,60 @@ under "Covered by" come from the release run of ``970b22b`` (the same figures as
      - The function checks run beside synthesis and the layout flow, at pinned core counts (6 and 8).
      - CI trial from a clean checkout of ``adda95f`` with an empty HOME: passed in
        24 minutes. The function part took about 11 of them beside the layout chain, which now sets the time.
+
+Release 1.1 ECO
+---------------
+
+The clamp flags went in as a functional ECO on the released layout. The cases below were found while the
+ECO was planned and tried, by the trial runs and by working the bench's limits through. Each has its fix and
+the test or run that covers it. The figures under "Covered by" come from the runs recorded in the ECO's run
+record unless they name another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-29
+     - Every reset leaf and many register outputs already drive eight loads, the library's fanout limit.
+       Tied to the nearest copy with room, the new flops hung on reset trunk nets, and their recovery
+       checks failed by up to 4.755 ns at the slow corner.
+     - fixed
+     - Where no copy with room lies within 60 um, a buffer is split off the nearest copy and takes the new
+       loads and one of that copy's own loads.
+     - Sign-off ``slack`` and ``electrical`` on the ECO: 60 of 60 and 28 of 28 items pass, setup +0.144 ns.
+   * - DR-30
+     - Random values at the leaves rarely select one register word, so a plan by values alone missed the
+       seven read data bits of ``LAST_FLAGS[15:9]``.
+     - fixed
+     - A sink also counts as changed when its cone reads a new register. The plan stays a plan, and the
+       proofs decide.
+     - ``make clamp-equiv`` in CI and sign-off ``equiv`` and ``rtl``: the ECO's netlist equals the
+       resynthesized netlist and the patched RTL.
+   * - DR-31
+     - A W1C write to ``IRQ_STATUS[3]`` in the cycle in which a completing tile sets it could be lost
+       either way.
+     - answered
+     - The set wins, as for the other bits (``(status & ~clear) | set``).
+     - Bench test ``clamp_race``: writes one cycle before, in and after the setting cycle.
+   * - DR-32
+     - An abandoned tile after a clamped one could leave its own flags in ``LAST_FLAGS``.
+     - answered
+     - The flags move through the finished record with the other ``LAST_*`` fields, only at a completed
+       tile.
+     - Bench test ``clamp_abandon``; every ``LAST_*`` and ``SHIFT_f`` register and ``TILE_COUNT`` hold.
+   * - DR-33
+     - The bench allows twelve runs, and 1.0 had twelve, so the new tests had no run of their own.
+     - fixed
+     - The five clamp tests share one run and the two MBIST tests another, each test from a fresh power-up.
+     - Sign-off ``bench`` on the patched copy: 17 of 17 items pass.
+   * - DR-34
+     - A placement change once put 25 rail items over the EM limit, and the 1.0 margins are thin.
+     - answered
+     - The ECO keeps every start cell in place and adds its cells on free sites.
+     - ``make clamp-em-compare``: no item over the limit after the ECO, thinnest margins 1.5%, 2.0% and
+       2.9% against 1.5%, 2.1% and 3.0%.
