@@ -4,8 +4,10 @@ Release 1.1: clamp flags as a functional ECO
 Revision 2 of the register interface adds a CLAMPED flag per frame to ``LAST_FLAGS[15:8]``, the CLAMPED
 interrupt in ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``, and ``ID`` 0x5753_5202. It went into the routed 1.0
 database (``build/route/7_eco.odb``) as a functional ECO, without a new placement or clock tree. The
-figures below come from the runs of commit ``b7abc9e`` in the working build, where ``make eco`` rebuilt 1.0
-from its committed files and both sign-off configurations ran in full.
+figures below come from the runs in the working build at commit ``15c178f``, where ``make eco`` rebuilt
+1.0 from its committed files and both sign-off configurations ran in full. The release run of ``c9cf611``
+(``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout) gave the same figures, to the last digit
+that the reports print, and SIGNOFF PASS for both configurations.
 
 The patch
 ---------

@@ -74,3 +74,5 @@ release_cf40328,eco,0.00,0.00,0.09,1791,0,
 eco_clamp_1,eco,-4.755,-117.77,0.10,,0,
 eco_clamp_2,eco,0.00,0.00,0.07,,0,
 eco_clamp_3,eco,0.00,0.00,0.10,,0,
+release_c9cf611,eco,0.00,0.00,0.09,,0,
+release_c9cf611_clamp_flags,eco,0.00,0.00,0.10,,0,
