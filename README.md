@@ -18,13 +18,15 @@ revision 1.
 1.1 is a functional ECO on the routed database of release 1.0, without a new placement or clock tree. The
 RTL, bench and model changes are patches in `eco/clamp_flags/`, which make applies to a copy in
 `build/clamp_flags/src`. The copy is synthesized with the 1.0 script, and the ECO stage (`make clamp-eco`)
-puts the difference into `build/route/7_eco.odb`: 25 scan flops, 194 gates of the changed cones and 25
+patches the difference into the 1.0 database `build/route/7_eco.odb` and writes `build/clamp_flags/route/8_eco.odb`: 25 scan flops, 194 gates of the changed cones and 25
 split buffers added, 146 dead cells swept, 557 nets routed again, then the 1.0 ECO rounds. Its sign-off
 configuration, `signoff/woolly_srs_clamp_flags.toml`, has the same locked limits and a frozen table with the
 1.0 database as its start. `runs/eco_clamp_flags.rst` records the ECO and its failed attempts.
 
-Release 1.0 is commit `cf40328`, and it still builds: the RTL, constraints, flow scripts and rules of 1.0
-are unchanged, `make eco` rebuilds its routed database from them, and `signoff/woolly_srs.toml` signs it off.
+Release 1.0 is commit `cf40328`, and it still builds: the RTL, constraints and flow scripts of 1.0 are
+unchanged, its make rules gained only variables whose defaults keep them as they were (the views' stage and
+the equivalence proofs' netlist), `make eco` rebuilds its routed database, and `signoff/woolly_srs.toml`
+signs it off. The release run below did both and gave 1.0's figures again.
 
 Release 1.1 is commit `c9cf611`. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout, rebuilt 1.0 and the ECO and ended in **SIGNOFF PASS** for both configurations, `woolly_srs` and
@@ -126,7 +128,8 @@ of one of its inputs changes. The project needs the sign-off command `signoff` a
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared file |
 | `flow/` | one Tcl script per layout stage, settings by stage, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of 1.0 and of the 1.1 ECO with its frozen table, the locked limits and the pending list |
+| `eco/` | the patches of each functional ECO (`clamp_flags/`: RTL, bench, model and cases of revision 2) |
 | `doc/` | specification, interface, integration notes, design review, the layout picture |
 | `runs/` | the run table, sign-off excerpts and records of the runs that decided something |
 | `tools/` | everything that names a particular tool |
