@@ -35,7 +35,6 @@ include tools/tools.mk
 -include flow/route.mk
 -include scripts/checks.mk
 -include flow/views.mk
--include flow/func_eco.mk
 
 # Lint
 # Kit models are read for their ports alone, so their own warnings are switched off in a generated
@@ -92,15 +91,12 @@ unit-tests:
 .PHONY: unit-tests
 
 # Continuous integration: the model and script tests, then two parts side by side. One is the sign-off
-# command's function checks (lock, design, bench, coverage, mutants) of 1.0 and of the 1.1 ECO's patched
-# copy on CI_FUNCTION_CORES cores, the unit testbenches and the proofs of the surviving mutants. The other
-# is synthesis, the layout at full size through detailed routing and the ECO stage on the router's eight
-# threads, the early sign-off on the placed design, the floorplan and scan check that the place stage runs,
-# router DRC and slack against the open items, and equivalence of the routed netlist with the RTL; then the
-# same for the 1.1 ECO on that database: its synthesis, patch and rounds, its frozen table, router DRC and
-# slack, and the proof of its netlist against the patched RTL.
+# command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores, the unit
+# testbenches and the proofs of the surviving mutants. The other is synthesis, the layout at full size through
+# detailed routing and the ECO stage on the router's eight threads, the early sign-off on the placed design,
+# the floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
+# equivalence of the routed netlist with the RTL.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
-CLAMP_FUNCTION_OUT := $(BUILD)/signoff_function_clamp_flags
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 CI_FUNCTION_CORES ?= 6
@@ -112,9 +108,6 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out $(SIGNOFF_FUNCTION_OUT)
-	$(MAKE) clamp-src
-	signoff run $(CLAMP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
-	    --out $(CLAMP_FUNCTION_OUT)
 	$(MAKE) unit-tests
 	$(MAKE) mutant-proofs
 
@@ -126,30 +119,20 @@ ci-layout:
 	$(MAKE) eco
 	$(MAKE) route-gate
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
-	$(MAKE) clamp-eco
-	$(MAKE) clamp-frozen-check
-	$(MAKE) clamp-route-gate
-	$(MAKE) clamp-equiv
 
 .PHONY: ci-function ci-layout
 
-# Everything from a clean checkout to GDS, the ECO stage and the 1.1 ECO included, then for 1.0 and for 1.1
-# in turn the whole sign-off, our own checks and the hand-off views. The own checks run after the sign-off
-# command, since the supply EM and IR scripts read its results, and they run whatever its verdict, each one
-# even if another fails. The views follow in the same way.
+# Everything from a clean checkout to GDS and the ECO stage, then the whole sign-off, our own checks and the
+# hand-off views. The own checks run after the sign-off command, since the supply EM and IR scripts read its
+# results, and they run whatever its verdict, each one even if another fails. The views follow in the same way.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) eco
-	$(MAKE) clamp-eco clamp-gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) views || status=1; \
-	signoff run $(CLAMP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(CLAMP_SIGNOFF_OUT) || status=1; \
-	$(MAKE) clamp-checks || status=1; \
-	$(MAKE) clamp-em-compare || status=1; \
-	$(MAKE) clamp-views || status=1; exit $$status
+	$(MAKE) views || status=1; exit $$status
 
 .PHONY: cases model-test script-test ci signoff

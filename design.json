@@ -78,12 +78,12 @@
       "+test=malformed",
       "+test=contrast",
       "+test=registers",
-      "+test=mbist",
-      "+test=mbist_tile",
+      "+test=mbist,mbist_tile",
       "+test=abandon",
       "+test=reset_traffic",
       "+test=reset_min",
-      "+test=workload"
+      "+test=workload",
+      "+test=clamp,clamp_none,clamp_race,clamp_abandon,reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -150,6 +150,7 @@ class Iteration:
     dpy: int
     px: int
     py: int
+    clamped: bool
 
 
 @dataclass
@@ -158,6 +159,7 @@ class Estimate:
     py: int
     iterations: int
     singular: bool
+    clamped: bool
     inverse: Inverse
     steps: list = field(default_factory=list)
 
@@ -193,7 +195,8 @@ def iterate(reference, current, template, inverse, px, py):
     dpy = clamp(round_shift(ty, sh), STEP_MIN, STEP_MAX)
     new_px = clamp(px - dpx, -SHIFT_LIMIT, SHIFT_LIMIT)
     new_py = clamp(py - dpy, -SHIFT_LIMIT, SHIFT_LIMIT)
-    return Iteration(px, py, bx, by, s_b, bbx, bby, tx, ty, sh, dpx, dpy, new_px, new_py)
+    clamped = new_px != px - dpx or new_py != py - dpy
+    return Iteration(px, py, bx, by, s_b, bbx, bby, tx, ty, sh, dpx, dpy, new_px, new_py, clamped)
 
 
 def estimate_frame(reference, current, inverse, threshold, template=None):
@@ -209,7 +212,8 @@ def estimate_frame(reference, current, inverse, threshold, template=None):
         py = step.py
         if threshold != 0 and abs(step.dpx) <= threshold and abs(step.dpy) <= threshold:
             break
-    return Estimate(px, py, len(steps), inverse.singular, inverse, steps)
+    clamped = any(step.clamped for step in steps)
+    return Estimate(px, py, len(steps), inverse.singular, clamped, inverse, steps)
 
 
 def estimate(reference, current, lam, threshold, det_floor):
@@ -291,6 +295,12 @@ def output_beats(accumulator):
 
 # Tiles
 
+IRQ_TILE_DONE = 1
+IRQ_TILE_ERROR = 2
+IRQ_SINGULAR = 4
+IRQ_CLAMPED = 8
+
+
 @dataclass
 class Header:
     coarse_x: int
@@ -304,6 +314,7 @@ class TileResult:
     tag: int
     frames: list
     singular: bool
+    clamped: list
     iterations: list
     shifts: list
     coarse: list
@@ -317,6 +328,20 @@ class TileResult:
         y = (self.coarse[f][1] * 256 + self.shifts[f][1]) & 0xFFFF
         return (y << 16) | x
 
+    def flags_register(self):
+        value = int(self.singular)
+        for f, hit in enumerate(self.clamped):
+            value |= int(hit) << (8 + f)
+        return value
+
+    def interrupts(self):
+        value = IRQ_TILE_DONE
+        if self.singular:
+            value |= IRQ_SINGULAR
+        if any(self.clamped):
+            value |= IRQ_CLAMPED
+        return value
+
     def iterations_register(self):
         value = 0
         for f, count in enumerate(self.iterations):
@@ -324,7 +349,7 @@ class TileResult:
         return value
 
     def result_words(self):
-        words = [self.tag, int(self.singular), self.iterations_register()]
+        words = [self.tag, self.flags_register(), self.iterations_register()]
         words += [self.shift_register(f) for f in range(FRAMES)]
         return words
 
@@ -350,15 +375,17 @@ def process_tile(headers, frames, registers):
     estimates = [None]
     shifts = [(0, 0)]
     iterations = [0]
+    clamped = [False]
     for f in range(1, FRAMES):
         result = estimate_frame(reference, frames[f], inverse, threshold, template)
         splat(accumulator, frames[f], result.px, result.py)
         estimates.append(result)
         shifts.append((result.px, result.py))
         iterations.append(result.iterations)
+        clamped.append(result.clamped)
 
     coarse = [(header.coarse_x, header.coarse_y) for header in headers]
-    return TileResult(headers[0].tag, frames, inverse.singular, iterations, shifts, coarse, estimates,
+    return TileResult(headers[0].tag, frames, inverse.singular, clamped, iterations, shifts, coarse, estimates,
                       inverse, accumulator, output_beats(accumulator))
 
 
@@ -371,6 +398,13 @@ class StreamResult:
     errors: int
     dropped: int
     events: list
+
+    def interrupts(self):
+        # IRQ_STATUS with nothing cleared since the core reset
+        value = IRQ_TILE_ERROR if self.errors else 0
+        for tile in self.tiles:
+            value |= tile.interrupts()
+        return value
 
 
 def process_stream(beats, registers):
@@ -494,15 +528,15 @@ def print_inverse(inverse):
 
 def print_frame(tile, f, cells):
     print()
-    print("frame %d  coarse (%d, %d)  p (%d, %d)  iterations %d  SHIFT_%d 0x%08x"
+    print("frame %d  coarse (%d, %d)  p (%d, %d)  iterations %d  clamped %d  SHIFT_%d 0x%08x"
           % (f, tile.coarse[f][0], tile.coarse[f][1], tile.shifts[f][0], tile.shifts[f][1],
-             tile.iterations[f], f, tile.shift_register(f)))
+             tile.iterations[f], tile.clamped[f], f, tile.shift_register(f)))
     if tile.estimates[f] is not None:
         for n, step in enumerate(tile.estimates[f].steps, 1):
             print("  it %d  p_in (%d, %d)  b (%d, %d)  s_b %d  bb (%d, %d)" % (
                 n, step.px_in, step.py_in, step.bx, step.by, step.s_b, step.bbx, step.bby))
-            print("        t (%d, %d)  sh %d  dp (%d, %d)  p (%d, %d)" % (
-                step.tx, step.ty, step.sh, step.dpx, step.dpy, step.px, step.py))
+            print("        t (%d, %d)  sh %d  dp (%d, %d)  p (%d, %d)%s" % (
+                step.tx, step.ty, step.sh, step.dpx, step.dpy, step.px, step.py, "  clamped" if step.clamped else ""))
     if cells:
         px, py = tile.shifts[f]
         print("  qx %d  qy %d" % ((px + 8) >> 4, (py + 8) >> 4))
@@ -519,8 +553,9 @@ def dump(arguments):
     beats, registers = load_case(arguments.case)
     result = process_stream(beats, registers)
     tile = result.tiles[arguments.tile]
-    print("tile %d of %d  tag 0x%04x  singular %d  LAST_ITERATIONS 0x%08x"
-          % (arguments.tile, len(result.tiles), tile.tag, tile.singular, tile.iterations_register()))
+    print("tile %d of %d  tag 0x%04x  LAST_FLAGS 0x%08x  LAST_ITERATIONS 0x%08x  interrupts 0x%x"
+          % (arguments.tile, len(result.tiles), tile.tag, tile.flags_register(), tile.iterations_register(),
+             tile.interrupts()))
     print("registers  LAMBDA 0x%08x  THRESHOLD %d  DET_FLOOR 0x%08x"
           % (registers["lambda"], registers["threshold"], registers["det_floor"]))
     print_inverse(tile.inverse)
@@ -544,8 +579,8 @@ def trace(arguments):
     for number, text in result.events:
         if text != "dropped" or arguments.drops:
             print("beat %d  %s" % (number, text))
-    print("tiles %d  errors %d  dropped %d  output beats %d"
-          % (len(result.tiles), result.errors, result.dropped, len(result.beats)))
+    print("tiles %d  errors %d  dropped %d  output beats %d  IRQ_STATUS 0x%x"
+          % (len(result.tiles), result.errors, result.dropped, len(result.beats), result.interrupts()))
 
 
 def main():

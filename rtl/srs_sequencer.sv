@@ -42,6 +42,7 @@ module srs_sequencer (
   input  logic [11:0]  est_shift_y,
   input  logic [2:0]   est_iterations,
   input  logic         est_singular,
+  input  logic         est_clamped,
 
   output logic         splat_start,
   output logic         splat_buffer,
@@ -69,6 +70,7 @@ module srs_sequencer (
   output logic [31:0]  dropped_beats,
   output logic [15:0]  last_tag,
   output logic         last_singular,
+  output logic [7:1]   last_clamped,
   output logic [23:0]  last_iterations,
   output logic [255:0] last_shifts,
   output logic         done_toggle,
@@ -106,12 +108,14 @@ module srs_sequencer (
   logic [7:1][11:0] shift_x;
   logic [7:1][11:0] shift_y;
   logic [7:1][2:0]  iterations;
+  logic [7:1]       clamped;
 
   logic [15:0]      finished_tag;
   logic             finished_singular;
   logic [15:0]      finished_coarse;
   logic [7:1][31:0] finished_shifts;
   logic [7:1][2:0]  finished_iterations;
+  logic [7:1]       finished_clamped;
   logic [7:1][31:0] tile_shifts;
   logic [11:0]      frame_shift_x;
   logic [11:0]      frame_shift_y;
@@ -375,6 +379,7 @@ module srs_sequencer (
       shift_x <= '0;
       shift_y <= '0;
       iterations <= '0;
+      clamped <= '0;
     end else begin
       if (accept_tile) begin
         tile_lambda <= lambda;
@@ -397,6 +402,7 @@ module srs_sequencer (
         shift_x[est_frame[2:0]] <= est_shift_x;
         shift_y[est_frame[2:0]] <= est_shift_y;
         iterations[est_frame[2:0]] <= est_iterations;
+        clamped[est_frame[2:0]] <= est_clamped;
       end
     end
   end
@@ -430,12 +436,14 @@ module srs_sequencer (
       finished_coarse <= 16'd0;
       finished_shifts <= '0;
       finished_iterations <= '0;
+      finished_clamped <= '0;
     end else if (norm_go) begin
       finished_tag <= tile_tag;
       finished_singular <= tile_singular;
       finished_coarse <= {coarse_y[0], coarse_x[0]};
       finished_shifts <= tile_shifts;
       finished_iterations <= iterations;
+      finished_clamped <= clamped;
     end
   end
 
@@ -449,6 +457,7 @@ module srs_sequencer (
       dropped_beats <= 32'd0;
       last_tag <= 16'd0;
       last_singular <= 1'b0;
+      last_clamped <= '0;
       last_coarse <= 16'd0;
       last_frame_shifts <= '0;
       last_frame_iterations <= '0;
@@ -463,6 +472,7 @@ module srs_sequencer (
         done_toggle <= ~done_toggle;
         last_tag <= finished_tag;
         last_singular <= finished_singular;
+        last_clamped <= finished_clamped;
         last_coarse <= finished_coarse;
         last_frame_shifts <= finished_shifts;
         last_frame_iterations <= finished_iterations;

@@ -2,7 +2,8 @@
 // The solver starts each sweep, reads the lanes' sums through a three-stage adder tree, and
 // then steps through a short sequence sharing two multipliers. After the Hessian sweep it forms
 // the scaled inverse of H + lambda*I with a sequential divider. After each frame sweep it forms
-// dp = M*b, updates and clamps p, and either stops or starts the next iteration.
+// dp = M*b, updates and clamps p, and either stops or starts the next iteration. est_clamped tells that at
+// least one update of the frame's p was clamped, in x or in y.
 module srs_solver #(
   parameter int LANES = 8
 ) (
@@ -19,6 +20,7 @@ module srs_solver #(
   output logic [11:0]         est_shift_y,
   output logic [2:0]          est_iterations,
   output logic                est_singular,
+  output logic                est_clamped,
   output logic                sweep_start,
   output logic                sweep_hessian,
   output logic [9:0]          warp_x,
@@ -204,6 +206,7 @@ module srs_solver #(
   logic signed [11:0] dpy;
   logic signed [11:0] px;
   logic signed [11:0] py;
+  logic               clamped;
   logic [2:0]         iterations;
 
   always_comb begin
@@ -305,6 +308,12 @@ module srs_solver #(
     end
   endfunction
 
+  function automatic logic clamp_hit(input logic signed [11:0] position, input logic signed [11:0] step);
+    logic signed [12:0] moved;
+    moved = 13'(position) - 13'(step);
+    clamp_hit = (moved > 13'(SHIFT_LIMIT)) || (moved < -13'(SHIFT_LIMIT));
+  endfunction
+
   // Stop test
   logic [11:0] dpx_magnitude;
   logic [11:0] dpy_magnitude;
@@ -388,6 +397,7 @@ module srs_solver #(
       dpy            <= '0;
       px             <= '0;
       py             <= '0;
+      clamped        <= 1'b0;
       iterations     <= '0;
     end else begin
       est_done    <= 1'b0;
@@ -402,6 +412,7 @@ module srs_solver #(
           end else if (est_start_frame) begin
             px            <= '0;
             py            <= '0;
+            clamped       <= 1'b0;
             iterations    <= '0;
             sweep_start   <= 1'b1;
             sweep_hessian <= 1'b0;
@@ -582,6 +593,7 @@ module srs_solver #(
         P_UPDATE: begin
           px         <= clamp_shift(px, dpx);
           py         <= clamp_shift(py, dpy);
+          clamped    <= clamped | clamp_hit(px, dpx) | clamp_hit(py, dpy);
           iterations <= iterations + 3'd1;
           if (converged || iterations == 3'(MAX_ITERATIONS - 1)) begin
             est_done <= 1'b1;
@@ -603,6 +615,7 @@ module srs_solver #(
   assign est_shift_x    = px;
   assign est_shift_y    = py;
   assign est_iterations = iterations;
+  assign est_clamped    = clamped;
   assign warp_x         = px[9:0];
   assign warp_y         = py[9:0];
 

@@ -183,6 +183,7 @@ module woolly_srs #(
   logic [31:0]  dropped_beats;
   logic [15:0]  last_tag;
   logic         last_singular;
+  logic [7:1]   last_clamped;
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
@@ -223,6 +224,7 @@ module woolly_srs #(
     .dropped_beats        (dropped_beats),
     .last_tag             (last_tag),
     .last_singular        (last_singular),
+    .last_clamped         (last_clamped),
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
@@ -286,6 +288,7 @@ module woolly_srs #(
   logic [11:0] est_shift_y;
   logic [2:0]  est_iterations;
   logic        est_singular;
+  logic        est_clamped;
   logic        splat_start;
   logic        splat_buffer;
   logic [11:0] splat_shift_x;
@@ -334,6 +337,7 @@ module woolly_srs #(
     .est_shift_y       (est_shift_y),
     .est_iterations    (est_iterations),
     .est_singular      (est_singular),
+    .est_clamped       (est_clamped),
     .splat_start       (splat_start),
     .splat_buffer      (splat_buffer),
     .splat_shift_x     (splat_shift_x),
@@ -356,6 +360,7 @@ module woolly_srs #(
     .dropped_beats     (dropped_beats),
     .last_tag          (last_tag),
     .last_singular     (last_singular),
+    .last_clamped      (last_clamped),
     .last_iterations   (last_iterations),
     .last_shifts       (last_shifts),
     .done_toggle       (done_toggle),
@@ -516,6 +521,7 @@ module woolly_srs #(
     .est_shift_y       (est_shift_y),
     .est_iterations    (est_iterations),
     .est_singular      (est_singular),
+    .est_clamped       (est_clamped),
     .sweep_start       (pass_start),
     .sweep_hessian     (pass_hessian),
     .warp_x            (warp_x),

@@ -20,7 +20,7 @@ package srs_tb_pkg;
   localparam logic [11:0] REG_SHIFT_0 = 12'h040;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h5753_5201;
+  localparam logic [31:0] ID_VALUE = 32'h5753_5202;
   localparam logic [31:0] LANES_VALUE = 32'd8;
   localparam logic [31:0] LAMBDA_RESET = 32'h0010_0000;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0000;
@@ -30,6 +30,12 @@ package srs_tb_pkg;
   localparam logic [31:0] IRQ_TILE_DONE = 32'h1;
   localparam logic [31:0] IRQ_TILE_ERROR = 32'h2;
   localparam logic [31:0] IRQ_SINGULAR = 32'h4;
+  localparam logic [31:0] IRQ_CLAMPED = 32'h8;
+  localparam logic [31:0] IRQ_ALL = 32'hF;
+
+  // LAST_FLAGS fields
+  localparam logic [31:0] FLAGS_SINGULAR = 32'h0000_0001;
+  localparam logic [31:0] FLAGS_CLAMPED = 32'h0000_FF00;
 
   // STATUS bits
   localparam logic [31:0] STATUS_BUSY = 32'h1;

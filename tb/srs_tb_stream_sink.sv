@@ -16,6 +16,7 @@ module srs_tb_stream_sink (
   int unsigned index = 0;
   int unsigned limit = 0;
   int unsigned ready_percent = 100;
+  int unsigned hold_index = '1;
   int unsigned random_state = 32'h8765_4321;
   longint unsigned cycle = 0;
   int unsigned accepted = 0;
@@ -101,7 +102,7 @@ module srs_tb_stream_sink (
 
       stalled = rst_n && tvalid && !tready;
       stalled_beat = {tlast, tuser, tdata};
-      next_ready = (next_random(random_state) % 100) < ready_percent;
+      next_ready = (next_random(random_state) % 100) < ready_percent && index != hold_index;
 
       @(posedge clk);
       #(DRIVE_DELAY_NS);

@@ -431,13 +431,9 @@ module woolly_srs_tb;
   endtask
 
   // Status of a completed tile against results.hex
-  task automatic check_tile_status(input int unsigned tile, input int unsigned count);
+  task automatic check_tile_registers(input int unsigned tile, input int unsigned count, input string what);
     int unsigned base;
-    logic [31:0] status;
-    string what;
     base = tile * RESULT_WORDS;
-    what = $sformatf("%s tile %0d", case_name, tile);
-    repeat (16) @(posedge clk);
     expect_register(REG_TILE_COUNT, count, '1, what);
     expect_register(REG_LAST_TAG, results[base][31:0], '1, what);
     expect_register(REG_LAST_FLAGS, results[base + 1][31:0], '1, what);
@@ -445,6 +441,20 @@ module woolly_srs_tb;
     for (int f = 0; f < 8; f++) begin
       expect_register(REG_SHIFT_0 + 12'(4 * f), results[base + 3 + f][31:0], '1, what);
     end
+  endtask
+
+  function automatic bit tile_clamped(input int unsigned tile);
+    return |(results[tile * RESULT_WORDS + 1][31:0] & FLAGS_CLAMPED);
+  endfunction
+
+  task automatic check_tile_status(input int unsigned tile, input int unsigned count);
+    int unsigned base;
+    logic [31:0] status;
+    string what;
+    base = tile * RESULT_WORDS;
+    what = $sformatf("%s tile %0d", case_name, tile);
+    repeat (16) @(posedge clk);
+    check_tile_registers(tile, count, what);
 
     // Interrupt of the completed tile
     register_read(REG_IRQ_STATUS, status);
@@ -454,6 +464,10 @@ module woolly_srs_tb;
     if (status[2] !== results[base + 1][0]) begin
       bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, SINGULAR should be %0b", what, status, results[base + 1][0]));
     end
+    if (status[3] !== tile_clamped(tile)) begin
+      bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, CLAMPED should be %0b (LAST_FLAGS 0x%08h)", what, status,
+                           tile_clamped(tile), results[base + 1][31:0]));
+    end
     if (meta[5] == 0 && status[1]) begin
       bench_fail($sformatf("%s: IRQ_STATUS 0x%08h has TILE_ERROR in a case without errors", what, status));
     end
@@ -461,28 +475,45 @@ module woolly_srs_tb;
     if (irq !== 1'b1) begin
       bench_fail($sformatf("%s: irq low with TILE_DONE set and enabled", what));
     end
-    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
-    expect_register(REG_IRQ_STATUS, 32'd0, IRQ_TILE_DONE | IRQ_SINGULAR, {what, " after clearing"});
+    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED, 4'hF);
+    expect_register(REG_IRQ_STATUS, 32'd0, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED, {what, " after clearing"});
     expect_irq(1'b0, {what, " after clearing"});
     tiles_checked = tiles_checked + 1;
   endtask
 
   // The tile check runs in a process of its own, so that its many register reads are built once
   bit tile_check_request = 1'b0;
+  bit tile_check_registers_only;
   int unsigned tile_check_tile;
   int unsigned tile_check_count;
+  string tile_check_what;
 
   initial begin
     forever begin
       wait (tile_check_request);
-      check_tile_status(tile_check_tile, tile_check_count);
+      if (tile_check_registers_only) begin
+        check_tile_registers(tile_check_tile, tile_check_count, tile_check_what);
+      end else begin
+        check_tile_status(tile_check_tile, tile_check_count);
+      end
       tile_check_request = 1'b0;
     end
   end
 
   task automatic check_tile(input int unsigned tile, input int unsigned count);
+    tile_check_registers_only = 1'b0;
     tile_check_tile = tile;
     tile_check_count = count;
+    tile_check_request = 1'b1;
+    wait (!tile_check_request);
+  endtask
+
+  // TILE_COUNT, LAST_* and SHIFT_f still those of the given tile
+  task automatic expect_last_tile(input int unsigned tile, input int unsigned count, input string what);
+    tile_check_registers_only = 1'b1;
+    tile_check_tile = tile;
+    tile_check_count = count;
+    tile_check_what = what;
     tile_check_request = 1'b1;
     wait (!tile_check_request);
   endtask
@@ -619,10 +650,10 @@ module woolly_srs_tb;
     register_write(REG_DET_FLOOR, 32'h1234_5678, 4'hF);
     expect_register(REG_DET_FLOOR, 32'h1234_5678, '1, "read-write");
     register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF);
-    expect_register(REG_IRQ_ENABLE, 32'h7, 32'h7, "read-write");
+    expect_register(REG_IRQ_ENABLE, IRQ_ALL, IRQ_ALL, "read-write");
     expect_irq(1'b0, "enabled with nothing pending");
     register_write(REG_IRQ_ENABLE, 32'd0, 4'hF);
-    expect_register(REG_IRQ_ENABLE, 32'h0, 32'h7, "read-write");
+    expect_register(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "read-write");
 
     // Byte strobes
     register_write(REG_LAMBDA, 32'h1122_3344, 4'hF);
@@ -653,7 +684,7 @@ module woolly_srs_tb;
     expect_register(REG_LAMBDA, 32'h55BB_77DD, '1, "after unmapped writes");
     expect_register(REG_THRESHOLD, 32'h34, 32'hFF, "after unmapped writes");
     expect_register(REG_DET_FLOOR, 32'hFF00_00FF, '1, "after unmapped writes");
-    expect_register(REG_IRQ_ENABLE, 32'h0, 32'h7, "after unmapped writes");
+    expect_register(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "after unmapped writes");
 
     // AW before W, W before AW, slow bready and rready
     axil_write(REG_DET_FLOOR, 32'h0BAD_F00D, 4'hF, 1, 3, 2, write_completed, write_edge);
@@ -696,9 +727,9 @@ module woolly_srs_tb;
     expect_irq(1'b1, "TILE_ERROR pending and enabled");
     register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
     expect_irq(1'b0, "TILE_ERROR pending, other bits enabled");
-    register_write(REG_IRQ_ENABLE, 32'h7, 4'hF);
+    register_write(REG_IRQ_ENABLE, IRQ_ALL, 4'hF);
     expect_irq(1'b1, "TILE_ERROR pending, all enabled");
-    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED, 4'hF);
     expect_register(REG_IRQ_STATUS, IRQ_TILE_ERROR, '1, "write-one-to-clear of other bits");
     expect_irq(1'b1, "TILE_ERROR still pending");
     register_write(REG_IRQ_STATUS, IRQ_TILE_ERROR, 4'hF);
@@ -718,7 +749,7 @@ module woolly_srs_tb;
     repeat (16) @(posedge clk);
     expect_register(REG_STATUS, STATUS_CLEARING, STATUS_CLEARING, "inside the sweep after core reset");
     expect_register(REG_LAMBDA, 32'h0000_2222, '1, "after core reset");
-    expect_register(REG_IRQ_ENABLE, 32'h7, 32'h7, "after core reset");
+    expect_register(REG_IRQ_ENABLE, IRQ_ALL, IRQ_ALL, "after core reset");
     repeat (SWEEP_CYCLES + 40) @(posedge clk);
     expect_register(REG_STATUS, 32'd0, 32'hF, "after the sweep");
   endtask
@@ -1109,14 +1140,306 @@ module woolly_srs_tb;
     run_tile(0, 1);
   endtask
 
+  // Register clock edges, counted for the tests that place an event in one cycle
+  longint unsigned axil_edges = 0;
+  always @(posedge axil_aclk) begin
+    axil_edges = axil_edges + 1;
+  end
+
+  task automatic wait_axil_edge(input longint unsigned edge_number);
+    if (axil_edges >= edge_number) begin
+      bench_fail($sformatf("register clock edge %0d already passed (now %0d)", edge_number, axil_edges));
+    end
+    wait (axil_edges == edge_number);
+  endtask
+
+  // Segments of the clamp case: a tile with clamped frames, one without, one abandoned in frame 7, and one
+  // whose updates end exactly on +-511 and on +-512 (the third completed tile)
+  localparam int CLAMP_TILE = 0;
+  localparam int PLAIN_TILE = 1;
+  localparam int BROKEN_SEGMENT = 2;
+  localparam int LIMIT_SEGMENT = 3;
+  localparam int LIMIT_TILE = 2;
+  localparam int IRQ_WATCH_CYCLES = 8;
+
+  task automatic start_clamp_case(input logic [31:0] enable);
+    load_vectors("clamp");
+    power_up();
+    program_controls();
+    register_write(REG_IRQ_ENABLE, enable, 4'hF);
+    u_source.valid_percent = 90;
+    u_sink.ready_percent = 90;
+    if (meta[1] != 3 || tile_start.size() != 4 || !tile_clamped(CLAMP_TILE) || tile_clamped(PLAIN_TILE)) begin
+      bench_fail("tests/cases/clamp/ does not hold the four segments that the clamp tests expect");
+    end
+  endtask
+
+  // The tile's last output beat waits at the port until release_tile
+  task automatic hold_tile(input int unsigned tile);
+    u_sink.hold_index = (tile + 1) * OUTPUT_BEATS - 1;
+    start_tile(tile);
+    wait (u_sink.index == u_sink.hold_index && m_axis_tvalid === 1'b1);
+    repeat (4) @(posedge clk);
+    #1;
+    if (u_sink.index != u_sink.hold_index || m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1) begin
+      bench_fail($sformatf("%s tile %0d: the last output beat is not waiting at the port", case_name, tile));
+    end
+  endtask
+
+  task automatic release_tile(output longint unsigned release_edge);
+    @(posedge axil_aclk);
+    #2;
+    release_edge = axil_edges;
+    u_sink.hold_index = '1;
+  endtask
+
+  // The first edge after release_edge at which irq is high, 0 if none within IRQ_WATCH_CYCLES
+  task automatic watch_irq(input longint unsigned release_edge, output longint unsigned irq_edge);
+    irq_edge = 0;
+    while (axil_edges < release_edge + IRQ_WATCH_CYCLES) begin
+      @(posedge axil_aclk);
+      #1;
+      if (irq === 1'b1 && irq_edge == 0) begin
+        irq_edge = axil_edges;
+      end
+    end
+  endtask
+
+  // A clamped tile: LAST_FLAGS from the model, CLAMPED with TILE_DONE, and irq through IRQ_ENABLE[3]
+  task automatic test_clamp();
+    longint unsigned release_edge;
+    longint unsigned irq_edge;
+    longint unsigned done_delay;
+
+    start_clamp_case(IRQ_TILE_DONE);
+    hold_tile(CLAMP_TILE);
+    expect_register(REG_TILE_COUNT, 32'd0, '1, "last beat of the clamped tile waiting");
+    expect_register(REG_LAST_FLAGS, 32'd0, '1, "last beat of the clamped tile waiting");
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "last beat of the clamped tile waiting");
+    release_tile(release_edge);
+    watch_irq(release_edge, irq_edge);
+    if (irq_edge == 0) begin
+      bench_fail($sformatf("clamped tile: no irq from TILE_DONE within %0d cycles of its last beat", IRQ_WATCH_CYCLES));
+    end
+    done_delay = irq_edge - release_edge;
+    expect_last_tile(CLAMP_TILE, 1, "clamped tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED, '1, "clamped tile");
+
+    // irq follows IRQ_ENABLE[3]
+    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE, 4'hF);
+    expect_register(REG_IRQ_STATUS, IRQ_CLAMPED, '1, "TILE_DONE cleared");
+    expect_irq(1'b0, "CLAMPED pending, TILE_DONE enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_TILE_ERROR | IRQ_SINGULAR, 4'hF);
+    expect_irq(1'b0, "CLAMPED pending, the other bits enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_CLAMPED, 4'hF);
+    expect_irq(1'b1, "CLAMPED pending and enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_ALL, 4'b1110);
+    expect_irq(1'b1, "CLAMPED pending, IRQ_ENABLE written without its byte strobe");
+    register_write(REG_IRQ_ENABLE, 32'd0, 4'hF);
+    expect_irq(1'b0, "CLAMPED pending, nothing enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_ALL, 4'hF);
+    expect_irq(1'b1, "CLAMPED pending, all enabled");
+    register_write(REG_IRQ_STATUS, IRQ_CLAMPED, 4'b1110);
+    expect_register(REG_IRQ_STATUS, IRQ_CLAMPED, '1, "W1C of CLAMPED without its byte strobe");
+    register_write(REG_IRQ_STATUS, IRQ_CLAMPED, 4'hF);
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "CLAMPED cleared");
+    expect_irq(1'b0, "CLAMPED cleared");
+
+    // The same tile again with CLAMPED alone enabled raises irq in the same cycle
+    register_write(REG_IRQ_ENABLE, IRQ_CLAMPED, 4'hF);
+    hold_tile(CLAMP_TILE);
+    expect_last_tile(CLAMP_TILE, 1, "last beat of the second clamped tile waiting");
+    release_tile(release_edge);
+    watch_irq(release_edge, irq_edge);
+    if (irq_edge == 0 || irq_edge - release_edge != done_delay) begin
+      bench_fail($sformatf("clamped tile: irq from CLAMPED %0d cycles after the last beat, from TILE_DONE %0d",
+                           (irq_edge == 0) ? -1 : longint'(irq_edge - release_edge), done_delay));
+    end
+    $display("irq from TILE_DONE and from CLAMPED %0d register clock cycles after the last beat was released", done_delay);
+    expect_last_tile(CLAMP_TILE, 2, "second clamped tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED, '1, "second clamped tile");
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    check_tile(CLAMP_TILE, 2);
+
+    // Frames that end exactly on +-511 are not clamped
+    wait_source_idle();
+    u_sink.index = LIMIT_TILE * OUTPUT_BEATS;
+    u_sink.limit = (LIMIT_TILE + 1) * OUTPUT_BEATS;
+    u_source.index = tile_start[LIMIT_SEGMENT];
+    u_source.limit = tile_end[LIMIT_SEGMENT];
+    wait (u_sink.index == u_sink.limit);
+    check_tile(LIMIT_TILE, 3);
+  endtask
+
+  // A tile without a clamp after a clamped one clears LAST_FLAGS[15:8] and leaves IRQ_STATUS[3] at 0
+  task automatic test_clamp_none();
+    int unsigned done_before;
+
+    start_clamp_case(IRQ_TILE_DONE | IRQ_SINGULAR);
+    run_tile(CLAMP_TILE, 1);
+    register_write(REG_IRQ_ENABLE, IRQ_CLAMPED, 4'hF);
+    done_before = u_sink.tiles_done;
+    start_tile(PLAIN_TILE);
+    wait (u_sink.tiles_done == done_before + 1);
+    repeat (16) @(posedge clk);
+    expect_register(REG_LAST_FLAGS, 32'd0, FLAGS_CLAMPED, "tile without a clamp");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE, '1, "tile without a clamp");
+    expect_irq(1'b0, "tile without a clamp, CLAMPED alone enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    check_tile(PLAIN_TILE, 2);
+  endtask
+
+  // W1C writes to IRQ_STATUS[3] around the cycle in which a completing tile sets it
+  task automatic test_clamp_race();
+    int offsets [4];
+    logic [31:0] cleared [4];
+    logic [31:0] expected [4];
+    longint unsigned release_edge;
+    longint unsigned irq_edge;
+    longint unsigned set_delay;
+    longint unsigned base;
+
+    start_clamp_case(IRQ_CLAMPED);
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+
+    // CLAMPED rises one edge before irq
+    hold_tile(CLAMP_TILE);
+    release_tile(release_edge);
+    watch_irq(release_edge, irq_edge);
+    if (irq_edge == 0) begin
+      bench_fail($sformatf("clamped tile: no irq from CLAMPED within %0d cycles of its last beat", IRQ_WATCH_CYCLES));
+    end
+    set_delay = irq_edge - release_edge - 1;
+    register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
+
+    // A write request raised after edge W is accepted at W + 2 and clears at W + 3, so offset 0 clears in
+    // the edge that sets the bit.
+    offsets = '{-1, 0, 0, 1};
+    cleared = '{IRQ_CLAMPED, IRQ_CLAMPED, IRQ_CLAMPED | IRQ_TILE_DONE, IRQ_CLAMPED};
+    expected = '{IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE};
+    foreach (offsets[k]) begin
+      hold_tile(CLAMP_TILE);
+      @(posedge axil_aclk);
+      base = axil_edges;
+      fork
+        begin
+          wait_axil_edge(base + 8);
+          #2;
+          u_sink.hold_index = '1;
+        end
+        begin
+          wait_axil_edge(longint'(base + 8 + set_delay - 3) + offsets[k]);
+          #2;
+          register_write(REG_IRQ_STATUS, cleared[k], 4'hF);
+        end
+      join
+      repeat (8) @(posedge axil_aclk);
+      expect_register(REG_IRQ_STATUS, expected[k], '1,
+                      $sformatf("W1C 0x%01h %0d cycles from the edge that sets CLAMPED", cleared[k], offsets[k]));
+      register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
+      expect_irq(1'b0, "IRQ_STATUS cleared between the writes");
+    end
+    $display("CLAMPED set %0d register clock cycles after the last beat was released; W1C in that cycle leaves it set", set_delay);
+    expect_last_tile(CLAMP_TILE, 5, "after the W1C writes");
+  endtask
+
+  // An abandoned tile after a clamped one changes no LAST_* register
+  task automatic test_clamp_abandon();
+    start_clamp_case(IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED);
+    run_tile(CLAMP_TILE, 1);
+    wait_source_idle();
+    u_sink.limit = u_sink.index;
+    u_source.index = tile_start[BROKEN_SEGMENT];
+    u_source.limit = tile_end[BROKEN_SEGMENT];
+    wait_source_idle();
+    repeat (40) @(posedge clk);
+    expect_register(REG_ERROR_COUNT, 32'd1, '1, "tile abandoned after a clamped one");
+    expect_register(REG_DROPPED_BEATS, meta[6][31:0], '1, "tile abandoned after a clamped one");
+    expect_last_tile(CLAMP_TILE, 1, "tile abandoned after a clamped one");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_ERROR, '1, "tile abandoned after a clamped one");
+    expect_irq(1'b0, "TILE_ERROR pending, not enabled");
+    register_write(REG_IRQ_STATUS, IRQ_TILE_ERROR, 4'hF);
+    run_tile(PLAIN_TILE, 2);
+  endtask
+
+  // Register reads placed on the register clock edges after the end of a core reset. rst_n rises 1 ns
+  // after edge E, the core leaves reset at E + 1 (its second clk edge with rst_n high), and a read
+  // accepted at E + 2 answers from the first cycle after the reset.
+  task automatic core_reset_read(input logic [11:0] address, input int accept_after, output logic [31:0] value);
+    longint unsigned release_edge;
+    bit completed;
+    longint unsigned accept_edge;
+    @(posedge axil_aclk);
+    #1;
+    rst_n = 1'b0;
+    release_edge = axil_edges + CORE_RESET_CYCLES / 2 + 2;
+    fork
+      begin
+        wait_axil_edge(release_edge);
+        #1;
+        rst_n = 1'b1;
+      end
+      begin
+        wait_axil_edge(release_edge + accept_after - 2);
+        #2;
+        axil_read(address, 0, value, completed, accept_edge);
+      end
+    join
+  endtask
+
+  task automatic test_reset_read();
+    logic [31:0] value;
+
+    start_clamp_case(IRQ_TILE_DONE | IRQ_SINGULAR);
+    run_tile(CLAMP_TILE, 1);
+    expect_register(REG_LAST_FLAGS, results[CLAMP_TILE * RESULT_WORDS + 1][31:0], '1, "before the core reset");
+    core_reset_read(REG_LAST_FLAGS, 2, value);
+    if (value !== 32'd0) begin
+      bench_fail($sformatf("LAST_FLAGS read 0x%08h in the first cycle after the core reset", value));
+    end
+    core_reset_read(REG_STATUS, 1, value);
+    if (value[3] !== 1'b1) begin
+      bench_fail($sformatf("STATUS read 0x%08h in the last cycle of the core reset", value));
+    end
+    core_reset_read(REG_STATUS, 2, value);
+    if (value[3] !== 1'b0) begin
+      bench_fail($sformatf("STATUS read 0x%08h in the first cycle after the core reset", value));
+    end
+    core_reset_read(REG_ID, 2, value);
+    if (value !== ID_VALUE) begin
+      bench_fail($sformatf("ID read 0x%08h in the first cycle after the core reset, expected 0x%08h", value, ID_VALUE));
+    end
+    expect_register(REG_LAST_FLAGS, 32'd0, '1, "after the core reset");
+    expect_register(REG_TILE_COUNT, 32'd0, '1, "after the core reset");
+    run_tile(PLAIN_TILE, 1);
+  endtask
+
   // Run selection
-  initial begin : main
-    string test_name;
+  // A run may name several tests, +test=A,B, which follow each other from a fresh power-up. Sign-off takes
+  // twelve runs at most, so some tests share one.
+  int unsigned input_beats_before = 0;
+  int unsigned output_beats_before = 0;
+
+  task automatic restart_bench();
+    wait_source_idle();
+    input_beats_before = input_beats_before + u_source.accepted;
+    output_beats_before = output_beats_before + u_sink.accepted;
+    u_source.index = 0;
+    u_source.limit = 0;
+    u_source.accepted = 0;
+    u_source.header_cycles.delete();
+    u_sink.index = 0;
+    u_sink.limit = 0;
+    u_sink.accepted = 0;
+    u_sink.tiles_done = 0;
+    u_sink.hold_index = '1;
+    u_sink.last_cycles.delete();
+  endtask
+
+  task automatic run_test(input string test_name);
     int unsigned valid_percent;
     int unsigned ready_percent;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      bench_fail("no +test=NAME given");
-    end
     valid_percent = 0;
     ready_percent = 0;
     case (test_name)
@@ -1156,6 +1479,11 @@ module woolly_srs_tb;
       "mbist_tile": test_mbist_tile();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
+      "clamp": test_clamp();
+      "clamp_none": test_clamp_none();
+      "clamp_race": test_clamp_race();
+      "clamp_abandon": test_clamp_abandon();
+      "reset_read": test_reset_read();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1166,8 +1494,31 @@ module woolly_srs_tb;
     if (test_name == "workload") begin
       report_workload();
     end
+  endtask
+
+  initial begin : main
+    string tests;
+    string names [$];
+    int from;
+    if (!$value$plusargs("test=%s", tests)) begin
+      bench_fail("no +test=NAME given");
+    end
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        restart_bench();
+      end
+      run_test(names[i]);
+    end
     $display("SUMMARY test=%s tiles_checked=%0d input_beats=%0d output_beats=%0d register_reads=%0d jtag_clocks=%0d time_us=%0.1f",
-             test_name, tiles_checked, u_source.accepted, u_sink.accepted, u_axil.register_reads, u_jtag.activity, $realtime / 1000.0);
+             tests, tiles_checked, input_beats_before + u_source.accepted, output_beats_before + u_sink.accepted,
+             u_axil.register_reads, u_jtag.activity, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   end

@@ -260,6 +260,45 @@ def case_contrast(rng, tags):
     return tiles, []
 
 
+CLAMP_REGISTERS = {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}
+
+
+def case_clamp(rng, tags):
+    # The darker reference makes the first steps overshoot, so a frame well inside two pixels may still meet
+    # the clamp on its way, and frame 6 lies 2.4 pixels off in y and stays at the clamp.
+    strong = texture(rng)
+    shifts = random_shifts(rng, 1.7)
+    shifts[6] = (shifts[6][0], 2.4)
+    clamped = Tile(strong, shifts, tags.next(), rng)
+    clamped.frames[0] = Tile(faint(strong, 0.6), [(0.0, 0.0)], clamped.tag, rng).frames[0]
+    plain = Tile(texture(rng), random_shifts(rng), tags.next(), rng)
+
+    # Frames 2 and 4 of the abandoned tile lie beyond two pixels, and its frame 7 lacks tlast
+    shifts = random_shifts(rng)
+    shifts[2] = (-2.3, shifts[2][1])
+    shifts[4] = (shifts[4][0], -2.5)
+    broken = Tile(texture(rng), shifts, tags.next(), rng)
+    broken.frames[7][-1] = (0, 0, broken.frames[7][-1][2])
+
+    # Scenes are drawn until one has an update that ends exactly on +-511, which is no clamp, and one that
+    # ends on +-512, which is.
+    while True:
+        scene = texture(rng)
+        shifts = [(0.0, 0.0)]
+        for f in range(1, model.FRAMES):
+            near = float(rng.choice([-1, 1]) * (511 + rng.choice([-1, -0.5, 0, 0.5, 1])) / 256)
+            other = float(rng.uniform(-1.5, 1.5))
+            shifts.append((near, other) if f % 2 else (other, near))
+        frames = [render(scene, shift_x, shift_y) for shift_x, shift_y in shifts]
+        result = model.process_tile([model.Header(0, 0, f, 0) for f in range(model.FRAMES)], frames, CLAMP_REGISTERS)
+        ends = [(max(abs(step.px_in - step.dpx), abs(step.py_in - step.dpy)), step.clamped)
+                for estimate in result.estimates[1:] for step in estimate.steps]
+        if (511, False) in ends and (512, True) in ends:
+            break
+    limit = Tile(scene, shifts, tags.next(), rng)
+    return [clamped, plain, limit], clamped.beats() + plain.beats() + broken.beats() + limit.beats()
+
+
 CASE_SETTINGS = {
     "random": (case_random, 11, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
     "stripes": (case_stripes, 12, {"lambda": 0x0010_0000, "threshold": 0, "det_floor": 0x1000_0000}),
@@ -268,6 +307,7 @@ CASE_SETTINGS = {
     "malformed": (case_malformed, 15, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x0800_0000}),
     "contrast": (case_contrast, 16, {"lambda": 0x0010_0000, "threshold": 1, "det_floor": 0x1000_0000}),
     "abandon": (case_abandon, 17, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
+    "clamp": (case_clamp, 18, CLAMP_REGISTERS),
 }
 
 

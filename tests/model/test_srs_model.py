@@ -68,11 +68,14 @@ def array_tile(frames, registers):
     total = np.zeros_like(weight)
     shifts = [(0, 0)]
     iterations = [0]
+    clamped = [False]
     for f in range(1, 8):
         px = 0
         py = 0
+        hit = False
         for n in range(1, 5):
             dpx, dpy = array_step(frames[0], frames[f], gx, gy, mm, exponent, px, py)
+            hit = hit or max(abs(px - dpx), abs(py - dpy)) > 511
             px = min(511, max(-511, px - dpx))
             py = min(511, max(-511, py - dpy))
             threshold = registers["threshold"]
@@ -80,6 +83,7 @@ def array_tile(frames, registers):
                 break
         shifts.append((px, py))
         iterations.append(n)
+        clamped.append(hit)
 
     # splat into a grid with a margin of six cells, then crop
     for f in range(8):
@@ -100,7 +104,7 @@ def array_tile(frames, registers):
     weight = weight[6:54, 6:70]
     total = total[6:54, 6:70]
     out = np.where(weight == 0, 0, (32 * total + weight) // (2 * np.maximum(weight, 1)))
-    return h, det1, singular, shifts, iterations, weight, total, out
+    return h, det1, singular, shifts, iterations, clamped, weight, total, out
 
 
 def frames_of(tile):
@@ -135,16 +139,18 @@ class ArithmeticTest(unittest.TestCase):
         self.assertTrue(all(0 <= address < 256 for _, address in places))
 
     def test_tiles_match_array_version(self):
-        for name in ("random", "stripes", "edges"):
+        for name in ("random", "stripes", "edges", "clamp"):
             beats, registers = model.load_case(ROOT / "tests" / "cases" / name)
             for tile in model.process_stream(beats, registers).tiles:
                 with self.subTest(case=name, tag=tile.tag):
-                    h, det1, singular, shifts, iterations, weight, total, out = array_tile(frames_of(tile), registers)
+                    h, det1, singular, shifts, iterations, clamped, weight, total, out = array_tile(frames_of(tile),
+                                                                                                 registers)
                     self.assertEqual((tile.inverse.hxx, tile.inverse.hxy, tile.inverse.hyy), h)
                     self.assertEqual(tile.inverse.det1, det1)
                     self.assertEqual(tile.singular, singular)
                     self.assertEqual(tile.shifts, shifts)
                     self.assertEqual(tile.iterations, iterations)
+                    self.assertEqual(tile.clamped, clamped)
                     self.assertTrue(np.array_equal(np.array(tile.accumulator.weight), weight))
                     self.assertTrue(np.array_equal(np.array(tile.accumulator.total), total))
                     self.assertTrue(np.array_equal(beat_cells(tile.beats), out))
@@ -210,6 +216,59 @@ def plain_tile(tag, value=100):
     return beats
 
 
+class ClampTest(unittest.TestCase):
+    def case_tiles(self, name):
+        beats, registers = model.load_case(ROOT / "tests" / "cases" / name)
+        return model.process_stream(beats, registers)
+
+    def test_flags_follow_the_updates(self):
+        for name in ("random", "edges", "clamp"):
+            for tile in self.case_tiles(name).tiles:
+                self.assertFalse(tile.clamped[0])
+                for f in range(1, 8):
+                    steps = tile.estimates[f].steps
+                    hit = any(step.px != step.px_in - step.dpx or step.py != step.py_in - step.dpy for step in steps)
+                    with self.subTest(case=name, tag=tile.tag, frame=f):
+                        self.assertEqual(tile.clamped[f], hit)
+                        self.assertEqual(tile.flags_register() >> (8 + f) & 1, int(hit))
+
+    def test_faint_reference_clamps_every_frame(self):
+        tile = self.case_tiles("edges").tiles[2]
+        self.assertEqual(tile.flags_register(), 0xFE01)
+        self.assertEqual(tile.interrupts(), model.IRQ_TILE_DONE | model.IRQ_SINGULAR | model.IRQ_CLAMPED)
+
+    def test_clamp_case(self):
+        # The flag tells of any clamped update, so a frame that comes back inside the limit keeps it.
+        result = self.case_tiles("clamp")
+        clamped, plain, limit = result.tiles
+        self.assertTrue(any(clamped.clamped) and not all(clamped.clamped[1:]))
+        self.assertFalse(any(plain.clamped))
+        returned = [f for f in range(1, 8) if clamped.clamped[f] and max(map(abs, clamped.shifts[f])) < 511]
+        self.assertTrue(returned)
+        self.assertEqual(plain.flags_register(), 0)
+        self.assertEqual(clamped.interrupts(), model.IRQ_TILE_DONE | model.IRQ_CLAMPED)
+        self.assertEqual(plain.interrupts(), model.IRQ_TILE_DONE)
+        self.assertEqual(result.errors, 1)
+        self.assertEqual(result.interrupts(), model.IRQ_TILE_DONE | model.IRQ_TILE_ERROR | model.IRQ_CLAMPED)
+
+        # Updates that end exactly on +-511 are no clamp, and those on +-512 are
+        ends = {}
+        for f in range(1, 8):
+            for step in limit.estimates[f].steps:
+                end = max(abs(step.px_in - step.dpx), abs(step.py_in - step.dpy))
+                ends.setdefault(end, set()).add((f, step.clamped))
+        self.assertTrue(all(not hit for _, hit in ends[511]))
+        self.assertTrue(all(hit for _, hit in ends[512]))
+        self.assertTrue({f for f, _ in ends[511]} - {f for f in range(8) if limit.clamped[f]})
+
+    def test_no_clamp_at_the_limit_itself(self):
+        frame = [[0] * 32 for _ in range(24)]
+        inverse = model.invert(1, 0, 1, 1, 0)
+        step = model.iterate(frame, frame, [], inverse, 511, -511)
+        self.assertEqual((step.dpx, step.dpy, step.px, step.py), (0, 0, 511, -511))
+        self.assertFalse(step.clamped)
+
+
 class FramingTest(unittest.TestCase):
     def run_stream(self, beats):
         return model.process_stream(beats, model.DEFAULT_REGISTERS)
@@ -260,6 +319,8 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(tile.shift_register(0), ((2 * 256) << 16) | ((-3 * 256) & 0xFFFF))
         expected = sum(n << (3 * f) for f, n in enumerate(tile.iterations))
         self.assertEqual(tile.iterations_register(), expected)
+        self.assertEqual(tile.result_words()[1], tile.flags_register())
+        self.assertEqual(tile.flags_register() & 0xFF, int(tile.singular))
 
 
 class CommittedCasesTest(unittest.TestCase):

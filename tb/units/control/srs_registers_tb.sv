@@ -33,6 +33,7 @@ module srs_registers_tb;
   logic [31:0]  dropped_beats = 32'hFFFF_FFFF;
   logic [15:0]  last_tag = 16'hBEEF;
   logic         last_singular = 1'b0;
+  logic [7:1]   last_clamped = 7'd0;
   logic [23:0]  last_iterations = 24'h9249_24;
   logic [255:0] last_shifts;
   logic         done_toggle = 1'b0;
@@ -81,6 +82,7 @@ module srs_registers_tb;
     .dropped_beats        (dropped_beats),
     .last_tag             (last_tag),
     .last_singular        (last_singular),
+    .last_clamped         (last_clamped),
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
@@ -208,7 +210,7 @@ module srs_registers_tb;
     reset_port();
 
     // reset values and read-only registers
-    expect_read(12'h000, 32'h5753_5201);
+    expect_read(12'h000, 32'h5753_5202);
     expect_read(12'h004, 32'd8);
     expect_read(12'h008, 32'h0000_0005);
     expect_read(12'h00C, 32'h0);
@@ -265,7 +267,7 @@ module srs_registers_tb;
     write(12'h000, 32'hFFFF_FFFF);
     write(12'h020, 32'hFFFF_FFFF);
     write(12'h100, 32'hFFFF_FFFF);
-    expect_read(12'h000, 32'h5753_5201);
+    expect_read(12'h000, 32'h5753_5202);
     expect_read(12'h020, 32'h0000_0123);
     expect_read(12'h100, 32'h0);
 
@@ -343,6 +345,32 @@ module srs_registers_tb;
       errors++;
       $display("irq high after clearing");
     end
+
+    // CLAMPED from the frame flags of a completed tile
+    last_singular = 1'b0;
+    last_clamped = 7'b101_0010;
+    expect_read(12'h030, 32'h0000_A400);
+    write(12'h010, 32'h8);
+    done_toggle = 1'b1;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h9);
+    if (!irq) begin
+      errors++;
+      $display("irq low with CLAMPED enabled");
+    end
+    write(12'h00C, 32'h8);
+    expect_read(12'h00C, 32'h1);
+    repeat (2) @(negedge aclk);
+    if (irq) begin
+      errors++;
+      $display("irq high after clearing CLAMPED");
+    end
+    last_clamped = 7'd0;
+    done_toggle = 1'b0;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h1);
+    write(12'h00C, 32'hFFFF_FFFF);
+    expect_read(12'h00C, 32'h0);
 
     // a core reset clears the toggles without raising events
     status_core_in_reset = 1'b1;

@@ -26,6 +26,7 @@ module srs_estimator_tb;
   logic [11:0] est_shift_y;
   logic [2:0]  est_iterations;
   logic        est_singular;
+  logic        est_clamped;
 
   logic                 sweep_start;
   logic                 sweep_hessian;
@@ -72,7 +73,7 @@ module srs_estimator_tb;
 
   srs_solver #(.LANES(LANES)) u_solver (
     .clk, .rst_n, .est_start_hessian, .est_start_frame, .lambda, .threshold, .det_floor,
-    .est_busy, .est_done, .est_shift_x, .est_shift_y, .est_iterations, .est_singular,
+    .est_busy, .est_done, .est_shift_x, .est_shift_y, .est_iterations, .est_singular, .est_clamped,
     .sweep_start, .sweep_hessian, .warp_x, .warp_y,
     .lane_sum_select, .lane_sum, .lane_ready
   );
@@ -240,6 +241,7 @@ module srs_estimator_tb;
       logic [63:0] expected_iterations;
       logic [63:0] expected_x;
       logic [63:0] expected_y;
+      logic [63:0] expected_clamped;
 
       for (int i = 0; i < PIXELS; i++) begin
         current[i] = 12'(next_word());
@@ -252,6 +254,7 @@ module srs_estimator_tb;
           expected_steps[n][k] = next_word();
         end
       end
+      expected_clamped = next_word();
       frame_label = f;
       step_count = 0;
 
@@ -270,6 +273,7 @@ module srs_estimator_tb;
       expect_equal($sformatf("tile %0d frame %0d py", tile_label, f), 64'(est_shift_y), expected_y);
       expect_equal($sformatf("tile %0d frame %0d steps", tile_label, f), 64'(step_count),
                    expected_iterations);
+      expect_equal($sformatf("tile %0d frame %0d clamped", tile_label, f), 64'(est_clamped), expected_clamped);
     end
   endtask
 

@@ -79,6 +79,7 @@ module srs_sequencer_tb;
   logic [11:0]  est_shift_y = '0;
   logic [2:0]   est_iterations = '0;
   logic         est_singular = 1'b0;
+  logic         est_clamped = 1'b0;
 
   logic         splat_start;
   logic         splat_buffer;
@@ -106,6 +107,7 @@ module srs_sequencer_tb;
   logic [31:0]  dropped_beats;
   logic [15:0]  last_tag;
   logic         last_singular;
+  logic [7:1]   last_clamped;
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
@@ -137,12 +139,12 @@ module srs_sequencer_tb;
     .lambda, .threshold, .det_floor, .tile_lambda, .tile_threshold, .tile_det_floor,
     .reference_owner, .current_a_owner, .current_b_owner,
     .est_start_hessian, .est_start_frame, .est_buffer, .est_busy, .est_done, .est_shift_x, .est_shift_y,
-    .est_iterations, .est_singular,
+    .est_iterations, .est_singular, .est_clamped,
     .splat_start, .splat_buffer, .splat_shift_x, .splat_shift_y, .splat_busy, .splat_done,
     .norm_start, .norm_busy, .norm_done, .norm_beats_left,
     .sweep_start, .sweep_done,
     .est_clock_en, .splat_clock_en, .norm_clock_en,
-    .status_busy, .status_clearing, .tile_count, .error_count, .dropped_beats, .last_tag, .last_singular,
+    .status_busy, .status_clearing, .tile_count, .error_count, .dropped_beats, .last_tag, .last_singular, .last_clamped,
     .last_iterations, .last_shifts, .done_toggle, .error_toggle
   );
 
@@ -197,6 +199,10 @@ module srs_sequencer_tb;
 
   function automatic logic singular_of(input logic [15:0] tag);
     return tag[1];
+  endfunction
+
+  function automatic logic clamped_of(input logic [15:0] tag, input int frame);
+    return tag[frame + 2] ^ tag[0];
   endfunction
 
   function automatic logic [31:0] lambda_of(input logic [15:0] tag);
@@ -506,6 +512,7 @@ module srs_sequencer_tb;
           est_busy <= 1'b0;
           est_done <= 1'b1;
           est_singular <= singular_of(unit_tag);
+          est_clamped <= est_is_hessian ? 1'b1 : clamped_of(unit_tag, est_frame_number);
           est_shift_x <= est_is_hessian ? 12'hBAD : estimate(unit_tag, est_frame_number, 0);
           est_shift_y <= est_is_hessian ? 12'hBAD : estimate(unit_tag, est_frame_number, 1);
           est_iterations <= est_is_hessian ? 3'd7 : iterations_of(unit_tag, est_frame_number);
@@ -757,6 +764,11 @@ module srs_sequencer_tb;
       end
       if (last_singular !== singular_of(tag)) begin
         fail("LAST_FLAGS");
+      end
+      for (int f = 1; f < 8; f++) begin
+        if (last_clamped[f] !== clamped_of(tag, f)) begin
+          fail($sformatf("LAST_FLAGS CLAMPED of frame %0d is %b, expected %b", f, last_clamped[f], clamped_of(tag, f)));
+        end
       end
       for (int f = 0; f < 8; f++) begin
         logic [15:0] want_x;

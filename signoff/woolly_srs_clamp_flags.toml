@@ -1,107 +1,0 @@
-# Release 1.1: revision 2 of the register interface as a functional ECO on the routed 1.0 design. The same
-# locked limits hold, and the frozen table (written from the ECO stage's report) names the start database and
-# the cells that the ECO may remove or add to the clock tree.
-include = ["signoff/woolly_srs.limits.toml", "signoff/woolly_srs_clamp_flags.frozen.toml"]
-# The patched copy that make clamp-src builds
-design = "build/clamp_flags/src/design.json"
-
-# axil_aclk is clk divided by two outside the block, with rising edges aligned at the pins.
-related_clocks = [["clk", "axil_aclk"]]
-
-# About 106,000 synthesized cells and 24 macros, so every tool gets twice its usual time.
-patience = 2
-
-# The ECO's routed folder, which a run may point elsewhere with -D route=FOLDER
-[vars]
-route = "build/clamp_flags/route"
-
-[files]
-synth = "build/clamp_flags/synth/woolly_srs.v"
-def = "$route/8_eco.def"
-gds = "$route/8_eco.gds"
-
-# With the kit's extra DRC rules the first full run's DRC took 2 hours 6 minutes on this 6 mm2 die. They are
-# left out, as a release run leaves them out for a block of over 10,000 cells.
-[decks]
-extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_aresetn", "jtag_trst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n and axil_aresetn enter a two-flop synchronizer of their own clock at its first stage and are asserted and released on its edges; jtag_trst_n clears its two-flop synchronizer at once and is released through it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_aresetn", "jtag_trst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
-
-# TAP and MBIST
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.mbist_control*"]
-reason = "MBIST select and start are levels from jtag_tck, synchronized into clk inside srs_mbist"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.mbist_done*", "u_mbist.mbist_fail*"]
-reason = "MBIST done, fail and fail map are levels from clk, synchronized into jtag_tck inside srs_tap, and the map is stable while done is high"
-
-# Inputs and outputs that the interface fixes
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every register access completes with OKAY, unmapped addresses included"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
-reason = "the registers are 32-bit words at word addresses, so the byte offset within a word is ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
-         "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
-reason = "bits 15:12 of pixels 1 and 3 are ignored, and no header field lies in them (pixels 0 and 2 keep theirs for the header's frame index and tile tag)"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and the 16 chains are added after the floorplan, and scan_mode gates both ends of every chain"
-
-[power]
-workload = "test=workload"
-
-# The change's size, from the estimate in the specification's section Release 1.1
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 300
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1500
