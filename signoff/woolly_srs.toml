@@ -88,3 +88,10 @@ reason = "scan flops and the 16 chains are added after the floorplan, and scan_m
 
 [power]
 workload = "test=workload"
+# The peak window: the sustained stacking of the workload, with estimation and splatting overlapped and the
+# input stream full, from the first header of the second tile to the last output beat of the last tile. The
+# times are the clk edges that take those beats in the workload run at 6.25 ns, as make peak-window prints
+# them (header of tile 1 taken at cycle 5,368, last beat of tile 3 at cycle 20,793; each cycle ends on its
+# falling edge at a multiple of 6.25 ns, and the rising edge that takes the beat is 3.125 ns later).
+from_ns = 33553.125
+to_ns = 129959.375
