@@ -70,5 +70,19 @@ SIM_SEED ?= 1
 sim:
 	$(SIM_TOOL) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
 
-.PHONY: synth equiv sim
+# Peak window of the workload: the bench wrapped so that it prints when each tile starts and ends, then the
+# window that the sign-off configuration must state for power, IR and EM
+PEAK_WINDOW_DIR = $(BUILD)/peak_window
+PEAK_WINDOW_MODELS = $(addprefix -v ,$(KIT_MODELS))
+
+peak-window:
+	mkdir -p $(PEAK_WINDOW_DIR)
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    > $(PEAK_WINDOW_DIR)/files.f
+	$(SIM_TOOL) sim -f $(PEAK_WINDOW_DIR)/files.f $(PEAK_WINDOW_MODELS) tests/peak_window/srs_peak_window.sv \
+	    -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top srs_peak_window --seed 1 +test=workload +period_ns=6.25 \
+	    > $(PEAK_WINDOW_DIR)/run.log 2>&1
+	$(PYTHON) scripts/peak_window.py $(PEAK_WINDOW_DIR)/run.log --config $(SIGNOFF_CONFIG) | tee $(PEAK_WINDOW_DIR)/window.txt
+
+.PHONY: synth equiv sim peak-window
 include tools/mutants.mk
