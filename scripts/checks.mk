@@ -96,9 +96,12 @@ EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 # in that reach is taken, which only adds to the bound.
 EM_FEED_REACH ?= 8
 
+# Where power and ir ran apart (each with --only and its own folder), SIGNOFF_POWER_RUN names the power run.
+SIGNOFF_POWER_RUN ?= $(SIGNOFF_RUN)
+
 supply-em:
-	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --tech-lef $(EM_TECH_LEF) --feed-reach $(EM_FEED_REACH) \
-	    --out $(CHECKS_DIR)/supply_em
+	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --power-run $(SIGNOFF_POWER_RUN) --tech-lef $(EM_TECH_LEF) \
+	    --feed-reach $(EM_FEED_REACH) --out $(CHECKS_DIR)/supply_em
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt

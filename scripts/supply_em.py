@@ -545,6 +545,8 @@ def main():
     parser.add_argument("--grid-settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                                 "flow", "settings.tcl"),
                         help="flow settings holding the grid's wire widths")
+    parser.add_argument("--power-run", help="sign-off output folder of the power check that gives the basis, where "
+                        "power and ir ran apart (default: RUN)")
     parser.add_argument("--scale", type=float, default=1.25, help="peak current over the run's current")
     parser.add_argument("--derate", type=float, default=0.6, help="share of the LEF limit allowed")
     parser.add_argument("--tolerance", type=float, default=0.1,
@@ -578,7 +580,7 @@ def check(args):
         units = next(int(match.group(1)) for line in stream
                      if (match := re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)))
 
-    basis = power_basis(args.run)
+    basis = power_basis(args.power_run or args.run)
     kinds = read_grid_kinds(args.grid_settings, units)
     layers, limits, fixed_vias = read_tech(args.tech_lef, units)
     order = [name for name, _ in layers]
