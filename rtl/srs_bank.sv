@@ -6,6 +6,7 @@
 module srs_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        mbist_select,
 
     input  logic        splat_read_en,
@@ -39,15 +40,89 @@ module srs_bank (
     logic [7:0] read_addr;
     logic       read_from_splat;
 
+    // Clock gates of the register groups
+    // Each group of address and data registers loads only when its stage holds an access, behind a
+    // clock gate opened by that stage's enable. The one-bit enables of the stages run free.
+    logic read_load;
+    logic capture_en;
+    logic write_load;
+    logic clk_read;
+    logic clk_capture;
+    logic clk_update_read;
+    logic clk_update;
+    logic clk_forward;
+    logic clk_sweep;
+    logic clk_write;
+    logic sweep_active;
+
+    assign read_load = splat_read_en | norm_read_en;
+
+    srs_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_load),
+        .scan_en   (scan_en),
+        .gated_clk (clk_read)
+    );
+
+    srs_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (read_en),
+        .scan_en   (scan_en),
+        .gated_clk (clk_capture)
+    );
+
+    srs_clock_gate u_update_read_gate (
+        .clk       (clk),
+        .enable    (capture_en),
+        .scan_en   (scan_en),
+        .gated_clk (clk_update_read)
+    );
+
+    srs_clock_gate u_update_gate (
+        .clk       (clk),
+        .enable    (splat_update_en),
+        .scan_en   (scan_en),
+        .gated_clk (clk_update)
+    );
+
+    srs_clock_gate u_forward_gate (
+        .clk       (clk),
+        .enable    (forward_load),
+        .scan_en   (scan_en),
+        .gated_clk (clk_forward)
+    );
+
+    srs_clock_gate u_sweep_gate (
+        .clk       (clk),
+        .enable    (sweep_start | sweep_active),
+        .scan_en   (scan_en),
+        .gated_clk (clk_sweep)
+    );
+
+    srs_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_load),
+        .scan_en   (scan_en),
+        .gated_clk (clk_write)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_en <= 1'b0;
-            read_addr <= 8'd0;
             read_from_splat <= 1'b0;
+            capture_en <= 1'b0;
         end else begin
-            read_en <= splat_read_en | norm_read_en;
-            read_addr <= norm_read_en ? norm_read_addr : splat_read_addr;
+            read_en <= read_load;
             read_from_splat <= splat_read_en;
+            capture_en <= read_en;
+        end
+    end
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr <= 8'd0;
+        end else begin
+            read_addr <= norm_read_en ? norm_read_addr : splat_read_addr;
         end
     end
 
@@ -55,12 +130,18 @@ module srs_bank (
     logic [7:0] capture_addr;
     logic [7:0] update_read_addr;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
             capture_addr <= 8'd0;
-            update_read_addr <= 8'd0;
         end else begin
             capture_addr <= read_addr;
+        end
+    end
+
+    always_ff @(posedge clk_update_read or negedge rst_n) begin
+        if (!rst_n) begin
+            update_read_addr <= 8'd0;
+        end else begin
             update_read_addr <= capture_addr;
         end
     end
@@ -77,12 +158,18 @@ module srs_bank (
             update_en <= 1'b0;
             update_forward <= 1'b0;
             forward_load <= 1'b0;
-            update_weight <= 7'd0;
-            update_sum <= 18'd0;
         end else begin
             update_en <= splat_update_en;
             update_forward <= splat_update_forward;
             forward_load <= splat_forward_load;
+        end
+    end
+
+    always_ff @(posedge clk_update or negedge rst_n) begin
+        if (!rst_n) begin
+            update_weight <= 7'd0;
+            update_sum <= 18'd0;
+        end else begin
             update_weight <= splat_update_weight;
             update_sum <= splat_update_sum;
         end
@@ -101,29 +188,35 @@ module srs_bank (
     assign new_sum = update_base[21:0] + {4'd0, update_sum};
     assign update_addr = update_forward ? forward_addr : update_read_addr;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_forward or negedge rst_n) begin
         if (!rst_n) begin
             forward_data <= 32'd0;
             forward_addr <= 8'd0;
-        end else if (forward_load) begin
+        end else begin
             forward_data <= read_data;
             forward_addr <= update_read_addr;
         end
     end
 
     // clearing sweep
-    logic       sweep_active;
     logic [7:0] sweep_addr;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
-            sweep_addr <= 8'd0;
         end else if (sweep_start) begin
             sweep_active <= 1'b1;
-            sweep_addr <= 8'd0;
         end else if (sweep_active) begin
             sweep_active <= sweep_addr != 8'd255;
+        end
+    end
+
+    always_ff @(posedge clk_sweep or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_addr <= 8'd0;
+        end else if (sweep_start) begin
+            sweep_addr <= 8'd0;
+        end else begin
             sweep_addr <= sweep_addr + 8'd1;
         end
     end
@@ -134,27 +227,31 @@ module srs_bank (
     logic [31:0] write_data;
     logic        write_from_splat;
 
+    assign write_load = sweep_active | norm_clear_en | update_en;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_en <= 1'b0;
-            write_addr <= 8'd0;
-            write_data <= 32'd0;
-            write_from_splat <= 1'b0;
-        end else if (sweep_active) begin
-            write_en <= 1'b1;
-            write_addr <= sweep_addr;
-            write_data <= 32'd0;
-            write_from_splat <= 1'b0;
-        end else if (norm_clear_en) begin
-            write_en <= 1'b1;
-            write_addr <= norm_clear_addr;
-            write_data <= 32'd0;
             write_from_splat <= 1'b0;
         end else begin
-            write_en <= update_en;
+            write_en <= write_load;
+            write_from_splat <= update_en & ~sweep_active & ~norm_clear_en;
+        end
+    end
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
+        if (!rst_n) begin
+            write_addr <= 8'd0;
+            write_data <= 32'd0;
+        end else if (sweep_active) begin
+            write_addr <= sweep_addr;
+            write_data <= 32'd0;
+        end else if (norm_clear_en) begin
+            write_addr <= norm_clear_addr;
+            write_data <= 32'd0;
+        end else begin
             write_addr <= update_addr;
             write_data <= {new_weight, new_sum};
-            write_from_splat <= update_en;
         end
     end
 

@@ -9,6 +9,7 @@ module srs_fetch #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 sweep_start,
   input  logic                 sweep_hessian,
   input  logic [9:0]           warp_x,
@@ -166,10 +167,19 @@ module srs_fetch #(
     rotate = {row[LANES*12-1:0], row[ROW_BITS-1:LANES*12]};
   endfunction
 
-  // The hold registers load every cycle, so at the slot boundary they hold the first half.
-  // The line registers also rotate between sweeps. Every row is reloaded before its first use in
-  // a sweep, so the phase they idle in does not matter, and no enable is needed.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The hold registers load every cycle of a sweep, so at the slot boundary they hold the first half.
+  // Every row is reloaded before its first use in a sweep, so the line registers need not move between
+  // sweeps. Hold and line registers stand behind a clock gate that the sweep's work phase opens.
+  logic clk_lines;
+
+  srs_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (work_active),
+    .scan_en   (scan_en),
+    .gated_clk (clk_lines)
+  );
+
+  always_ff @(posedge clk_lines or negedge rst_n) begin
     if (!rst_n) begin
       ref_hold <= '0;
       cur_hold <= '0;
@@ -179,7 +189,7 @@ module srs_fetch #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lines or negedge rst_n) begin
     if (!rst_n) begin
       ref_above  <= '0;
       ref_middle <= '0;

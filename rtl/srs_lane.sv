@@ -4,9 +4,12 @@
 // warp and the error, and adds gx*e and gy*e into its own sums (gx*gx, gx*gy and gy*gy in
 // the Hessian pass). The sums stay put until the next pass clears them, and the solver reads
 // them one at a time through sum_out.
+// Each stage's data registers and the sums stand behind a clock gate of their own, opened by the
+// stage's valid, so that a lane without a pixel holds its data; the valid and last flags run free.
 module srs_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pass_clear,
   input  logic         pass_hessian,
   input  logic [7:0]   frac_x,
@@ -55,6 +58,24 @@ module srs_lane (
     if (!rst_n) begin
       valid_1       <= 1'b0;
       last_1        <= 1'b0;
+    end else begin
+      valid_1       <= pixel_valid;
+      last_1        <= pixel_last;
+    end
+  end
+
+  // Stage 1 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_1;
+
+  srs_clock_gate u_stage_1_gate (
+    .clk       (clk),
+    .enable    (pixel_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_1)
+  );
+
+  always_ff @(posedge clk_stage_1 or negedge rst_n) begin
+    if (!rst_n) begin
       gx_1          <= '0;
       gy_1          <= '0;
       center_1      <= '0;
@@ -63,8 +84,6 @@ module srs_lane (
       top_step_1    <= '0;
       bottom_step_1 <= '0;
     end else begin
-      valid_1       <= pixel_valid;
-      last_1        <= pixel_last;
       gx_1          <= $signed({1'b0, ref_right}) - $signed({1'b0, ref_left});
       gy_1          <= $signed({1'b0, ref_down}) - $signed({1'b0, ref_up});
       center_1      <= ref_center;
@@ -95,6 +114,24 @@ module srs_lane (
     if (!rst_n) begin
       valid_2          <= 1'b0;
       last_2           <= 1'b0;
+    end else begin
+      valid_2          <= valid_1;
+      last_2           <= last_1;
+    end
+  end
+
+  // Stage 2 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_2;
+
+  srs_clock_gate u_stage_2_gate (
+    .clk       (clk),
+    .enable    (valid_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_2)
+  );
+
+  always_ff @(posedge clk_stage_2 or negedge rst_n) begin
+    if (!rst_n) begin
       gx_2             <= '0;
       gy_2             <= '0;
       center_2         <= '0;
@@ -103,8 +140,6 @@ module srs_lane (
       top_product_2    <= '0;
       bottom_product_2 <= '0;
     end else begin
-      valid_2          <= valid_1;
-      last_2           <= last_1;
       gx_2             <= gx_1;
       gy_2             <= gy_1;
       center_2         <= center_1;
@@ -134,14 +169,30 @@ module srs_lane (
     if (!rst_n) begin
       valid_3    <= 1'b0;
       last_3     <= 1'b0;
+    end else begin
+      valid_3    <= valid_2;
+      last_3     <= last_2;
+    end
+  end
+
+  // Stage 3 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_3;
+
+  srs_clock_gate u_stage_3_gate (
+    .clk       (clk),
+    .enable    (valid_2),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_3)
+  );
+
+  always_ff @(posedge clk_stage_3 or negedge rst_n) begin
+    if (!rst_n) begin
       gx_3       <= '0;
       gy_3       <= '0;
       center_3   <= '0;
       row_top_3  <= '0;
       row_step_3 <= '0;
     end else begin
-      valid_3    <= valid_2;
-      last_3     <= last_2;
       gx_3       <= gx_2;
       gy_3       <= gy_2;
       center_3   <= center_2;
@@ -163,14 +214,30 @@ module srs_lane (
     if (!rst_n) begin
       valid_4            <= 1'b0;
       last_4             <= 1'b0;
+    end else begin
+      valid_4            <= valid_3;
+      last_4             <= last_3;
+    end
+  end
+
+  // Stage 4 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_4;
+
+  srs_clock_gate u_stage_4_gate (
+    .clk       (clk),
+    .enable    (valid_3),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_4)
+  );
+
+  always_ff @(posedge clk_stage_4 or negedge rst_n) begin
+    if (!rst_n) begin
       gx_4               <= '0;
       gy_4               <= '0;
       center_4           <= '0;
       row_top_4          <= '0;
       vertical_product_4 <= '0;
     end else begin
-      valid_4            <= valid_3;
-      last_4             <= last_3;
       gx_4               <= gx_3;
       gy_4               <= gy_3;
       center_4           <= center_3;
@@ -202,12 +269,28 @@ module srs_lane (
     if (!rst_n) begin
       valid_5   <= 1'b0;
       last_5    <= 1'b0;
+    end else begin
+      valid_5   <= valid_4;
+      last_5    <= last_4;
+    end
+  end
+
+  // Stage 5 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_5;
+
+  srs_clock_gate u_stage_5_gate (
+    .clk       (clk),
+    .enable    (valid_4),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_5)
+  );
+
+  always_ff @(posedge clk_stage_5 or negedge rst_n) begin
+    if (!rst_n) begin
       gx_5      <= '0;
       gy_5      <= '0;
       operand_5 <= '0;
     end else begin
-      valid_5   <= valid_4;
-      last_5    <= last_4;
       gx_5      <= gx_4;
       gy_5      <= gy_4;
       operand_5 <= operand_value;
@@ -225,12 +308,28 @@ module srs_lane (
     if (!rst_n) begin
       valid_6     <= 1'b0;
       last_6      <= 1'b0;
+    end else begin
+      valid_6     <= valid_5;
+      last_6      <= last_5;
+    end
+  end
+
+  // Stage 6 data loads only with a pixel in it, behind a clock gate on its valid
+  logic clk_stage_6;
+
+  srs_clock_gate u_stage_6_gate (
+    .clk       (clk),
+    .enable    (valid_5),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage_6)
+  );
+
+  always_ff @(posedge clk_stage_6 or negedge rst_n) begin
+    if (!rst_n) begin
       product_a_6 <= '0;
       product_b_6 <= '0;
       product_c_6 <= '0;
     end else begin
-      valid_6     <= valid_5;
-      last_6      <= last_5;
       product_a_6 <= 30'(gx_5 * operand_5);
       product_b_6 <= 30'(gy_5 * operand_5);
       product_c_6 <= 26'(gy_5 * gy_5);
@@ -244,21 +343,38 @@ module srs_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_a      <= '0;
-      sum_b      <= '0;
-      sum_c      <= '0;
       sums_ready <= 1'b0;
     end else begin
-      if (pass_clear) begin
-        sum_a <= '0;
-        sum_b <= '0;
-        sum_c <= '0;
-      end else if (valid_6) begin
-        sum_a <= sum_a + 40'(product_a_6);
-        sum_b <= sum_b + 40'(product_b_6);
-        sum_c <= sum_c + 40'(product_c_6);
-      end
       sums_ready <= last_6;
+    end
+  end
+
+  // The sums load only to clear or to add a pixel, behind a clock gate on those two enables
+  logic sums_load;
+  logic clk_sums;
+
+  assign sums_load = pass_clear | valid_6;
+
+  srs_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (sums_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sums)
+  );
+
+  always_ff @(posedge clk_sums or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_a <= '0;
+      sum_b <= '0;
+      sum_c <= '0;
+    end else if (pass_clear) begin
+      sum_a <= '0;
+      sum_b <= '0;
+      sum_c <= '0;
+    end else begin
+      sum_a <= sum_a + 40'(product_a_6);
+      sum_b <= sum_b + 40'(product_b_6);
+      sum_c <= sum_c + 40'(product_c_6);
     end
   end
 

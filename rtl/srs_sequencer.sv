@@ -6,6 +6,7 @@
 module srs_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_request,
   input  logic         mbist_select,
   output logic         core_idle,
@@ -366,44 +367,102 @@ module srs_sequencer (
     end
   end
 
+  // Clock gates of the tile record, the finished record and the last-tile record
+  // Each record loads only on its event, so its registers stand behind a clock gate opened by that event.
+  logic estimate_load;
+  logic clk_tile_record;
+  logic clk_coarse;
+  logic clk_estimate;
+  logic clk_finished;
+  logic clk_last;
+
+  assign estimate_load = est_done && tile_active && !est_hessian;
+
+  srs_clock_gate u_tile_record_gate (
+    .clk       (clk),
+    .enable    (accept_tile),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tile_record)
+  );
+
+  srs_clock_gate u_coarse_gate (
+    .clk       (clk),
+    .enable    (accept_tile || accept_frame),
+    .scan_en   (scan_en),
+    .gated_clk (clk_coarse)
+  );
+
+  srs_clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (estimate_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_estimate)
+  );
+
+  srs_clock_gate u_finished_gate (
+    .clk       (clk),
+    .enable    (norm_go),
+    .scan_en   (scan_en),
+    .gated_clk (clk_finished)
+  );
+
+  srs_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (norm_done),
+    .scan_en   (scan_en),
+    .gated_clk (clk_last)
+  );
+
   // Tile record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_lambda <= 32'h0010_0000;
-      tile_threshold <= 8'd0;
-      tile_det_floor <= 32'h1000_0000;
-      tile_tag <= 16'd0;
       tile_singular <= 1'b0;
-      coarse_x <= '0;
-      coarse_y <= '0;
-      shift_x <= '0;
-      shift_y <= '0;
-      iterations <= '0;
-      clamped <= '0;
     end else begin
       if (accept_tile) begin
-        tile_lambda <= lambda;
-        tile_threshold <= threshold;
-        tile_det_floor <= det_floor;
-        tile_tag <= header_tag;
         tile_singular <= 1'b0;
-      end
-
-      if (accept_tile || accept_frame) begin
-        coarse_x[header_index] <= header_coarse_x;
-        coarse_y[header_index] <= header_coarse_y;
       end
 
       if (est_done && tile_active) begin
         tile_singular <= est_singular;
       end
+    end
+  end
 
-      if (est_done && tile_active && !est_hessian) begin
-        shift_x[est_frame[2:0]] <= est_shift_x;
-        shift_y[est_frame[2:0]] <= est_shift_y;
-        iterations[est_frame[2:0]] <= est_iterations;
-        clamped[est_frame[2:0]] <= est_clamped;
-      end
+  always_ff @(posedge clk_tile_record or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_lambda <= 32'h0010_0000;
+      tile_threshold <= 8'd0;
+      tile_det_floor <= 32'h1000_0000;
+      tile_tag <= 16'd0;
+    end else begin
+      tile_lambda <= lambda;
+      tile_threshold <= threshold;
+      tile_det_floor <= det_floor;
+      tile_tag <= header_tag;
+    end
+  end
+
+  always_ff @(posedge clk_coarse or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse_x <= '0;
+      coarse_y <= '0;
+    end else begin
+      coarse_x[header_index] <= header_coarse_x;
+      coarse_y[header_index] <= header_coarse_y;
+    end
+  end
+
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_x <= '0;
+      shift_y <= '0;
+      iterations <= '0;
+      clamped <= '0;
+    end else begin
+      shift_x[est_frame[2:0]] <= est_shift_x;
+      shift_y[est_frame[2:0]] <= est_shift_y;
+      iterations[est_frame[2:0]] <= est_iterations;
+      clamped[est_frame[2:0]] <= est_clamped;
     end
   end
 
@@ -429,7 +488,7 @@ module srs_sequencer (
 
   // The next tile can overwrite the record while this one is still streaming out, so it moves here at the
   // normalizer start.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_finished or negedge rst_n) begin
     if (!rst_n) begin
       finished_tag <= 16'd0;
       finished_singular <= 1'b0;
@@ -437,7 +496,7 @@ module srs_sequencer (
       finished_shifts <= '0;
       finished_iterations <= '0;
       finished_clamped <= '0;
-    end else if (norm_go) begin
+    end else begin
       finished_tag <= tile_tag;
       finished_singular <= tile_singular;
       finished_coarse <= {coarse_y[0], coarse_x[0]};
@@ -455,12 +514,6 @@ module srs_sequencer (
       tile_count <= 32'd0;
       error_count <= 32'd0;
       dropped_beats <= 32'd0;
-      last_tag <= 16'd0;
-      last_singular <= 1'b0;
-      last_clamped <= '0;
-      last_coarse <= 16'd0;
-      last_frame_shifts <= '0;
-      last_frame_iterations <= '0;
       done_toggle <= 1'b0;
       error_toggle <= 1'b0;
     end else begin
@@ -470,12 +523,6 @@ module srs_sequencer (
       if (norm_done) begin
         tile_count <= tile_count + 32'd1;
         done_toggle <= ~done_toggle;
-        last_tag <= finished_tag;
-        last_singular <= finished_singular;
-        last_clamped <= finished_clamped;
-        last_coarse <= finished_coarse;
-        last_frame_shifts <= finished_shifts;
-        last_frame_iterations <= finished_iterations;
       end
 
       if (tile_error) begin
@@ -486,6 +533,24 @@ module srs_sequencer (
       if (beat_dropped && dropped_beats != 32'hFFFF_FFFF) begin
         dropped_beats <= dropped_beats + 32'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_last or negedge rst_n) begin
+    if (!rst_n) begin
+      last_tag <= 16'd0;
+      last_singular <= 1'b0;
+      last_clamped <= '0;
+      last_coarse <= 16'd0;
+      last_frame_shifts <= '0;
+      last_frame_iterations <= '0;
+    end else begin
+      last_tag <= finished_tag;
+      last_singular <= finished_singular;
+      last_clamped <= finished_clamped;
+      last_coarse <= finished_coarse;
+      last_frame_shifts <= finished_shifts;
+      last_frame_iterations <= finished_iterations;
     end
   end
 

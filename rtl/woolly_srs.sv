@@ -305,6 +305,7 @@ module woolly_srs #(
   srs_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .mbist_request     (mbist_request),
     .mbist_select      (mbist_select),
     .core_idle         (core_idle),
@@ -469,6 +470,7 @@ module woolly_srs #(
   ) u_fetch (
     .clk           (clk_est),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .sweep_start   (pass_start),
     .sweep_hessian (pass_hessian),
     .warp_x        (warp_x),
@@ -492,6 +494,7 @@ module woolly_srs #(
     srs_lane u_lane (
       .clk          (clk_est),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .pass_clear   (lane_clear),
       .pass_hessian (lane_hessian),
       .frac_x       (lane_frac_x),
@@ -574,6 +577,7 @@ module woolly_srs #(
     srs_bank u_bank (
       .clk                  (clk),
       .rst_n                (core_rst_n),
+      .scan_en              (scan_en),
       .mbist_select         (mbist_select),
       .splat_read_en        (bank_read_en[bank]),
       .splat_read_addr      (bank_read_addr[bank*8 +: 8]),
