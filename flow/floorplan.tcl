@@ -61,8 +61,10 @@ if {[info exists frozen_core]} {
   lassign $frozen_core core_w core_h
   set filled [expr {$cell_area / ($core_w * $core_h)}]
   puts [format "floorplan: frozen core %.2f x %.2f um, filled to %.2f%%" $core_w $core_h [expr {100 * $filled}]]
-  if {abs($filled - $core_utilization) > $frozen_tolerance} {
-    error [format "the netlist fills the frozen core to %.2f%%, more than a point off %.0f%%" \
+  # An upper bound only: the clock gates of 1.2 took enable multiplexers out of the netlist, and the core
+  # stays that of 1.1 so that the block is a drop-in replacement, so a lower fill is expected and stands.
+  if {$filled - $core_utilization > $frozen_tolerance} {
+    error [format "the netlist fills the frozen core to %.2f%%, more than a point over %.0f%%" \
       [expr {100 * $filled}] [expr {100 * $core_utilization}]]
   }
 }

@@ -37,9 +37,11 @@ $(FLOORPLAN_ODB): $(call hashed,$(SYNTH_NETLIST_FILES) $(FLOW_SDC) flow/floorpla
 $(SCAN_ODB): $(call hashed,$(FLOORPLAN_ODB) flow/scan_swap.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/2_scan.log flow/scan_swap.tcl
 
+# The core is that of 1.1, kept for a drop-in footprint, so the fill is bounded from above only: the
+# clock gates of 1.2 took enable multiplexers out of the netlist.
 $(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS))
 	$(PNR_RUN) -log $(PNR_LOGS)/3_grid.log flow/grid.tcl
-	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --min 65 --max 68 \
+	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
 $(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl flow/split.tcl \
