@@ -15,10 +15,11 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Cells left to the flow or never wanted
-# Clock gates stay only where the RTL instantiates them. Scan flops are swapped in after the floorplan and
-# delay cells belong to hold repair, so synthesis must not pick either.
+# Scan flops are swapped in after the floorplan and delay cells belong to hold repair, so synthesis must not
+# pick either. The one clock gate left free is the one with a test enable, which the scan stage connects to
+# scan_en.
 set_dont_use {
-    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 }
@@ -41,6 +42,13 @@ set hand_placed [concat [get_cells -hierarchical *u_capture] [get_cells -hierarc
 if {[llength $hand_placed]} {
     set_dont_touch $hand_placed
 }
+
+# Clock gating of register enables
+# The RTL gates the clk registers whose load enable belongs to the architecture (pipeline stages, records,
+# bank groups) through srs_clock_gate. Gatesyn gates the enables that remain; on this design it takes only
+# those of the axil_aclk register file (note SEQ-011 in the synthesis log). Its gates' test enable is tied
+# off here and connected to scan_en in the scan stage.
+set_clock_gating -cells sg13g2_slgcp_1
 
 # Build
 synthesize -stages $out_dir/stages
