@@ -18,6 +18,7 @@ module srs_lane (
   input  logic         pixel_last,
   input  logic [107:0] window,
   input  logic [1:0]   sum_select,
+  input  logic         sum_load,
   output logic [39:0]  sum_out,
   output logic         sums_ready
 );
@@ -381,7 +382,17 @@ module srs_lane (
   // Sum readout
   // The solver reads the three sums one after another through one adder tree, so only 40 wires
   // a lane cross to it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sum_out loads only in the cycles that feed the solver's adder tree, behind a clock gate on them.
+  logic clk_sum_out;
+
+  srs_clock_gate u_sum_out_gate (
+    .clk       (clk),
+    .enable    (sum_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sum_out)
+  );
+
+  always_ff @(posedge clk_sum_out or negedge rst_n) begin
     if (!rst_n) begin
       sum_out <= '0;
     end else begin

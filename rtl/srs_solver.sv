@@ -9,6 +9,7 @@ module srs_solver #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                est_start_hessian,
   input  logic                est_start_frame,
   input  logic [31:0]         lambda,
@@ -26,6 +27,7 @@ module srs_solver #(
   output logic [9:0]          warp_x,
   output logic [9:0]          warp_y,
   output logic [1:0]          lane_sum_select,
+  output logic                lane_sum_load,
   input  logic [LANES*40-1:0] lane_sum,
   input  logic [LANES-1:0]    lane_ready
 );
@@ -90,6 +92,9 @@ module srs_solver #(
 
   assign readout_last = (readout_index == (sweep_hessian ? 2'd2 : 2'd1));
 
+  // The lanes' sum outputs load in the cycles whose sum the tree takes next, the ones that set feed_valid.
+  assign lane_sum_load = (state == SWEEP && (&lane_ready)) || (readout_active && !readout_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_active  <= 1'b0;
@@ -141,11 +146,61 @@ module srs_solver #(
     end
   end
 
+  // Each stage's sums load only with a sum in it, behind a clock gate on that stage's valid.
+  logic clk_tree_1;
+  logic clk_tree_2;
+  logic clk_tree_total;
+
+  srs_clock_gate u_tree_1_gate (
+    .clk       (clk),
+    .enable    (feed_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tree_1)
+  );
+
+  srs_clock_gate u_tree_2_gate (
+    .clk       (clk),
+    .enable    (tree_1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tree_2)
+  );
+
+  srs_clock_gate u_tree_total_gate (
+    .clk       (clk),
+    .enable    (tree_2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tree_total)
+  );
+
+  always_ff @(posedge clk_tree_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_1 <= '{default: '0};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        tree_1[i] <= lane_value[2*i] + lane_value[2*i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tree_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_2 <= '{default: '0};
+    end else begin
+      tree_2[0] <= tree_1[0] + tree_1[1];
+      tree_2[1] <= tree_1[2] + tree_1[3];
+    end
+  end
+
+  always_ff @(posedge clk_tree_total or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_total <= '0;
+    end else begin
+      tree_total <= tree_2[0] + tree_2[1];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tree_1       <= '{default: '0};
-      tree_2       <= '{default: '0};
-      tree_total   <= '0;
       tree_1_valid <= 1'b0;
       tree_2_valid <= 1'b0;
       tree_valid   <= 1'b0;
@@ -153,12 +208,6 @@ module srs_solver #(
       tree_2_index <= '0;
       tree_index   <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        tree_1[i] <= lane_value[2*i] + lane_value[2*i+1];
-      end
-      tree_2[0]    <= tree_1[0] + tree_1[1];
-      tree_2[1]    <= tree_1[2] + tree_1[3];
-      tree_total   <= tree_2[0] + tree_2[1];
       tree_1_valid <= feed_valid;
       tree_2_valid <= tree_1_valid;
       tree_valid   <= tree_2_valid;

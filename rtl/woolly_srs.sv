@@ -462,6 +462,7 @@ module woolly_srs #(
   logic                 lane_last;
   logic [LANES*108-1:0] lane_window;
   logic [1:0]           lane_sum_select;
+  logic                 lane_sum_load;
   logic [LANES*40-1:0]  lane_sum;
   logic [LANES-1:0]     lane_ready;
 
@@ -503,6 +504,7 @@ module woolly_srs #(
       .pixel_last   (lane_last),
       .window       (lane_window[lane*108 +: 108]),
       .sum_select   (lane_sum_select),
+      .sum_load     (lane_sum_load),
       .sum_out      (lane_sum[lane*40 +: 40]),
       .sums_ready   (lane_ready[lane])
     );
@@ -513,6 +515,7 @@ module woolly_srs #(
   ) u_solver (
     .clk               (clk_est),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .est_start_hessian (est_start_hessian),
     .est_start_frame   (est_start_frame),
     .lambda            (tile_lambda),
@@ -530,6 +533,7 @@ module woolly_srs #(
     .warp_x            (warp_x),
     .warp_y            (warp_y),
     .lane_sum_select   (lane_sum_select),
+    .lane_sum_load     (lane_sum_load),
     .lane_sum          (lane_sum),
     .lane_ready        (lane_ready)
   );
