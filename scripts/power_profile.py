@@ -11,7 +11,8 @@ Reads a sign-off output folder (report.json, power/instances.tsv and activity/ac
     holds would give.
 
 The saving is an estimate from the activity alone. A register's clock cost for a clocked cycle is taken
-from the registers that never change their output in the run (they draw clock power alone), as the mean
+from the registers that are clocked in nearly every cycle (95% or more) and never change their output in
+the run (they draw clock power alone), as the mean
 power per clock edge of each cell type. A group's saving is then its bits times that cost times the
 fraction of cycles in which it is clocked and holds. It is an upper bound for gating on load enables:
 a register that loads the value it holds also counts as holding, and the gates' own power and their
@@ -122,7 +123,7 @@ def main():
                 group["clocked"] += clocked
                 group["toggles"] += changed
                 group["cells"][cell] += 1
-                if changed == 0 and clocked > 0:
+                if changed == 0 and clocked >= 0.95:
                     per_cell_idle[cell][0] += power / clocked
                     per_cell_idle[cell][1] += 1
 
@@ -156,7 +157,8 @@ def main():
         for unit, (count, power) in sorted(units.items(), key=lambda item: -item[1][1]):
             label = unit if unit is not None else "(logic without a unit name)"
             out.write(f"  {label:<44} {count:7d} cells {power:9.2f}\n")
-        out.write("\nclock cost of a register per clocked cycle (uW at this clock), from registers that never change\n")
+        out.write("\nclock cost of a register per clocked cycle (uW at this clock), from registers clocked in 95% of the"
+                  " cycles or more that never change\n")
         for cell, cost in sorted(edge_cost.items()):
             out.write(f"  {cell:<20} {cost * 1e3:7.3f} uW from {per_cell_idle[cell][1]:.0f} registers\n")
         out.write(f"\nregister groups: {len(rows)}, bits {len(flops)}; estimated saving of gating every clocked cycle"
