@@ -127,3 +127,13 @@ views-check: $(VIEWS_MODEL_SDC)
 	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --def $(VIEWS_ROUTE)/$(VIEWS_STAGE).def \
 	  --signoff-report $(VIEWS_SIGNOFF)/report.json --signoff-gds $(VIEWS_STAGE).gds --margin $(VIEWS_MARGIN) \
 	  | tee $(VIEWS_CHECK_DIR)/views_check.txt
+
+# Footprint against the release that this one replaces: the SIZE and PIN sections of this LEF against those
+# of a LEF built from that release's commit, named by FOOTPRINT_REF (make views in a clean checkout of it).
+FOOTPRINT_REF ?=
+
+footprint-compare: $(VIEWS_LEF)
+	@test -n "$(FOOTPRINT_REF)" || { echo "footprint-compare: set FOOTPRINT_REF to the LEF of the release to replace"; exit 2; }
+	$(PYTHON) scripts/lef_compare.py $(FOOTPRINT_REF) $(VIEWS_LEF) | tee $(VIEWS_DIR)/footprint_compare.txt
+
+.PHONY: footprint-compare
