@@ -16,7 +16,7 @@ verilator --binary --timing --assert -j 4 --unroll-count 4 -Wno-fatal -Wno-lint 
   --top-module tb_accumulator -Mdir "$build/obj" -DFUNCTIONAL \
   tb/units/control/kit_models.vlt \
   "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  tb/units/control/cells/sg13g2_dfrbpq_1.sv \
+  tb/units/control/cells/sg13g2_dfrbpq_1.sv tb/units/control/cells/sg13g2_slgcp_1.sv rtl/srs_clock_gate.sv \
   rtl/srs_sram_2p256x32.sv rtl/srs_bank.sv rtl/srs_splat.sv rtl/srs_divider.sv rtl/srs_normalizer.sv \
   tb/units/accumulator/tb_accumulator.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 

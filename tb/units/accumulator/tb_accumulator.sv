@@ -121,6 +121,7 @@ module tb_accumulator;
         srs_bank u_bank (
             .clk                  (clk),
             .rst_n                (rst_n),
+            .scan_en              (1'b0),
             .mbist_select         (1'b0),
             .splat_read_en        (bank_read_en[b]),
             .splat_read_addr      (bank_read_addr[8 * b +: 8]),

@@ -77,6 +77,7 @@ module srs_bist_jtag_tb;
     srs_sram_1p256x48 u_wrapper (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (1'b0),
       .mbist_select    (mbist_select),
       .men             (1'b0),
       .wen             (1'b0),
@@ -97,6 +98,7 @@ module srs_bist_jtag_tb;
     srs_sram_2p256x32 u_wrapper (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (1'b0),
       .mbist_select    (mbist_select),
       .read_en         (1'b0),
       .read_addr       (8'd0),

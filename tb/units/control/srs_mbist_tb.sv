@@ -52,6 +52,7 @@ module srs_mbist_tb;
     srs_sram_1p256x48 u_wrapper (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (1'b0),
       .mbist_select    (mbist_select),
       .men             (1'b0),
       .wen             (1'b0),
@@ -72,6 +73,7 @@ module srs_mbist_tb;
     srs_sram_2p256x32 u_wrapper (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (1'b0),
       .mbist_select    (mbist_select),
       .read_en         (1'b0),
       .read_addr       (8'd0),

@@ -62,6 +62,7 @@ module srs_wrappers_tb;
   srs_sram_1p256x48 u_single (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .mbist_select    (select),
     .men             (men),
     .wen             (wen),
@@ -80,6 +81,7 @@ module srs_wrappers_tb;
   srs_sram_2p256x32 u_dual (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .mbist_select    (select),
     .read_en         (men & ~wen),
     .read_addr       (addr),

@@ -13,7 +13,8 @@ done
 python3 tb/units/estimator/make_vectors.py "$build/vectors/synthetic.hex"
 
 verilator --binary --timing -j 4 -Wno-fatal --top-module srs_estimator_tb -Mdir "$build/obj" \
-  tb/units/estimator/srs_estimator_tb.sv rtl/srs_fetch.sv rtl/srs_lane.sv rtl/srs_solver.sv > "$build/build.log"
+  tb/units/estimator/srs_estimator_tb.sv rtl/srs_clock_gate.sv tb/units/control/cells/sg13g2_slgcp_1.sv \
+  rtl/srs_fetch.sv rtl/srs_lane.sv rtl/srs_solver.sv > "$build/build.log"
 
 status=0
 for case in random stripes edges workload malformed contrast abandon clamp synthetic; do

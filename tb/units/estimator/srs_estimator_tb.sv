@@ -46,11 +46,12 @@ module srs_estimator_tb;
   logic                 lane_last;
   logic [LANES*108-1:0] lane_window;
   logic [1:0]           lane_sum_select;
+  logic                 lane_sum_load;
   logic [LANES*40-1:0]  lane_sum;
   logic [LANES-1:0]     lane_ready;
 
   srs_fetch #(.LANES(LANES)) u_fetch (
-    .clk, .rst_n, .sweep_start, .sweep_hessian, .warp_x, .warp_y,
+    .clk, .rst_n, .scan_en(1'b0), .sweep_start, .sweep_hessian, .warp_x, .warp_y,
     .ref_rd_en, .ref_rd_seg, .cur_rd_en, .cur_rd_seg, .ref_rdata, .cur_rdata,
     .lane_clear, .lane_hessian, .lane_frac_x, .lane_frac_y, .lane_valid, .lane_last, .lane_window
   );
@@ -58,6 +59,7 @@ module srs_estimator_tb;
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     srs_lane u_lane (
       .clk, .rst_n,
+      .scan_en      (1'b0),
       .pass_clear   (lane_clear),
       .pass_hessian (lane_hessian),
       .frac_x       (lane_frac_x),
@@ -66,16 +68,17 @@ module srs_estimator_tb;
       .pixel_last   (lane_last),
       .window       (lane_window[n*108 +: 108]),
       .sum_select   (lane_sum_select),
+      .sum_load     (lane_sum_load),
       .sum_out      (lane_sum[n*40 +: 40]),
       .sums_ready   (lane_ready[n])
     );
   end
 
   srs_solver #(.LANES(LANES)) u_solver (
-    .clk, .rst_n, .est_start_hessian, .est_start_frame, .lambda, .threshold, .det_floor,
+    .clk, .rst_n, .scan_en(1'b0), .est_start_hessian, .est_start_frame, .lambda, .threshold, .det_floor,
     .est_busy, .est_done, .est_shift_x, .est_shift_y, .est_iterations, .est_singular, .est_clamped,
     .sweep_start, .sweep_hessian, .warp_x, .warp_y,
-    .lane_sum_select, .lane_sum, .lane_ready
+    .lane_sum_select, .lane_sum_load, .lane_sum, .lane_ready
   );
 
   // Tile buffers

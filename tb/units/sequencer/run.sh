@@ -10,7 +10,8 @@ verilator --binary --timing -j 4 --top-module srs_sequencer_tb --timescale 1ns/1
   --Mdir "$build" -o srs_sequencer_tb \
   "$root/tb/units/control/kit_models.vlt" \
   "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-  "$root/tb/units/control/cells/sg13g2_dfrbpq_1.sv" \
+  "$root/tb/units/control/cells/sg13g2_dfrbpq_1.sv" "$root/tb/units/control/cells/sg13g2_slgcp_1.sv" \
+  "$root/rtl/srs_clock_gate.sv" \
   "$root/rtl/srs_sram_1p256x48.sv" "$root/rtl/srs_tile_buffer.sv" \
   "$root/rtl/srs_input.sv" "$root/rtl/srs_sequencer.sv" \
   "$root/tb/units/sequencer/srs_sequencer_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }

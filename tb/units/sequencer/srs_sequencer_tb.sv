@@ -133,7 +133,7 @@ module srs_sequencer_tb;
   );
 
   srs_sequencer u_sequencer (
-    .clk, .rst_n, .mbist_request, .mbist_select, .core_idle,
+    .clk, .rst_n, .scan_en(1'b0), .mbist_request, .mbist_select, .core_idle,
     .header_valid, .header_index, .header_coarse_x, .header_coarse_y, .header_tag, .header_ready, .tile_open,
     .frame_loaded, .tile_error, .beat_dropped, .hold_off,
     .lambda, .threshold, .det_floor, .tile_lambda, .tile_threshold, .tile_det_floor,
@@ -149,7 +149,7 @@ module srs_sequencer_tb;
   );
 
   srs_tile_buffer u_reference (
-    .clk, .rst_n, .mbist_select, .owner(reference_owner),
+    .clk, .rst_n, .scan_en(1'b0), .mbist_select, .owner(reference_owner),
     .wr_en, .wr_word, .wr_data,
     .fetch_rd_en(ref_rd_en), .fetch_rd_seg(ref_rd_seg), .splat_rd_en(1'b0), .splat_rd_seg(6'd0),
     .rdata(reference_rdata),
@@ -158,7 +158,7 @@ module srs_sequencer_tb;
   );
 
   srs_tile_buffer u_current_a (
-    .clk, .rst_n, .mbist_select, .owner(current_a_owner),
+    .clk, .rst_n, .scan_en(1'b0), .mbist_select, .owner(current_a_owner),
     .wr_en, .wr_word, .wr_data,
     .fetch_rd_en(cur_rd_en), .fetch_rd_seg(cur_rd_seg), .splat_rd_en, .splat_rd_seg,
     .rdata(current_a_rdata),
@@ -167,7 +167,7 @@ module srs_sequencer_tb;
   );
 
   srs_tile_buffer u_current_b (
-    .clk, .rst_n, .mbist_select, .owner(current_b_owner),
+    .clk, .rst_n, .scan_en(1'b0), .mbist_select, .owner(current_b_owner),
     .wr_en, .wr_word, .wr_data,
     .fetch_rd_en(cur_rd_en), .fetch_rd_seg(cur_rd_seg), .splat_rd_en, .splat_rd_seg,
     .rdata(current_b_rdata),
