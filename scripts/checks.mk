@@ -99,9 +99,13 @@ EM_FEED_REACH ?= 8
 # Where power and ir ran apart (each with --only and its own folder), SIGNOFF_POWER_RUN names the power run.
 SIGNOFF_POWER_RUN ?= $(SIGNOFF_RUN)
 
+# Release 1.2's target: at 1.25 x the peak window's current, the thinnest item of every kind (macro straps,
+# core straps, rails, vias and the rest) keeps at least 10% of the derated limit.
+EM_MIN_MARGIN ?= 10
+
 supply-em:
 	$(PYTHON) scripts/supply_em.py $(SIGNOFF_RUN) --power-run $(SIGNOFF_POWER_RUN) --tech-lef $(EM_TECH_LEF) \
-	    --feed-reach $(EM_FEED_REACH) --out $(CHECKS_DIR)/supply_em
+	    --feed-reach $(EM_FEED_REACH) --min-margin $(EM_MIN_MARGIN) --out $(CHECKS_DIR)/supply_em
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt

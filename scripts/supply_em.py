@@ -555,6 +555,8 @@ def main():
                         help="um around a node, and around a rail's centre line, in which cell terminals count")
     parser.add_argument("--feed-reach", type=float, default=1.0,
                         help="um around a feed's via pad in which cell terminals on the rail give its voltage")
+    parser.add_argument("--min-margin", type=float, default=None,
+                        help="least margin in percent of the derated limit that the thinnest item of every kind must keep")
     parser.add_argument("--out", required=True, help="folder for the reports")
     args = parser.parse_args()
 
@@ -633,6 +635,7 @@ def check(args):
     tap_lines = [f"{'net':<8} {'layer':<10} {'pin box (um)':<40} {'mA':>8}"]
     layer_lines = [f"{'net':<8} {'layer':<10} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} "
                    f"{'margin':>8}  at (um)"]
+    kind_margins = []
     kind_lines = [f"{'net':<8} {'kind':<20} {'items':>8} {'worst mA':>10} {'density':>9} {'limit':>7} "
                   f"{'margin':>8}  at (um)"]
     over_lines = [f"{'net':<5} {'kind':<16} {'from (um)':<20} {'to (um)':<20} {'mA':>7} {'density':>8} {'margin':>7} "
@@ -837,6 +840,9 @@ def check(args):
                 counts[item[key]] += 1
                 if item[key] not in worst:
                     worst[item[key]] = item
+            if key == "kind":
+                for name, item in worst.items():
+                    kind_margins.append((item["margin"], net, name))
             for name in sorted(worst, key=lambda name: (order.index(worst[name]["layer"]), name)):
                 item = worst[name]
                 x, y = item["ends"][0]
@@ -953,11 +959,24 @@ def check(args):
             gapped = [figure[1] for figure in shown if figure[4]]
             lines.append(f"solver's figure from instance voltages, not judged: worst {max(figure[1] for figure in shown):.3g}"
                          f" mA/um, {len(gapped)} of {len(shown)} spans across a gap in the solver's rail centre line")
+    thin = []
+    if args.min_margin is not None:
+        thin = sorted(entry for entry in kind_margins if entry[0] < args.min_margin)
+        if not kind_margins:
+            raise CannotRun("no item of any kind to judge the margin on")
+        lines.append("")
+        lines.append(f"thinnest margin of each kind against {args.min_margin:g}%: "
+                     + ", ".join(f"{net} {name} {margin:.1f}%" for margin, net, name in sorted(kind_margins)[:6]))
+        if thin:
+            lines.append(f"SUPPLY EM MARGIN FAIL: {len(thin)} kinds thinner than {args.min_margin:g}%: "
+                         + ", ".join(f"{net} {name} {margin:.1f}%" for margin, net, name in thin))
+        else:
+            lines.append(f"SUPPLY EM MARGIN PASS: every kind keeps {args.min_margin:g}% or more")
     lines.append(f"run time {time.time() - started:.0f} s")
     with open(os.path.join(args.out, "summary.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return over
+    return over + len(thin)
 
 
 if __name__ == "__main__":

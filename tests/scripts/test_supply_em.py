@@ -114,7 +114,7 @@ def segments(wire_amps=2e-4, strap_amps=5e-4, via_amps=1e-4):
 
 class SupplyEm(unittest.TestCase):
     def run_check(self, currents=None, layout=LAYOUT, tech=TECH_LEF, script=SOLVER_SCRIPT, volts=None,
-                  log=SOLVER_LOG, report=REPORT, settings=SETTINGS, rows=None):
+                  log=SOLVER_LOG, report=REPORT, settings=SETTINGS, rows=None, extra=()):
         files = {"ir/VDD.current.csv": currents, "layout/final.def": layout, "ir/VDD.tcl": script,
                  "ir/VDD.voltage.csv": voltages() if volts is None else volts, "ir/VDD.log": log,
                  "report.json": json.dumps(report) if report is not None else None}
@@ -135,7 +135,7 @@ class SupplyEm(unittest.TestCase):
                     handle.write(settings)
             out = os.path.join(folder, "out")
             command = [sys.executable, SCRIPT, run, "--tech-lef", tech_path, "--grid-settings", settings_path,
-                       "--out", out]
+                       "--out", out, *extra]
             result = subprocess.run(command, capture_output=True, text=True)
             if rows is not None and os.path.exists(os.path.join(out, "VDD.em.csv")):
                 with open(os.path.join(out, "VDD.em.csv")) as handle:
@@ -154,6 +154,18 @@ class SupplyEm(unittest.TestCase):
         code, out = self.run_check(segments(wire_amps=1e-3))
         self.assertEqual(code, 1, out)
         self.assertIn("SUPPLY EM FAIL: 1 items over the limit", out)
+
+    def test_margin_under_the_least_fails(self):
+        # 0.9 mA x 1.25 on 2 um is 0.5625 mA/um, a margin of 6.25% under 0.6: within the limit, short of 10%
+        code, out = self.run_check(segments(wire_amps=9e-4), extra=("--min-margin", "10"))
+        self.assertEqual(code, 1, out)
+        self.assertIn("SUPPLY EM PASS", out)
+        self.assertIn("SUPPLY EM MARGIN FAIL", out)
+
+    def test_margin_over_the_least_passes(self):
+        code, out = self.run_check(segments(wire_amps=9e-4), extra=("--min-margin", "5"))
+        self.assertEqual(code, 0, out)
+        self.assertIn("SUPPLY EM MARGIN PASS", out)
 
     def test_scale_is_applied(self):
         # 0.9 mA on 2 um is 0.45 mA/um as solved, 0.5625 at 1.25 x, still under 0.6
