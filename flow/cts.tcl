@@ -23,6 +23,34 @@ foreach region [$block getRegions] {
 
 source [file join [file dirname [info script]] split.tcl]
 
+# Capture gates' loads held off the builder
+# Each macro's clock pins and capture registers are rebuilt below their gate after the tree (Capture
+# clocks), so the builder sees only the gate's clock pin, as one sink among the registers. Given the loads,
+# it balanced the gated branches' subtrees and raised clk insertion to 3.022 ns with 0.602 ns of skew (the
+# fourth gated run), since the rebuilt branches then came early. Held off, the routed capture branches still
+# came 0.05 to 0.38 ns after the median register with the gate three levels up (fifth gated run).
+set held_capture_loads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set gate [$block findInst [string range [$inst getName] 0 end-[string length u_macro]]u_capture_gate.u_gate]
+  if {$gate eq "NULL"} {
+    error "no capture clock gate beside [$inst getName]"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend held_capture_loads [list $gated [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach load $held_capture_loads {
+  lassign $load net inst pin
+  [$inst findITerm $pin] disconnect
+}
+puts "capture gates' loads held off the tree: [llength $held_capture_loads]"
+
 # Trees
 # The builder adds no rule of its own, because repair after the tree can stop on its rules. The trunk
 # rule is assigned below instead.
@@ -35,11 +63,31 @@ clock_tree_synthesis \
   -buf_list $cts_buffers \
   -apply_ndr none
 
+foreach load $held_capture_loads {
+  lassign $load net inst pin
+  [$inst findITerm $pin] connect $net
+}
+
+# Capture clock gates
+# From release 1.2 each macro and its capture registers stand behind one clock gate of their wrapper, which
+# opens for an access and in the cycle after it. The gate goes ahead of the capture tree's root buffer, so
+# the macro's buffer and the capture leaves keep their places below the root and the macro keeps its lead.
+# A gate under the root, driving the capture leaves alone, put the capture registers 0.87 to 0.90 ns after
+# their macros (clk skew 1.412 ns, insertion 3.107 ns, in the third gated run).
+proc capture_gate {macro} {
+  set name [string range [$macro getName] 0 end-[string length u_macro]]u_capture_gate.u_gate
+  set gate [[ord::get_db_block] findInst $name]
+  if {$gate eq "NULL"} {
+    error "no capture clock gate $name"
+  }
+  return $gate
+}
+
 # Macro clock pins
 # The tree leaves the SRAM clock pins on leaf buffers that stand outside the closed channels, up to
 # 900 um away, with over 1 ns of slew. Each macro gets a buffer of its own beside its pins instead,
 # fed from the net one level above its capture registers, so that it reaches the macro about when
-# their leaf buffer reaches them.
+# their leaf buffer reaches them. Here it starts on the gate's output and moves onto the capture root below.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set macros {}
@@ -54,22 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach macro $macros {
-  set wrapper [string range [$macro getName] 0 end-[string length u_macro]]
-  set leaves [dict create]
-  foreach net [dict get $capture_nets $wrapper] {
-    dict incr leaves $net
-  }
-  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set leaf_buffer {}
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  if {![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} {
-    error "leaf driver [$leaf_buffer getName] of [$macro getName] is no buffer"
-  }
-  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set feed_net [[[capture_gate $macro] findITerm GCLK] getNet]
   set pins {}
   set x 0
   set y 0
@@ -88,7 +121,7 @@ foreach macro $macros {
   set y [expr {$y / [llength $pins] / double($dbu)}]
   set offset [expr {$macro_halo + $row_height}]
   set y [expr {[$macro getOrient] eq "R0" ? $y - $offset : $y + $offset}]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell $capture_leaf_cell -load_pins $pins -location [list $x $y] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net
 }
 
@@ -115,11 +148,12 @@ foreach macro $macros {
     lappend nodes [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  # The least loaded net at each level above the old leaves' parents, one to three levels up
+  # The least loaded net at each level above the capture gate, up to capture_gate_levels
+  set gate [capture_gate $macro]
   set levels [dict create]
-  dict for {name leaf} $old_leaves {
-    set net [[$leaf findITerm A] getNet]
-    for {set level 1} {$level <= 3} {incr level} {
+  foreach leaf [list $gate] {
+    set net [[$leaf findITerm CLK] getNet]
+    for {set level 1} {$level <= $capture_gate_levels} {incr level} {
       set upper [$net getFirstOutput]
       if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
         break
@@ -131,13 +165,20 @@ foreach macro $macros {
       }
     }
   }
-  if {![dict exists $levels $capture_root_levels]} {
-    error "no tree buffer $capture_root_levels levels above the capture registers of $wrapper"
+  if {![dict exists $levels $capture_gate_levels]} {
+    error "no tree buffer $capture_gate_levels levels above the capture gate of $wrapper"
   }
-  set feed [$block findNet [dict get $levels $capture_root_levels]]
+  set feed [$block findNet [dict get $levels $capture_gate_levels]]
   set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / [llength $nodes]}]
   set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / [llength $nodes]}]
-  set root [clock_buffer $capture_root_cell ${wrapper}.capture_clock_root $x $y $feed]
+  # The gate moves into the middle of its registers, on the feed, and the root hangs from it beside it.
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set root [clock_buffer $capture_root_cell ${wrapper}.capture_clock_root $x $y $gated_net]
   set root_net [[$root findITerm X] getNet]
   set index 0
   foreach group [split_by_place $nodes $cts_cluster_size] {
@@ -154,6 +195,9 @@ foreach macro $macros {
   [$macro_buffer findITerm A] disconnect
   [$macro_buffer findITerm A] connect $root_net
   dict for {name leaf} $old_leaves {
+    if {$leaf eq $gate} {
+      continue
+    }
     set net [[$leaf findITerm X] getNet]
     if {[llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $leaf

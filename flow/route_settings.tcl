@@ -45,7 +45,11 @@ set macro_lead_limit 0.1
 set macro_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set capture_root_cell sg13g2_buf_8
 set capture_leaf_cell sg13g2_buf_4
-set capture_root_levels 2
+# The capture gate is built as a leaf sink at the common insertion, and then hangs four levels above that
+# place. The gate, the root and the leaves take about three buffer delays, but with the gate three levels up
+# the routed capture registers came 0.05 to 0.38 ns after the median register (fifth gated run: clk
+# insertion 3.08 ns, skew 0.63 ns), and a level is about 0.2 ns.
+set capture_gate_levels 4
 
 # Repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
@@ -88,7 +92,10 @@ set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4
 set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
-set eco_setup_margin 0.0
+# Release 1.0 closed with its setup margin at 0 and its slow-corner slack at 0.001 ns on the router's own
+# timing. The second gated run came out at -0.001 ns in mbist (a recovery path from the core reset), so the
+# rounds now keep 0.02 ns, which the route gate then sees above 0.
+set eco_setup_margin 0.02
 set eco_hold_margin 0.05
 set eco_route_time_limit 900
 

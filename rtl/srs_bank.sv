@@ -64,7 +64,7 @@ module srs_bank (
         .gated_clk (clk_read)
     );
 
-    srs_clock_gate u_capture_gate (
+    srs_clock_gate u_capture_addr_gate (
         .clk       (clk),
         .enable    (read_en),
         .scan_en   (scan_en),
@@ -267,6 +267,7 @@ module srs_bank (
     srs_sram_2p256x32 u_sram (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .mbist_select    (mbist_select),
         .read_en         (read_en),
         .read_addr       (read_addr),

@@ -5,6 +5,7 @@ module srs_sram_1p256x48 (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
   input  logic        mbist_select,
   input  logic        men,
   input  logic        wen,
@@ -37,8 +38,31 @@ module srs_sram_1p256x48 (
   assign macro_men = men & ~mbist_select & functional_open;
   assign macro_bist_men = bist_men & mbist_select;
 
+  // Macro clock
+  // The macro and its capture registers share one clock gate. It opens for a functional access and in the
+  // cycle after one, when the capture registers take the macro's output, and stays open while the MBIST
+  // select is set. The macro's output changes only at an access, so the capture registers hold the same
+  // value as when they loaded in every cycle.
+  logic capture_open;
+  logic clk_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_open <= 1'b0;
+    end else begin
+      capture_open <= macro_men;
+    end
+  end
+
+  srs_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (macro_men | capture_open | mbist_select),
+    .scan_en   (scan_en),
+    .gated_clk (clk_capture)
+  );
+
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (clk_capture),
     .A_MEN       (macro_men),
     .A_WEN       (wen),
     .A_REN       (men & ~wen),
@@ -47,7 +71,7 @@ module srs_sram_1p256x48 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({48{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (clk_capture),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_wen),
@@ -60,7 +84,7 @@ module srs_sram_1p256x48 (
   // Capture register
   for (genvar i = 0; i < 48; i++) begin : g_capture
     sg13g2_dfrbpq_1 u_capture (
-      .CLK     (clk),
+      .CLK     (clk_capture),
       .D       (macro_dout[i]),
       .RESET_B (rst_n),
       .Q       (rdata[i])

@@ -5,6 +5,7 @@ module srs_sram_2p256x32 (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
   input  logic        mbist_select,
   input  logic        read_en,
   input  logic [7:0]  read_addr,
@@ -43,8 +44,31 @@ module srs_sram_2p256x32 (
   assign bist_read_men = bist_men & ~bist_wen & mbist_select;
   assign bist_write_men = bist_men & bist_wen & mbist_select;
 
+  // Macro clock
+  // The macro and its capture registers share one clock gate. It opens for a functional read or write and in
+  // the cycle after a read, when the capture registers take the macro's output, and stays open while the MBIST
+  // select is set. Port A's output changes only at a read, so the capture registers hold the same
+  // value as when they loaded in every cycle.
+  logic capture_open;
+  logic clk_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_open <= 1'b0;
+    end else begin
+      capture_open <= read_men;
+    end
+  end
+
+  srs_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_men | write_men | capture_open | mbist_select),
+    .scan_en   (scan_en),
+    .gated_clk (clk_capture)
+  );
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (clk_capture),
     .A_MEN       (read_men),
     .A_WEN       (1'b0),
     .A_REN       (1'b1),
@@ -53,7 +77,7 @@ module srs_sram_2p256x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (clk_capture),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_read_men),
     .A_BIST_WEN  (1'b0),
@@ -61,7 +85,7 @@ module srs_sram_2p256x32 (
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   ({32{1'b1}}),
-    .B_CLK       (clk),
+    .B_CLK       (clk_capture),
     .B_MEN       (write_men),
     .B_WEN       (1'b1),
     .B_REN       (1'b0),
@@ -70,7 +94,7 @@ module srs_sram_2p256x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (port_b_dout_unused),
     .B_BM        ({32{1'b1}}),
-    .B_BIST_CLK  (clk),
+    .B_BIST_CLK  (clk_capture),
     .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (bist_write_men),
     .B_BIST_WEN  (1'b1),
@@ -83,7 +107,7 @@ module srs_sram_2p256x32 (
   // Capture register
   for (genvar i = 0; i < 32; i++) begin : g_capture
     sg13g2_dfrbpq_1 u_capture (
-      .CLK     (clk),
+      .CLK     (clk_capture),
       .D       (macro_dout[i]),
       .RESET_B (rst_n),
       .Q       (rdata[i])

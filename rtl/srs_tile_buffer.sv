@@ -2,6 +2,7 @@
 module srs_tile_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_select,
 
   input  logic [1:0]   owner,
@@ -70,6 +71,7 @@ module srs_tile_buffer (
   srs_sram_1p256x48 u_sram_0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .men             (macro_men[0]),
     .wen             (macro_write[0]),
@@ -88,6 +90,7 @@ module srs_tile_buffer (
   srs_sram_1p256x48 u_sram_1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .men             (macro_men[1]),
     .wen             (macro_write[1]),
@@ -106,6 +109,7 @@ module srs_tile_buffer (
   srs_sram_1p256x48 u_sram_2 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .men             (macro_men[2]),
     .wen             (macro_write[2]),
@@ -124,6 +128,7 @@ module srs_tile_buffer (
   srs_sram_1p256x48 u_sram_3 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .men             (macro_men[3]),
     .wen             (macro_write[3]),

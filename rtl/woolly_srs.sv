@@ -383,6 +383,7 @@ module woolly_srs #(
   srs_tile_buffer u_reference (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .owner           (reference_owner),
     .wr_en           (wr_en),
@@ -405,6 +406,7 @@ module woolly_srs #(
   srs_tile_buffer u_current_a (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .owner           (current_a_owner),
     .wr_en           (wr_en),
@@ -427,6 +429,7 @@ module woolly_srs #(
   srs_tile_buffer u_current_b (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .mbist_select    (mbist_select),
     .owner           (current_b_owner),
     .wr_en           (wr_en),
