@@ -79,6 +79,15 @@ $(ECO_GDS): $(call hashed,$(ECO_ODB) flow/gds.py)
 	  -rd def_file=$(ROUTE_DIR)/7_eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd pdk=$(PDK_ROOT) \
 	  2>&1 | tee $(ROUTE_LOGS)/7_gds.log
 
+# Enable slack of the clock gates, on the placed design with the expected gate-to-leaf delay and on the tree
+.PHONY: gate-slack
+
+gate-slack: $(CTS_ODB)
+	GATE_ODB=$(PLACE_COPY) GATE_TREE=0 GATE_OUT=$(ROUTE_REPORTS)/gate_slack_place.txt \
+	  $(PNR_RUN) -log $(ROUTE_LOGS)/gate_slack_place.log flow/gate_slack.tcl
+	GATE_ODB=$(CTS_ODB) GATE_TREE=1 GATE_OUT=$(ROUTE_REPORTS)/gate_slack_cts.txt \
+	  $(PNR_RUN) -log $(ROUTE_LOGS)/gate_slack_cts.log flow/gate_slack.tcl
+
 # Picture of the routed die
 route_picture: $(ECO_ODB)
 	PICTURE_STAGE=7_eco RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_REPORTS) QT_QPA_PLATFORM=offscreen \
