@@ -95,3 +95,10 @@ workload = "test=workload"
 # falling edge at a multiple of 6.25 ns, and the rising edge that takes the beat is 3.125 ns later).
 from_ns = 33553.125
 to_ns = 129959.375
+
+# Release 1.2: the peak power at most 85% of release 1.1's on the same window. Release 1.1 drew 255.62 mW
+# there (sign-off power with this window on the 1.1 database, runs/power_recovery.rst), so the goal is
+# 217.28 mW.
+[[goal]]
+figure = "power_mw"
+max = 217.28
