@@ -4,7 +4,7 @@
 The window runs from the clk edge that takes the first header of the second tile to the edge that takes the
 last output beat of the last tile. The bench counts one cycle at each falling edge (the n-th at n periods),
 and the rising edge that takes a beat comes half a period later. With --config, the window must equal the
-[power] from_ns and to_ns of that sign-off configuration.
+[power] from_ns and to_ns of that sign-off configuration (or of a file that it includes).
 """
 import argparse
 import re
@@ -17,6 +17,26 @@ LINE = re.compile(r"^PEAK_WINDOW (header|last) (\d+) cycle (\d+)$")
 def fail(message):
     print(f"PEAK WINDOW FAIL: {message}")
     sys.exit(1)
+
+
+def power_section(path, seen=()):
+    """The [power] table of a sign-off configuration, from the file itself or from the files it includes
+    (paths from the project root, which is the working folder)."""
+    if path in seen:
+        fail(f"{path} includes itself")
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    if "power" in config:
+        return config["power"]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        power = power_section(name, seen + (path,))
+        if power:
+            return power
+    return {}
 
 
 def main():
@@ -55,11 +75,7 @@ def main():
     print(f"from_ns = {start}")
     print(f"to_ns = {end}")
     if args.config:
-        try:
-            with open(args.config, "rb") as handle:
-                power = tomllib.load(handle).get("power", {})
-        except (OSError, tomllib.TOMLDecodeError) as error:
-            fail(f"cannot read {args.config}: {error}")
+        power = power_section(args.config)
         stated = (power.get("from_ns"), power.get("to_ns"))
         if stated != (start, end):
             fail(f"{args.config} states the window {stated[0]} to {stated[1]} ns, the run gives {start} to {end} ns")

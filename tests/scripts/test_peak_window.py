@@ -42,6 +42,14 @@ class PeakWindow(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertIn("PEAK WINDOW PASS", result.stdout)
 
+    def test_window_in_an_included_file_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            common = os.path.join(folder, "common.toml")
+            with open(common, "w") as handle:
+                handle.write("[power]\nfrom_ns = 33553.125\nto_ns = 129959.375\n")
+            result = self.run_window(log(), f"include = [\"{common}\"]\n")
+        self.assertEqual(result.returncode, 0, result.stdout)
+
     def test_config_with_another_window_fails(self):
         result = self.run_window(log(), "[power]\nfrom_ns = 33553.125\nto_ns = 129000.0\n")
         self.assertEqual(result.returncode, 1)
