@@ -90,9 +90,21 @@ unit-tests:
 
 .PHONY: unit-tests
 
+# Surviving mutants of the sign-off's mutation draw that a unit testbench shows: each is applied to a copy of
+# the tree and its unit command must fail there (tests/mutants/kill.py).
+MUTANT_KILLS ?= 3 90 95
+MUTANT_KILL_DIR = $(abspath $(BUILD))/mutant_kills
+
+mutant-kills:
+	status=0; for name in $(MUTANT_KILLS); do \
+	  $(PYTHON) tests/mutants/kill.py tests/mutants/survivors.json $$name $(MUTANT_KILL_DIR)/$$name || status=1; \
+	done; exit $$status
+
+.PHONY: mutant-kills
+
 # Continuous integration: the model and script tests, then two parts side by side. One is the sign-off
 # command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores, the unit
-# testbenches and the proofs of the surviving mutants. The other is synthesis, the layout at full size through
+# testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis, the layout at full size through
 # detailed routing and the ECO stage on the router's eight threads, the early sign-off on the placed design,
 # the floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
 # equivalence of the routed netlist with the RTL.
@@ -109,6 +121,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out $(SIGNOFF_FUNCTION_OUT)
 	$(MAKE) unit-tests
+	$(MAKE) mutant-kills
 	$(MAKE) mutant-proofs
 
 ci-layout:
