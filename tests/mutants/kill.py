@@ -42,11 +42,11 @@ def main():
     with open(os.path.join(folder, "unit.log"), "w") as log:
         result = subprocess.run(mutant["unit"], shell=True, cwd=folder, env=env, stdout=log, stderr=subprocess.STDOUT)
     text = open(os.path.join(folder, "unit.log")).read()
+    if result.returncode == 0:
+        sys.exit(f"MUTANT {name} LIVES: '{mutant['unit']}' passed on it ({folder}/unit.log)")
     if not re.search(mutant["killed_by"], text, re.M):
         sys.exit(f"MUTANT {name} NOT JUDGED: '{mutant['unit']}' printed no '{mutant['killed_by']}' "
                  f"({folder}/unit.log)")
-    if result.returncode == 0:
-        sys.exit(f"MUTANT {name} LIVES: '{mutant['unit']}' passed on it ({folder}/unit.log)")
     print(f"MUTANT {name} KILLED: '{mutant['unit']}' failed on it with exit {result.returncode}")
 
 
