@@ -416,6 +416,12 @@ the clear mouths brought the overflow to 75 and the setup slack at global route 
 tile channels then needed 80 um, because the fences pushed part of the splat towards the tile column. The
 single tile column still fits, so the second column that the plan kept in reserve is not needed.
 
+Release 1.2 synthesizes to 101,193 cells with 16,749 flip-flops and 200 clock gates, 4,306 cells fewer
+than the folded RTL without gating (105,499), mostly enable multiplexers of registers that now load behind a
+gate. It keeps the frozen core of release 1.1 for a drop-in footprint, so it fills it to 65.28% at the
+floorplan and 67.10% after placement, against 65.78% and 67.38% in 1.0 and 1.1. The floorplan's fill guard is
+an upper bound for that reason.
+
 The outline is a 3:2 rectangle at 66% starting utilization (cell and macro area over core area, measured on
 the netlist entering placement). The macros take 2.005 mm2. The plan's estimate of 1.6 mm2 of cells gave a
 core of about 5.45 mm2 (2,860 x 1,910 um).
@@ -477,6 +483,71 @@ narrower than 20 um. Every strap, via array and rail must stay under 60% of the 
 1.25 times peak (Metal5 1.2 mA/um, TopMetal1 9 mA/um, Via4 0.24 mA and TopVia1 0.84 mA a cut), and the static
 drop under 2% at 1.25 times peak, which is 1.6% at the workload's power.
 
+Power and clock gating
+----------------------
+
+Release 1.2 measures power, IR and EM at the peak, which is the sustained stacking workload with estimation
+and splatting overlapped and the input stream full. In the workload run of the bench that is the window from
+the clk edge that takes the first header of the second tile to the edge that takes the last output beat of
+the last tile, 33,553.125 to 129,959.375 ns (``[power] from_ns`` and ``to_ns``; ``make peak-window`` checks
+them against the bench). The window leaves out power-up, programming, the first tile's start and the idle
+tail. Release 1.1 drew 255.62 mW on it, against 234.08 mW over the whole run. Release 1.2 must draw at most
+85% of that, 217.28 mW (a sign-off goal), and keep at least 10% of the derated EM limit on every kind of grid
+item at 1.25 times the window's current (``make supply-em``).
+
+Nearly all of a register's power here is its clock pin's: 7.0 uW at 160 MHz for a scan flop that never
+changes. So registers that hold stand behind clock gates (``srs_clock_gate``, the kit's ``sg13g2_slgcp_1``),
+each opened by a load enable that the design states, never by a comparison of a register's data with its
+value. Every gate's test enable is ``scan_en``, so shift clocks every register.
+
+.. list-table:: Clock gates of release 1.2
+   :header-rows: 1
+
+   * - Where
+     - Registers
+     - Enable
+     - Gates
+   * - estimator, splat, normalizer (since 1.0)
+     - the unit
+     - the sequencer's unit enables
+     - 3
+   * - each lane
+     - the data of pipeline stages 1 to 6; the sums; the sum output
+     - the stage's valid; ``pass_clear | valid_6``; the solver's readout cycles
+     - 8 a lane
+   * - solver
+     - the adder tree's three stages
+     - each stage's valid
+     - 3
+   * - fetch
+     - the hold and line registers
+     - the sweep's work phase (they are reloaded before use in each sweep)
+     - 1
+   * - each bank
+     - read, capture and update addresses, update data, forward, sweep address, write address and data
+     - each stage's enable
+     - 7 a bank
+   * - sequencer
+     - the tile, coarse, estimate, finished and last records
+     - the record's event
+     - 5
+   * - each SRAM wrapper
+     - the macro's clock pins and its capture registers
+     - an access, the cycle after a read, or the MBIST select
+     - 24
+   * - register file (synthesis's clock gating)
+     - ``axil_aclk`` registers with enables
+     - their enables
+     - 16
+
+The one-bit valids and enables run free. An SRAM's output changes only at an access, so its capture
+registers, clocked only after one, hold the values that they took when they loaded every cycle, and the
+macro needs its clock only at an access. While the MBIST select is set the SRAM gates stay open.
+
+A gate's clock pin is reached a gate and its subtree before its registers, so its enable loses that time;
+``make gate-slack`` reports each gate's enable slack in every mode and corner on the placed design (less the
+expected delay) and on the tree.
+
 Clock tree
 ----------
 
@@ -493,10 +564,13 @@ that exchange data: a chain of buf_4 ahead of the ``axil_aclk`` root brings its 
 ``clk``, and the skew between the two at those registers must stay within the same 0.6 ns
 (``runs/clock_balance.rst``).
 
-Each SRAM and its capture registers hang on a small tree of their own: a root buffer two levels above where
-the tree builder put the registers, leaf buffers of eight capture registers, and the macro's buffer beside
-its clock pins, sized so that the macro leads its registers by 0 to 0.1 ns. Left to the tree builder, the
-capture registers of one macro sat on a dozen branches 0.2 ns apart, and the read path failed.
+Each SRAM and its capture registers hang on a small tree of their own: a root buffer, leaf buffers of eight
+capture registers, and the macro's buffer beside its clock pins, sized so that the macro leads its registers
+by 0 to 0.1 ns. Left to the tree builder, the capture registers of one macro sat on a dozen branches 0.2 ns
+apart, and the read path failed. From release 1.2 the wrapper's clock gate stands ahead of that root. The
+tree builder sees only the gate's clock pin, as a sink among the registers; the gate then moves into the
+middle of its registers, fed four levels above that place, since the gate, root and leaves take about as
+long as the levels they replace. Release 1.1 hung the root alone two levels above the registers' place.
 
 The resets are distributed as buffer trees too. Each synchronizer drives a strong root buffer and a tree of
 fanout 8 over its reset pins, held against later repair. A plain repair had chained the core reset's 16,030 pins
@@ -504,6 +578,9 @@ behind about 50 buffers.
 
 Release 1.1 ECO
 ---------------
+
+This section describes release 1.1 as built from its own commit. Release 1.2 carries revision 2 in the RTL
+itself, laid out afresh in the same footprint, and no longer has the ECO stage or its patches.
 
 Revision 2 of the register interface goes into the released layout as a functional ECO, so that placement,
 the clock tree and the grid of release 1.0 stay. The change adds 25 registers: one clamp flag in the solver,
