@@ -342,3 +342,69 @@ record unless they name another run.
      - The ECO keeps every start cell in place and adds its cells on free sites.
      - ``make clamp-em-compare``: no item over the limit after the ECO, thinnest margins 1.5%, 2.0% and
        2.9% against 1.5%, 2.1% and 3.0%.
+
+Release 1.2 plan
+----------------
+
+The plan review's section Release 1.2 plan gives six cases for the power re-spin, its DR-15 to DR-20. Each is
+below under a number of this review, with its outcome and the test or run that covers it. The runs are those
+of the re-spin's run record (``runs/power_recovery.rst``) unless another is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-35
+     - (plan review DR-15) A gate's clock pin is reached a gate and its subtree before its registers, while
+       the register that launches its enable is clocked at full insertion, so a near-critical enable loses
+       0.4 to 0.7 ns. A data-comparing gate puts the D path itself into the enable.
+     - fixed
+     - Gates on stated load enables only (stage valids, record events, access enables), none comparing data.
+       Each gate's enable is a register output or a short term of them, and the sets follow the enables.
+       The SRAM gates are built as leaf sinks and then hang four levels up, ahead of their capture root.
+     - ``make gate-slack`` on ``gated_6``: worst enable slack 0.490 ns placed (with the expected gate-to-leaf
+       delay) and 1.225 ns on the tree, func at the slow corner; mbist and shift more. Sign-off ``slack``.
+   * - DR-36
+     - (DR-16) Sign-off ``power`` averaged the whole workload run, idle tail included, and the EM check
+       scaled that average, so 1.1's 1.5% margin was measured below the peak.
+     - fixed; open item of 1.1
+     - A fixed window over the sustained tiles (``[power] from_ns``, ``to_ns``) defines power, IR and EM.
+       On it 1.1 draws 255.62 mW, 9.2% over its run average, and 17 supply items are over the limit
+       (thinnest -7.5%). The 1.2 target is 85% of 1.1 on the window.
+     - ``make peak-window``; run ``peak_11`` (sign-off ``power`` and ``ir`` with the window and ``make
+       supply-em`` on 1.1); the 1.1 against 1.2 table.
+   * - DR-37
+     - (DR-17) On the folded tree, applying the clamp-flags patches again fails and stops CI, ``make signoff``
+       and the ECO stage.
+     - fixed
+     - One commit (``1fcbe06``) applied both patches unedited and removed the patch set, its sign-off
+       configuration and every make, CI and sign-off step that applied them.
+     - On that commit: ``signoff lock`` passed (39 locked files), the model, script and unit tests passed,
+       and the layout through the ECO stage passed the route gate. CI on the final tree.
+   * - DR-38
+     - (DR-18) Gating takes enable multiplexers out, so the netlist might fill the frozen core below the
+       floorplan's band and stop the floorplan stage.
+     - fixed
+     - The guard is an upper bound, with its reason in the floorplan script and the make rule. The fill
+       stayed near 1.1's: 65.28% at the floorplan and 67.10% placed (1.1: 65.78% and 67.38%), since the
+       lane and fetch data that the gates took over had no multiplexers to lose.
+     - The floorplan stage and check on the gated netlist (every gated run); ``make footprint-compare``
+       of the 1.2 LEF against 1.1's.
+   * - DR-39
+     - (DR-19) ``runs/signoff.csv`` holds 1.1's power within 2%, so the re-spin's release run would fail
+       ``record``; ``--release`` allows nothing open.
+     - fixed
+     - A ``--record`` run on the final working build, committed before the release commit.
+     - Sign-off ``record`` on the release run.
+   * - DR-40
+     - (DR-20) The functional ECO scripts copy no clock gate and place no register behind a new gate, and
+       have no test on a gated netlist.
+     - removed
+     - ``flow/func_eco.tcl``, ``scripts/netlist_patch.py`` and their helpers went with the fold; the README
+       gives the reason. 1.1 still builds them from its own commit.
+     - The README; the release 1.1 checkout.
