@@ -76,3 +76,11 @@ eco_clamp_2,eco,0.00,0.00,0.07,,0,
 eco_clamp_3,eco,0.00,0.00,0.10,,0,
 release_c9cf611,eco,0.00,0.00,0.09,,0,
 release_c9cf611_clamp_flags,eco,0.00,0.00,0.10,,0,
+gated_1,eco,0.00,0.00,0.29,,0,
+gated_2,eco,-0.00,-0.00,0.34,,0,
+gated_3,eco,0.00,0.00,0.25,,0,
+gated_4,eco,0.00,0.00,0.35,,0,
+gated_5,eco,0.00,0.00,0.37,,0,
+gated_6,eco,0.00,0.00,0.29,,0,
+gated_7,eco,0.00,0.00,0.29,,0,
+gated_8,eco,-0.07,-0.07,0.37,,0,
