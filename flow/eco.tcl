@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Clock nets over the fanout limit, mended in every round: the first round finds them, and the later rounds
+# repair on the mended tree's extracted wires. Mended in the last round alone, the clone's nets were repaired
+# on estimates, and a removal path of axil_aclk came out 0.045 ns short at the fast corner (gated_9 trial).
+set mended_nets [mend_clock_fanout $cts_cluster_size]
+puts "clock nets mended for fanout: [llength $mended_nets]"
+
 # Repair
 global_route -start_incremental
 switch -- $mode {
@@ -73,6 +79,12 @@ foreach net [$block getNets] {
       incr touched
       break
     }
+  }
+}
+foreach net $mended_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "nets routed again: $touched"

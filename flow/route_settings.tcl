@@ -609,3 +609,71 @@ proc mend_trunks {rounds} {
     puts "trunk round $round: $neighbours neighbour wires and $trimmed rail stack vias taken out, narrow trunks left [llength $found]"
   }
 }
+
+# Clock nets over the library's fanout limit, mended on the routed design
+# A capture gate takes the net at its level above its place in the built tree, but the gates of four banks
+# once shared one net (ten loads against eight, sign-off electrical on gated_6). Such a net's driver is
+# cloned: a buffer of the same cell, fed from the same net beside it, takes the half of the loads that lies
+# furthest along the loads' longer spread, so both halves keep about the arrival that they had. Moving a
+# load onto another net of the tree instead found none within 0.03 ns of arrival closer than 1,000 um, and
+# the nearest nets in time were behind other clock gates. Returns the nets whose loads changed, for their
+# wires to be routed again.
+proc mend_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] - 1 > $limit} {
+      lappend over $net
+    }
+  }
+  set touched {}
+  set index 0
+  foreach net $over {
+    set buffer [[$net getFirstOutput] getInst]
+    set feed [[$buffer findITerm A] getNet]
+    if {[llength [$feed getITerms]] - 1 >= $limit} {
+      error "the net [$feed getName] ahead of [$buffer getName] has no room for a clone of it"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set clone [odb::dbInst_create $block [$buffer getMaster] clock_fanout_clone_$index]
+    lassign [$buffer getLocation] bx by
+    $clone setLocation $bx $by
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block clock_fanout_net_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $feed
+    [$clone findITerm X] connect $clone_net
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$inst findITerm $pin] connect $clone_net
+    }
+    puts [format "clock fanout: %s drove %d loads; clone %s beside it takes %d" [$buffer getName] \
+      [llength $loads] [$clone getName] [llength $moved]]
+    lappend touched $net $feed $clone_net
+    incr index
+  }
+  return $touched
+}
