@@ -18,11 +18,16 @@ and the 1.1 against 1.2 table. Every figure names the run that made it. The runs
    * - ``peak_11``
      - sign-off ``power`` and ``ir`` with the peak window on that same 1.1 database (``--only``, each with its
        own ``--out``), then ``make supply-em`` on the ``ir`` output with the ``power`` output as its basis
-   * - ``gated_1`` to ``gated_6``
+   * - ``gated_1`` to ``gated_8``
      - the re-spin's layouts through the ECO stage (``make eco``), each judged by the route gate, the flow's
-       clock report, sign-off ``power`` and ``ir`` with the window (``--only``), and ``make supply-em``
+       clock report and, where it came that far, sign-off ``power`` and ``ir`` with the window (``--only``)
+       and ``make supply-em``
    * - ``signoff_1v2``
-     - the first full sign-off of the re-spin (``make signoff``) on the database of ``gated_6``
+     - the first full sign-off of the re-spin (``make signoff``) on the database of ``gated_6``, with the own
+       checks
+   * - ``gated_9``
+     - ``gated_6``'s flow rebuilt from the tree on (its final database before the ECO rounds came out
+       identical), with the fanout mend in the last ECO round; the release database
 
 The peak window
 ---------------
@@ -307,8 +312,10 @@ What each failure showed, and the fix that went into the next run:
   more, IR) all passed.
 - ``gated_7`` and ``gated_8`` chose another level for a gate whose net was full. Two banks' capture registers
   then came 0.2 to 0.3 ns after the others, or mbist missed by 0.069 ns, a new tree each time. The tree of
-  ``gated_6`` stays, and the last ECO round moves a gate or buffer beyond a clock net's fanout limit to the
-  clock net with room whose driver the clock reaches within 0.03 ns of the full net's, the nearest first.
+  ``gated_6`` stays, and the last ECO round clones the driver of a clock net over the fanout limit: a buffer
+  of the same cell beside it, on the same net, takes half of the loads. Moving loads onto other nets of the
+  tree was tried first: no net with room lay within 0.03 ns of arrival closer than 1,000 um, and the nearest
+  nets in time were behind other clock gates, where a load would change the function.
 
 Gate enable slack
 -----------------
