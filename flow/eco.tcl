@@ -43,8 +43,11 @@ switch -- $mode {
     repair_design -case_ports
   }
 }
+# The mbist round keeps 0.06 ns more: sign-off read the BIST broadcast into the macros' BIST_ADDR pins 0.054 ns
+# worse than this round's timing (-0.022 against +0.032 ns in the record run of gated_9).
+set setup_margin [expr {$mode eq "mbist" ? $eco_setup_margin + 0.06 : $eco_setup_margin}]
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -few_cells
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -few_cells
 }
 # Every mode keeps the same hold margin here. The wider one of the test modes covers what the global routes
 # take after the tree, and on extracted wires it only adds buffers and rerouted nets.
