@@ -25,9 +25,10 @@ and the 1.1 against 1.2 table. Every figure names the run that made it. The runs
    * - ``signoff_1v2``
      - the first full sign-off of the re-spin (``make signoff``) on the database of ``gated_6``, with the own
        checks
-   * - ``gated_9``
-     - ``gated_6``'s flow rebuilt from the tree on (its final database before the ECO rounds came out
-       identical), with the fanout mend in the last ECO round; the release database
+   * - ``gated_9``, ``gated_10``
+     - ``gated_6``'s flow rebuilt from the tree on (its database before the ECO rounds came out identical),
+       with the fanout mend in the ECO rounds; ``gated_9`` had a trial with the mend in the last round alone;
+       ``gated_10`` is the release database
 
 The peak window
 ---------------
@@ -316,6 +317,14 @@ What each failure showed, and the fix that went into the next run:
   of the same cell beside it, on the same net, takes half of the loads. Moving loads onto other nets of the
   tree was tried first: no net with room lay within 0.03 ns of arrival closer than 1,000 um, and the nearest
   nets in time were behind other clock gates, where a load would change the function.
+- The trial of ``gated_9`` mended the fanout in the last ECO round alone, which repaired the clone's nets on estimates: a
+  removal path of ``axil_aclk`` came out 0.045 ns short at the fast corner on the router's timing. The mend
+  runs in every round since (the first round finds the net, the later ones find none).
+- ``gated_9`` passed the route gate, and its record run failed sign-off ``slack`` in mbist alone: the BIST
+  address broadcast from ``u_mbist.bist_addr[6]`` into ``u_current_b.u_sram_2``'s ``A_BIST_ADDR[6]``, a
+  chain of weak slew buffers, missed by 0.022 ns where the round's own timing read +0.032 ns. The mbist round
+  keeps 0.06 ns more setup margin since, and ``gated_10`` read +0.080 ns there and passed sign-off ``slack``
+  (setup +0.142 ns, hold +0.066 ns) and ``electrical``.
 
 Gate enable slack
 -----------------
