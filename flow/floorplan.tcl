@@ -191,22 +191,26 @@ foreach channel [concat $tile_channels $bank_channels] {
 # Gap between the bank columns
 add_blockage [expr {$west_x + $bank_w}] $bank_block_bottom $east_x $core_ury
 
-# Pins by edge
-set_io_pin_constraint -region left:* -pin_names [get_ports s_axis_*]
-set_io_pin_constraint -region right:[expr {$core_lly + 20}]-[expr {$bank_block_bottom - 20}] -pin_names [get_ports m_axis_*]
-set south_ports [get_ports {s_axil_* irq jtag_* scan_*}]
-set_io_pin_constraint -region bottom:* -pin_names $south_ports
-
-# Clocks and resets at the middle of the south edge
-set x [expr {$die_w / 2.0 - $centre_pin_pitch * ([llength $centre_pins] - 1) / 2.0}]
-foreach port $centre_pins {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list [snap $x $site_width] 0] -force_to_die_boundary
-  set x [expr {$x + $centre_pin_pitch}]
+# Pins
+# Release 1.0 placed the pins by edge (the AXI4-Stream input on the west, its output on the east below the
+# bank block, the rest on the south with the clocks and resets at its middle) and left their order to the
+# pin placer. From release 1.2 every signal pin stands where release 1.1 has it, so that the block is a
+# drop-in replacement: flow/frozen_pins.tcl is generated from 1.1's routed DEF by scripts/frozen_pins.py.
+# Left to the pin placer on the gated netlist, 252 of the 286 signal pins moved.
+proc frozen_pin {name layer x y width height} {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
 }
-set centre_low [expr {$die_w / 2.0 - 60}]
-set centre_high [expr {$die_w / 2.0 + 60}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:* -exclude bottom:$centre_low-$centre_high -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+source [file join [file dirname [info script]] frozen_pins.tcl]
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "signal pin [$bterm getName] has no place in flow/frozen_pins.tcl"
+  }
+}
 
 save_checkpoint 1_floorplan
 write_def $results_dir/1_floorplan.def

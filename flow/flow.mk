@@ -31,7 +31,7 @@ groute: $(GROUTE_ODB)
 $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR):
 	mkdir -p $@
 
-$(FLOORPLAN_ODB): $(call hashed,$(SYNTH_NETLIST_FILES) $(FLOW_SDC) flow/floorplan.tcl $(FLOW_SETTINGS)) | $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR)
+$(FLOORPLAN_ODB): $(call hashed,$(SYNTH_NETLIST_FILES) $(FLOW_SDC) flow/floorplan.tcl flow/frozen_pins.tcl $(FLOW_SETTINGS)) | $(PNR_LOGS) $(RESULTS_DIR) $(REPORTS_DIR)
 	$(PNR_RUN) -log $(PNR_LOGS)/1_floorplan.log flow/floorplan.tcl
 
 $(SCAN_ODB): $(call hashed,$(FLOORPLAN_ODB) flow/scan_swap.tcl $(FLOW_SETTINGS))

@@ -661,6 +661,11 @@ proc mend_clock_fanout {limit} {
     $clone setPlacementStatus PLACED
     set clone_net [odb::dbNet_create $block clock_fanout_net_$index]
     $clone_net setSigType CLOCK
+    # A trunk net's clone is a trunk too, so it takes the same rule (make trunk-check).
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $clone_net setNonDefaultRule $rule
+    }
     [$clone findITerm A] connect $feed
     [$clone findITerm X] connect $clone_net
     foreach load $moved {
