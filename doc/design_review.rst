@@ -367,8 +367,9 @@ of the re-spin's run record (``runs/power_recovery.rst``) unless another is name
      - Gates on stated load enables only (stage valids, record events, access enables), none comparing data.
        Each gate's enable is a register output or a short term of them, and the sets follow the enables.
        The SRAM gates are built as leaf sinks and then hang four levels up, ahead of their capture root.
-     - ``make gate-slack`` on ``gated_6``: worst enable slack 0.490 ns placed (with the expected gate-to-leaf
-       delay) and 1.225 ns on the tree, func at the slow corner; mbist and shift more. Sign-off ``slack``.
+     - ``make gate-slack`` on the release database (``gated_11``): worst enable slack 0.832 ns placed (with
+       the expected gate-to-leaf delay) and 0.128 ns on the tree (an SRAM gate), func at the slow corner;
+       mbist and shift more. Sign-off ``slack``.
    * - DR-36
      - (DR-16) Sign-off ``power`` averaged the whole workload run, idle tail included, and the EM check
        scaled that average, so 1.1's 1.5% margin was measured below the peak.
@@ -394,7 +395,8 @@ of the re-spin's run record (``runs/power_recovery.rst``) unless another is name
        stayed near 1.1's: 65.28% at the floorplan and 67.10% placed (1.1: 65.78% and 67.38%), since the
        lane and fetch data that the gates took over had no multiplexers to lose.
      - The floorplan stage and check on the gated netlist (every gated run); ``make footprint-compare``
-       of the 1.2 LEF against 1.1's.
+       of the 1.2 LEF against 1.1's, which also found the pins moved on ``gated_10``: the floorplan now
+       places every signal pin where 1.1 has it.
    * - DR-39
      - (DR-19) ``runs/signoff.csv`` holds 1.1's power within 2%, so the re-spin's release run would fail
        ``record``; ``--release`` allows nothing open.

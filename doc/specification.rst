@@ -418,7 +418,8 @@ single tile column still fits, so the second column that the plan kept in reserv
 
 Release 1.2 synthesizes to 101,193 cells with 16,749 flip-flops and 200 clock gates, 4,306 cells fewer
 than the folded RTL without gating (105,499), mostly enable multiplexers of registers that now load behind a
-gate. It keeps the frozen core of release 1.1 for a drop-in footprint, so it fills it to 65.28% at the
+gate. It keeps the frozen core and every signal pin's place of release 1.1 for a drop-in footprint (the pins from
+a table generated from 1.1's routed DEF), so it fills it to 65.28% at the
 floorplan and 67.10% after placement, against 65.78% and 67.38% in 1.0 and 1.1. The floorplan's fill guard is
 an upper bound for that reason.
 

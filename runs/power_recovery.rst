@@ -27,8 +27,10 @@ and the 1.1 against 1.2 table. Every figure names the run that made it. The runs
        checks
    * - ``gated_9``, ``gated_10``
      - ``gated_6``'s flow rebuilt from the tree on (its database before the ECO rounds came out identical),
-       with the fanout mend in the ECO rounds; ``gated_9`` had a trial with the mend in the last round alone;
-       ``gated_10`` is the release database
+       with the fanout mend in the ECO rounds; ``gated_9`` had a trial with the mend in the last round alone
+   * - ``gated_11``
+     - the whole flow again from the floorplan with 1.1's pin places and the clone's trunk rule; the release
+       database
 
 The peak window
 ---------------
@@ -324,7 +326,14 @@ What each failure showed, and the fix that went into the next run:
   address broadcast from ``u_mbist.bist_addr[6]`` into ``u_current_b.u_sram_2``'s ``A_BIST_ADDR[6]``, a
   chain of weak slew buffers, missed by 0.022 ns where the round's own timing read +0.032 ns. The mbist round
   keeps 0.06 ns more setup margin since, and ``gated_10`` read +0.080 ns there and passed sign-off ``slack``
-  (setup +0.142 ns, hold +0.066 ns) and ``electrical``.
+  (setup +0.142 ns, hold +0.066 ns) and ``electrical``. Its record run then passed sign-off (29 checks, peak
+  power 180.37 mW), but two own findings stopped it: the trunk check found the clone's net without the
+  trunk rule, and the footprint comparison with 1.1's abstract found 252 of the 286 signal pins moved, since
+  the floorplan had left their places to the pin placer, which followed the gated netlist.
+- ``gated_11`` places every signal pin where 1.1 has it (a table generated from 1.1's routed DEF), and the
+  clone takes its trunk's rule. The placement that followed came out with clk insertion 2.710 ns and skew
+  0.353 ns on the flow's report, no net over the fanout limit, and the route gate passed (slow setup +0.084 ns,
+  mbist +0.084 ns).
 
 Gate enable slack
 -----------------
@@ -332,20 +341,24 @@ Gate enable slack
 ``make gate-slack`` reports every gate's enable slack in each mode and corner, on the placed design with the
 expected gate-to-leaf delay taken off (the gate's own 0.30 ns and 0.30 ns a level at the slow corner, 0.12 and
 0.12 at the fast one, fitted to ``gated_2``, whose enables lost 0.67, 0.73, 1.16 and 2.13 ns at the slow corner
-from placement to the tree with one to four levels), and again on the built tree. On ``gated_6``:
+from placement to the tree with one to four levels), and again on the built tree. On ``gated_6`` and on the
+release database, ``gated_11``:
 
 .. code-block:: text
 
-    placed, expected delay       func slow 0.490 (u_current_a.u_sram_3.u_capture_gate)   mbist slow 1.098   shift slow 41.203
-    built tree                   func slow 1.225 (g_lane[6].u_lane.u_sums_gate)          mbist slow 1.225   shift slow 41.196
-    fast corner, either          2.647 or more
+    gated_6   placed, expected delay   func slow 0.490 (u_current_a.u_sram_3.u_capture_gate)   mbist slow 1.098   shift slow 41.203
+    gated_6   built tree               func slow 1.225 (g_lane[6].u_lane.u_sums_gate)          mbist slow 1.225   shift slow 41.196
+    gated_11  placed, expected delay   func slow 0.832 (g_lane[0].u_lane.u_sums_gate)          mbist slow 0.832   shift slow 41.840
+    gated_11  built tree               func slow 0.128 (u_current_a.u_sram_0.u_capture_gate)   mbist slow 0.785   shift slow 40.982
+    fast corner, either run, either point: 2.647 or more
 
-Every gate meets its enable's setup with over 0.49 ns in every mode and corner, so no set behind a gate had
-to be split or shrunk for its enable's slack. The sets follow the enables: a lane stage's 43 to 106 data bits
-behind one valid bit, a bank group's 8 to 40 bits behind its stage enable, the fetch's 2,304 line and hold
-bits behind ``work_active``, whose register output reaches the gate early, and each SRAM gate's macro clock
-pins and 32 or 48 capture registers behind an enable that passes the tile buffer's or the bank's access
-logic.
+Every gate meets its enable's setup in every mode and corner, so no set behind a gate had to be split or
+shrunk for its enable's slack. The thinnest on the release database is an SRAM gate: it hangs four levels
+above its place in the built tree, so its enable (the tile buffer's access term) loses those levels too, and
+keeps 0.128 ns. The sets follow the enables: a lane stage's 43 to 106 data bits behind one valid bit, a bank
+group's 8 to 40 bits behind its stage enable, the fetch's 2,304 line and hold bits behind ``work_active``,
+whose register output reaches the gate early, and each SRAM gate's macro clock pins and 32 or 48 capture
+registers behind an enable that passes the tile buffer's or the bank's access logic.
 
 Cells, area and fill
 --------------------

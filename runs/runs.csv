@@ -87,3 +87,4 @@ gated_8,eco,-0.07,-0.07,0.37,,0,
 gated_9_trial,eco,0.00,0.00,-0.05,,0,
 gated_9,eco,0.00,0.00,0.09,,0,
 gated_10,eco,0.00,0.00,0.07,,0,
+gated_11,eco,0.00,0.00,0.12,,0,
