@@ -17,9 +17,14 @@ proc ns {seconds} {
 }
 
 # The path with the least slack of a set, or nothing
+# Ends without a capturing clock are left out: from release 1.2 the worst max-delay path from rst_n ended at
+# the scan bypass multiplexer's input, which case analysis leaves without one, and the session stopped there.
 proc worst_end {ends} {
   set worst {}
   foreach end $ends {
+    if {[$end target_clk] eq "NULL"} {
+      continue
+    }
     if {$worst eq "" || [$end slack] < [$worst slack]} {
       set worst $end
     }
