@@ -402,7 +402,8 @@ of the re-spin's run record (``runs/power_recovery.rst``) unless another is name
        ``record``; ``--release`` allows nothing open.
      - fixed
      - A ``--record`` run on the final working build, committed before the release commit.
-     - Sign-off ``record`` on the release run.
+     - Sign-off ``record`` on the release run of ``8ed5f56``: 16 of 16 items within 2% of the record
+       committed before it.
    * - DR-40
      - (DR-20) The functional ECO scripts copy no clock gate and place no register behind a new gate, and
        have no test on a gated netlist.

@@ -363,7 +363,7 @@ registers behind an enable that passes the tile buffer's or the bank's access lo
 Cells, area and fill
 --------------------
 
-.. list-table:: 1.1 (its ECO's synthesis and routed database) against 1.2 (``gated_6``)
+.. list-table:: 1.1 (its ECO's synthesis and routed database) against 1.2 (``gated_6``; ``gated_11`` has the same netlist)
    :header-rows: 1
 
    * - Figure
@@ -398,38 +398,46 @@ enables. The tree added about 950 buffers below the gates.
 1.1 against 1.2
 ---------------
 
-Filled in from the release run; until then from the runs named.
+Release 1.2's figures come from the record run of its release database (``gated_11``, ``make signoff
+SIGNOFF_FLAGS=--record`` on the tree of ``85521f5``, its views checked again with the fix of ``17a7a23``), whose figures the release run
+compares to 2%; 1.1's from ``peak_11``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1 (``peak_11``)
-     - 1.2 (``gated_6``)
+     - 1.2 (``gated_11``)
    * - peak power (mW)
      - 255.62
-     - 180.29 (70.5%)
+     - 177.87 (69.6%; goal 217.28)
    * - macros / sequential / clock / combinational
      - 80.23 / 101.26 / 37.43 / 36.69
-     - 53.66 / 67.27 / 31.81 / 27.54
-   * - static IR, sign-off (%)
-     - 1.04
-     - 0.76
+     - 53.66 / 67.31 / 30.00 / 26.90
+   * - static IR, sign-off (worst %; VDD / VSS mV)
+     - 1.04; 10.4 / 12.4
+     - 0.74; 7.3 / 8.9
    * - static IR at 1.25 x, VDD / VSS worst (%)
      - 1.085 / 1.296
-     - 0.839 / 0.950
+     - 0.761 / 0.927
    * - EM, VDD rail / VSS rail
      - -6.9% / -3.9%
-     - 16.2% / 24.4%
+     - 21.9% / 30.2%
    * - EM, VDD macro strap / VSS macro strap
      - -7.5% / 38.2%
-     - 23.2% / 56.4%
+     - 24.6% / 56.7%
    * - EM, VDD core strap / VSS core strap
      - 30.9% / 45.7%
-     - 49.3% / 60.9%
+     - 50.0% / 60.7%
    * - EM, via arrays (worst)
      - 27.1% (VDD TopVia1)
-     - 44.2% (VDD TopVia1)
+     - 45.1% (VDD TopVia1)
    * - EM, TopMetal1 straps, spines, tap pins (worst)
      - 82.5%
-     - 87.4%
+     - 87.6%
+   * - setup / hold, sign-off (ns)
+     - +0.144 / +0.095 (``release_c9cf611``)
+     - +0.069 / +0.092
+   * - clk insertion / skew / crossing skew (ns, ``make clock-report``)
+     - 2.163 / 0.220 / 0.160 (``release_c9cf611``)
+     - 2.478 / 0.320 / 0.156
