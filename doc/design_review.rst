@@ -386,7 +386,8 @@ of the re-spin's run record (``runs/power_recovery.rst``) unless another is name
      - One commit (``1fcbe06``) applied both patches unedited and removed the patch set, its sign-off
        configuration and every make, CI and sign-off step that applied them.
      - On that commit: ``signoff lock`` passed (39 locked files), the model, script and unit tests passed,
-       and the layout through the ECO stage passed the route gate. CI on the final tree.
+       and the layout through the ECO stage passed the route gate. CI on the release commit ``8ed5f56``
+       from a clean checkout with an empty HOME: passed in 796 s.
    * - DR-38
      - (DR-18) Gating takes enable multiplexers out, so the netlist might fill the frozen core below the
        floorplan's band and stop the floorplan stage.

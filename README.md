@@ -101,7 +101,9 @@ mutants that a unit testbench shows (`make mutant-kills`) and the proofs of the 
 mutant-proofs`). The other is synthesis, the layout flow at full size through detailed routing and the ECO
 stage on eight threads, the early sign-off on the placed design, the floorplan and scan check, a gate on
 router DRC violations and negative slack in every mode against `signoff/pending`, and the proof that the
-routed netlist equals the RTL. Other targets:
+routed netlist equals the RTL. A trial from a clean checkout of the release commit `8ed5f56` with an empty
+HOME (`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, then `.ci/run`) passed in
+13 minutes 16 seconds on the machine's fifteen cores. Other targets:
 
 | target | what it does |
 |---|---|
