@@ -44,7 +44,7 @@ $(GRID_ODB): $(call hashed,$(SCAN_ODB) flow/grid.tcl $(FLOW_SETTINGS))
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/3_grid.def $(LAYOUT_LEFS) --max 68 \
 	  | tee $(REPORTS_DIR)/3_utilization.txt
 
-$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl flow/split.tcl \
+$(PLACE_ODB): $(call hashed,$(GRID_ODB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/lane_band.tcl flow/reset_tree.tcl flow/split.tcl \
   $(FLOW_SETTINGS) $(FLOW_SDC))
 	$(PNR_RUN) -log $(PNR_LOGS)/4_place.log flow/place.tcl
 	$(PYTHON) scripts/utilization.py --def $(RESULTS_DIR)/4_place.def $(LAYOUT_LEFS) | tee $(REPORTS_DIR)/4_utilization.txt

@@ -68,6 +68,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers held: $port_buffers"
 
+# Spare cells, ahead of the repair so that it sees their tie nets
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair and legalize
 # The nets of the case-analysis ports are repaired too, since the test modes time them.
 estimate_parasitics -placement

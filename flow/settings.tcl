@@ -129,5 +129,32 @@ set reset_tree_min_loads 64
 set reset_tree_fanout 8
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 
+# Spare cells
+# Clusters on a square grid over the open standard-cell area, kept clear of the macros' channels and of the
+# lane bands. Clusters over the register file and the sequencer get the mix twice.
+set spare_pitch 200.0
+set spare_macro_clearance 60.0
+set spare_row_width 40.0
+set spare_mix {
+  flop   sg13g2_sdfrbpq_1     4
+  nand2  sg13g2_nand2_1       4
+  nor2   sg13g2_nor2_1        4
+  inv    sg13g2_inv_2         4
+  mux2   sg13g2_mux2_1        4
+  nand3  sg13g2_nand3_1       2
+  aoi21  sg13g2_a21oi_1       2
+  aoi22  sg13g2_a22oi_1       2
+  oai21  sg13g2_o21ai_1       2
+  xor2   sg13g2_xor2_1        2
+  xnor2  sg13g2_xnor2_1       2
+  buf    sg13g2_buf_8         2
+  delay  sg13g2_dlygate4sd3_1 2
+  clock  sg13g2_buf_8         1
+  reset  sg13g2_buf_4         1
+}
+set spare_control_modules {u_registers u_sequencer}
+set spare_control_scale 2
+set spare_tie_fanout 8
+
 # Trial global route
 set groute_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
