@@ -155,6 +155,8 @@ set spare_mix {
 set spare_control_modules {u_registers u_sequencer}
 set spare_control_scale 2
 set spare_tie_fanout 8
+# Largest distance from a standard cell outside the macro channels to the centre of its nearest cluster
+set spare_reach 250.0
 
 # Trial global route
 set groute_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
