@@ -20,6 +20,9 @@ if {$place_timing_driven} {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# Spare cells, ahead of the reset trees, which take in their reset buffers, and of the repair
+source [file join [file dirname [info script]] spares.tcl]
+
 # Reset trees ahead of the repair
 source [file join [file dirname [info script]] reset_tree.tcl]
 
@@ -67,9 +70,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers held: $port_buffers"
-
-# Spare cells, ahead of the repair so that it sees their tie nets
-source [file join [file dirname [info script]] spares.tcl]
 
 # Repair and legalize
 # The nets of the case-analysis ports are repaired too, since the test modes time them.

@@ -10,7 +10,7 @@
 
 source [file join [file dirname [info script]] split.tcl]
 
-proc reset_tree_build {net_name fanout cells} {
+proc reset_tree_build {net_name fanout cells {spare_buffers {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set net [$block findNet $net_name]
@@ -52,6 +52,19 @@ proc reset_tree_build {net_name fanout cells} {
     }
     set nodes $next
     incr level
+
+    # Spare reset buffers join as siblings of the leaf buffers, so that a spare flop that a metal-only
+    # change hangs on one sees the reset as late as the registers do.
+    if {$level == 1} {
+      foreach spare $spare_buffers {
+        set iterm [$spare findITerm A]
+        $iterm disconnect
+        $iterm connect [$block findNet $net_name]
+        set box [$spare getBBox]
+        lappend nodes [list [get_pins "[get_full_name [sta::find_instance [$spare getName]]]/A"] \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
     if {[llength $nodes] <= $fanout} {
       break
     }
@@ -76,7 +89,17 @@ foreach synchronizer $reset_tree_synchronizers {
     if {[catch {$root getName} root_name]} {
       set root_name [get_full_name $root]
     }
-    reset_tree_build [get_full_name [get_nets -of_objects [get_pins $root_name/X]]] $reset_tree_fanout $reset_tree_cells
+    set spares {}
+    if {[dict exists $spare_reset_kinds $synchronizer]} {
+      foreach inst [$block getInsts] {
+        if {[string match "spare_*_[dict get $spare_reset_kinds $synchronizer]_*" [$inst getName]]} {
+          lappend spares $inst
+        }
+      }
+    }
+    reset_tree_build [get_full_name [get_nets -of_objects [get_pins $root_name/X]]] $reset_tree_fanout \
+      $reset_tree_cells $spares
+    puts "reset tree of $synchronizer: [llength $spares] spare reset buffers beside the leaves"
     set_dont_touch [get_nets -of_objects [get_pins $root_name/A]]
   }
 }

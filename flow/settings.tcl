@@ -154,6 +154,13 @@ set spare_mix {
 }
 set spare_control_modules {u_registers u_sequencer}
 set spare_control_scale 2
+# The register file runs on axil_aclk, so its clusters also get a buffer for that clock and its reset.
+set spare_control_extra {
+  axclock sg13g2_buf_8 1
+  axreset sg13g2_buf_4 1
+}
+# Spare reset buffers that each reset tree takes in beside its leaf buffers
+set spare_reset_kinds {u_core_reset reset u_axil_reset axreset}
 set spare_tie_fanout 8
 # Largest distance from a standard cell outside the macro channels to the centre of its nearest cluster
 set spare_reach 250.0

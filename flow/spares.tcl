@@ -138,12 +138,19 @@ foreach site $sites {
   set cursor_y [expr {$y - 2 * $row_height}]
   set low {}
   set high {}
+  set mix {}
   foreach {kind cell count} $spare_mix {
+    lappend mix $kind $cell [expr {$count * $scale}]
+  }
+  if {$control} {
+    lappend mix {*}$spare_control_extra
+  }
+  foreach {kind cell count} $mix {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
       error "spares: no cell $cell"
     }
-    for {set n 0} {$n < $count * $scale} {incr n} {
+    for {set n 0} {$n < $count} {incr n} {
       set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$n]
       spare_place $inst $x $y
       foreach iterm [$inst getITerms] {

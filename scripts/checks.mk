@@ -119,3 +119,11 @@ route-gate:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/route_gate.py --drc $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_drc.rpt \
 	    --slack $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_slack.txt --pending signoff/pending | tee $(CHECKS_DIR)/route_gate.txt
+
+# Trial metal-only change that clocks and resets every cluster's spare flops through its spare buffers
+.PHONY: spare-trial
+
+spare-trial:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/spare_trial.txt \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/spare_trial.log scripts/spare_trial.tcl
