@@ -58,8 +58,13 @@ proc reset_tree_build {net_name fanout cells {spare_buffers {}}} {
     if {$level == 1} {
       foreach spare $spare_buffers {
         set iterm [$spare findITerm A]
+        set tie [$iterm getNet]
+        unset_dont_touch [sta::find_instance [$spare getName]]
+        unset_dont_touch [get_nets [$tie getName]]
         $iterm disconnect
         $iterm connect [$block findNet $net_name]
+        set_dont_touch [sta::find_instance [$spare getName]]
+        set_dont_touch [get_nets [$tie getName]]
         set box [$spare getBBox]
         lappend nodes [list [get_pins "[get_full_name [sta::find_instance [$spare getName]]]/A"] \
           [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]

@@ -1,14 +1,11 @@
-# Trial metal-only change: every cluster's spare flops clocked and reset through its spare buffers
-# The change is made in memory on the routed database and never saved. Each cluster's clock buffer is hung
-# on the nearest free-running clk tree net with a free load, its reset buffer on the nearest core reset
-# tree net with a free load, and both drive the cluster's spare flops. Parasitics are estimated from
-# placement for every net, so the spare flops are compared with the registers around them under the same
-# estimate.
+# Trial metal-only change: spare flops of every cluster clocked and reset through its spare buffers
+# The change is made in memory on the routed database and never saved. A cluster's clock buffer is hung on
+# the nearest free-running tree net of its clock that has a free load, and its reset buffer sits on its
+# reset tree from the base already. Parasitics are estimated from placement for every net, so the spare
+# flops are compared with the registers around them under the same estimate.
 
 set fanout_limit 8
 set neighbour_reach 100.0
-set clock_name clk
-set reset_source u_core_reset.u_scan_bypass
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -67,35 +64,35 @@ proc near_pin {net x y} {
   return $best
 }
 
-# Candidate nets
-# Free-running clock nets reach the clk port through buffers alone, so a spare flop on them is not gated.
-set clock_nets {}
-set reset_nets {}
+# Candidate clock nets
+# Free-running nets reach the clock port through buffers alone, so a spare flop on them is not gated.
+set clock_nets [dict create clk {} axil_aclk {}]
 foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [loads_of $net] >= $fanout_limit} {
+    continue
+  }
   set driver [driver_of $net]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
-  if {[loads_of $net] >= $fanout_limit} {
-    continue
-  }
   set root [chain_root $net]
-  if {$root eq "NULL"} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK" && [llength [$root getBTerms]] > 0 &&
-      [[lindex [$root getBTerms] 0] getName] eq $clock_name} {
-    lappend clock_nets $net
-  } elseif {[driver_of $root] ne "NULL" && [[driver_of $root] getName] eq $reset_source} {
-    lappend reset_nets $net
+  if {$root ne "NULL" && [llength [$root getBTerms]] > 0} {
+    set port [[lindex [$root getBTerms] 0] getName]
+    if {[dict exists $clock_nets $port]} {
+      dict lappend clock_nets $port $net
+    }
   }
 }
-puts "spare trial: [llength $clock_nets] free-running clk nets and [llength $reset_nets] core reset nets with a free load"
-if {[llength $clock_nets] == 0 || [llength $reset_nets] == 0} {
-  error "spare trial: no tree net with a free load"
+dict for {port nets} $clock_nets {
+  puts "spare trial: [llength $nets] free-running $port nets with a free load"
+  if {[llength $nets] == 0} {
+    error "spare trial: no $port net with a free load"
+  }
 }
 
 # Hook every cluster up
+# The first four spare flops of a cluster go on clk and the core reset, the next four of a register file
+# cluster on axil_aclk and its reset.
 set clusters {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(c\d+)_clock_0$} [$inst getName] -> cluster]} {
@@ -106,20 +103,26 @@ set clusters [lsort $clusters]
 set added [dict create]
 set hooked {}
 foreach cluster $clusters {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_${cluster}_flop_* [$inst getName]]} {
-      lappend flops $inst
+  foreach {clock clock_kind reset_kind first} {clk clock reset 0 axil_aclk axclock axreset 4} {
+    set buffer [$block findInst spare_${cluster}_${clock_kind}_0]
+    set reset_buffer [$block findInst spare_${cluster}_${reset_kind}_0]
+    if {$buffer eq "NULL" || $reset_buffer eq "NULL"} {
+      continue
     }
-  }
-  foreach {kind pin candidates} [list clock CLK $clock_nets reset RESET_B $reset_nets] {
-    set buffer [$block findInst spare_${cluster}_${kind}_0]
+    set flops {}
+    for {set n $first} {$n < $first + 4} {incr n} {
+      lappend flops [$block findInst spare_${cluster}_flop_$n]
+    }
+    if {[lsearch $flops NULL] >= 0} {
+      error "spare trial: cluster $cluster has fewer than [expr {$first + 4}] flops"
+    }
+
     lassign [$buffer getLocation] bx by
     set bx [expr {$bx / double($dbu)}]
     set by [expr {$by / double($dbu)}]
     set best NULL
     set best_distance 1e9
-    foreach net $candidates {
+    foreach net [dict get $clock_nets $clock] {
       set taken [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
       if {[loads_of $net] + $taken >= $fanout_limit} {
         continue
@@ -133,16 +136,25 @@ foreach cluster $clusters {
     dict incr added [$best getName]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
-    set out [odb::dbNet_create $block spare_${cluster}_${kind}_net]
-    if {$kind eq "clock"} {
-      $out setSigType CLOCK
+    set clock_out [odb::dbNet_create $block spare_${cluster}_${clock_kind}_net]
+    $clock_out setSigType CLOCK
+    [$buffer findITerm X] connect $clock_out
+
+    # The reset buffer is on its tree already, so only its output is new.
+    set reset_in [[$reset_buffer findITerm A] getNet]
+    if {[string match spare_* [$reset_in getName]]} {
+      error "spare trial: [$reset_buffer getName] is not on a reset tree"
     }
-    [$buffer findITerm X] connect $out
+    set reset_out [odb::dbNet_create $block spare_${cluster}_${reset_kind}_net]
+    [$reset_buffer findITerm X] connect $reset_out
     foreach flop $flops {
-      [$flop findITerm $pin] disconnect
-      [$flop findITerm $pin] connect $out
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $clock_out
+      [$flop findITerm RESET_B] disconnect
+      [$flop findITerm RESET_B] connect $reset_out
     }
-    lappend hooked [list $cluster $kind [$best getName] [loads_of $best] $best_distance]
+    lappend hooked [list $cluster $clock [lindex $flops 0] [$best getName] [loads_of $best] $best_distance \
+      [$reset_in getName] [loads_of $reset_in]]
   }
 }
 
@@ -162,38 +174,44 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(REPORT_FILE) w]
-puts $report [format "%-6s %-28s %5s %8s %-28s %5s %8s %9s %9s %9s" cluster clock_net loads wire_um \
-  reset_net loads wire_um spare_ns near_ns recovery]
+puts $report [format "%-6s %-9s %-30s %5s %8s %-24s %5s %9s %9s %9s" cluster clock clock_net loads wire_um \
+  reset_net loads spare_ns near_ns recovery]
 set worst_skew 0.0
 set worst_recovery 1e9
-foreach cluster $clusters {
-  set clock_entry [lsearch -inline -all -index 0 $hooked $cluster]
-  lassign [lsearch -inline -index 1 $clock_entry clock] - - clock_net clock_loads clock_wire
-  lassign [lsearch -inline -index 1 $clock_entry reset] - - reset_net reset_loads reset_wire
-  set flop [$block findInst spare_${cluster}_flop_0]
-  set spare_pin [get_pins [$flop getName]/CLK]
-  set spare_arrival [get_property $spare_pin arrival_max_rise]
+foreach entry $hooked {
+  lassign $entry cluster clock flop clock_net clock_loads clock_wire reset_net reset_loads
+  set spare_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
 
-  # Registers within reach
+  # Registers of the same clock within reach
   lassign [$flop getLocation] fx fy
   set near {}
   foreach register $registers {
     lassign $register name ix iy
-    if {hypot(($ix - $fx) / double($dbu), ($iy - $fy) / double($dbu)) <= $neighbour_reach} {
-      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-      if {$arrival ne "" && $arrival ne "INF"} {
-        lappend near $arrival
-      }
+    if {hypot(($ix - $fx) / double($dbu), ($iy - $fy) / double($dbu)) > $neighbour_reach} {
+      continue
+    }
+    set pin [get_pins $name/CLK]
+    if {[lsearch [get_property [get_clocks -quiet -of_objects $pin] name] $clock] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend near $arrival
     }
   }
-  set near_mean [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : 0.0}]
+  if {[llength $near] == 0} {
+    set near_mean NA
+  } else {
+    set near_mean [format %.3f [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]]
+    set worst_skew [expr {max($worst_skew, abs($spare_arrival - $near_mean))}]
+  }
   set recovery [get_property [get_pins [$flop getName]/RESET_B] slack_max]
-  set worst_skew [expr {max($worst_skew, abs($spare_arrival - $near_mean))}]
   set worst_recovery [expr {min($worst_recovery, $recovery)}]
-  puts $report [format "%-6s %-28s %5d %8.1f %-28s %5d %8.1f %9.3f %9.3f %9.3f" $cluster $clock_net \
-    $clock_loads $clock_wire $reset_net $reset_loads $reset_wire $spare_arrival $near_mean $recovery]
+  puts $report [format "%-6s %-9s %-30s %5d %8.1f %-24s %5d %9.3f %9s %9.3f" $cluster $clock $clock_net \
+    $clock_loads $clock_wire $reset_net $reset_loads $spare_arrival $near_mean $recovery]
 }
-puts $report [format "largest difference from the registers within %.0f um: %.3f ns" $neighbour_reach $worst_skew]
+puts $report [format "largest difference from the same clock's registers within %.0f um: %.3f ns" \
+  $neighbour_reach $worst_skew]
 puts $report [format "worst recovery slack at a spare flop: %.3f ns" $worst_recovery]
 report_worst_slack -max
 close $report
