@@ -59,11 +59,9 @@ proc reset_tree_build {net_name fanout cells {spare_buffers {}}} {
       foreach spare $spare_buffers {
         set iterm [$spare findITerm A]
         set tie [$iterm getNet]
-        unset_dont_touch [sta::find_instance [$spare getName]]
         unset_dont_touch [get_nets [$tie getName]]
         $iterm disconnect
         $iterm connect [$block findNet $net_name]
-        set_dont_touch [sta::find_instance [$spare getName]]
         set_dont_touch [get_nets [$tie getName]]
         set box [$spare getBBox]
         lappend nodes [list [get_pins "[get_full_name [sta::find_instance [$spare getName]]]/A"] \
@@ -104,6 +102,9 @@ foreach synchronizer $reset_tree_synchronizers {
     }
     reset_tree_build [get_full_name [get_nets -of_objects [get_pins $root_name/X]]] $reset_tree_fanout \
       $reset_tree_cells $spares
+    foreach spare $spares {
+      set_dont_touch [sta::find_instance [$spare getName]]
+    }
     puts "reset tree of $synchronizer: [llength $spares] spare reset buffers beside the leaves"
     set_dont_touch [get_nets -of_objects [get_pins $root_name/A]]
   }

@@ -187,10 +187,13 @@ foreach site $sites {
 }
 
 # Hold everything but the flip-flops
+# The reset buffers are held once the reset trees have taken them in.
 set held 0
+set reset_kinds [lmap {synchronizer kind} $spare_reset_kinds {set kind}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name] && ![[$inst getMaster] isSequential]} {
+  if {[string match spare_* $name] && ![[$inst getMaster] isSequential] &&
+      [lindex [split $name _] 2] ni $reset_kinds} {
     set_dont_touch [sta::find_instance $name]
     incr held
   }
