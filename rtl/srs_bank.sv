@@ -46,6 +46,7 @@ module srs_bank (
     logic read_load;
     logic capture_en;
     logic write_load;
+    logic forward_load;
     logic clk_read;
     logic clk_capture;
     logic clk_update_read;
@@ -149,7 +150,6 @@ module srs_bank (
     // update part of the op
     logic        update_en;
     logic        update_forward;
-    logic        forward_load;
     logic [6:0]  update_weight;
     logic [17:0] update_sum;
 
