@@ -39,13 +39,46 @@ sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV
 cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
 
+# The reference of the RTL, the netlist and the job, in a fresh EQUIV_DIR
+define EQUIV_PROOF
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
+    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
+cp $(EQUIV_SYNTH) $(EQUIV_DIR)/in/$(TOP).v
+$(EQUIV_RUN)
+endef
+
 equiv: $(EQUIV_SYNTH)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --threads 4 \
-	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
-	cp $(EQUIV_SYNTH) $(EQUIV_DIR)/in/$(TOP).v
-	$(EQUIV_RUN)
+	$(EQUIV_PROOF)
+
+# Equivalence of release 1.2's synthesized netlist with the current RTL
+# Release 1.2's netlist is built from its commit by that commit's own make synth, in a copy of its tree under
+# the build folder, and proved equal to the current RTL as the reference by the job of equiv, with 1.2's
+# hints. The netlist and hints are moved into place only once that synthesis has passed, and are then kept,
+# since the commit does not change; the proof runs anew each time, and only the checker's exit 0 passes.
+# The equiv variables are fixed for this target, whatever the command line gives.
+RELEASE12_COMMIT := 8ed5f567dc3b53d008dfd6e608eae3d52870893e
+RELEASE12_DIR := $(BUILD)/release12
+RELEASE12_SYNTH_DIR := $(RELEASE12_DIR)/synth
+RELEASE12_NETLIST := $(RELEASE12_SYNTH_DIR)/$(TOP).v
+
+$(RELEASE12_NETLIST):
+	rm -rf $(RELEASE12_DIR)
+	mkdir -p $(RELEASE12_DIR)/tree
+	git archive --format=tar $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_DIR)/tree
+	cd $(RELEASE12_DIR)/tree && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) synth
+	cp -r $(RELEASE12_DIR)/tree/build/synth $(RELEASE12_SYNTH_DIR).new
+	mv $(RELEASE12_SYNTH_DIR).new $(RELEASE12_SYNTH_DIR)
+
+equiv-release12: override EQUIV_DIR = $(realpath $(BUILD))/equiv_release12
+equiv-release12: override EQUIV_SYNTH = $(RELEASE12_NETLIST)
+equiv-release12: override EQUIV_SYNTH_DIR = $(RELEASE12_SYNTH_DIR)
+equiv-release12: override EQUIV_RTL = $(RTL_FILES)
+equiv-release12: $(RELEASE12_NETLIST)
+	$(EQUIV_PROOF)
+
+.PHONY: equiv-release12
 
 # Equivalence of the last layout netlist with scan stitched in, in two steps. The synthesized netlist is
 # proved equal to the RTL (equiv), and the layout netlist equal to the synthesized one register by register,
