@@ -506,6 +506,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] spare_clock.tcl]
+estimate_parasitics -placement
 report_corners 4_cts_unrepaired
 
 # Repair in the functional mode
