@@ -25,6 +25,7 @@ views_stdcell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
 views_libs = $(call views_stdcell_lib,$(1)) \
   $(VIEWS_SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$(VIEWS_MACRO_CORNER_$(1)).lib \
   $(VIEWS_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(VIEWS_MACRO_CORNER_$(1)).lib
+
 VIEWS_MODES := func shift mbist
 
 VIEWS_SIGNED := $(VIEWS_RUN)/signed.txt
@@ -32,9 +33,16 @@ VIEWS_GDS := $(VIEWS_DIR)/$(TOP).gds
 VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
 VIEWS_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
-VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+# Timing models, one a mode and corner. The func models keep release 1.2's names, $(TOP)_CORNER.lib with
+# the library $(TOP)_CORNER, so that the chip's scripts for 1.2 read 1.3 unchanged; the other modes put
+# the mode before the corner, as $(TOP)_shift_slow_1p08V_125C.lib. The cell is $(TOP) in all of them.
+VIEWS_PLAIN_MODE := func
+views_model_name = $(TOP)_$(if $(filter $(VIEWS_PLAIN_MODE),$(1)),,$(1)_)$(2)
+views_model = $(VIEWS_DIR)/$(call views_model_name,$(1),$(2)).lib
+VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(mode),$(corner))))
 VIEWS_SDCS := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP).%.sdc)
-VIEWS_MODEL_SDC := $(VIEWS_RUN)/constraints/func.sdc
+VIEWS_MODEL_SDCS := $(VIEWS_MODES:%=$(VIEWS_RUN)/constraints/%.sdc)
+views_model_sdc = $(VIEWS_RUN)/constraints/$(1).sdc
 
 .PHONY: views views-check
 
@@ -57,21 +65,26 @@ $(VIEWS_LEF) $(VIEWS_NETLISTS) &: $(VIEWS_SIGNED) $(VIEWS_ODB) flow/views_abstra
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_SIGNED) $(VIEWS_SIGNOFF)/parasitics/%.spef
 	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
 
-# The functional SDC without a driving cell on the clock ports, for the timing models. Only the clock
+# Each mode's SDC without a driving cell on the clock ports, for the timing models. Only the clock
 # ports lose it, since every other input keeps the drive that the chip gives it.
-$(VIEWS_MODEL_SDC): constraints/func.sdc constraints/common.sdc
+$(VIEWS_MODEL_SDCS) &: $(VIEWS_MODES:%=constraints/%.sdc) constraints/common.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp constraints/*.sdc $(@D)/
 	sed -i 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $(@D)/common.sdc
 	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $(@D)/common.sdc
 
-# One corner a session
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_MODEL_SDC) $(VIEWS_ODB) flow/views_timing.tcl
-	VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
-	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_LIB=$(VIEWS_RUN)/$(@F) \
-	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(TOP)_$*.log flow/views_timing.tcl
-	mv $(VIEWS_RUN)/$(@F) $@
+# One mode and one corner a session, from that mode's SDC
+# $(call views_model_rule,MODE,CORNER)
+define views_model_rule
+$(call views_model,$(1),$(2)): $(VIEWS_DIR)/$(TOP)_$(2).spef $(call views_model_sdc,$(1)) $(VIEWS_ODB) flow/views_timing.tcl
+	VIEWS_TOP=$(TOP) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef VIEWS_SDC=$(call views_model_sdc,$(1)) \
+	  VIEWS_LIBRARY=$(call views_model_name,$(1),$(2)) VIEWS_LIB=$(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).lib \
+	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).log flow/views_timing.tcl
+	mv $(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).lib $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEFS) $(VIEWS_ODB) flow/views_sdc.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_MODE=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_CONSTRAINTS=constraints \
@@ -101,7 +114,7 @@ VIEWS_CHECK_CORNER ?= typ_1p20V_25C
 # $(call views_check_corner,CORNER) times the routed block and the model of one corner.
 views_check_corner = \
   VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv \
+  VIEWS_SDC=$(call views_model_sdc,func) VIEWS_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv \
   $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/routed_$(1).log scripts/views_check_routed.tcl > /dev/null; \
   echo $$? > $(VIEWS_CHECK_DIR)/routed_$(1).status; \
   VIEWS_TOP=$(TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF) \
@@ -112,7 +125,7 @@ views_check_corner = \
   $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/view_$(1).log scripts/views_check_view.tcl > /dev/null; \
   echo $$? > $(VIEWS_CHECK_DIR)/view_$(1).status;
 
-views-check: $(VIEWS_MODEL_SDC)
+views-check: $(VIEWS_MODEL_SDCS)
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_check_corner,$(corner)))
