@@ -94,52 +94,77 @@ $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEF
 	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(TOP).$*.log flow/views_sdc.tcl
 
 # Own check of the views
-# For each corner the routed block is timed with that corner's parasitics and the models' SDC, and the
-# abstract and model are read back into a small top that holds the block alone. Each mode's SDC is read
-# alone against the routed netlist. The sessions only write facts, and their exit status is kept, so
-# that the script judges everything, a session that failed included.
-# The margin between the models' clock-to-output and setup at the pixel ports and the routed block's is
-# 50 ps, under 1% of the clk period. Model and routed block agreed within 6 ps on the release build. A model
-# without the derates lies 5% (about 140 ps at the typical corner) off the routed clock-to-output, and one
-# of another corner far more, so both fail.
-# The check was seen to fail on views of the release build with three faults put in: the arcs of
+# For each mode and corner the routed block is timed with that corner's parasitics and the mode's SDC of
+# the models, and the abstract and that mode's model are read back into a small top that holds the block
+# alone. Each mode's SDC is read alone against the routed netlist. The sessions only write facts, and their
+# exit status is kept, so that the script judges everything, a session that failed included. They are
+# targets of a make of their own in the emptied check folder, so that make -j runs them side by side.
+# At every port that has a path in the mode, the model's setup and hold at the inputs and clock-to-output
+# (late and early) at the outputs, timed with the mode's derates on the block's cell, must come within the
+# margin of the routed block's, timed with the same derates. The margin is 50 ps, under 1% of the clk
+# period. On the 1.2 release build all nine models agreed within 10.4 ps at every port. The delay arcs carry
+# no derate and the check arcs carry the block's, which the script shows from the same figures without
+# derates: a model with the derates on its delay arcs too lies 5% (about 150 ps at the typical corner) off
+# the routed clock-to-output, one whose check arcs lack them up to 100 to 490 ps off the routed setup, and
+# one of another corner or mode far more.
+# The reset pins carry a max delay that leaves the clock's latency out, which a Liberty arc cannot hold:
+# the model's arc there is a setup or recovery check counted from the clock pin, the tree included. The
+# routed block is timed there as a setup check too, and the script prints the max delay's figure beside it.
+# The check was seen to fail on views of the release build with these faults put in: the arcs of
 # m_axis_tdata[5] deleted from the slow model, the fast model in place of the typical one (clock-to-output
-# up to 1.05 ns short), and a misspelt pin in the mbist SDC, which the timer warned of.
+# up to 1.05 ns short), a misspelt pin in the mbist SDC, which the timer warned of, the func model copied
+# over the shift one at the typical corner (66 scan arcs missing, reset setup 2.15 ns off, and the library
+# name), and the typical mbist model deleted.
+# Note that the func and mbist models time the ports within 22 ps of each other, inside the margin. A func
+# model copied over an mbist one is caught by its library name alone, which each file must carry.
 VIEWS_MARGIN ?= 0.050
 VIEWS_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 VIEWS_CHECK_LEFS ?= $(VIEWS_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(VIEWS_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 VIEWS_CHECK_CORNER ?= typ_1p20V_25C
+VIEWS_CHECK_SESSIONS := \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/view_$(mode)_$(corner).status)) \
+  $(VIEWS_MODES:%=$(VIEWS_CHECK_DIR)/sdc_%.status)
 
-# $(call views_check_corner,CORNER) times the routed block and the model of one corner.
-views_check_corner = \
-  VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-  VIEWS_SDC=$(call views_model_sdc,func) VIEWS_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv \
-  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/routed_$(1).log scripts/views_check_routed.tcl > /dev/null; \
-  echo $$? > $(VIEWS_CHECK_DIR)/routed_$(1).status; \
-  VIEWS_TOP=$(TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF) \
-  VIEWS_STDCELL_LIB=$(call views_stdcell_lib,$(1)) VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib \
-  VIEWS_ROUTED_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1).tsv VIEWS_FUNC_SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
-  VIEWS_DRIVER=sg13g2_buf_4 VIEWS_DRIVER_PIN=X VIEWS_LOAD=0.020 VIEWS_RUN=$(VIEWS_CHECK_DIR) \
-  VIEWS_FACTS=$(VIEWS_CHECK_DIR)/view_$(1).tsv \
-  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/view_$(1).log scripts/views_check_view.tcl > /dev/null; \
-  echo $$? > $(VIEWS_CHECK_DIR)/view_$(1).status;
+# $(call views_check_rules,MODE,CORNER) times the routed block and the model of one mode and corner.
+define views_check_rules
+$(VIEWS_CHECK_DIR)/routed_$(1)_$(2).status:
+	VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  VIEWS_SDC=$(call views_model_sdc,$(1)) VIEWS_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1)_$(2).tsv \
+	  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/routed_$(1)_$(2).log scripts/views_check_routed.tcl > /dev/null; \
+	  echo $$$$? > $$@
+
+$(VIEWS_CHECK_DIR)/view_$(1)_$(2).status: $(VIEWS_CHECK_DIR)/routed_$(1)_$(2).status
+	VIEWS_TOP=$(TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF) \
+	  VIEWS_STDCELL_LIB=$(call views_stdcell_lib,$(2)) VIEWS_LIB=$(call views_model,$(1),$(2)) \
+	  VIEWS_ROUTED_FACTS=$(VIEWS_CHECK_DIR)/routed_$(1)_$(2).tsv VIEWS_MODE_SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc \
+	  VIEWS_DRIVER=sg13g2_buf_4 VIEWS_DRIVER_PIN=X VIEWS_LOAD=0.020 \
+	  VIEWS_FACTS=$(VIEWS_CHECK_DIR)/view_$(1)_$(2).tsv \
+	  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/view_$(1)_$(2).log scripts/views_check_view.tcl > /dev/null; \
+	  echo $$$$? > $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_check_rules,$(mode),$(corner)))))
+
+$(VIEWS_CHECK_DIR)/sdc_%.status:
+	VIEWS_TOP=$(TOP) VIEWS_LEFS="$(VIEWS_CHECK_LEFS)" VIEWS_LIBS="$(call views_libs,$(VIEWS_CHECK_CORNER))" \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_MODE_SDC=$(VIEWS_DIR)/$(TOP).$*.sdc \
+	  VIEWS_ALONE=$(VIEWS_CHECK_DIR)/alone_$* VIEWS_FACTS=$(VIEWS_CHECK_DIR)/sdc_$*.tsv \
+	  $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/sdc_$*.log scripts/views_check_sdc.tcl > /dev/null; \
+	  echo $$? > $@
+
+views-check-sessions: $(VIEWS_CHECK_SESSIONS)
 
 views-check: $(VIEWS_MODEL_SDCS)
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_check_corner,$(corner)))
-	for mode in $(VIEWS_MODES); do \
-	  VIEWS_TOP=$(TOP) VIEWS_LEFS="$(VIEWS_CHECK_LEFS)" VIEWS_LIBS="$(call views_libs,$(VIEWS_CHECK_CORNER))" \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_MODE_SDC=$(VIEWS_DIR)/$(TOP).$$mode.sdc \
-	  VIEWS_ALONE=$(VIEWS_CHECK_DIR)/alone_$$mode VIEWS_FACTS=$(VIEWS_CHECK_DIR)/sdc_$$mode.tsv \
-	    $(VIEWS_PNR) -log $(VIEWS_CHECK_DIR)/sdc_$$mode.log scripts/views_check_sdc.tcl > /dev/null; \
-	  echo $$? > $(VIEWS_CHECK_DIR)/sdc_$$mode.status; \
-	done
+	$(MAKE) --no-print-directory views-check-sessions
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --check-dir $(VIEWS_CHECK_DIR) --top $(TOP) \
-	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --def $(VIEWS_ROUTE)/$(VIEWS_STAGE).def \
-	  --signoff-report $(VIEWS_SIGNOFF)/report.json --signoff-gds $(VIEWS_STAGE).gds --margin $(VIEWS_MARGIN) \
+	  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --plain-mode $(VIEWS_PLAIN_MODE) \
+	  --def $(VIEWS_ROUTE)/$(VIEWS_STAGE).def --signoff-report $(VIEWS_SIGNOFF)/report.json \
+	  --signoff-gds $(VIEWS_STAGE).gds --margin $(VIEWS_MARGIN) \
 	  | tee $(VIEWS_CHECK_DIR)/views_check.txt
+
+.PHONY: views-check-sessions
 
 # Footprint against the release that this one replaces: the SIZE and PIN sections of this LEF against those
 # of a LEF built from that release's commit, named by FOOTPRINT_REF (make views in a clean checkout of it).

@@ -16,7 +16,6 @@ TAP_FRACTIONS = {"VDD": {"north": (0.1, 0.5, 0.9), "south": (0.3, 0.7)},
 TAP_LAYER = "TopMetal1"
 TAP_REACH = 64.0
 OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-PIXEL_PORTS = re.compile(r"^(s_axis_|m_axis_)")
 SETUP_ROLES = {"setup", "recovery"}
 HOLD_ROLES = {"hold", "removal"}
 OUTPUT_ROLES = {"Reg_Clk_to_Q"}
@@ -164,8 +163,50 @@ def check_abstract(facts, ports, die, judge):
         judge.fail(f"obstruction on {layer}, which the block does not use")
 
 
-def check_corner(corner, routed, view, margin, judge):
-    print(f"Timing model {corner}")
+# Figures of the routed block and the model's matching ones: (routed kind, model kind, name, arc roles)
+FIGURES = [("setup", "model_setup", "setup", SETUP_ROLES), ("hold", "model_hold", "hold", HOLD_ROLES),
+           ("output", "model_output", "clock-to-output", OUTPUT_ROLES),
+           ("output_min", "model_output_min", "min clock-to-output", OUTPUT_ROLES)]
+CHECK_KINDS = {"setup", "hold"}
+DELAY_KINDS = {"output", "output_min"}
+
+
+def routed_figures(routed, prefix=""):
+    """{(kind, port, clock): ns} of the routed block's facts; facts without a figure count as None."""
+    found = {}
+    for line in routed:
+        kind = line[0][len(prefix):] if line[0].startswith(prefix) else None
+        if kind not in CHECK_KINDS | DELAY_KINDS:
+            continue
+        if kind in CHECK_KINDS:
+            value = float(line[4]) if len(line) > 4 else None
+        else:
+            value = float(line[3]) if len(line) > 3 else None
+        found[(kind, line[1], line[2])] = value
+    return found
+
+
+def model_figures(view, prefix=""):
+    """{(kind, port, clock): ns}, the tightest where the top timed several paths: the least min
+    clock-to-output, the largest of the rest."""
+    found = {}
+    for line in view:
+        if not line[0].startswith(prefix + "model_"):
+            continue
+        kind = line[0][len(prefix + "model_"):]
+        key = (kind, line[1], line[2])
+        pick = min if kind == "output_min" else max
+        found[key] = pick(found[key], float(line[3])) if key in found else float(line[3])
+    return found
+
+
+def largest(differences):
+    return max(differences, key=lambda item: abs(item[0])) if differences else None
+
+
+def check_model(label, mode, routed, view, margin, judge):
+    """Compares a model with the routed block in its mode at its corner; returns its largest difference."""
+    print(f"Timing model {label} ({mode} mode)")
     arcs = defaultdict(set)
     lib_ports = {}
     for line in view:
@@ -176,71 +217,94 @@ def check_corner(corner, routed, view, margin, judge):
 
     ports = {line[1]: line[2] for line in routed if line[0] == "port"}
     clocks = {line[3] for line in routed if line[0] == "clock"}
-    wanted = defaultdict(list)
-    for line in routed:
-        kind, name = line[0], line[1] if len(line) > 1 else None
-        if kind == "setup":
-            wanted[name].append(("setup", line[2], SETUP_ROLES))
-        elif kind == "hold":
-            wanted[name].append(("hold", line[2], HOLD_ROLES))
-        elif kind == "output":
-            wanted[name].append(("clock-to-output", line[2], OUTPUT_ROLES))
+    wanted = routed_figures(routed)
 
     for name, direction in sorted(ports.items()):
         if direction not in ("input", "output"):
             continue
         if name not in lib_ports:
-            judge.fail(f"{corner}: port {name} is not in the model")
+            judge.fail(f"{label}: port {name} is not in the model")
         elif lib_ports[name] != direction:
-            judge.fail(f"{corner}: {name} is an {lib_ports[name]} in the model")
+            judge.fail(f"{label}: {name} is an {lib_ports[name]} in the model")
     missing_arcs = 0
-    for name, needs in sorted(wanted.items()):
-        for what, clock, roles in needs:
-            key = (clock, name)
-            if not arcs.get(key, set()) & roles:
-                judge.fail(f"{corner}: {name} has a {what} path from {clock} in the routed design, "
-                           f"and no such arc in the model")
-                missing_arcs += 1
+    roles = {kind: kind_roles for kind, _, _, kind_roles in FIGURES}
+    names = {kind: kind_name for kind, _, kind_name, _ in FIGURES}
+    for kind, name, clock in sorted(wanted):
+        if not arcs.get((clock, name), set()) & roles[kind]:
+            judge.fail(f"{label}: {name} has a {names[kind]} path from {clock} in the routed design, "
+                       f"and no such arc in the model")
+            missing_arcs += 1
+    timed = {name for _, name, _ in wanted}
     untimed = sorted(name for name, direction in ports.items()
-                     if direction in ("input", "output") and name not in clocks and name not in wanted)
-    print(f"  {sum(len(needs) for needs in wanted.values())} port checks and arcs of the routed design, "
-          f"{missing_arcs} missing from the model")
-    print(f"  {len(untimed)} ports without a path in the functional mode: {compress(untimed)}")
+                     if direction in ("input", "output") and name not in clocks and name not in timed)
+    counts = defaultdict(int)
+    for kind, _, _ in wanted:
+        counts[kind] += 1
+    print(f"  {len(wanted)} port checks and arcs of the routed design at {len(timed)} ports "
+          f"({', '.join(f'{counts[kind]} {names[kind]}' for kind, *_ in FIGURES)}), {missing_arcs} missing from the model")
+    print(f"  {len(untimed)} ports without a path in the {mode} mode: {compress(untimed)}")
 
-    # Pixel ports against the routed design
-    reference = {}
-    for line in routed:
-        if line[0] == "setup" and PIXEL_PORTS.match(line[1]):
-            reference[line[1]] = ("setup", float(line[4]))
-        elif line[0] == "output" and PIXEL_PORTS.match(line[1]):
-            reference[line[1]] = ("clock-to-output", float(line[3]))
-    model = {}
-    for line in view:
-        if line[0] in ("model_setup", "model_output"):
-            model[line[1]] = max(model.get(line[1], float("-inf")), float(line[3]))
-    if not reference:
-        judge.fail(f"{corner}: no pixel port timed in the routed design")
+    # Every figure against the routed design, with the derates on both
+    model = model_figures(view)
     differences = []
-    for name, (what, value) in sorted(reference.items(), key=lambda item: port_key(item[0])):
-        if name not in model:
-            judge.fail(f"{corner}: {name} has no {what} in the model")
+    for (kind, name, clock), value in sorted(wanted.items(), key=lambda item: (item[0][0], port_key(item[0][1]))):
+        if value is None:
+            judge.fail(f"{label}: the routed design's {names[kind]} at {name} has no figure")
             continue
-        differences.append((model[name] - value, name, what, value, model[name]))
-        if abs(model[name] - value) > margin:
-            judge.fail(f"{corner}: {name} {what} {model[name]:.4f} ns in the model, "
+        if (kind, name, clock) not in model:
+            judge.fail(f"{label}: {name} has no {names[kind]} from {clock} in the model")
+            continue
+        modelled = model[(kind, name, clock)]
+        differences.append((modelled - value, name, kind, value, modelled))
+        if abs(modelled - value) > margin:
+            judge.fail(f"{label}: {name} {names[kind]} {modelled:.4f} ns in the model, "
                        f"{value:.4f} ns in the routed design")
-    if differences:
-        worst = max(differences, key=lambda item: abs(item[0]))
-        print(f"  {len(differences)} pixel ports, largest difference {1000 * worst[0]:+.1f} ps at {worst[1]} "
-              f"(margin {1000 * margin:.0f} ps)")
-        shown = [item for item in differences if item[1] in SHOWN_PORTS or item is worst]
-        print(f"  {'port':<18} {'figure':<16} {'routed ns':>10} {'model ns':>10} {'ps':>7}")
-        for difference, name, what, value, modelled in shown:
-            print(f"  {name:<18} {what:<16} {value:10.4f} {modelled:10.4f} {1000 * difference:+7.1f}")
+    if not differences:
+        judge.fail(f"{label}: no port figure compared")
+        return None
+    worst = largest(differences)
+    print(f"  {len(differences)} figures compared, largest difference {1000 * worst[0]:+.1f} ps at {worst[1]} "
+          f"{names[worst[2]]} (margin {1000 * margin:.0f} ps)")
+    print(f"  {'port':<20} {'figure':<20} {'routed ns':>10} {'model ns':>10} {'ps':>7}")
+    for kind, *_ in FIGURES:
+        shown = largest([item for item in differences if item[2] == kind])
+        if shown:
+            difference, name, _, value, modelled = shown
+            print(f"  {name:<20} {names[kind]:<20} {value:10.4f} {modelled:10.4f} {1000 * difference:+7.1f}")
 
-
-SHOWN_PORTS = {"s_axis_tdata[0]", "s_axis_tvalid", "s_axis_tready", "m_axis_tready", "m_axis_tdata[0]",
-               "m_axis_tvalid"}
+    # What the arcs carry: the delay arcs against the routed block without derates, and the routed block's
+    # derate on them; the check arcs against the routed block without derates.
+    plain_routed = routed_figures(routed, "plain_")
+    plain_model = model_figures(view, "plain_")
+    delay = [(plain_model[key] - value, key) for key, value in plain_routed.items()
+             if key[0] in DELAY_KINDS and key in plain_model and value is not None]
+    checks = [(model[key] - value, key) for key, value in plain_routed.items()
+              if key[0] in CHECK_KINDS and key in model and value is not None]
+    ratios = {kind: [wanted[key] / value for key, value in plain_routed.items()
+                     if key[0] == kind and wanted.get(key) and value > 0.1] for kind in DELAY_KINDS}
+    if delay:
+        worst_delay = largest(delay)
+        shares = ", ".join(f"{100 * (sum(found) / len(found) - 1):+.1f}% on {names[kind]}"
+                           for kind, found in sorted(ratios.items()) if found)
+        print(f"  derates: delay arcs without derate within {1000 * abs(worst_delay[0]):.1f} ps of the routed "
+              f"design without derate (its derates add {shares})")
+        if abs(worst_delay[0]) > margin:
+            judge.fail(f"{label}: {worst_delay[1][1]} {names[worst_delay[1][0]]} without derates "
+                       f"{1000 * worst_delay[0]:+.1f} ps off the routed design without derates")
+    else:
+        judge.fail(f"{label}: no figure of the delay arcs without derates")
+    # Ports under a max delay of the SDC: the block's own budget against the model's arc
+    budgets = [line for line in routed if line[0] == "max_delay"]
+    for _, name, clock, role, value in (line[:5] for line in budgets):
+        modelled = model.get(("setup", name, clock))
+        shown = "none" if modelled is None else f"{modelled:.4f} ns, {1000 * (modelled - float(value)):+.1f} ps"
+        print(f"  max delay at {name} ({role} at {clock}): {float(value):.4f} ns in the routed design without "
+              f"the clock's latency; the model's arc counts from the clock pin with the tree: {shown}")
+    if checks:
+        worst_check = largest(checks)
+        print(f"  derates: check arcs as compared above, with the derates, and up to {1000 * abs(worst_check[0]):.1f} ps "
+              f"from the routed design without them, at {worst_check[1][1]} {names[worst_check[1][0]]}: they carry them")
+    return (worst[0], worst[1], names[worst[2]], len(differences))
 
 
 def port_key(name):
@@ -279,6 +343,23 @@ def check_sdc(mode, facts, log, judge):
         judge.fail(f"{mode}: no clock after reading the SDC")
 
 
+def model_name(top, mode, corner, plain_mode):
+    """File of a timing model: the plain mode's without the mode's name, as release 1.2 named it."""
+    return f"{top}_{corner}.lib" if mode == plain_mode else f"{top}_{mode}_{corner}.lib"
+
+
+def library_name(path):
+    """The name in the first library group of a Liberty file, or None."""
+    with open(path) as stream:
+        for number, line in enumerate(stream):
+            found = re.match(r"\s*library\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+            if found:
+                return found.group(1)
+            if number > 50:
+                break
+    return None
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -309,19 +390,37 @@ def main():
     parser.add_argument("--signoff-report", type=Path, required=True)
     parser.add_argument("--signoff-gds", required=True)
     parser.add_argument("--margin", type=float, required=True, help="ns")
+    parser.add_argument("--plain-mode", default="func",
+                        help="the mode whose models carry no mode in their names")
     args = parser.parse_args()
     judge = Judge()
     views, check_dir, top = args.views, args.check_dir, args.top
 
     print("Files")
     expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.pg.v"]
-    expected += [f"{top}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
+    expected += [f"{top}_{corner}.spef" for corner in args.corners]
+    expected += [model_name(top, mode, corner, args.plain_mode) for mode in args.modes for corner in args.corners]
     expected += [f"{top}.{mode}.sdc" for mode in args.modes]
     for name in expected:
         path = views / name
         if not path.exists() or path.stat().st_size == 0:
             judge.fail(f"{name}: missing or empty")
     print(f"  {len(expected)} views looked for")
+
+    # Each model names its library after its file, so a model copied over another's file shows, even
+    # where two modes time the ports alike (func and mbist differ by some 20 ps).
+    named = 0
+    for mode in args.modes:
+        for corner in args.corners:
+            path = views / model_name(top, mode, corner, args.plain_mode)
+            if not path.exists() or path.stat().st_size == 0:
+                continue
+            library = library_name(path)
+            if library != path.stem:
+                judge.fail(f"{path.name}: holds the library {library}, not {path.stem}")
+            else:
+                named += 1
+    print(f"  {named} timing models hold the library of their file's name")
 
     report = json.loads(args.signoff_report.read_text())
     recorded = [digest for name, digest in report["inputs"].items() if Path(name).name == args.signoff_gds]
@@ -358,20 +457,40 @@ def main():
     die = die_size(args.def_file)
     if die is None:
         judge.fail(f"{args.def_file}: no die area")
-    first = args.corners[0]
+    first = f"{args.modes[0]}_{args.corners[0]}"
     routed_first = read_facts(check_dir / f"routed_{first}.tsv", judge)
     view_first = read_facts(check_dir / f"view_{first}.tsv", judge)
     if die and routed_first is not None and view_first is not None:
         ports = {line[1]: line[2] for line in routed_first if line[0] == "port"}
         check_abstract(view_first, ports, die, judge)
 
-    for corner in args.corners:
-        routed_ok = session_ok(check_dir, f"routed_{corner}", judge)
-        view_ok = session_ok(check_dir, f"view_{corner}", judge)
-        routed = read_facts(check_dir / f"routed_{corner}.tsv", judge)
-        view = read_facts(check_dir / f"view_{corner}.tsv", judge)
-        if routed_ok and view_ok and routed is not None and view is not None:
-            check_corner(corner, routed, view, args.margin, judge)
+    summary = []
+    for mode in args.modes:
+        for corner in args.corners:
+            session = f"{mode}_{corner}"
+            label = model_name(top, mode, corner, args.plain_mode)
+            routed_ok = session_ok(check_dir, f"routed_{session}", judge)
+            view_ok = session_ok(check_dir, f"view_{session}", judge)
+            routed = read_facts(check_dir / f"routed_{session}.tsv", judge)
+            view = read_facts(check_dir / f"view_{session}.tsv", judge)
+            result = None
+            if routed_ok and view_ok and routed is not None and view is not None:
+                result = check_model(label, mode, routed, view, args.margin, judge)
+            summary.append((label, mode, corner, result))
+
+    print(f"Timing models against the routed block (margin {1000 * args.margin:.0f} ps)")
+    print(f"  {'model':<40} {'figures':>7} {'largest ps':>10}  where")
+    for label, mode, corner, result in summary:
+        if result is None:
+            print(f"  {label:<40} {'-':>7} {'-':>10}  not compared")
+        else:
+            difference, port, figure, count = result
+            print(f"  {label:<40} {count:7d} {1000 * difference:+10.1f}  {port} {figure}")
+    compared = [(result, label) for label, _, _, result in summary if result is not None]
+    if compared:
+        (difference, port, figure, _), label = max(compared, key=lambda item: abs(item[0][0]))
+        print(f"  overall largest difference {1000 * difference:+.1f} ps, {label} at {port} {figure}; "
+              f"{len(compared)} of {len(summary)} models compared")
 
     print("SDC read alone against the routed netlist")
     for mode in args.modes:

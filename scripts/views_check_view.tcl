@@ -1,5 +1,7 @@
-# The abstract and one corner's timing model read back, and the model timed in a small top
-# Writes one fact a line: lef_size, lef_pin, lef_obstruction, lib_port, arc, model_setup and model_output.
+# The abstract and the timing model of one mode and corner read back, and the model timed in a small top
+# Writes one fact a line: lef_size, lef_pin, lef_obstruction, lib_port, arc, then model_setup, model_hold,
+# model_output and model_output_min PORT CLOCK NS with the mode's derates on the block's cell, and the same
+# as plain_model_* without them.
 
 set top $::env(VIEWS_TOP)
 set facts [open $::env(VIEWS_FACTS) w]
@@ -59,7 +61,8 @@ foreach arcs [$cell timing_arc_sets] {
 }
 
 # A top with the block alone, its ports wired straight to the chip's
-set wrapper $::env(VIEWS_RUN)/${top}_top.v
+# Named after the facts, since the sessions of several models may run side by side
+set wrapper [file rootname $::env(VIEWS_FACTS)]_top.v
 set verilog [open $wrapper w]
 puts $verilog "module views_top ([join [dict keys $buses] {, }]);"
 foreach pin [get_lib_pins -of_objects $cell] {
@@ -79,18 +82,18 @@ close $verilog
 read_verilog $wrapper
 link_design views_top
 
-# Clocks straight at the block's pins, no uncertainty, and the drive and load of the functional SDC
+# Clocks straight at the block's pins, no uncertainty, and the drive and load of the mode's SDC
 # The clocks are propagated, as at the routed block. With ideal clocks the timer takes the model's
 # insertion delay back off its arcs, since ideal clocks reach the registers at once.
 set routed [open $::env(VIEWS_ROUTED_FACTS)]
-set clock_of [dict create]
+set clocks_of [dict create]
 while {[gets $routed line] >= 0} {
   switch -- [lindex $line 0] {
     clock {
       create_clock -name [lindex $line 1] -period [lindex $line 2] [get_ports [lindex $line 3]]
     }
-    setup - output {
-      dict set clock_of [lindex $line 1] [lindex $line 2]
+    setup - hold - output - output_min {
+      dict lappend clocks_of [lindex $line 1] [lindex $line 2]
     }
   }
 }
@@ -99,10 +102,55 @@ set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell $::env(VIEWS_DRIVER) -pin $::env(VIEWS_DRIVER_PIN) [all_inputs -no_clocks]
 set_load $::env(VIEWS_LOAD) [all_outputs]
 
-# The model's delay arcs come without the derates and its setup and hold arcs with them, so the top
-# applies the derates of the functional SDC, as the chip will.
+# Every port that has a path in the mode, at the clock edge of each clock that the routed block times it by
+foreach name [dict keys $clocks_of] {
+  set port [get_ports $name]
+  foreach clock [lsort -unique [dict get $clocks_of $name]] {
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock $clock -add_delay $port
+    } else {
+      set_output_delay 0 -clock $clock -add_delay $port
+    }
+  }
+}
+
+proc write_ports {facts prefix ports} {
+  foreach name $ports {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+      foreach end [find_timing_paths -from $port -path_delay max -group_path_count 4] {
+        if {[$end target_clk] eq "NULL"} {
+          continue
+        }
+        set points [$end points]
+        set path_delay [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
+        set setup [expr {$path_delay - [$end target_clk_delay] + [$end margin] - [$end crpr]}]
+        puts $facts "${prefix}model_setup $name [get_name [$end target_clk]] [ns $setup]"
+      }
+      foreach end [find_timing_paths -from $port -path_delay min -group_path_count 4] {
+        if {[$end target_clk] eq "NULL"} {
+          continue
+        }
+        set points [$end points]
+        set path_delay [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
+        set hold [expr {[$end target_clk_delay] + [$end margin] - [$end crpr] - $path_delay}]
+        puts $facts "${prefix}model_hold $name [get_name [$end target_clk]] [ns $hold]"
+      }
+    } else {
+      foreach {kind side} {model_output max model_output_min min} {
+        foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 4] {
+          puts $facts "$prefix$kind $name [get_name [$end startpoint_clock]] [ns [$end data_arrival_time]]"
+        }
+      }
+    }
+  }
+}
+
+# First without derates, then with the derates of the mode's SDC on the block's cell, as the chip applies them
+set ports [lsort [dict keys $clocks_of]]
+write_ports $facts plain_ $ports
 set derates 0
-set constraints [open $::env(VIEWS_FUNC_SDC)]
+set constraints [open $::env(VIEWS_MODE_SDC)]
 while {[gets $constraints line] >= 0} {
   if {[regexp {^set_timing_derate } $line]} {
     eval $line
@@ -111,39 +159,8 @@ while {[gets $constraints line] >= 0} {
 }
 close $constraints
 if {!$derates} {
-  error "no derates in $::env(VIEWS_FUNC_SDC)"
+  error "no derates in $::env(VIEWS_MODE_SDC)"
 }
-
-# Pixel ports
-set pixel_ports [get_ports {s_axis_* m_axis_*}]
-foreach port $pixel_ports {
-  set name [get_full_name $port]
-  if {![dict exists $clock_of $name]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay 0 -clock [dict get $clock_of $name] $port
-  } else {
-    set_output_delay 0 -clock [dict get $clock_of $name] $port
-  }
-}
-foreach port $pixel_ports {
-  set name [get_full_name $port]
-  if {![dict exists $clock_of $name]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 4] {
-      set points [$end points]
-      set path_delay [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
-      set setup [expr {$path_delay - [$end target_clk_delay] + [$end margin] - [$end crpr]}]
-      puts $facts "model_setup $name [get_name [$end target_clk]] [ns $setup]"
-    }
-  } else {
-    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 4] {
-      puts $facts "model_output $name [get_name [$end startpoint_clock]] [ns [$end data_arrival_time]]"
-    }
-  }
-}
+write_ports $facts "" $ports
 puts $facts "end"
 close $facts
