@@ -51,6 +51,29 @@ foreach load $held_capture_loads {
 }
 puts "capture gates' loads held off the tree: [llength $held_capture_loads]"
 
+# Spare flops as sinks
+# The first four spare flops of every cluster join clk, and the next four of a register file cluster
+# axil_aclk, while the trees are built, so that each cluster gets a leaf of its own clock. They go back to
+# their tie nets after the build (flow/spare_clock.tcl).
+set spare_flop_ties {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(c\d+)_flop_(\d+)$} [$inst getName] -> cluster index]} {
+    continue
+  }
+  if {$index >= 8 || ($index >= 4 && [$block findInst spare_${cluster}_axclock_0] eq "NULL")} {
+    continue
+  }
+  set port [expr {$index < 4 ? "clk" : "axil_aclk"}]
+  set iterm [$inst findITerm CLK]
+  set tie [[$iterm getNet] getName]
+  unset_dont_touch [get_nets $tie]
+  $iterm disconnect
+  $iterm connect [[$block findBTerm $port] getNet]
+  set_dont_touch [get_nets $tie]
+  lappend spare_flop_ties [$inst getName] $tie
+}
+puts "spare flops on the trees while they are built: [expr {[llength $spare_flop_ties] / 2}]"
+
 # Trees
 # The builder adds no rule of its own, because repair after the tree can stop on its rules. The trunk
 # rule is assigned below instead.
@@ -67,6 +90,8 @@ foreach load $held_capture_loads {
   lassign $load net inst pin
   [$inst findITerm $pin] connect $net
 }
+
+source [file join [file dirname [info script]] spare_clock.tcl]
 
 # Capture clock gates
 # From release 1.2 each macro and its capture registers stand behind one clock gate of their wrapper, which
@@ -505,9 +530,6 @@ puts "clock trunk nets on $trunk_rule: $trunk_count"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-source [file join [file dirname [info script]] spare_clock.tcl]
 estimate_parasitics -placement
 report_corners 4_cts_unrepaired
 

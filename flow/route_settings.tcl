@@ -55,15 +55,6 @@ set capture_gate_levels 4
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, because their hold windows are wide.
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
-
-# Spare clock buffers
-# A buf_8 of 0.15 ns, which drives up to eight spare flops. Registers within 100 um of a cluster set the
-# arrival to match.
-set spare_clock_kinds {clock clk axclock axil_aclk}
-set spare_clock_reach 100.0
-set spare_clock_delay 0.15
-set spare_clock_wire_cost 0.001
-set spare_clock_fanout 8
 set hold_buffer_percent 30
 # The test modes' hold paths to the BIST ports and scan_out lost up to 0.19 ns from the tree to the global
 # routes, where only the functional mode is repaired again, and sign-off read them 0.13 ns short (route_10,

@@ -28,10 +28,13 @@ proc loads_of {net} {
   return $loads
 }
 
-proc near_pin {net x y} {
+proc near_pin {net x y skip} {
   global dbu
   set best 1e9
   foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] px py
     set distance [expr {hypot($px / double($dbu) - $x, $py / double($dbu) - $y)}]
     set best [expr {min($best, $distance)}]
@@ -115,7 +118,7 @@ foreach cluster $clusters {
         [$flop findITerm $pin] connect $output
       }
       lassign [$buffer getLocation] bx by
-      lappend nets [$input getName] [loads_of $input] [near_pin $input [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+      lappend nets [$input getName] [loads_of $input] [near_pin $input [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] $buffer]
     }
     lappend hooked [list $cluster $clock [lindex $flops 0] {*}$nets]
   }
