@@ -577,6 +577,102 @@ The resets are distributed as buffer trees too. Each synchronizer drives a stron
 fanout 8 over its reset pins, held against later repair. A plain repair had chained the core reset's 16,030 pins
 behind about 50 buffers.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a functional fix after the base layers are made
+can be done in metal alone. The size follows release 1.1's change (the clamp flags, a functional ECO on
+the routed 1.0 database), which took 25 flip-flops (21 in the sequencer, three in the register file, one
+in the solver), 194 logic gates (mostly the read multiplexer of the changed data bits, built of
+``a22oi``, ``nand`` and inverters), 25 buffers split off full nets (15 of them on reset leaves) and 19 hold
+buffers. Such a change must fit in the spares over the register file and the sequencer, and a smaller one
+(a few flip-flops and about 30 gates) anywhere in the standard-cell area.
+
+The spares stand in 72 clusters on a 200 um grid over the open standard-cell area. A grid point that falls
+within 60 um of a macro, or on a lane band or a closed channel, moves to the nearest clear place within
+100 um. The six clusters over the register file and the sequencer (found by their registers, in the box
+from x = 1,450 to 1,962 um and y = 27 to 349 um, widened by half a pitch) hold the mix twice, and an
+``axil_aclk`` clock buffer and reset buffer besides. Every spare is named ``spare_<cluster>_<kind>_<index>``
+(for example ``spare_c04_flop_3``), so a later stage finds them with ``get_cells spare_*``.
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 4
+     - scan flip-flop with reset
+   * - ``nand2``, ``nor2``, ``inv``, ``mux2``
+     - ``nand2_1``, ``nor2_1``, ``inv_2``, ``mux2_1``
+     - 4 each
+     - logic, and a load enable as a multiplexer that holds the flop's output
+   * - ``nand3``, ``aoi21``, ``aoi22``, ``oai21``, ``xor2``, ``xnor2``
+     - ``nand3_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``
+     - 2 each
+     - logic, read multiplexers and comparisons
+   * - ``buf``
+     - ``buf_8``
+     - 2
+     - a long net, up to the cluster reach and beyond
+   * - ``delay``
+     - ``dlygate4sd3_1``
+     - 2
+     - hold
+   * - ``clock``
+     - ``buf_8``
+     - 1
+     - on the cluster's own ``clk`` leaf
+   * - ``reset``
+     - ``buf_4``
+     - 1
+     - on the core reset tree, beside its leaf buffers
+   * - ``tielo``, ``tiehi``
+     - ``tielo``, ``tiehi``
+     - 11 and 1 (23 and 1 in a register file cluster)
+     - ties of at most eight inputs each
+
+A cluster thus holds 28 logic gates, two buffers and two delay cells, about 32 cells besides its flops, and
+the six register file and sequencer clusters together hold 48 flip-flops, 336 logic gates, 24 buffers, 24
+delay cells and 18 reset buffers, against 1.1's 25, 194, 25 and 19. The 3,912 spare cells take
+58,961 um2, 1.0% of the core, and raise the fill after placement from 67.10% in release 1.2 to 68.28%.
+The flip-flops take a third of that area (19,813 um2) and the tie cells a ninth (6,793 um2).
+
+Inputs are tied and outputs left open. Every spare but the flip-flops is held with ``dont_touch``, because
+the tree builder stops on a held flip-flop. A spare flip-flop's clock, data and scan pins are tied low
+and its reset high, so it stays off the scan chains and is a sink of no clock. The spares are made after
+global placement, ahead of the reset trees and the repair, and legalized with the rest.
+
+Every standard cell outside the macro channels must lie within 250 um of a cluster centre; the largest
+distance is 234 um (a lane band cell at the bank block's west edge). The channels (the tile column with
+its input strip, and the bank block with its channels and column gap) hold only capture registers and pin
+drivers, up to 1,141 um from a cluster. A change there takes the spares of the cluster at the channel's
+mouth, with a spare ``buf_8`` on the long net, or is not a metal-only change. ``make layout_check``
+counts the spares of every kind against this mix and holds the distance to 250 um.
+
+A metal-only change clocks a spare flop from the cluster's clock buffer. While the trees are built the
+cluster's first four spare flops are sinks of ``clk`` (and the next four of an ``axil_aclk`` cluster of
+that clock), so that the builder ends a leaf beside the cluster. After the build they go back to their
+ties, and the clock buffer takes the first one's load. That leaf then drives the buffer alone, so a change
+can hang up to eight flops on the buffer's output or up to seven straight on the leaf, without a full
+leaf. The reset buffer is a sibling of the reset tree's leaf buffers and takes up to eight flops too. The
+trial change (``make spare-trial``) wires four flops a domain in every cluster to these buffers, in memory
+on the routed database with parasitics estimated from placement. A spare flop then sees the clock 0.04
+to 0.25 ns after the mean of the same clock's registers within 100 um, which a path from those registers
+into the new flop loses from its hold margin and a path out of it from its setup margin. Its recovery
+slack was 2.61 ns or more, against the block's worst recovery margin on the normalizer. The added skew
+stays within the tree's 0.6 ns limit, and the clock insertion within 3.0 ns.
+
+A metal-only change cannot add a register behind a clock gate. There are no spare gates, because a gate
+needs a branch of its own below it and an enable timed against that branch, which only a new tree can
+give. A register that loads on an enable takes a spare multiplexer that holds its output instead, and is
+clocked every cycle. A spare flop does not join a scan chain, since the chain lengths and the test
+patterns would change, so its logic is not tested by scan. Pins, macros, the grid and the trees above
+the leaves stay as they are.
+
 Release 1.1 ECO
 ---------------
 
