@@ -6,6 +6,8 @@ import fnmatch
 import re
 import sys
 
+import numpy
+
 TILE_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -22,18 +24,20 @@ PIN_SIDES = [
     ("axil_aresetn", "south"),
 ]
 CENTRE_PINS = ["clk", "rst_n", "axil_aclk", "axil_aresetn"]
+# Tie cells of the spares by kind: cell, output pin, level in the tie net's name
+TIE_CELLS = {"tielo": ("sg13g2_tielo", "L_LO", "lo"), "tiehi": ("sg13g2_tiehi", "L_HI", "hi")}
+PHYSICAL_ONLY = r"sg13g2_(fill|decap)"
 
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            value = match.group(2)
-            value = value[1:-1].split() if value.startswith("{") else value
-            if isinstance(value, list) and len(value) == 1 and match.group(1) not in ("tile_order", "scan_clocks"):
-                value = value[0]
-            settings[match.group(1)] = value
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)[ \t]*$", text, re.M):
+        value = match.group(2)
+        value = value[1:-1].split() if value.startswith("{") else value
+        if isinstance(value, list) and len(value) == 1 and match.group(1) not in ("tile_order", "scan_clocks"):
+            value = value[0]
+        settings[match.group(1)] = value
     return settings
 
 
@@ -45,6 +49,21 @@ def read_lef_sizes(paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def read_lef_pins(paths):
+    """Signal pins of each cell with their direction, supply pins left out."""
+    pins = {}
+    for path in paths:
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.S | re.M):
+            cell = pins.setdefault(match.group(1), {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", match.group(2), re.S | re.M):
+                use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                cell[pin.group(1)] = direction.group(1) if direction else "INPUT"
+    return pins
 
 
 def section(text, name):
@@ -95,11 +114,16 @@ class Layout:
                     self.pins.setdefault(name, []).append((layer, cx, cy, special))
         self.blockages = len(re.findall(r"-\s+PLACEMENT", section(text, "BLOCKAGES")))
         self.net_of = {}
+        self.net_terms = {}
+        self.clock_nets = set()
         self.net_layers = set()
         for item in statements(section(text, "NETS")):
             net = item.split()[1]
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]):
+            self.net_terms[net] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+            for inst, pin in self.net_terms[net]:
                 self.net_of[(inst, pin)] = net
+            if re.search(r"\+\s+USE\s+CLOCK\b", item):
+                self.clock_nets.add(net)
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item):
                 self.net_layers.add(layer)
 
@@ -122,6 +146,182 @@ class Checker:
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def words(value):
+    return value if isinstance(value, list) else [value]
+
+
+def inside(x, y, box, grow=0.0):
+    return box[0] - grow <= x <= box[2] + grow and box[1] - grow <= y <= box[3] + grow
+
+
+def read_spares(layout, settings):
+    """Spare instances by name as (cluster, kind, index, master), and the names that break the convention."""
+    mix = settings["spare_mix"]
+    if not mix or len(mix) % 3:
+        raise ValueError("spare_mix is not a list of kind, cell and count")
+    cells = dict(zip(mix[0::3], mix[1::3]))
+    cells.update({kind: cell for kind, (cell, _, _) in TIE_CELLS.items()})
+    spares = {}
+    misnamed = []
+    for name, (master, *_) in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(c\d\d)_([a-z0-9]+)_(\d+)", name)
+        if not match or cells.get(match.group(2)) != master:
+            misnamed.append(name)
+            continue
+        spares[name] = (match.group(1), match.group(2), int(match.group(3)), master)
+    return spares, misnamed
+
+
+def check_spares(layout, settings, sizes, pins, spares, chained, result):
+    mix = settings["spare_mix"]
+    counts = {kind: int(count) for kind, count in zip(mix[0::3], mix[2::3])}
+    fanout = int(settings["spare_tie_fanout"])
+    scale = int(settings["spare_control_scale"])
+    pitch = float(settings["spare_pitch"])
+    reach = float(settings["spare_reach"])
+
+    # Clusters and their centres
+    members = {}
+    for name, (cluster, kind, index, master) in spares.items():
+        members.setdefault(cluster, []).append(name)
+    clusters = sorted(members)
+    numbered = bool(clusters) and clusters == [f"c{i:02d}" for i in range(len(clusters))]
+    result.check(numbered, f"{len(clusters)} spare clusters, numbered from c00 without a gap")
+    centres = {}
+    for cluster, names in members.items():
+        points = []
+        for name in names:
+            master, x, y, _ = layout.components[name]
+            width, height = sizes[master]
+            points.append((x + width / 2, y + height / 2))
+        centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Register file and sequencer, from their registers as the spare stage finds them
+    modules = words(settings["spare_control_modules"])
+    points = [(c[1], c[2]) for n, c in layout.components.items()
+              if any(n.startswith(module + ".") for module in modules)
+              and c[1] is not None and re.match(r"sg13g2_(s?df|dl[hl]|s?lgcp)", c[0])]
+    if not points:
+        raise ValueError("no register of " + " ".join(modules))
+    xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+    size = len(xs)
+    control_box = (xs[size // 20], ys[size // 20], xs[size * 19 // 20], ys[size * 19 // 20])
+
+    # Kinds of each cluster
+    wrong = []
+    doubled = 0
+    for cluster in clusters:
+        factor = scale if inside(*centres[cluster], control_box, pitch / 2) else 1
+        doubled += factor != 1
+        found = {}
+        low = high = 0
+        for name in members[cluster]:
+            _, kind, index, master = spares[name]
+            found.setdefault(kind, []).append(index)
+            if kind in counts:
+                for pin, direction in pins[master].items():
+                    if direction == "INPUT":
+                        high += pin == "RESET_B"
+                        low += pin != "RESET_B"
+        wanted = {kind: count * factor for kind, count in counts.items()}
+        wanted["tielo"] = -(-low // fanout)
+        wanted["tiehi"] = -(-high // fanout)
+        for kind, count in wanted.items():
+            if sorted(found.get(kind, [])) != list(range(count)):
+                wrong.append(f"{cluster} {kind} {len(found.get(kind, []))} of {count}")
+    for text in wrong[:10]:
+        print(f"      spare cluster {text}")
+    result.check(numbered and not wrong,
+                 f"each cluster holds the mix, times {scale} in the {doubled} over "
+                 f"{' and '.join(modules)}, with tie cells of {fanout} loads "
+                 f"({len(wrong)} kinds off)")
+
+    # Tie nets: one tie cell of the cluster drives each, and only the cluster's spares load it
+    overloaded = []
+    for net, terms in layout.net_terms.items():
+        match = re.fullmatch(r"spare_(c\d\d)_tie_(lo|hi)_(\d+)", net)
+        if not match:
+            continue
+        cluster, level, index = match.groups()
+        driver = (f"spare_{cluster}_tie{level}_{index}", TIE_CELLS["tie" + level][1])
+        loads = [t for t in terms if t != driver]
+        strays = [t for t in loads if spares.get(t[0], ("",))[0] != cluster or spares[t[0]][1] not in counts]
+        if driver not in terms or not loads or len(loads) > fanout or strays:
+            overloaded.append(net)
+    result.check(not overloaded, f"each spare tie net driven by its own tie cell, with 1 to {fanout} spare loads "
+                                 f"of its cluster ({len(overloaded)} not)")
+
+    # Inputs tied, outputs open
+    untied = []
+    used = []
+    for name, (cluster, kind, index, master) in spares.items():
+        for pin, direction in pins[master].items():
+            net = layout.net_of.get((name, pin))
+            if kind in TIE_CELLS:
+                if net != f"spare_{cluster}_tie_{TIE_CELLS[kind][2]}_{index}":
+                    used.append(f"{name}/{pin}")
+            elif direction == "INPUT":
+                level = "hi" if pin == "RESET_B" else "lo"
+                if not net or not re.fullmatch(rf"spare_{cluster}_tie_{level}_\d+", net):
+                    untied.append(f"{name}/{pin}")
+            elif net is not None:
+                used.append(f"{name}/{pin}")
+    for text in untied[:5] + used[:5]:
+        print(f"      spare pin {text} on net {layout.net_of.get(tuple(text.split('/')))}")
+    result.check(not untied, f"every spare input tied, RESET_B high and the rest low ({len(untied)} not)")
+    result.check(not used, f"every spare output open, tie cells on their own tie net alone ({len(used)} not)")
+
+    # Flops out of the chains and the clock trees
+    flops = {n for n, s in spares.items() if s[1] == "flop"}
+    result.check(not flops & set(chained), f"no spare flop in a chain ({len(flops & set(chained))})")
+    clocked = [f for f in flops if layout.net_of.get((f, "CLK")) in layout.clock_nets
+               or not re.fullmatch(r"spare_c\d\d_tie_lo_\d+", layout.net_of.get((f, "CLK")) or "")]
+    result.check(not clocked, f"no spare clock pin on a clock net ({len(clocked)} of {len(flops)})")
+
+    # Reach
+    # The macro channels are the tile column with the input strip west of it, over the whole core height,
+    # and the bank block out to the north and east core edges. Cells there are measured apart.
+    core = layout.core()
+    core = (core[0], core[1], core[2], core[3] + float(settings["row_height"]))
+    macros = [(c[0], c[1], c[2], c[1] + sizes[c[0]][0], c[2] + sizes[c[0]][1])
+              for c in layout.components.values() if c[0] in (TILE_MACRO, BANK_MACRO)]
+    tiles = [m[1:] for m in macros if m[0] == TILE_MACRO]
+    banks = [m[1:] for m in macros if m[0] == BANK_MACRO]
+    channels = [(core[0], core[1], max(b[2] for b in tiles), core[3]),
+                (min(b[0] for b in banks), min(b[1] for b in banks), core[2], core[3])]
+    cells = [(n, c[1] + sizes[c[0]][0] / 2, c[2] + sizes[c[0]][1] / 2) for n, c in layout.components.items()
+             if c[0] not in (TILE_MACRO, BANK_MACRO) and c[1] is not None and not re.match(PHYSICAL_ONLY, c[0])]
+    centre_x = numpy.array([centres[c][0] for c in clusters])
+    centre_y = numpy.array([centres[c][1] for c in clusters])
+    for label, apart in (("outside", False), ("inside", True)):
+        group = [c for c in cells if any(inside(c[1], c[2], box) for box in channels) == apart]
+        if not group or not clusters:
+            distance, where = float("inf"), "nowhere"
+        else:
+            x = numpy.array([c[1] for c in group])[:, None]
+            y = numpy.array([c[2] for c in group])[:, None]
+            nearest = numpy.hypot(x - centre_x, y - centre_y).min(axis=1)
+            distance, where = float(nearest.max()), group[int(nearest.argmax())][0]
+        if apart:
+            print(f"info  {len(group)} cells in the macro channels (tile column with its input strip, bank block "
+                  f"with its channels and column gap), measured apart: largest distance to a cluster centre "
+                  f"{distance:.1f} um, at {where}")
+        else:
+            result.check(distance <= reach, f"every one of {len(group)} standard cells outside the macro channels "
+                                            f"within {reach} um of a spare cluster centre (largest {distance:.1f} um,"
+                                            f" at {where})")
+
+    # Count and area of each kind
+    for kind in list(counts) + list(TIE_CELLS):
+        names = [n for n, s in spares.items() if s[1] == kind]
+        area = sum(sizes[spares[n][3]][0] * sizes[spares[n][3]][1] for n in names)
+        print(f"info  spare {kind:<6} {len(names):5d} cells {area:10.1f} um2")
+    total = sum(sizes[s[3]][0] * sizes[s[3]][1] for s in spares.values())
+    print(f"info  spare cells {len(spares)} in {len(clusters)} clusters, {total:.1f} um2")
 
 
 def main():
@@ -287,6 +487,11 @@ def main():
                  and not (layout.net_layers - set(SIGNAL_LAYERS)))
     result.check(layers_ok, "signal routing on Metal1 to Metal5 only")
 
+    # Spare cells
+    spares, misnamed = read_spares(layout, settings)
+    result.check(not misnamed, f"every spare named spare_<cluster>_<kind>_<index>, on its kind's cell "
+                               f"({len(misnamed)} not" + (f", first {misnamed[0]})" if misnamed else ")"))
+
     # Chains
     chains = []
     unparsed = 0
@@ -311,9 +516,12 @@ def main():
     result.check(len(chained) == len(set(chained)), "no flop in two chains")
     excluded = [f for f in chained if any(fnmatch.fnmatchcase(f, p) for p in settings["scan_exclude"])]
     result.check(not excluded, f"no capture register, reset synchronizer or TAP flop in a chain ({len(excluded)})")
+    # Spare flops are scan cells that stay off the chains, which the spare checks below hold them to.
     scan_flops = {n for n, c in layout.components.items() if c[0].startswith("sg13g2_sdf")}
-    result.check(scan_flops == set(chained),
-                 f"every scan flop in a chain ({len(scan_flops)} scan flops, {len(chained)} chained)")
+    spare_flops = {n for n in scan_flops if spares.get(n, ("", ""))[1] == "flop"}
+    result.check(scan_flops - spare_flops == set(chained),
+                 f"every scan flop in a chain ({len(scan_flops - spare_flops)} scan flops besides "
+                 f"{len(spare_flops)} spare flops, {len(chained)} chained)")
     ends = [c["flops"][-1] for c in chains if c["flops"]]
     first_stage = settings["scan_sync_first_stage"]
     result.check(not any(fnmatch.fnmatchcase(f, first_stage) for f in ends),
@@ -381,6 +589,8 @@ def main():
     # scan_en reaches every SE through buffers alone
     result.check(all(source(net_of.get((f, "SCE"))) == ("PIN", "scan_en") for f in chained),
                  "scan_en drives every SE through buffers")
+
+    check_spares(layout, settings, sizes, read_lef_pins(args.lef), spares, chained, result)
 
     print(f"{result.failures} failed")
     return 1 if result.failures else 0

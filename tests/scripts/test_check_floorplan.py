@@ -33,12 +33,35 @@ set scan_exclude {*u_capture* *_reset.* u_tap.*}
 set scan_clocks {clk axil_aclk}
 set scan_sync_first_stage {*stage_1*}
 set scan_gate_cell sg13g2_and2_1
+set spare_pitch 200.0
+set spare_mix {
+  flop   sg13g2_sdfrbpq_1 1
+  nand2  sg13g2_nand2_1   2
+  clock  sg13g2_buf_8     1
+  reset  sg13g2_buf_4     1
+}
+set spare_control_modules {u_registers u_sequencer}
+set spare_control_scale 2
+set spare_tie_fanout 4
+set spare_reach 250.0
 """
 
 SIZES = {TILE_MACRO: (100.0, 60.0), BANK_MACRO: (80.0, 50.0), "sg13g2_sdfrbpq_1": (12.0, 3.78),
-         "sg13g2_dfrbpq_1": (10.0, 3.78), "sg13g2_and2_1": (2.4, 3.78), "sg13g2_buf_2": (2.4, 3.78)}
-LEF = "".join(f"MACRO {name}\n  CLASS {'BLOCK' if name.startswith('RM_') else 'CORE'} ;\n"
-              f"  SIZE {w} BY {h} ;\nEND {name}\n\n" for name, (w, h) in SIZES.items())
+         "sg13g2_dfrbpq_1": (10.0, 3.78), "sg13g2_and2_1": (2.4, 3.78), "sg13g2_buf_2": (2.4, 3.78),
+         "sg13g2_nand2_1": (1.9, 3.78), "sg13g2_buf_8": (4.8, 3.78), "sg13g2_buf_4": (2.9, 3.78),
+         "sg13g2_tielo": (1.9, 3.78), "sg13g2_tiehi": (1.9, 3.78)}
+PINS = {"sg13g2_sdfrbpq_1": {"CLK": "INPUT", "D": "INPUT", "SCD": "INPUT", "SCE": "INPUT", "RESET_B": "INPUT",
+                             "Q": "OUTPUT"},
+        "sg13g2_nand2_1": {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"},
+        "sg13g2_buf_8": {"A": "INPUT", "X": "OUTPUT"}, "sg13g2_buf_4": {"A": "INPUT", "X": "OUTPUT"},
+        "sg13g2_tielo": {"L_LO": "OUTPUT"}, "sg13g2_tiehi": {"L_HI": "OUTPUT"}}
+LEF = "".join(f"MACRO {name}\n  CLASS {'BLOCK' if name.startswith('RM_') else 'CORE'} ;\n  SIZE {w} BY {h} ;\n"
+              + "".join(f"  PIN {pin}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n  END {pin}\n"
+                        for pin, direction in PINS.get(name, {}).items())
+              + ("  PIN VDD\n    DIRECTION INOUT ;\n    USE POWER ;\n  END VDD\n" if name in PINS else "")
+              + f"END {name}\n\n" for name, (w, h) in SIZES.items())
+MIX = [("flop", "sg13g2_sdfrbpq_1", 1), ("nand2", "sg13g2_nand2_1", 2), ("clock", "sg13g2_buf_8", 1),
+       ("reset", "sg13g2_buf_4", 1)]
 
 
 class Layout:
@@ -48,6 +71,7 @@ class Layout:
         self.components = {}
         self.pins = []
         self.nets = {}
+        self.uses = {}
         self.chains = []
 
         # Tile macros in facing pairs, one column 60 um in from the west core edge
@@ -108,6 +132,33 @@ class Layout:
         # Blockages at pin edges, channel mouths and between bank columns
         self.blockages = 46
 
+        # Register file and sequencer, with a doubled cluster over them and three more clusters
+        self.components["u_registers.control\\[0\\]$_DFF_PN0_"] = ("sg13g2_dfrbpq_1", 1500.0, 300.0, "N")
+        self.components["u_sequencer.state\\[0\\]$_DFF_PN0_"] = ("sg13g2_dfrbpq_1", 1600.0, 300.0, "N")
+        for index, (x, y, factor) in enumerate(((450.0, 250.0, 1), (800.0, 250.0, 1), (1550.0, 250.0, 2),
+                                                (2400.0, 1100.0, 1))):
+            self.add_cluster(f"c{index:02d}", x, y, factor)
+
+    def add_cluster(self, cluster, x, y, factor, fanout=4):
+        """Spare cells in a row at (x, y), inputs tied as the spare stage ties them."""
+        low, high = [], []
+        column = 0
+        for kind, cell, count in MIX:
+            for index in range(count * factor):
+                name = f"spare_{cluster}_{kind}_{index}"
+                self.components[name] = (cell, x - 20.0 + 4.0 * column, y, "N")
+                column += 1
+                for pin, direction in PINS[cell].items():
+                    if direction == "INPUT":
+                        (high if pin == "RESET_B" else low).append((name, pin))
+        for level, loads in (("lo", low), ("hi", high)):
+            for part in range(0, len(loads), fanout):
+                tie = f"spare_{cluster}_tie{level}_{part // fanout}"
+                self.components[tie] = (f"sg13g2_tie{level}", x - 20.0 + 4.0 * column, y + 3.78, "N")
+                column += 1
+                output = "L_LO" if level == "lo" else "L_HI"
+                self.nets[f"spare_{cluster}_tie_{level}_{part // fanout}"] = [(tie, output)] + loads[part:part + fanout]
+
     def def_text(self):
         def dbu(value):
             return round(value * 1000)
@@ -132,7 +183,7 @@ class Layout:
         lines += ["END BLOCKAGES", f"NETS {len(self.nets)} ;"]
         for name, terminals in self.nets.items():
             pins = " ".join(f"( {inst} {pin} )" for inst, pin in terminals)
-            lines.append(f"    - {name} {pins} + USE SIGNAL ;")
+            lines.append(f"    - {name} {pins} + USE {self.uses.get(name, 'SIGNAL')} ;")
         lines += ["END NETS", "END DESIGN", ""]
         return "\n".join(lines)
 
@@ -258,6 +309,104 @@ class CheckFloorplan(unittest.TestCase):
 
     def test_missing_layout_fails(self):
         code, out = self.run_check(Layout(), def_text=False)
+        self.assertEqual(code, 2, out)
+        self.assertIn("FAIL cannot run", out)
+
+    def test_spares_listed_by_kind(self):
+        code, out = self.run_check(Layout())
+        self.assertEqual(code, 0, out)
+        self.assertIn("pass  4 spare clusters, numbered from c00 without a gap", out)
+        self.assertIn("times 2 in the 1 over u_registers and u_sequencer", out)
+        self.assertIn("besides 5 spare flops", out)
+        self.assertRegex(out, r"info  spare tielo +14 cells")
+
+    def test_layout_without_spares_fails(self):
+        layout = Layout()
+        for name in [n for n in layout.components if n.startswith("spare_")]:
+            del layout.components[name]
+        for name in [n for n in layout.nets if n.startswith("spare_")]:
+            del layout.nets[name]
+        self.assert_fails(layout, "0 spare clusters")
+
+    def test_cluster_missing_a_kind_fails(self):
+        layout = Layout()
+        del layout.components["spare_c01_nand2_1"]
+        for terminals in layout.nets.values():
+            terminals[:] = [t for t in terminals if t[0] != "spare_c01_nand2_1"]
+        self.assert_fails(layout, "each cluster holds the mix")
+
+    def test_single_mix_over_the_register_file_fails(self):
+        layout = Layout()
+        for name in [n for n in layout.components if n.startswith("spare_c02_")]:
+            del layout.components[name]
+        for name in [n for n in layout.nets if n.startswith("spare_c02_")]:
+            del layout.nets[name]
+        layout.add_cluster("c02", 1550.0, 250.0, 1)
+        self.assert_fails(layout, "each cluster holds the mix")
+
+    def test_misnamed_spare_fails(self):
+        layout = Layout()
+        layout.components["spare_c00_nand4_0"] = ("sg13g2_nand2_1", 440.0, 260.0, "N")
+        self.assert_fails(layout, "every spare named spare_<cluster>_<kind>_<index>")
+
+    def test_spare_flop_in_a_chain_fails(self):
+        layout = Layout()
+        layout.chains[4][1].append("spare_c01_flop_0")
+        self.assert_fails(layout, "no spare flop in a chain (1)")
+
+    def test_spare_output_in_use_fails(self):
+        layout = Layout()
+        layout.nets["chain_2_end"].append(("spare_c00_nand2_0", "Y"))
+        self.assert_fails(layout, "every spare output open")
+
+    def test_untied_spare_input_fails(self):
+        layout = Layout()
+        for terminals in layout.nets.values():
+            if ("spare_c03_clock_0", "A") in terminals:
+                terminals.remove(("spare_c03_clock_0", "A"))
+        self.assert_fails(layout, "every spare input tied")
+
+    def test_reset_pin_tied_low_fails(self):
+        layout = Layout()
+        layout.nets["spare_c00_tie_hi_0"].remove(("spare_c00_flop_0", "RESET_B"))
+        layout.nets["spare_c00_tie_lo_0"].append(("spare_c00_flop_0", "RESET_B"))
+        self.assert_fails(layout, "every spare input tied")
+
+    def test_overloaded_tie_net_fails(self):
+        layout = Layout()
+        layout.nets["spare_c00_tie_lo_2"].remove(("spare_c00_reset_0", "A"))
+        layout.nets["spare_c00_tie_lo_0"].append(("spare_c00_reset_0", "A"))
+        self.assert_fails(layout, "each spare tie net driven by its own tie cell, with 1 to 4 spare loads")
+
+    def test_functional_pin_on_tie_net_fails(self):
+        layout = Layout()
+        layout.nets["scan_mode"].remove(("u_scan_in_gate_3", "B"))
+        layout.nets["spare_c01_tie_lo_0"].append(("u_scan_in_gate_3", "B"))
+        self.assert_fails(layout, "each spare tie net driven by its own tie cell")
+
+    def test_spare_clock_pin_on_clock_net_fails(self):
+        layout = Layout()
+        layout.nets["spare_c00_tie_lo_0"].remove(("spare_c00_flop_0", "CLK"))
+        layout.nets["clk_leaf"] = [("PIN", "clk"), ("spare_c00_flop_0", "CLK")]
+        layout.uses["clk_leaf"] = "CLOCK"
+        self.assert_fails(layout, "no spare clock pin on a clock net (1 of 5)")
+
+    def test_cell_far_from_clusters_fails(self):
+        layout = Layout()
+        layout.components["u_stray"] = ("sg13g2_buf_2", 1200.0, 1800.0, "N")
+        self.assert_fails(layout, "every one of")
+
+    def test_channel_cell_measured_apart(self):
+        layout = Layout()
+        layout.components["u_bank_channel_buffer"] = ("sg13g2_buf_2", 2700.0, 1950.0, "N")
+        layout.components["u_input_strip_buffer"] = ("sg13g2_buf_2", 30.0, 1000.0, "N")
+        code, out = self.run_check(layout)
+        self.assertEqual(code, 0, out)
+        self.assertRegex(out, r"info  2 cells in the macro channels .* largest distance to a cluster centre 9\d\d\.\d um")
+
+    def test_missing_spare_setting_fails(self):
+        settings = SETTINGS.replace("set spare_reach 250.0\n", "")
+        code, out = self.run_check(Layout(), settings=settings)
         self.assertEqual(code, 2, out)
         self.assertIn("FAIL cannot run", out)
 
