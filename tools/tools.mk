@@ -84,19 +84,59 @@ equiv-release12: $(RELEASE12_NETLIST)
 # proved equal to the RTL (equiv), and the layout netlist equal to the synthesized one register by register,
 # with scan_en and scan_mode held at 0 and the scan outputs taken off both. A proof straight against the RTL
 # had not ended after 40 minutes, where the two steps take about two.
+# The spare cells leave the layout copy before the proof, and drop_spares.py fails if one of them is in use.
+# eqcheck lets a register of either design go unpaired when no compare point reads it, and says so only in
+# its report (the 312 spare flops of the 1.3 trial passed that way), so the report must also show every
+# register paired.
 LAYOUT_NETLIST ?= $(BUILD)/pnr/results/4_place.v
 EQUIV_LAYOUT_DIR = $(realpath $(BUILD))/equiv_layout
+SPARE_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LAYOUT_JOB = sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
+    tools/eqcheck/layout_vs_synth.yaml
 
 equiv-layout: equiv
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/synthesized.v
-	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/$(TOP).v
-	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
-	    tools/eqcheck/layout_vs_synth.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
+	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/with_spares.v
+	$(PYTHON) scripts/drop_spares.py $(EQUIV_LAYOUT_DIR)/with_spares.v $(TOP) $(EQUIV_LAYOUT_DIR)/in/$(TOP).v \
+	    --lef $(SPARE_LEF)
+	$(LAYOUT_JOB) > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml
+	$(PYTHON) tools/eqcheck/all_paired.py $(EQUIV_LAYOUT_DIR)/report.json
 
-.PHONY: equiv-layout
+# The same proof on two broken copies of the layout netlist, each of which must end NOT-EQUIVALENT (exit 1):
+# a spare NAND2 whose output drives a functional gate, which drop_spares.py must also refuse, so that copy
+# goes to the checker with its spares in, and a functional NAND2 turned into a NOR2. Any other exit, a
+# refusal or no answer among them, fails the target. The exit codes go to exits.txt.
+EQUIV_FAULTS_DIR = $(realpath $(BUILD))/equiv_layout_faults
+# copy:whether drop_spares.py must refuse it
+EQUIV_FAULTS = used_spare:1 swapped_gate:0
+
+equiv-layout-faults:
+	rm -rf $(EQUIV_FAULTS_DIR)
+	mkdir -p $(EQUIV_FAULTS_DIR)
+	$(PYTHON) tests/scripts/bad_inputs/use_spare.py $(LAYOUT_NETLIST) $(EQUIV_FAULTS_DIR)/used_spare.v
+	$(PYTHON) tests/scripts/bad_inputs/swap_cell.py $(LAYOUT_NETLIST) $(EQUIV_FAULTS_DIR)/swapped_gate.v
+	status=0; for entry in $(EQUIV_FAULTS); do \
+	  copy=$${entry%:*}; refused=$${entry#*:}; folder=$(EQUIV_FAULTS_DIR)/$$copy; \
+	  mkdir -p $$folder/in; \
+	  $(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $$folder/in/synthesized.v || exit 1; \
+	  $(PYTHON) scripts/drop_output.py $(EQUIV_FAULTS_DIR)/$$copy.v $(TOP) scan_out $$folder/with_spares.v || exit 1; \
+	  $(PYTHON) scripts/drop_spares.py $$folder/with_spares.v $(TOP) $$folder/in/$(TOP).v --lef $(SPARE_LEF); \
+	  drop=$$?; \
+	  [ -f $$folder/in/$(TOP).v ] || cp $$folder/with_spares.v $$folder/in/$(TOP).v; \
+	  $(LAYOUT_JOB) > $$folder/job.yaml; \
+	  (cd $$folder && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1); check=$$?; \
+	  grep -h 'Verdict' $$folder/eqcheck.log | sed 's/^.*Verdict/  verdict/' | cut -c1-160; \
+	  echo "$$copy: spare removal exit $$drop, $(EQUIV_TOOL) exit $$check" | tee -a $(EQUIV_FAULTS_DIR)/exits.txt; \
+	  [ $$check -eq 1 ] || status=1; \
+	  if [ $$refused -eq 1 ]; then [ $$drop -ne 0 ] || status=1; else [ $$drop -eq 0 ] || status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "EQUIV LAYOUT FAULTS PASS: every broken copy failed"; \
+	else echo "EQUIV LAYOUT FAULTS FAIL: a broken copy did not fail as it must"; fi; exit $$status
+
+.PHONY: equiv-layout equiv-layout-faults
 
 # Simulation of a testbench: make sim SIM_FILES=tb/files.f SIM_TOP=name
 SIM_SEED ?= 1
