@@ -10,6 +10,7 @@ from pathlib import Path
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CONSTANTS = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
+SPARE_FLOP = re.compile(r"^spare_(c\d\d)_flop_\d+$")
 
 
 def clean(name):
@@ -128,6 +129,21 @@ class Tracer:
         return None, "reset from %s %s, not a register or port" % reset
 
 
+def tied_spare(tracer, name):
+    """True for a spare flop whose pins sit on its cluster's tie nets: RESET_B high, every other input low."""
+    match = SPARE_FLOP.match(name)
+    if not match:
+        return False
+    pins = tracer.cells[name][1]
+    for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+        level = 1 if pin == "RESET_B" else 0
+        net = tracer.resolve(pins.get(pin, ""))
+        tie = "spare_%s_tie_%s_" % (match.group(1), "hi" if level else "lo")
+        if not net.startswith(tie) or tracer.source(net) != ("constant", level):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="check that no register of the listed clocks is reset asynchronously")
     parser.add_argument("netlist")
@@ -151,7 +167,16 @@ def main():
     counts = Counter()
     failures = []
     undecided = []
+    spares = 0
+    untied = []
     for name in sorted(registers):
+        # Spare flops have no clock and no reset, so they are left out once every pin is seen tied off.
+        if tied_spare(tracer, name):
+            spares += 1
+            continue
+        if SPARE_FLOP.match(name):
+            untied.append(name)
+            continue
         clock = tracer.clock(name)
         if clock[0] != "port":
             undecided.append("%s: clock from %s %s" % (name, clock[0], clock[1]))
@@ -172,16 +197,19 @@ def main():
     lines.append("%-12s %-14s %9s" % ("clock", "reset", "registers"))
     for (clock, kind), number in sorted(counts.items()):
         lines.append("%-12s %-14s %9d" % (clock, kind, number))
+    lines.append("spare flops tied off, left out: %d" % spares)
     for text in failures[:20]:
         lines.append("ASYNCHRONOUS " + text)
     if len(failures) > 20:
         lines.append("... %d more" % (len(failures) - 20))
     for text in undecided[:20]:
         lines.append("UNDECIDED " + text)
-    ok = not failures and not undecided
+    for text in untied[:20]:
+        lines.append("SPARE NOT TIED OFF " + text)
+    ok = not failures and not undecided and not untied
     lines.append("")
-    lines.append("RESET SOURCES %s: %d registers of %s reset asynchronously, %d undecided"
-                 % ("PASS" if ok else "FAIL", len(failures), " ".join(arguments.clocks), len(undecided)))
+    lines.append("RESET SOURCES %s: %d registers of %s reset asynchronously, %d undecided, %d spare flops not tied off"
+                 % ("PASS" if ok else "FAIL", len(failures), " ".join(arguments.clocks), len(undecided), len(untied)))
     report = "\n".join(lines) + "\n"
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)

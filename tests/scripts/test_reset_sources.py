@@ -31,6 +31,21 @@ endmodule
 """
 
 
+SPARE = """\
+  wire spare_c00_tie_lo_0;
+  wire spare_c00_tie_hi_0;
+  sg13g2_sdfrbpq_1 spare_c00_flop_0 (.CLK(spare_c00_tie_lo_0), .RESET_B(spare_c00_tie_hi_0), .SCD(spare_c00_tie_lo_0),
+    .D(spare_c00_tie_lo_0), .SCE(spare_c00_tie_lo_0));
+  sg13g2_tielo spare_c00_tielo_0 (.L_LO(spare_c00_tie_lo_0));
+  sg13g2_tiehi spare_c00_tiehi_0 (.L_HI(spare_c00_tie_hi_0));
+"""
+
+
+def with_spare(old="", new=""):
+    """The synchronous netlist with a spare flop tied off as the spare stage ties it, edited by replacement."""
+    return netlist("1'b1").replace("endmodule", SPARE.replace(old, new) + "endmodule")
+
+
 class ResetSources(unittest.TestCase):
     def run_check(self, text, *extra):
         with tempfile.TemporaryDirectory() as folder:
@@ -60,6 +75,32 @@ class ResetSources(unittest.TestCase):
                                     capture_output=True, text=True)
         self.assertEqual(result.returncode, 1)
         self.assertIn("UNDECIDED", result.stdout)
+
+    def test_tied_spare_left_out(self):
+        result = self.run_check(with_spare())
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("spare flops tied off, left out: 1", result.stdout)
+
+    def test_clocked_spare_fails(self):
+        result = self.run_check(with_spare(".CLK(spare_c00_tie_lo_0)", ".CLK(clk)"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("SPARE NOT TIED OFF spare_c00_flop_0", result.stdout)
+
+    def test_spare_reset_tied_low_fails(self):
+        result = self.run_check(with_spare(".RESET_B(spare_c00_tie_hi_0)", ".RESET_B(spare_c00_tie_lo_0)"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("SPARE NOT TIED OFF spare_c00_flop_0", result.stdout)
+
+    def test_spare_on_a_plain_constant_fails(self):
+        result = self.run_check(with_spare(".D(spare_c00_tie_lo_0)", ".D(1'b0)"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("SPARE NOT TIED OFF spare_c00_flop_0", result.stdout)
+
+    def test_register_on_a_spare_tie_net_stays_undecided(self):
+        text = with_spare().replace("state_reg  (.CLK(clk)", "state_reg  (.CLK(spare_c00_tie_lo_0)")
+        result = self.run_check(text)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("UNDECIDED u_core.state_reg: clock from constant 0", result.stdout)
 
     def test_missing_module_fails(self):
         result = self.run_check("module other (a);\n  input a;\nendmodule\n")
