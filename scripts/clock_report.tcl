@@ -380,20 +380,55 @@ if {[llength $pairs] == 0} {
 
 # Registers off every tree
 # A register whose clock pin hangs on a cut or undriven net is no sink of any clock, so it is counted here.
+# Spare flops are left out of that count, since their clock pin is tied low by a tie cell of their own
+# cluster. A spare that a clock reaches fails.
+proc spare_tied {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [instance_of $pin]]]
+  if {$inst eq "NULL" || ![string match spare_c*_flop_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL" || ![string match spare_c*_tie_lo_* [$net getName]] || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_tielo"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set unreached {}
+set spares_tied 0
+set spares_clocked {}
 set register_pins [all_registers -clock_pins]
 foreach pin $register_pins {
-  if {![dict exists $reached [get_full_name $pin]]} {
-    lappend unreached [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {[dict exists $reached $name]} {
+    if {[string match spare_* $name]} {
+      lappend spares_clocked $name
+    }
+  } elseif {[spare_tied $pin]} {
+    incr spares_tied
+  } else {
+    lappend unreached $name
   }
 }
+set clocked_count [expr {[llength $register_pins] - $spares_tied}]
 say ""
 if {[llength $unreached] > 0} {
-  say "FAIL: [llength $unreached] of [llength $register_pins] register clock pins reached from no clock port,\
+  say "FAIL: [llength $unreached] of $clocked_count register clock pins reached from no clock port,\
        first [lindex $unreached 0]"
   lappend failures "unclocked registers"
 } else {
-  say "all [llength $register_pins] register clock pins reached from a clock port"
+  say "all $clocked_count register clock pins reached from a clock port"
+}
+if {[llength $spares_clocked] > 0} {
+  say "FAIL: [llength $spares_clocked] spare clock pins on a clock, first [lindex $spares_clocked 0]"
+  lappend failures "clocked spares"
+} else {
+  say "$spares_tied spare flops with their clock pin tied low, left out"
 }
 
 say ""
