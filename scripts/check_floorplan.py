@@ -161,7 +161,9 @@ def read_spares(layout, settings):
     mix = settings["spare_mix"]
     if not mix or len(mix) % 3:
         raise ValueError("spare_mix is not a list of kind, cell and count")
+    extra = settings.get("spare_control_extra", [])
     cells = dict(zip(mix[0::3], mix[1::3]))
+    cells.update(dict(zip(extra[0::3], extra[1::3])))
     cells.update({kind: cell for kind, (cell, _, _) in TIE_CELLS.items()})
     spares = {}
     misnamed = []
@@ -179,6 +181,11 @@ def read_spares(layout, settings):
 def check_spares(layout, settings, sizes, pins, spares, chained, result):
     mix = settings["spare_mix"]
     counts = {kind: int(count) for kind, count in zip(mix[0::3], mix[2::3])}
+    extra = settings.get("spare_control_extra", [])
+    extra_counts = {kind: int(count) for kind, count in zip(extra[0::3], extra[2::3])}
+    # Reset buffers join their reset tree in the place stage, and clock buffers a leaf after the tree.
+    reset_kinds = set(settings.get("spare_reset_kinds", [])[1::2])
+    clock_kinds = {"clock", "axclock"}
     fanout = int(settings["spare_tie_fanout"])
     scale = int(settings["spare_control_scale"])
     pitch = float(settings["spare_pitch"])
@@ -222,12 +229,13 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
         for name in members[cluster]:
             _, kind, index, master = spares[name]
             found.setdefault(kind, []).append(index)
-            if kind in counts:
+            if kind in counts or kind in extra_counts:
                 for pin, direction in pins[master].items():
                     if direction == "INPUT":
                         high += pin == "RESET_B"
                         low += pin != "RESET_B"
         wanted = {kind: count * factor for kind, count in counts.items()}
+        wanted.update({kind: count if factor != 1 else 0 for kind, count in extra_counts.items()})
         wanted["tielo"] = -(-low // fanout)
         wanted["tiehi"] = -(-high // fanout)
         for kind, count in wanted.items():
@@ -249,10 +257,12 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
         cluster, level, index = match.groups()
         driver = (f"spare_{cluster}_tie{level}_{index}", TIE_CELLS["tie" + level][1])
         loads = [t for t in terms if t != driver]
-        strays = [t for t in loads if spares.get(t[0], ("",))[0] != cluster or spares[t[0]][1] not in counts]
-        if driver not in terms or not loads or len(loads) > fanout or strays:
+        strays = [t for t in loads if spares.get(t[0], ("",))[0] != cluster
+                  or (spares[t[0]][1] not in counts and spares[t[0]][1] not in extra_counts)]
+        # A tie net may be left bare where a reset or clock buffer moved off it onto a tree.
+        if driver not in terms or len(loads) > fanout or strays:
             overloaded.append(net)
-    result.check(not overloaded, f"each spare tie net driven by its own tie cell, with 1 to {fanout} spare loads "
+    result.check(not overloaded, f"each spare tie net driven by its own tie cell, with at most {fanout} spare loads "
                                  f"of its cluster ({len(overloaded)} not)")
 
     # Inputs tied, outputs open
@@ -264,6 +274,11 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
             if kind in TIE_CELLS:
                 if net != f"spare_{cluster}_tie_{TIE_CELLS[kind][2]}_{index}":
                     used.append(f"{name}/{pin}")
+            elif direction == "INPUT" and kind in reset_kinds:
+                if not net or not net.startswith("reset_tree_net_"):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "INPUT" and kind in clock_kinds and net in layout.clock_nets:
+                continue
             elif direction == "INPUT":
                 level = "hi" if pin == "RESET_B" else "lo"
                 if not net or not re.fullmatch(rf"spare_{cluster}_tie_{level}_\d+", net):
@@ -272,7 +287,8 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
                 used.append(f"{name}/{pin}")
     for text in untied[:5] + used[:5]:
         print(f"      spare pin {text} on net {layout.net_of.get(tuple(text.split('/')))}")
-    result.check(not untied, f"every spare input tied, RESET_B high and the rest low ({len(untied)} not)")
+    result.check(not untied, f"every spare input tied, RESET_B high and the rest low, reset buffers on their "
+                               f"reset tree and clock buffers tied or on a clock net ({len(untied)} not)")
     result.check(not used, f"every spare output open, tie cells on their own tie net alone ({len(used)} not)")
 
     # Flops out of the chains and the clock trees

@@ -12,6 +12,9 @@ INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^()\s])*)\s*\)")
 
 
+TREE_KINDS = {"clock", "axclock", "reset", "axreset"}
+
+
 def read_inputs(paths):
     """Input pins of each cell, from the LEF."""
     inputs = {}
@@ -86,6 +89,10 @@ def main():
                 faults.append(f"{name}: no LEF pins for {cell}")
             for pin in inputs.get(cell, ()):
                 level = "hi" if pin == "RESET_B" else "lo"
+                # Clock and reset buffers hang on their trees in the base, with their outputs open.
+                net = connections.get(pin, "")
+                if kind in TREE_KINDS and net and not net.startswith("spare_"):
+                    continue
                 if not re.fullmatch(rf"spare_{cluster}_tie_{level}_\d+", connections.get(pin, "")):
                     faults.append(f"{name}: input {pin} on {connections.get(pin) or 'nothing'}, "
                                   f"not on a tie-{level} net of {cluster}")

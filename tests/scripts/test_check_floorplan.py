@@ -376,7 +376,7 @@ class CheckFloorplan(unittest.TestCase):
         layout = Layout()
         layout.nets["spare_c00_tie_lo_2"].remove(("spare_c00_reset_0", "A"))
         layout.nets["spare_c00_tie_lo_0"].append(("spare_c00_reset_0", "A"))
-        self.assert_fails(layout, "each spare tie net driven by its own tie cell, with 1 to 4 spare loads")
+        self.assert_fails(layout, "each spare tie net driven by its own tie cell, with at most 4 spare loads")
 
     def test_functional_pin_on_tie_net_fails(self):
         layout = Layout()
