@@ -412,3 +412,67 @@ of the re-spin's run record (``runs/power_recovery.rst``) unless another is name
      - ``flow/func_eco.tcl``, ``scripts/netlist_patch.py`` and their helpers went with the fold; the README
        gives the reason. 1.1 still builds them from its own commit.
      - The README; the release 1.1 checkout.
+
+Release 1.3 plan
+----------------
+
+The plan review's section Release 1.3 plan gives five cases for the tapeout base, its DR-21 to DR-25. Each is
+below under a number of this review, with its outcome so far and the test or run that covers it. Release 1.3
+has not had its release run, so the outcomes are those of the working build (``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-41
+     - (plan review DR-21) The layout equivalence pairs every register one to one, so a spare flip-flop
+       without a partner in the synthesized netlist fails it.
+     - fixed
+     - ``scripts/drop_spares.py`` takes the spares and their tie cells off the layout copy, and only when
+       every spare output is open and every input is on its cluster's tie net (clock and reset buffers on
+       their trees). The proof then pairs every register.
+     - ``make equiv-layout`` in CI; the target of the two broken copies (a spare NAND2 driving logic, which
+       the removal refuses, and a swapped gate); ``tests/scripts/test_drop_spares.py``.
+   * - DR-42
+     - (DR-22) Reset and clock leaves are full at eight loads, so a metal-only change that adds flops must
+       join a full leaf or a trunk net.
+     - fixed
+     - Each cluster's reset buffer is built into its reset tree beside the leaf buffers, and its clock
+       buffer takes the slot of a spare flop on a leaf that the tree builder made for the cluster's spare
+       flops. Both drive nothing in the base. scan_en gets no spare buffer, because spare flops do not join
+       chains (specification, section Spare cells).
+     - ``make layout_check`` (counts of every kind, buffers included); ``make spare-trial`` on the routed
+       database: every cluster's spare flops hooked up, 0.04 to 0.25 ns after their neighbours' clock,
+       recovery slack 2.61 ns or more, no tree net over eight loads.
+   * - DR-43
+     - (DR-23) Taking the ECO rounds' extra 0.06 ns mbist margin out on one macro's agreement could leave
+       another macro short.
+     - open; cause found
+     - The ECO rounds extracted with the layout tool's own extractor, which reads 4.8% more capacitance on
+       signal nets and 11 to 17% more on clock nets than sign-off's extractor from the same rules. Timed on
+       sign-off's extraction, the rounds agree with sign-off within 0.014 ns slow and 0.005 ns fast on all
+       1,308 BIST pin checks of release 1.2's database, against 0.106 and 0.044 ns before. Four MEN pins
+       stay over 0.01 ns, from the timers' handling of a held gate input. The fix is not yet in the flow,
+       and the margin stays.
+     - ``make mbist-compare`` (sign-off's per-pin figures against the rounds' timing on the final
+       database); its tests in ``tests/scripts``.
+   * - DR-44
+     - (DR-24) Channel cells stand about 1,500 um from open logic area, so a distance over all cells cannot
+       fail on a bad pitch.
+     - fixed
+     - The distance is measured on cells outside the macro channels (tile column with its input strip, the
+       bank block) and held to 250 um (234 um measured). Channel cells are printed apart (1,141 um), and the
+       specification gives them a statement of their own.
+     - ``make layout_check`` and its test with a cell far from every cluster.
+   * - DR-45
+     - (DR-25) The bench lets three sign-off mutants survive, so an RTL warning fix could change function
+       unseen.
+     - fixed
+     - The only RTL change (``forward_load`` declared ahead of its use) left the synthesized netlist byte for
+       byte 1.2's. 1.2's netlist, rebuilt from ``8ed5f56``, is proved equal to 1.3's RTL.
+     - ``make equiv-release12``: exit 0 in 40 s. The locked bench passed with 5,269 tile cycles.
