@@ -4,7 +4,7 @@
 Reads a sign-off output folder (report.json, power/instances.tsv and activity/activity.tcl) and writes:
   - the power by group as the sign-off run reports it,
   - the power by unit: each instance by the first level of its hierarchical name; cells that synthesis left
-    without a hierarchical name are summed as one row,
+    without a hierarchical name are summed as one row, and the spare cells as another,
   - for each register group (a register of the RTL, bits and array rows taken together): its bits, the
     fraction of the run's cycles in which its clock pin sees an edge, the fraction in which its output holds
     its value, its power, and the saving that gating its clock off in the cycles in which it is clocked and
@@ -26,6 +26,7 @@ import sys
 
 ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
 FLOP = re.compile(r'^sg13g2_s?dfrbpq?_\d$')
+SPARE = re.compile(r'^spare_c\d\d_[a-z0-9]+_\d+$')
 
 
 def fail(message):
@@ -40,6 +41,8 @@ def register_group(instance):
 
 
 def unit_of(instance):
+    if SPARE.match(instance):
+        return "(spare cells)"
     if '.' not in instance:
         return None
     return re.sub(r'\[\d+\]', '[*]', instance.split('.')[0])
@@ -90,6 +93,7 @@ def main():
                                                  "cells": collections.Counter()})
     per_cell_idle = collections.defaultdict(lambda: [0.0, 0.0])
     flops = []
+    spare_flops = 0
     total = 0.0
     try:
         handle = open(f"{args.run}/power/instances.tsv")
@@ -109,7 +113,10 @@ def main():
             unit = unit_of(instance)
             units[unit][0] += 1
             units[unit][1] += power
-            if FLOP.match(cell):
+            # Spare flops hold no state of the design and their clock is tied off, so no register group has them.
+            if FLOP.match(cell) and SPARE.match(instance):
+                spare_flops += 1
+            elif FLOP.match(cell):
                 clock = activity.get(instance + ".CLK")
                 toggles = activity.get(instance + ".Q")
                 if clock is None or toggles is None:
@@ -161,8 +168,8 @@ def main():
                   " cycles or more that never change\n")
         for cell, cost in sorted(edge_cost.items()):
             out.write(f"  {cell:<20} {cost * 1e3:7.3f} uW from {per_cell_idle[cell][1]:.0f} registers\n")
-        out.write(f"\nregister groups: {len(rows)}, bits {len(flops)}; estimated saving of gating every clocked cycle"
-                  f" in which a register holds: {total_saving:.2f} mW\n")
+        out.write(f"\nregister groups: {len(rows)}, bits {len(flops)}, spare flops left out {spare_flops}; estimated saving"
+                  f" of gating every clocked cycle in which a register holds: {total_saving:.2f} mW\n")
         out.write(f"{'saving mW':>9} {'bits':>5} {'clocked':>7} {'holds':>6} {'clocked+holds':>13} {'power mW':>8}  group\n")
         for saving, name, bits, clocked, held, idle, power in rows[:args.top]:
             out.write(f"{saving:9.3f} {bits:5d} {clocked:7.3f} {held:6.3f} {idle:13.3f} {power:8.3f}  {name}\n")
