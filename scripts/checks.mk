@@ -85,6 +85,19 @@ trunk-check:
 	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/trunk_check.txt \
 	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/trunk_check.log scripts/trunk_check.tcl
 
+# Leakage of the spare cells by kind, at the sign-off power corner
+SPARE_POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: spare-leakage
+
+spare-leakage:
+	mkdir -p $(CHECKS_DIR)
+	LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(SPARE_POWER_LIBS)" DEF_FILE=$(LAYOUT_DEF) SDC_FILE=constraints/func.sdc \
+	    REPORT_FILE=$(CHECKS_DIR)/spare_leakage.txt \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/spare_leakage.log scripts/spare_leakage.tcl
+
 # Supply EM and static IR drop at 1.25 x peak, from a sign-off run's grid analysis
 SIGNOFF_RUN ?= $(BUILD)/signoff/woolly_srs
 EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
