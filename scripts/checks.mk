@@ -140,3 +140,24 @@ spare-trial:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/spare_trial.txt \
 	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/spare_trial.log scripts/spare_trial.tcl
+
+# mbist slack at the BIST inputs of the 24 macros, the final database timed as the last ECO round times it
+# against a sign-off run's timing of the same layout, at the slow and fast corners
+# The sign-off folder needs the slack check (signoff run signoff/woolly_srs.toml --only slack --out FOLDER).
+.PHONY: mbist-compare
+
+MBIST_COMPARE_ODB ?= $(ROUTE_DIR)/7_eco.odb
+MBIST_COMPARE_SIGNOFF ?= $(SIGNOFF_RUN)
+MBIST_COMPARE_DIR ?= $(CHECKS_DIR)/mbist_compare
+MBIST_COMPARE_LIMIT ?= 0.01
+
+mbist-compare:
+	rm -rf $(MBIST_COMPARE_DIR)
+	mkdir -p $(MBIST_COMPARE_DIR)
+	ROUTE_DIR=$(MBIST_COMPARE_DIR)/route MBIST_ODB=$(MBIST_COMPARE_ODB) MBIST_OUT=$(MBIST_COMPARE_DIR)/eco_mbist.tsv \
+	  MBIST_DEF=$(MBIST_COMPARE_DIR)/layout.def $(STAGE_TIME) $(MBIST_COMPARE_DIR)/eco_mbist.time \
+	  $(PNR) $(CHECK_PNR_FLAGS) -log $(MBIST_COMPARE_DIR)/eco_mbist.log scripts/mbist_compare.tcl
+	status=0; $(PYTHON) scripts/mbist_compare.py --eco $(MBIST_COMPARE_DIR)/eco_mbist.tsv \
+	  --signoff $(MBIST_COMPARE_SIGNOFF) --def $(MBIST_COMPARE_DIR)/layout.def --limit $(MBIST_COMPARE_LIMIT) \
+	  --out $(MBIST_COMPARE_DIR)/mbist_compare.txt || status=$$?; \
+	rm -f $(MBIST_COMPARE_DIR)/layout.def $(MBIST_COMPARE_DIR)/*.spef; exit $$status
