@@ -19,6 +19,15 @@ report, trunk check, supply EM at the peak window with the 10% margin, IR), and 
 passed their read-back check. The verdict lines are in `runs/signoff_excerpt.txt`. The commits after it change
 only documents and run records.
 
+**Release 1.3 (the tapeout base with spare cells) is in progress and not signed off.** The working build on
+`main` adds 3,912 spare cells in 72 clusters (specification, section Spare cells; `runs/spare_cells.rst`),
+a timing model for each mode at each corner with `make views-check` comparing all nine against the routed
+block, and the declaration of `forward_load` ahead of its use. Its sign-off run (not a release or record
+run) is summarized in `runs/spare_cells.rst`. Open for 1.3: the record and release runs, supply EM and the
+views on the 1.3 database, `make footprint-compare` against 1.2, the rewrite of the integration notes for
+1.3 (they still describe 1.0 to 1.2), and the ECO rounds' mbist margin, whose cause is found (the rounds'
+own extraction, design review DR-43) but whose fix is not yet in the flow.
+
 - **1.2** (`8ed5f56`) carries revision 2 of the register interface (`ID` 0x5753_5202, the CLAMPED flags of
   `LAST_FLAGS[15:8]` and `IRQ_STATUS[3]`) in the RTL itself, and spends a new layout in the 1.1 footprint on
   power and supply EM margin: 200 clock gates cut the peak power from 255.6 mW to 177.9 mW (69.6%), and every
@@ -117,6 +126,8 @@ HOME (`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE
 | `make views`, `make footprint-compare` | the hand-off views in `build/views/` and their read-back check; the footprint against a given LEF |
 | `make unit-tests`, `make mutant-kills`, `make mutant-proofs` | the unit testbenches, the mutants that they show, the proofs of mutants 7 and 14 |
 | `make route-gate`, `make route_picture` | router DRC and slack against the open items; the picture of the routed die |
+| `make spare-trial`, `make spare-leakage` | a trial metal-only change that clocks and resets every cluster's spare flops; the spares' leakage |
+| `make equiv-release12`, `make equiv-layout-faults` | release 1.2's netlist against the current RTL; the layout proof on two broken copies |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off, the checks and the views |
 
 `build/` is kept outside the repository (make it a link to a cache folder). A stage is redone when the content
@@ -150,16 +161,19 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 - Setup at the slow corner has 0.069 ns of margin, against 0.144 ns in 1.1. The worst path, in func and mbist
   alike, is the core reset's recovery into a normalizer divider register. The mbist ECO round keeps 0.06 ns
   more margin, because sign-off read the BIST broadcast into the macros 0.054 ns worse than the router's
-  timing did on an earlier build.
+  timing did on an earlier build. The cause is the rounds' own extraction, which reads 5 to 17% more
+  capacitance than sign-off's (`make mbist-compare` and design review DR-43); the fix is not in the flow yet.
 - The SRAM gates hang four levels up the built tree and their enables keep 0.128 ns on the tree, the
   thinnest of the 200 gates.
 - Synthesis's clock gating takes only the register file's enables on this design; the `clk` gates are in
-  the RTL. Synthesis warns that `srs_bank.sv` uses `forward_load` in a gate's port list ahead of its
-  declaration; every tool read it, and it is left as it is in the released RTL.
+  the RTL. Release 1.2's `srs_bank.sv` uses `forward_load` in a gate's port list ahead of its
+  declaration; 1.3 declares it first, with the same netlist. Two synthesis warnings stay and are listed
+  with their reasons in `tools/README.rst`.
 - The fanout mend clones a clock buffer in the ECO rounds; on the release database no net needed it, and it
   was exercised on `gated_9` and `gated_10` only.
 - The timing models carry the setup and hold derates in their checks but none in their delay arcs, so the
-  chip must apply the same 5% derates. Only the functional mode has models.
+  chip must apply the same 5% derates to the block's cell delays (and none to its checks). Release 1.2 has
+  models of the functional mode only; the working build of 1.3 makes one for each mode and corner.
 - The equivalence with the RTL is not a full proof where the checker falls back on random cycles, and both
   equivalence checks compare the design with `scan_en` and `scan_mode` at 0 only.
 - The kit's flip-flop and clock gate models do not run in Verilator, so the unit testbenches use small
