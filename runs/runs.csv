@@ -88,3 +88,7 @@ gated_9_trial,eco,0.00,0.00,-0.05,,0,
 gated_9,eco,0.00,0.00,0.09,,0,
 gated_10,eco,0.00,0.00,0.07,,0,
 gated_11,eco,0.00,0.00,0.12,,0,
+spare_1,place,0.20,0.00,,,,4018145
+spare_2,eco,0.00,0.00,0.08,,0,
+spare_4,eco,0.00,0.00,0.06,,0,
+spare_5,eco,0.00,0.00,0.11,,0,
