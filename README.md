@@ -23,8 +23,10 @@ only documents and run records.
 `main` adds 3,912 spare cells in 72 clusters (specification, section Spare cells; `runs/spare_cells.rst`),
 a timing model for each mode at each corner with `make views-check` comparing all nine against the routed
 block, and the declaration of `forward_load` ahead of its use. Its sign-off run (not a release or record
-run) is summarized in `runs/spare_cells.rst`. Open for 1.3: the record and release runs, supply EM and the
-views on the 1.3 database, `make footprint-compare` against 1.2, the rewrite of the integration notes for
+run) is summarized in `runs/spare_cells.rst`. Its own checks passed on the same database, supply EM with
+every kind at 23.6% or more. A CI trial of the working build from a clean clone with an empty HOME passed in
+18 minutes 28 seconds (at commit `4a4c6f5`; later commits add documents, run records and scripts that CI runs only through the script tests). Open for 1.3: the record
+and release runs, the views on the 1.3 database, `make footprint-compare` against 1.2, the rewrite of the integration notes for
 1.3 (they still describe 1.0 to 1.2), and the ECO rounds' mbist margin, whose cause is found (the rounds'
 own extraction, design review DR-43) but whose fix is not yet in the flow.
 
