@@ -5,6 +5,10 @@ ROUTE_LOGS ?= $(ROUTE_DIR)/logs
 ROUTE_REPORTS ?= $(ROUTE_DIR)/reports
 ROUTE_SETTINGS = flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 KLAYOUT ?= klayout
+# Sign-off's extractor, run by the stages on routed wires for their timing (flow/rcx_extract.tcl)
+EXTRACT ?= openroad
+EXTRACT_FLAGS ?= -no_splash -no_init -exit -threads 4
+export EXTRACT_RUN = $(EXTRACT) $(EXTRACT_FLAGS)
 # Wall time and peak memory of each stage go into its own file beside the log.
 STAGE_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 
@@ -52,7 +56,7 @@ $(GRT_ODB): $(call hashed,$(CTS_ODB) flow/route_global.tcl $(ROUTE_SETTINGS))
 $(ROUTE_ODB): $(call hashed,$(GRT_ODB) flow/route.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/5_2_route.time $(PNR_RUN) -log $(ROUTE_LOGS)/5_2_route.log flow/route.tcl
 
-$(FINAL_ODB): $(call hashed,$(ROUTE_ODB) flow/finish.tcl $(ROUTE_SETTINGS))
+$(FINAL_ODB): $(call hashed,$(ROUTE_ODB) flow/finish.tcl flow/rcx_extract.tcl $(ROUTE_SETTINGS))
 	$(STAGE_TIME) $(ROUTE_LOGS)/6_final.time $(PNR_RUN) -log $(ROUTE_LOGS)/6_final.log flow/finish.tcl
 
 $(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
@@ -69,7 +73,7 @@ $(FINAL_GDS): $(call hashed,$(FINAL_ODB) flow/gds.py)
 eco_round = ECO_MODE=$(1) ECO_IN=$(ROUTE_DIR)/$(2).odb ECO_OUT=$(ROUTE_DIR)/$(3).odb $(4) \
   $(STAGE_TIME) $(ROUTE_LOGS)/$(3).time $(PNR_RUN) -log $(ROUTE_LOGS)/$(3).log flow/eco.tcl
 
-$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl flow/route.mk $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
+$(ECO_ODB): $(call hashed,$(FINAL_ODB) flow/eco.tcl flow/rcx_extract.tcl flow/route.mk $(ROUTE_SETTINGS) $(MODE_CONSTRAINTS))
 	$(call eco_round,mbist,6_final,7_1_mbist)
 	$(call eco_round,shift,7_1_mbist,7_2_shift)
 	$(call eco_round,func,7_2_shift,7_eco,ECO_LAST=1)

@@ -91,6 +91,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set corner_capacitance {slow 1.12 fast 0.88}
 
+# The stages time on sign-off's own extraction (flow/rcx_extract.tcl), which gives its SPEF to the byte. The
+# router's extraction reads more capacitance from the same rules (on 1.2's final database 4.8% on the median
+# signal net, 17% on clock trunks), and the BIST pins of the macros read up to 0.106 ns off sign-off on it.
+set flow_dir [file dirname [file normalize [info script]]]
+set extract_lefs [list $tech_lef $cell_lef $platform_dir/lef/$tile_macro.lef $sram_dir/lef/$bank_macro.lef]
+
 # ECO
 # Release 1.0 closed with its setup margin at 0 and its slow-corner slack at 0.001 ns on the router's own
 # timing. The second gated run came out at -0.001 ns in mbist (a recovery path from the core reset), so the
@@ -121,10 +127,10 @@ proc load_route_stage {odb {tree_built 1}} {
 }
 
 # Parasitics of the routed wires at each corner, or of the global routes where extraction was refused
-# Extraction refuses a layout with shorts. The nominal SPEF is written as named, and a copy for each corner
-# beside it, with its capacitance unit scaled.
+# The router's extraction refuses a layout with shorts. Otherwise sign-off's extractor writes the nominal SPEF
+# as named, and a copy for each corner is written beside it, with its capacitance unit scaled.
 proc read_routed_parasitics {spef} {
-  global rc_rules cut_resistances corner_capacitance platform_dir
+  global rc_rules cut_resistances corner_capacitance platform_dir flow_dir extract_lefs
   set tech [ord::get_db_tech]
   foreach {layer ohms} $cut_resistances {
     [$tech findLayer $layer] setResistance $ohms
@@ -136,7 +142,24 @@ proc read_routed_parasitics {spef} {
     estimate_parasitics -global_routing
     return
   }
-  write_spef $spef
+  if {![info exists ::env(EXTRACT_RUN)]} {
+    error "EXTRACT_RUN names no extractor (flow/route.mk sets it)"
+  }
+  set root [file rootname $spef]
+  set ::env(EXTRACT_LEFS) $extract_lefs
+  set ::env(EXTRACT_DEF) ${root}_extract.def
+  set ::env(EXTRACT_CUTS) $cut_resistances
+  set ::env(EXTRACT_RULES) $rc_rules
+  set ::env(EXTRACT_SPEF) $spef
+  file delete -force $spef
+  write_def ${root}_extract.def
+  set start [clock milliseconds]
+  set failed [catch {exec {*}$::env(EXTRACT_RUN) $flow_dir/rcx_extract.tcl >& ${root}_extract.log} message]
+  file delete ${root}_extract.def
+  if {$failed || ![file exists $spef]} {
+    error "sign-off's extraction failed ($message), see ${root}_extract.log"
+  }
+  puts [format "sign-off's extraction: %s in %.0f s" $spef [expr {([clock milliseconds] - $start) / 1000.0}]]
   foreach {corner factor} $corner_capacitance {
     set corner_spef [file rootname $spef]_$corner.spef
     set source [open $spef]
