@@ -106,8 +106,8 @@ mutant-kills:
 # command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores, the unit
 # testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis, the layout at full size through
 # detailed routing and the ECO stage on the router's eight threads, the early sign-off on the placed design,
-# the floorplan and scan check that the place stage runs, router DRC and slack against the open items, and
-# equivalence of the routed netlist with the RTL.
+# the floorplan and scan check that the place stage runs, router DRC and slack against the open items,
+# equivalence of the routed netlist with the RTL, and the same proof failing on two broken copies of it.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -132,6 +132,7 @@ ci-layout:
 	$(MAKE) eco
 	$(MAKE) route-gate
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
+	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
 
 .PHONY: ci-function ci-layout
 
