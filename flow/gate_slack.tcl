@@ -3,14 +3,31 @@
 # launches its enable is clocked at full insertion, so the enable loses the gate-to-leaf delay. On the placed
 # design (GATE_TREE=0) the clocks are ideal: each gate's slack is read with ideal clocks and the delay that
 # the tree will put between the gate and its leaves is taken off (below). On the tree
-# (GATE_TREE=1) the clocks are propagated and the slack is read as it stands.
+# (GATE_TREE=1) the clocks are propagated and the slack is read as it stands, with wires estimated from
+# placement, or extracted on a routed database (GATE_SPEF).
 # Writes one line for each gate, mode and corner, then the worst of each mode and corner.
 
 source [file join [file dirname [info script]] route_settings.tcl]
 set tree [expr {$::env(GATE_TREE) ? 1 : 0}]
 set out_file $::env(GATE_OUT)
 load_route_stage $::env(GATE_ODB) $tree
-estimate_parasitics -placement
+# On a routed database GATE_SPEF names its nominal SPEF, and the copy of each corner beside it is read.
+if {[info exists ::env(GATE_SPEF)] && $::env(GATE_SPEF) ne ""} {
+  if {!$tree} {
+    error "GATE_SPEF needs GATE_TREE=1"
+  }
+  foreach corner $corners {
+    set corner_spef [file rootname $::env(GATE_SPEF)]_$corner.spef
+    if {![file exists $corner_spef]} {
+      error "no SPEF of the $corner corner: $corner_spef"
+    }
+    read_spef -corner $corner $corner_spef
+  }
+  set parasitics "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set parasitics "wires estimated from placement"
+}
 
 # Gate-to-leaf delay at each corner: the gate's own delay and one buffer level for each factor of the leaf
 # cluster size in its register count. Fitted to the second gated run (runs/power_recovery.rst), where the
@@ -50,8 +67,8 @@ proc sinks_behind {net} {
 }
 
 set report [open $out_file w]
-puts $report [format "# enable slack of %d clock gates, %s" [llength $gates] \
-  [expr {$tree ? "read on the built tree" : "ideal clocks less the expected gate-to-leaf delay"}]]
+puts $report [format "# enable slack of %d clock gates, %s, %s" [llength $gates] \
+  [expr {$tree ? "read on the built tree" : "ideal clocks less the expected gate-to-leaf delay"}] $parasitics]
 puts $report [format "%-60s %6s %6s %-6s %8s %8s" gate sinks levels mode corner slack]
 set worst [dict create]
 foreach mode {func mbist shift} {
@@ -90,3 +107,17 @@ dict for {key value} $worst {
   puts [format "gate slack %s: %.3f at %s" $key $slack $name]
 }
 close $report
+
+# On the final database every enable must be met (GATE_REQUIRE_MET=1)
+if {[info exists ::env(GATE_REQUIRE_MET)] && $::env(GATE_REQUIRE_MET)} {
+  if {[dict size $worst] == 0} {
+    error "gate slack: no enable was timed"
+  }
+  dict for {key value} $worst {
+    if {[lindex $value 0] < 0} {
+      puts "GATE SLACK FAIL: $key [format %.3f [lindex $value 0]] at [lindex $value 1]"
+      exit 1
+    }
+  }
+  puts "GATE SLACK PASS: every timed enable met in every mode and corner"
+}

@@ -18,7 +18,7 @@ reset-sources:
 	$(PYTHON) scripts/reset_sources.py $(CHECK_NETLIST) --top $(TOP) --clocks clk axil_aclk --case scan_mode=0 \
 	    --out $(CHECKS_DIR)/reset_sources.txt
 
-checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report
+checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report gate-slack-final
 
 # Scan shift and flush through every chain
 # The testbench reads the chain lengths from a fixed path under the build folder, which each run writes
@@ -132,6 +132,16 @@ route-gate:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/route_gate.py --drc $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_drc.rpt \
 	    --slack $(ROUTE_DIR)/reports/$(ROUTE_GATE_STAGE)_slack.txt --pending signoff/pending | tee $(CHECKS_DIR)/route_gate.txt
+
+# Enable slack of every clock gate on the final database, with its extracted wires, in every mode and corner
+# It fails if an enable misses. make gate-slack reads the placed design and the tree.
+.PHONY: gate-slack-final
+
+gate-slack-final:
+	mkdir -p $(CHECKS_DIR)
+	GATE_ODB=$(ROUTE_DIR)/7_eco.odb GATE_TREE=1 GATE_SPEF=$(ROUTE_DIR)/7_eco.spef GATE_REQUIRE_MET=1 \
+	    GATE_OUT=$(CHECKS_DIR)/gate_slack_final.txt \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/gate_slack_final.log flow/gate_slack.tcl
 
 # Trial metal-only change that clocks and resets every cluster's spare flops through its spare buffers
 .PHONY: spare-trial
