@@ -1,18 +1,18 @@
 name,figure,value
 woolly_srs,bench_tile_cycles,5269
-woolly_srs,cell_area_um2,2.2383e+06
+woolly_srs,cell_area_um2,2.2965e+06
 woolly_srs,core_area_um2,5.90682e+06
 woolly_srs,die_area_um2,6.0148e+06
-woolly_srs,excepted_endpoints,33694
+woolly_srs,excepted_endpoints,33862
 woolly_srs,exceptions,17
-woolly_srs,hold_slack_ns,0.092234
+woolly_srs,hold_slack_ns,0.100646
 woolly_srs,max_delays_ns,68.75
 woolly_srs,period_ns,6.25
-woolly_srs,power_mw,177.873
-woolly_srs,setup_slack_ns,0.068628
+woolly_srs,power_mw,179.865
+woolly_srs,setup_slack_ns,0.127657
 woolly_srs,synth_cells,101169
-woolly_srs,timed_endpoints,168008
-woolly_srs,wire_length_um,8.1326e+06
+woolly_srs,timed_endpoints,168092
+woolly_srs,wire_length_um,8.41907e+06
 woolly_srs_clamp_flags,bench_tile_cycles,5269
 woolly_srs_clamp_flags,cell_area_um2,2.24148e+06
 woolly_srs_clamp_flags,core_area_um2,5.90682e+06
