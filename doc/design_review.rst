@@ -452,15 +452,18 @@ has not had its release run, so the outcomes are those of the working build (``r
    * - DR-43
      - (DR-23) Taking the ECO rounds' extra 0.06 ns mbist margin out on one macro's agreement could leave
        another macro short.
-     - open; cause found
+     - cause fixed; margin kept
      - The ECO rounds extracted with the layout tool's own extractor, which reads 4.8% more capacitance on
-       signal nets and 11 to 17% more on clock nets than sign-off's extractor from the same rules. Timed on
-       sign-off's extraction, the rounds agree with sign-off within 0.014 ns slow and 0.005 ns fast on all
-       1,308 BIST pin checks of release 1.2's database, against 0.106 and 0.044 ns before. Four MEN pins
-       stay over 0.01 ns, from the timers' handling of a held gate input. The fix is not yet in the flow,
-       and the margin stays.
-     - ``make mbist-compare`` (sign-off's per-pin figures against the rounds' timing on the final
-       database); its tests in ``tests/scripts``.
+       signal nets and 11 to 17% more on clock nets than sign-off's extractor from the same rules. The
+       finishing stage and every ECO round now time on sign-off's extractor (``flow/rcx_extract.tcl``). On
+       the record run's database the last round's timing and sign-off's agree within 0.005 ns at every
+       BIST input of the 24 macros at both corners, except five ``A_BIST_MEN`` setup checks that sign-off
+       reads up to 0.021 ns worse at the slow corner (the timers' handling of a gate whose other input is
+       held by case analysis). That is over the 0.01 ns that taking the margin out needs, so the 0.06 ns
+       stays.
+     - ``make mbist-compare`` on the record run of ``2b9390c``: MBIST COMPARE FAIL at 0.021 ns (slow) and
+       0.008 ns (fast) over 1,308 pins a corner; on 1.2's database before the fix 0.106 and 0.044 ns. Its
+       tests in ``tests/scripts``.
    * - DR-44
      - (DR-24) Channel cells stand about 1,500 um from open logic area, so a distance over all cells cannot
        fail on a bad pitch.

@@ -92,3 +92,4 @@ spare_1,place,0.20,0.00,,,,4018145
 spare_2,eco,0.00,0.00,0.08,,0,
 spare_4,eco,0.00,0.00,0.06,,0,
 spare_5,eco,0.00,0.00,0.11,,0,
+spare_6,eco,0.00,0.00,0.10,,0,

@@ -19,16 +19,14 @@ report, trunk check, supply EM at the peak window with the 10% margin, IR), and 
 passed their read-back check. The verdict lines are in `runs/signoff_excerpt.txt`. The commits after it change
 only documents and run records.
 
-**Release 1.3 (the tapeout base with spare cells) is in progress and not signed off.** The working build on
-`main` adds 3,912 spare cells in 72 clusters (specification, section Spare cells; `runs/spare_cells.rst`),
-a timing model for each mode at each corner with `make views-check` comparing all nine against the routed
-block, and the declaration of `forward_load` ahead of its use. Its sign-off run (not a release or record
-run) is summarized in `runs/spare_cells.rst`. Its own checks passed on the same database, supply EM with
-every kind at 23.6% or more. A CI trial of the working build from a clean clone with an empty HOME passed in
-18 minutes 28 seconds (at commit `4a4c6f5`; later commits add documents, run records and scripts that CI runs only through the script tests). Open for 1.3: the record
-and release runs, the views on the 1.3 database, `make footprint-compare` against 1.2, the rewrite of the integration notes for
-1.3 (they still describe 1.0 to 1.2), and the ECO rounds' mbist margin, whose cause is found (the rounds'
-own extraction, design review DR-43) but whose fix is not yet in the flow.
+**Release 1.3 (the tapeout base with spare cells) has had its record run and awaits its release run.** It
+adds 3,912 spare cells in 72 clusters (specification, section Spare cells; `runs/spare_cells.rst`), a timing
+model for each mode at each corner, the ECO rounds timing on sign-off's extraction, and the declaration of
+`forward_load` ahead of its use. Its record run (`make signoff SIGNOFF_FLAGS=--record` on the working build
+of `2b9390c`) ended in SIGNOFF PASS with 29 checks passed, setup +0.128 ns, hold +0.101 ns and 179.87 mW on
+the peak window; every own check, the views' check of all nine models and `make footprint-compare` against
+1.2 passed on the same build. The integration notes describe 1.3 from that run. Until the release run
+passes, 1.2 is the signed-off release.
 
 - **1.2** (`8ed5f56`) carries revision 2 of the register interface (`ID` 0x5753_5202, the CLAMPED flags of
   `LAST_FLAGS[15:8]` and `IRQ_STATUS[3]`) in the RTL itself, and spends a new layout in the 1.1 footprint on
