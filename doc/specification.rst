@@ -656,9 +656,9 @@ counts the spares of every kind against this mix and holds the distance to 250 u
 A metal-only change clocks a spare flop from the cluster's clock buffer. While the trees are built the
 cluster's first four spare flops are sinks of ``clk`` (and the next four of an ``axil_aclk`` cluster of
 that clock), so that the builder ends a leaf beside the cluster. After the build they go back to their
-ties, and the clock buffer takes the first one's load. That leaf then drives the buffer alone, so a change
-can hang up to eight flops on the buffer's output or up to seven straight on the leaf, without a full
-leaf. The reset buffer is a sibling of the reset tree's leaf buffers and takes up to eight flops too. The
+ties, and the clock buffer takes the first one's load. That leaf then drives the buffer alone, or with one
+to three registers on three of the 78 leaves in release 1.3, so a change can hang up to eight flops on the
+buffer's output or up to four straight on the leaf, without a full leaf. The reset buffer is a sibling of the reset tree's leaf buffers and takes up to eight flops too. The
 trial change (``make spare-trial``) wires four flops a domain in every cluster to these buffers, in memory
 on the routed database with parasitics estimated from placement. A spare flop then sees the clock 0.04
 to 0.25 ns after the mean of the same clock's registers within 100 um, which a path from those registers
