@@ -417,8 +417,9 @@ Release 1.3 plan
 ----------------
 
 The plan review's section Release 1.3 plan gives five cases for the tapeout base, its DR-21 to DR-25. Each is
-below under a number of this review, with its outcome so far and the test or run that covers it. Release 1.3
-has not had its release run, so the outcomes are those of the working build (``runs/spare_cells.rst``).
+below under a number of this review, with its outcome and the test or run that covers it. The outcomes are
+those of release 1.3's record run of ``2b9390c`` and its release run of ``91278e0``, which rebuilt the same
+layout (``runs/spare_cells.rst``).
 
 .. list-table::
    :header-rows: 1
