@@ -437,8 +437,9 @@ layout (``runs/spare_cells.rst``).
      - ``scripts/drop_spares.py`` takes the spares and their tie cells off the layout copy, and only when
        every spare output is open and every input is on its cluster's tie net (clock and reset buffers on
        their trees). The proof then pairs every register.
-     - ``make equiv-layout`` in CI; the target of the two broken copies (a spare NAND2 driving logic, which
-       the removal refuses, and a swapped gate); ``tests/scripts/test_drop_spares.py``.
+     - ``make equiv-layout`` and ``make equiv-layout-faults`` in CI (the two broken copies, a spare NAND2
+       driving logic, which the removal refuses, and a swapped gate, each fail; passed in the CI trial of
+       ``fd4b0bc``); ``tests/scripts/test_drop_spares.py``.
    * - DR-42
      - (DR-22) Reset and clock leaves are full at eight loads, so a metal-only change that adds flops must
        join a full leaf or a trunk net.
