@@ -30,3 +30,30 @@ Result, as sign-off printed it:
 The deck ran in nine parts side by side (front end, back end, wells and six parts of the extra rules); the
 longest extra part took 2,960 s and 5.8 GB. No marker was found, so none needed a fix. Not covered: the
 deck's density checks, which the sign-off command does not run, and the inside of the kit's SRAM macros.
+
+Release 1.3
+-----------
+
+The same configuration ran once on release 1.3's layout: the routed database of the release run of
+``91278e0``, copied aside after the run (GDS SHA-256 ``c80593ee812ed8ef...``).
+
+.. code-block:: text
+
+    signoff run signoff/woolly_srs_extra_drc.toml --only drc -D route=FOLDER/route --out FOLDER/extra_drc
+
+Result, as sign-off printed it (3,437 s wall):
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3434 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+    gds/wires   0 shapes of the database are missing from the GDS
+    gds/cells   0 cells differ between the GDS and the database
+    deck        ran 862 KLayout rules
+
+Sign-off's line for the deck named the folder of its marker databases in place of a count. The nine marker
+databases of that folder (front end, back end, wells and six parts of the extra rules, 862 rule categories)
+hold no item, counted by their ``<item>`` elements. Density was not checked, and the SRAM macros are black
+boxes, as on 1.2.

@@ -98,7 +98,7 @@ their headers).
 | equivalence | netlist equal to the RTL | routed = synthesized = RTL; 1.2's netlist = 1.3's RTL | routed = synthesized = RTL | sign-off `equiv`, `rtl`; `make equiv-layout`, `make equiv-layout-faults` (CI); `make equiv-release12` |
 | scan | 16 chains, every gate open in shift | 16 chains shift clean (1,033 to 1,034 and 173); spare flops on none | the same | `make scan-shift` (PASS) |
 | reset | no control output unknown after reset; resets on clock edges | pass on RTL, synthesized and routed netlists; no asynchronous reset in clk or axil_aclk | the same | `make reset-xprop`, `make reset-sources` (PASS) |
-| DRC, LVS, routing | kit decks, no router violation | DRC, LVS and routing PASS | the same; with the kit's extra rules 0 markers | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | kit decks, no router violation | DRC, LVS and routing PASS; with the kit's extra rules 862 rules, 0 markers (`runs/extra_drc.rst`) | the same | sign-off `drc`, `lvs`, `routing` |
 | views | GDS, LEF, Liberty of each mode at three corners, netlists, SPEF, SDC per mode | 19 views, read back; nine models within 4.8 ps of the routed block | 13 views, func models only | `make views` (VIEWS CHECK PASS) |
 
 ## Using the repository
@@ -157,9 +157,9 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 - Release 1.1's supply EM does not hold at the peak window (17 items over the limit at 1.25 times its
   current). It stays an open item of 1.1; 1.2 and 1.3 replace it in the same footprint.
-- The DRC with the kit's extra rules passed once on release 1.2's layout (`runs/extra_drc.rst`) and was not
-  run on 1.3's. The deck's density checks were not run, and the SRAM macros are the kit's black boxes to DRC
-  and LVS.
+- The DRC with the kit's extra rules ran once on each of the release layouts of 1.2 and 1.3 and found no
+  marker (`runs/extra_drc.rst`), outside the release run. The deck's density checks were not run, and the
+  SRAM macros are the kit's black boxes to DRC and LVS.
 - The mbist ECO round keeps 0.06 ns more setup margin. With the rounds on sign-off's extraction the last
   round's timing and sign-off's agree within 0.005 ns at every BIST input of the 24 macros, but five
   `A_BIST_MEN` setup checks read up to 0.021 ns apart (the timers' handling of a gate whose other input is
