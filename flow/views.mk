@@ -75,16 +75,51 @@ $(VIEWS_MODEL_SDCS) &: $(VIEWS_MODES:%=constraints/%.sdc) constraints/common.sdc
 	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $(@D)/common.sdc
 
 # One mode and one corner a session, from that mode's SDC
+# The session exits non-zero without a model where a net with a load has no parasitics in the SPEF. Drivers
+# whose nets have no load are allowed and counted in its log (release 1.3 has 3,378, mostly open outputs of
+# spare cells).
+# $(call views_model_session,MODE,CORNER,SPEF,LIB,LOG)
+views_model_session = VIEWS_TOP=$(TOP) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
+  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(3) VIEWS_SDC=$(call views_model_sdc,$(1)) \
+  VIEWS_LIBRARY=$(call views_model_name,$(1),$(2)) VIEWS_LIB=$(4) \
+  $(VIEWS_PNR) -log $(5) flow/views_timing.tcl
+views_run_model = $(VIEWS_RUN)/$(call views_model_name,$(1),$(2))
+
 # $(call views_model_rule,MODE,CORNER)
 define views_model_rule
 $(call views_model,$(1),$(2)): $(VIEWS_DIR)/$(TOP)_$(2).spef $(call views_model_sdc,$(1)) $(VIEWS_ODB) flow/views_timing.tcl
-	VIEWS_TOP=$(TOP) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef VIEWS_SDC=$(call views_model_sdc,$(1)) \
-	  VIEWS_LIBRARY=$(call views_model_name,$(1),$(2)) VIEWS_LIB=$(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).lib \
-	  $(VIEWS_PNR) -log $(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).log flow/views_timing.tcl
-	mv $(VIEWS_RUN)/$(call views_model_name,$(1),$(2)).lib $$@
+	$(call views_model_session,$(1),$(2),$(VIEWS_DIR)/$(TOP)_$(2).spef,$(call views_run_model,$(1),$(2)).lib,$(call views_run_model,$(1),$(2)).log)
+	mv $(call views_run_model,$(1),$(2)).lib $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(mode),$(corner)))))
+
+# Model session on a broken SPEF
+# The session of one mode and corner reads a copy of that corner's SPEF without the *D_NET section of one
+# loaded net, by default the first net from a cell's output to another cell's input. The target passes only
+# if the session exits non-zero, names that net and writes no model.
+VIEWS_FAULT_DIR = $(VIEWS_RUN)/fault
+VIEWS_FAULT_MODE ?= func
+VIEWS_FAULT_CORNER ?= typ_1p20V_25C
+VIEWS_FAULT_NET ?=
+VIEWS_FAULT_SPEF = $(VIEWS_FAULT_DIR)/$(TOP)_$(VIEWS_FAULT_CORNER).spef
+VIEWS_FAULT_MODEL = $(VIEWS_FAULT_DIR)/$(call views_model_name,$(VIEWS_FAULT_MODE),$(VIEWS_FAULT_CORNER))
+
+views-model-fault: $(VIEWS_DIR)/$(TOP)_$(VIEWS_FAULT_CORNER).spef $(call views_model_sdc,$(VIEWS_FAULT_MODE)) $(VIEWS_ODB)
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	$(PYTHON) tests/scripts/bad_inputs/drop_spef_net.py $< $(VIEWS_FAULT_SPEF) \
+	  $(if $(VIEWS_FAULT_NET),--net '$(VIEWS_FAULT_NET)') | tee $(VIEWS_FAULT_DIR)/removed.txt
+	$(call views_model_session,$(VIEWS_FAULT_MODE),$(VIEWS_FAULT_CORNER),$(VIEWS_FAULT_SPEF),$(VIEWS_FAULT_MODEL).lib,$(VIEWS_FAULT_MODEL).log) \
+	  > /dev/null; session=$$?; \
+	net=$$(sed -n 's/^removed the \*D_NET section of \([^ ]*\) .*/\1/p' $(VIEWS_FAULT_DIR)/removed.txt | tr -d '\\'); \
+	grep -E '^(Found|unannotated|no parasitics|timing model)' $(VIEWS_FAULT_MODEL).log; \
+	status=0; [ $$session -ne 0 ] || status=1; [ ! -e $(VIEWS_FAULT_MODEL).lib ] || status=1; \
+	tr -d '\\' < $(VIEWS_FAULT_MODEL).log | grep -qF "no parasitics on loaded net $$net " || status=1; \
+	if [ $$status -eq 0 ]; then echo "VIEWS MODEL FAULT PASS: the session exited $$session on the SPEF without $$net"; \
+	else echo "VIEWS MODEL FAULT FAIL: the session exited $$session on the SPEF without $$net, see $(VIEWS_FAULT_MODEL).log"; \
+	fi; exit $$status
+
+.PHONY: views-model-fault
 
 $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEFS) $(VIEWS_ODB) flow/views_sdc.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_MODE=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_CONSTRAINTS=constraints \
