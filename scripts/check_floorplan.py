@@ -8,6 +8,8 @@ import sys
 
 import numpy
 
+from spares_used import CLOCK_KIND, RESET_KIND, read_used
+
 TILE_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -143,6 +145,9 @@ class Checker:
         if not ok:
             self.failures += 1
 
+    def skip(self, what, reason):
+        print(f"skip  {what}: {reason}")
+
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
@@ -178,7 +183,7 @@ def read_spares(layout, settings):
     return spares, misnamed
 
 
-def check_spares(layout, settings, sizes, pins, spares, chained, result):
+def check_spares(layout, settings, sizes, pins, spares, chained, result, in_use):
     mix = settings["spare_mix"]
     counts = {kind: int(count) for kind, count in zip(mix[0::3], mix[2::3])}
     extra = settings.get("spare_control_extra", [])
@@ -259,7 +264,10 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
         loads = [t for t in terms if t != driver]
         strays = [t for t in loads if spares.get(t[0], ("",))[0] != cluster
                   or (spares[t[0]][1] not in counts and spares[t[0]][1] not in extra_counts)]
-        # A tie net may be left bare where a reset or clock buffer moved off it onto a tree.
+        # A tie net may be left bare where a reset or clock buffer moved off it onto a tree. A tie cell in use
+        # may tie logic.
+        if driver[0] in in_use:
+            continue
         if driver not in terms or len(loads) > fanout or strays:
             overloaded.append(net)
     result.check(not overloaded, f"each spare tie net driven by its own tie cell, with at most {fanout} spare loads "
@@ -269,6 +277,8 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
     untied = []
     used = []
     for name, (cluster, kind, index, master) in spares.items():
+        if name in in_use:
+            continue
         for pin, direction in pins[master].items():
             net = layout.net_of.get((name, pin))
             if kind in TIE_CELLS:
@@ -289,14 +299,62 @@ def check_spares(layout, settings, sizes, pins, spares, chained, result):
         print(f"      spare pin {text} on net {layout.net_of.get(tuple(text.split('/')))}")
     result.check(not untied, f"every spare input tied, RESET_B high and the rest low, reset buffers on their "
                                f"reset tree and clock buffers tied or on a clock net ({len(untied)} not)")
-    result.check(not used, f"every spare output open, tie cells on their own tie net alone ({len(used)} not)")
+    result.check(not used, f"every free spare output open, tie cells on their own tie net alone ({len(used)} not)"
+                 if in_use else f"every spare output open, tie cells on their own tie net alone ({len(used)} not)")
+
+    # Spares in use
+    # A listed spare must be in the layout on its kind's cell, and drive a load.
+    if in_use:
+        absent = [n for n in in_use if n not in spares]
+        idle = []
+        for name in in_use:
+            if name not in spares:
+                continue
+            master = spares[name][3]
+            outputs = [layout.net_of.get((name, pin)) for pin, d in pins[master].items() if d == "OUTPUT"]
+            if not any(net and any(term[0] != name for term in layout.net_terms.get(net, [])) for net in outputs):
+                idle.append(name)
+        for name in (absent + idle)[:5]:
+            print(f"      spare in use {name}: " + ("not in the layout" if name in absent else "output drives nothing"))
+        result.check(not absent and not idle, f"every one of the {len(in_use)} listed spares in use in the layout on "
+                                              f"its kind's cell and driving a load ({len(absent) + len(idle)} not)")
+
+        # A flop in use takes its clock from a listed clock buffer of its own cluster and its reset from a listed
+        # reset buffer, both of its own domain.
+        def driver(net):
+            for inst, pin in layout.net_terms.get(net, []):
+                master = layout.components.get(inst, ("",))[0]
+                if pins.get(master, {}).get(pin) == "OUTPUT":
+                    return inst
+            return "nothing"
+
+        wrong = []
+        for name, spare in in_use.items():
+            if spare.kind != "flop" or name not in spares:
+                continue
+            clock = driver(layout.net_of.get((name, "CLK")))
+            reset = driver(layout.net_of.get((name, "RESET_B")))
+            if not re.fullmatch(rf"spare_{spare.cluster}_{CLOCK_KIND[spare.domain]}_\d+", clock) or clock not in in_use:
+                wrong.append(f"{name}/CLK from {clock}")
+            if not re.fullmatch(rf"spare_c\d\d_{RESET_KIND[spare.domain]}_\d+", reset) or reset not in in_use:
+                wrong.append(f"{name}/RESET_B from {reset}")
+        for text in wrong[:5]:
+            print(f"      spare in use {text}")
+        result.check(not wrong, f"every spare flop in use clocked from a listed clock buffer of its cluster and reset "
+                                f"from a listed reset buffer, of its domain ({len(wrong)} not)")
+        kinds = {}
+        for name in in_use:
+            kinds[in_use[name].kind] = kinds.get(in_use[name].kind, 0) + 1
+        print(f"info  spares in use {len(in_use)} ({', '.join(f'{k} {n}' for k, n in sorted(kinds.items()))}), "
+              f"free {len(spares) - len([n for n in in_use if n in spares])}")
 
     # Flops out of the chains and the clock trees
     flops = {n for n, s in spares.items() if s[1] == "flop"}
     result.check(not flops & set(chained), f"no spare flop in a chain ({len(flops & set(chained))})")
-    clocked = [f for f in flops if layout.net_of.get((f, "CLK")) in layout.clock_nets
+    clocked = [f for f in flops - set(in_use) if layout.net_of.get((f, "CLK")) in layout.clock_nets
                or not re.fullmatch(r"spare_c\d\d_tie_lo_\d+", layout.net_of.get((f, "CLK")) or "")]
-    result.check(not clocked, f"no spare clock pin on a clock net ({len(clocked)} of {len(flops)})")
+    free = "free " if in_use else ""
+    result.check(not clocked, f"no {free}spare clock pin on a clock net ({len(clocked)} of {len(flops - set(in_use))})")
 
     # Reach
     # The macro channels are the tile column with the input strip west of it, over the whole core height,
@@ -347,7 +405,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--max-utilization", type=float, default=80.0)
+    parser.add_argument("--used", help="list of the spares in use (instance,cluster,kind,domain,stands_for)")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout, whose fill and moved lane registers the placed design's check judged")
     args = parser.parse_args()
+    in_use = read_used(args.used)
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
@@ -372,10 +434,15 @@ def main():
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / (core_w * core_h)
-    result.check(utilization <= args.max_utilization,
-                 f"utilization {utilization:.1f} % at most {args.max_utilization} %")
     start = float(settings["core_utilization"]) * 100
-    result.check(utilization >= start - 1.0, f"utilization {utilization:.1f} % not below the start of {start:.0f} %")
+    if args.routed:
+        result.skip(f"utilization {utilization:.1f} %", "fill cells count on a routed layout; the placed design "
+                    "is judged at the place stage")
+    else:
+        result.check(utilization <= args.max_utilization,
+                     f"utilization {utilization:.1f} % at most {args.max_utilization} %")
+        result.check(utilization >= start - 1.0,
+                     f"utilization {utilization:.1f} % not below the start of {start:.0f} %")
 
     # Macros
     macros = {n: c for n, c in layout.components.items() if c[0] in (TILE_MACRO, BANK_MACRO)}
@@ -439,9 +506,13 @@ def main():
                   if re.match(r"g_bank\\?\[", n) and "u_capture" not in n
                   and re.search(r"_s?df", c[0]) and c[1] is not None]
     outside = [c for c in lane_cells if not band_west - 0.5 <= c[1] <= band_east + 0.5]
-    result.check(lane_cells and not outside,
-                 f"lane registers in the {settings['lane_band_width']} um band west of the banks "
-                 f"({len(outside)} of {len(lane_cells)} outside)")
+    band = (f"lane registers in the {settings['lane_band_width']} um band west of the banks "
+            f"({len(outside)} of {len(lane_cells)} outside)")
+    if args.routed:
+        result.skip(band, "the tree and repair stages move lane registers after placement; the placed design "
+                    "is judged at the place stage")
+    else:
+        result.check(lane_cells and not outside, band)
 
     # Keep-outs
     halo = float(settings["macro_halo"])
@@ -606,7 +677,7 @@ def main():
     result.check(all(source(net_of.get((f, "SCE"))) == ("PIN", "scan_en") for f in chained),
                  "scan_en drives every SE through buffers")
 
-    check_spares(layout, settings, sizes, read_lef_pins(args.lef), spares, chained, result)
+    check_spares(layout, settings, sizes, read_lef_pins(args.lef), spares, chained, result, in_use)
 
     print(f"{result.failures} failed")
     return 1 if result.failures else 0

@@ -12,13 +12,18 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/7_eco.def $(ROUTE_DIR)/6_final
 
 .PHONY: checks scan-shift reset-xprop reset-sources
 
+# The list of spares in use that a metal-only change writes (instance,cluster,kind,domain,stands_for)
+# Empty means that every spare is free.
+SPARES_USED ?=
+
 # Registers of clk and axil_aclk take a reset that their own clock asserts and releases
 reset-sources:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/reset_sources.py $(CHECK_NETLIST) --top $(TOP) --clocks clk axil_aclk --case scan_mode=0 \
-	    --out $(CHECKS_DIR)/reset_sources.txt
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(CHECKS_DIR)/reset_sources.txt
 
-checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report gate-slack-final
+checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report gate-slack-final \
+  metal-floorplan mask-diff
 
 # Scan shift and flush through every chain
 # The testbench reads the chain lengths from a fixed path under the build folder, which each run writes
@@ -76,7 +81,7 @@ CHECK_ENV = LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS)" DEF_FILE=$(LAYOU
 # Clock insertion delay and skew
 clock-report:
 	mkdir -p $(CHECKS_DIR)
-	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/clock_report.txt \
+	$(CHECK_ENV) REPORT_FILE=$(CHECKS_DIR)/clock_report.txt SPARES_USED=$(SPARES_USED) \
 	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/clock_report.log scripts/clock_report.tcl
 
 # Clock trunks at double width and spacing
@@ -95,7 +100,7 @@ SPARE_POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 spare-leakage:
 	mkdir -p $(CHECKS_DIR)
 	LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(SPARE_POWER_LIBS)" DEF_FILE=$(LAYOUT_DEF) SDC_FILE=constraints/func.sdc \
-	    REPORT_FILE=$(CHECKS_DIR)/spare_leakage.txt \
+	    REPORT_FILE=$(CHECKS_DIR)/spare_leakage.txt SPARES_USED=$(SPARES_USED) \
 	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/spare_leakage.log scripts/spare_leakage.tcl
 
 # Supply EM and static IR drop at 1.25 x peak, from a sign-off run's grid analysis
@@ -123,6 +128,9 @@ supply-em:
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_RUN) --out $(CHECKS_DIR)/ir_report.txt
 
+# The final database of the gate slack and mbist comparisons
+FINAL_ODB_CHECK ?= $(ROUTE_DIR)/7_eco.odb
+
 # Router DRC violations and negative slack of the routed design that the open sign-off items don't list
 .PHONY: route-gate
 
@@ -139,7 +147,7 @@ route-gate:
 
 gate-slack-final:
 	mkdir -p $(CHECKS_DIR)
-	GATE_ODB=$(ROUTE_DIR)/7_eco.odb GATE_TREE=1 GATE_SPEF=$(ROUTE_DIR)/7_eco.spef GATE_REQUIRE_MET=1 \
+	GATE_ODB=$(FINAL_ODB_CHECK) GATE_TREE=1 GATE_SPEF=$(basename $(FINAL_ODB_CHECK)).spef GATE_REQUIRE_MET=1 \
 	    GATE_OUT=$(CHECKS_DIR)/gate_slack_final.txt \
 	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/gate_slack_final.log flow/gate_slack.tcl
 
@@ -156,7 +164,7 @@ spare-trial:
 # The sign-off folder needs the slack check (signoff run signoff/woolly_srs.toml --only slack --out FOLDER).
 .PHONY: mbist-compare
 
-MBIST_COMPARE_ODB ?= $(ROUTE_DIR)/7_eco.odb
+MBIST_COMPARE_ODB ?= $(FINAL_ODB_CHECK)
 MBIST_COMPARE_SIGNOFF ?= $(SIGNOFF_RUN)
 MBIST_COMPARE_DIR ?= $(CHECKS_DIR)/mbist_compare
 MBIST_COMPARE_LIMIT ?= 0.01

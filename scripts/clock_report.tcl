@@ -7,17 +7,65 @@ set crossing_clocks {clk axil_aclk}
 # More sinks than this hanging on a clock port or a clock gate, with no buffer between, means that no
 # tree has been built. It is the kit's fanout limit.
 set unbuffered_limit 8
+# Loads on any net that a spare in use hangs on or drives
+set fanout_limit 8
 
 # Design
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
+# A caller that has already read a database and edited it in memory (the spare hookup test) gets its design
+# judged as it stands. ODB_FILE reads a saved database in place of the DEF.
+set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : ""}]
+set design_file [expr {$odb_file ne "" ? $odb_file : $::env(DEF_FILE)}]
+if {[ord::get_db_block] eq "NULL"} {
+  if {$odb_file ne ""} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    read_db $odb_file
+  } else {
+    foreach lef $::env(LEF_FILES) {
+      read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    read_def $design_file
+  }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+
+# Spares in use
+# SPARES_USED names the list that a metal-only change writes of the spares it wired in, one line each
+# (instance,cluster,kind,domain,stands_for). Empty means that no spare is in use.
+set spares_used [dict create]
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$used_file ne ""} {
+  set stream [open $used_file]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  if {[string trim [lindex $lines 0]] ne "instance,cluster,kind,domain,stands_for"} {
+    error "$used_file: the first line must be instance,cluster,kind,domain,stands_for"
+  }
+  set domains {flop {clk axil_aclk} clock clk axclock axil_aclk reset clk axreset axil_aclk}
+  foreach line [lrange $lines 1 end] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line ,] instance cluster kind domain
+    if {![regexp {^spare_(c\d\d)_([a-z0-9]+)_\d+$} $instance -> name_cluster name_kind]
+        || $name_cluster ne $cluster || $name_kind ne $kind} {
+      error "$used_file: $instance is not spare_${cluster}_${kind}_<index>"
+    }
+    set allowed [expr {[dict exists $domains $kind] ? [dict get $domains $kind] : {{}}}]
+    if {[lsearch -exact $allowed $domain] < 0 || [dict exists $spares_used $instance]} {
+      error "$used_file: $instance listed twice or with domain '$domain'"
+    }
+    if {[$block findInst $instance] eq "NULL"} {
+      error "$used_file: no instance $instance in the design"
+    }
+    dict set spares_used $instance [list $cluster $kind $domain [join [lrange [split $line ,] 4 end] ,]]
+  }
+}
 
 # Parasitics
 # A SPEF from extraction comes first. A routed DEF without one is extracted here, and a placed one is
@@ -71,35 +119,49 @@ proc passes_clock {inst} {
   return $passing($master)
 }
 
-proc clock_network {port} {
+# Every tree net is also noted with its clock, its load count, whether it is behind a clock gate, and
+# whether it is a trunk. A trunk is the root net or a net that drives a buffer, inverter or gate of the tree
+# other than a spare clock buffer. Any other tree net is a leaf.
+set tree_nets [dict create]
+
+proc clock_network {port clock} {
+  global tree_nets
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set network [dict create sinks {} unbuffered 0 buffers 0 gates 0 others {}]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return $network
   }
-  set queue [list [list [$bterm getNet] 0]]
+  set queue [list [list [$bterm getNet] 0 0]]
+  set trunk 1
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net buffered
+    lassign [lindex $queue 0] net buffered gated
     set queue [lrange $queue 1 end]
+    set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      incr loads
       set inst [$iterm getInst]
       set pin [pin_of $iterm]
       if {[passes_clock $inst]} {
+        if {![regexp {^spare_c\d\d_(ax)?clock_\d+$} [$inst getName]]} {
+          set trunk 1
+        }
         set master [get_lib_cells -of_objects [get_cells [$inst getName]]]
         if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
           dict incr network buffers
           set next_buffered 1
+          set next_gated $gated
         } else {
           dict incr network gates
           set next_buffered $buffered
+          set next_gated 1
         }
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [list [$out getNet] $next_buffered]
+            lappend queue [list [$out getNet] $next_buffered $next_gated]
           }
         }
       } elseif {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
@@ -111,6 +173,8 @@ proc clock_network {port} {
         dict lappend network others [get_full_name $pin]
       }
     }
+    dict set tree_nets [$net getName] [list $clock $loads $trunk $gated]
+    set trunk 0
   }
   return $network
 }
@@ -140,7 +204,7 @@ proc say {text} {
   puts $text
 }
 
-say "design: $::env(DEF_FILE)"
+say "design: $design_file"
 say "libraries: [join [lmap lib $::env(LIB_FILES) {file tail $lib}] {, }]"
 say "parasitics: $parasitics, clocks propagated, derates removed"
 say "limits: insertion delay $max_insertion_ns ns, skew $max_skew_ns ns"
@@ -155,10 +219,10 @@ foreach clock [all_clocks] {
     continue
   }
   set port [get_full_name [lindex $ports 0]]
-  set network [clock_network $port]
+  set network [clock_network $port $name]
   set sinks [dict get $network sinks]
   foreach sink $sinks {
-    dict set reached [get_full_name [lindex $sink 0]] 1
+    dict lappend reached [get_full_name [lindex $sink 0]] $name
   }
   set macro_pins [llength [lsearch -all -index 1 $sinks 1]]
   say ""
@@ -205,6 +269,11 @@ foreach clock [all_clocks] {
   set macro_latencies [lsearch -all -inline -index 2 $latencies 1]
   if {[llength $macro_latencies] > 0} {
     say [format "  macro clock pins %.3f to %.3f ns" [lindex $macro_latencies 0 0] [lindex $macro_latencies end 0]]
+  }
+  set spare_latencies [lsearch -all -inline -regexp -index 1 $latencies {^spare_c\d\d_flop_\d+/}]
+  if {[llength $spare_latencies] > 0} {
+    say [format "  %d spare flops in use among the sinks, %.3f to %.3f ns" [llength $spare_latencies] \
+      [lindex $spare_latencies 0 0] [lindex $spare_latencies end 0]]
   }
   say [format "  skew %.3f ns" $skew]
   if {$insertion > $max_insertion_ns || $skew > $max_skew_ns} {
@@ -406,10 +475,10 @@ set register_pins [all_registers -clock_pins]
 foreach pin $register_pins {
   set name [get_full_name $pin]
   if {[dict exists $reached $name]} {
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && ![dict exists $spares_used [get_full_name [instance_of $pin]]]} {
       lappend spares_clocked $name
     }
-  } elseif {[spare_tied $pin]} {
+  } elseif {![dict exists $spares_used [get_full_name [instance_of $pin]]] && [spare_tied $pin]} {
     incr spares_tied
   } else {
     lappend unreached $name
@@ -429,6 +498,95 @@ if {[llength $spares_clocked] > 0} {
   lappend failures "clocked spares"
 } else {
   say "$spares_tied spare flops with their clock pin tied low, left out"
+}
+
+# Spares in use
+# A listed flop is a sink like any register. It must hang on the output of a listed clock buffer of its own
+# cluster and domain, and that buffer on a leaf of its clock, neither a trunk nor behind a clock gate.
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+if {[dict size $spares_used] > 0} {
+  say ""
+  set kinds [lmap entry [dict values $spares_used] {lindex $entry 1}]
+  set buffers [llength [lsearch -all -regexp $kinds {^(ax)?clock$}]]
+  say "spares in use: [dict size $spares_used] listed in $used_file, [llength [lsearch -all $kinds flop]] flops\
+       and $buffers clock buffers"
+  set spare_faults {}
+  set touched [dict create]
+  dict for {instance entry} $spares_used {
+    lassign $entry cluster kind domain stands_for
+    set inst [$block findInst $instance]
+    if {$kind eq "flop"} {
+      set pin $instance/CLK
+      set clocks [expr {[dict exists $reached $pin] ? [dict get $reached $pin] : {}}]
+      if {$clocks ne [list $domain]} {
+        lappend spare_faults "$instance: reached from [expr {$clocks eq {} ? {no clock} : [join $clocks {, }]}],\
+                              listed for $domain"
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set driver nothing
+      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[[$net getFirstOutput] getInst] getName]
+        dict set touched [$net getName] 1
+      }
+      set buffer_kind [dict get {clk clock axil_aclk axclock} $domain]
+      if {![regexp "^spare_${cluster}_${buffer_kind}_\\d+\$" $driver] || ![dict exists $spares_used $driver]} {
+        lappend spare_faults "$instance: clocked from $driver, not a listed $buffer_kind buffer of $cluster"
+      }
+      set latency [sink_latency [get_pins $pin]]
+      if {$latency ne ""} {
+        set latency [format "%.3f ns" $latency]
+      }
+      say "  $instance ($stands_for) on $driver, [expr {$latency eq {} ? {no clock arrival} : $latency}]"
+    } elseif {$kind eq "clock" || $kind eq "axclock"} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$input eq "NULL" || ![dict exists $tree_nets [$input getName]]} {
+        lappend spare_faults "$instance: input on no net of a clock tree"
+      } else {
+        lassign [dict get $tree_nets [$input getName]] clock loads trunk gated
+        dict set touched [$input getName] 1
+        if {$clock ne $domain} {
+          lappend spare_faults "$instance: on [$input getName] of $clock, listed for $domain"
+        }
+        if {$trunk} {
+          lappend spare_faults "$instance: on the trunk net [$input getName], not a leaf"
+        }
+        if {$gated} {
+          lappend spare_faults "$instance: on [$input getName] behind a clock gate"
+        }
+        say "  $instance on [$input getName] of $clock ($loads loads)"
+      }
+      if {$output eq "NULL" || [input_loads $output] == 0} {
+        lappend spare_faults "$instance: drives no load"
+      } else {
+        dict set touched [$output getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set loads [input_loads [$block findNet $name]]
+    if {$loads > $fanout_limit} {
+      lappend spare_faults "net $name: $loads loads, over the limit of $fanout_limit"
+    }
+  }
+  foreach fault $spare_faults {
+    say "FAIL: $fault"
+  }
+  if {[llength $spare_faults] > 0} {
+    lappend failures "spares in use"
+  } else {
+    say "every spare flop in use on a listed clock buffer of its cluster and domain, every such buffer on a\
+         leaf, [dict size $touched] nets at most $fanout_limit loads"
+  }
 }
 
 say ""

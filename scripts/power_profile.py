@@ -4,7 +4,8 @@
 Reads a sign-off output folder (report.json, power/instances.tsv and activity/activity.tcl) and writes:
   - the power by group as the sign-off run reports it,
   - the power by unit: each instance by the first level of its hierarchical name; cells that synthesis left
-    without a hierarchical name are summed as one row, and the spare cells as another,
+    without a hierarchical name are summed as one row, the free spare cells as another and the spares in use
+    as a third,
   - for each register group (a register of the RTL, bits and array rows taken together): its bits, the
     fraction of the run's cycles in which its clock pin sees an edge, the fraction in which its output holds
     its value, its power, and the saving that gating its clock off in the cycles in which it is clocked and
@@ -24,9 +25,13 @@ import json
 import re
 import sys
 
+from spares_used import read_used
+
 ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
 FLOP = re.compile(r'^sg13g2_s?dfrbpq?_\d$')
-SPARE = re.compile(r'^spare_c\d\d_[a-z0-9]+_\d+$')
+SPARE = re.compile(r'^spare_c\d\d_([a-z0-9]+)_\d+$')
+# Spares on a tree in the base, whose input toggles while they are free
+TREE_KINDS = {"clock", "axclock", "reset", "axreset"}
 
 
 def fail(message):
@@ -40,7 +45,9 @@ def register_group(instance):
     return re.sub(r'\[\d+\]', '[*]', name)
 
 
-def unit_of(instance):
+def unit_of(instance, used):
+    if instance in used:
+        return "(spare cells in use)"
     if SPARE.match(instance):
         return "(spare cells)"
     if '.' not in instance:
@@ -54,7 +61,12 @@ def main():
     parser.add_argument("--clock-hz", type=float, required=True, help="frequency of the clock of the registers")
     parser.add_argument("--top", type=int, default=40, help="register groups listed")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of the spares in use (instance,cluster,kind,domain,stands_for)")
     args = parser.parse_args()
+    try:
+        used = read_used(args.used)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the spares in use: {error}")
 
     try:
         report = json.load(open(f"{args.run}/report.json"))
@@ -94,6 +106,9 @@ def main():
     per_cell_idle = collections.defaultdict(lambda: [0.0, 0.0])
     flops = []
     spare_flops = 0
+    spares_in_use = []
+    free_spares = [0, 0.0]
+    busy = []
     total = 0.0
     try:
         handle = open(f"{args.run}/power/instances.tsv")
@@ -101,20 +116,36 @@ def main():
         fail(f"no instance power: {error}")
     with handle:
         header = handle.readline().rstrip('\n').split('\t')
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+        columns = {"total_w", "internal_w", "switching_w", "leakage_w"}
+        if header[:2] != ["instance", "cell"] or not columns <= set(header):
             fail(f"unexpected instances.tsv header: {header}")
         col = header.index("total_w")
+        internal_col, switching_col = header.index("internal_w"), header.index("switching_w")
+        leakage_col = header.index("leakage_w")
         for line in handle:
             fields = line.rstrip('\n').split('\t')
             if len(fields) != len(header):
                 fail(f"unparsed instance line: {line.strip()[:120]}")
             instance, cell, power = fields[0], fields[1], float(fields[col]) * 1e3
             total += power
-            unit = unit_of(instance)
+            unit = unit_of(instance, used)
             units[unit][0] += 1
             units[unit][1] += power
-            # Spare flops hold no state of the design and their clock is tied off, so no register group has them.
-            if FLOP.match(cell) and SPARE.match(instance):
+            spare = SPARE.match(instance)
+            if instance in used:
+                spares_in_use.append((instance, power))
+            elif spare:
+                # A free spare draws leakage alone. Switching power means that its output drives a load, and
+                # internal power or a clock edge that one of its inputs toggles, which only a tree's buffers may.
+                free_spares[0] += 1
+                free_spares[1] += float(fields[leakage_col])
+                toggled = (float(fields[internal_col]) > 0 and spare.group(1) not in TREE_KINDS
+                           or activity.get(instance + ".CLK", 0.0) > 0)
+                if float(fields[switching_col]) > 0 or toggled:
+                    busy.append(instance)
+            # Free spare flops hold no state of the design and their clock is tied off, so no register group
+            # has them. A spare flop in use joins the group of the register that it stands for.
+            if FLOP.match(cell) and spare and instance not in used:
                 spare_flops += 1
             elif FLOP.match(cell):
                 clock = activity.get(instance + ".CLK")
@@ -124,7 +155,9 @@ def main():
                 clocked = clock / (2 * args.clock_hz)
                 changed = toggles / args.clock_hz
                 flops.append((instance, cell, power, clocked, changed))
-                group = registers[register_group(instance)]
+                stands_for = used[instance].stands_for if instance in used else ""
+                register = stands_for if re.fullmatch(r"[\w.$\[\]]+", stands_for) else instance
+                group = registers[register_group(register)]
                 group["bits"] += 1
                 group["power"] += power
                 group["clocked"] += clocked
@@ -136,6 +169,11 @@ def main():
 
     if not flops:
         fail("no registers found")
+    missing = sorted(set(used) - {name for name, _ in spares_in_use})
+    if missing:
+        fail(f"{len(missing)} listed spares have no power in the run, first {missing[0]}")
+    if busy:
+        fail(f"{len(busy)} spares that the list does not name are in use, first {busy[0]}")
     # Clock cost of one register for a cycle in which its clock pin sees an edge, by cell type
     edge_cost = {cell: sums[0] / sums[1] for cell, sums in per_cell_idle.items() if sums[1] >= 10}
     if not edge_cost:
@@ -164,11 +202,16 @@ def main():
         for unit, (count, power) in sorted(units.items(), key=lambda item: -item[1][1]):
             label = unit if unit is not None else "(logic without a unit name)"
             out.write(f"  {label:<44} {count:7d} cells {power:9.2f}\n")
+        if used:
+            out.write(f"\nspare cells: {free_spares[0]} free, leakage {free_spares[1] * 1e9:.2f} nW; "
+                      f"{len(spares_in_use)} in use, {sum(power for _, power in spares_in_use) * 1e3:.2f} uW\n")
         out.write("\nclock cost of a register per clocked cycle (uW at this clock), from registers clocked in 95% of the"
                   " cycles or more that never change\n")
         for cell, cost in sorted(edge_cost.items()):
             out.write(f"  {cell:<20} {cost * 1e3:7.3f} uW from {per_cell_idle[cell][1]:.0f} registers\n")
-        out.write(f"\nregister groups: {len(rows)}, bits {len(flops)}, spare flops left out {spare_flops}; estimated saving"
+        in_groups = f", spare flops in use {sum(1 for f in flops if f[0] in used)} in their groups" if used else ""
+        out.write(f"\nregister groups: {len(rows)}, bits {len(flops)}, spare flops left out {spare_flops}{in_groups};"
+                  f" estimated saving"
                   f" of gating every clocked cycle in which a register holds: {total_saving:.2f} mW\n")
         out.write(f"{'saving mW':>9} {'bits':>5} {'clocked':>7} {'holds':>6} {'clocked+holds':>13} {'power mW':>8}  group\n")
         for saving, name, bits, clocked, held, idle, power in rows[:args.top]:

@@ -7,10 +7,14 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from spares_used import RESET_KIND, read_used
+
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CONSTANTS = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 SPARE_FLOP = re.compile(r"^spare_(c\d\d)_flop_\d+$")
+# The kit's fanout limit, held on the nets of a spare reset buffer in use
+FANOUT_LIMIT = 8
 
 
 def clean(name):
@@ -45,6 +49,7 @@ def read_netlist(path, top):
 
     cells = {}
     drivers = {}
+    loads = {}
     statement = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\)\s*;", re.S)
     for match in statement.finditer(body):
         kind = match.group(1)
@@ -58,7 +63,9 @@ def read_netlist(path, top):
         for pin, net in pins.items():
             if pin in OUTPUT_PINS and net:
                 drivers[net] = (name, pin)
-    return inputs, aliases, cells, drivers
+            elif net:
+                loads.setdefault(net, []).append((name, pin))
+    return inputs, aliases, cells, drivers, loads
 
 
 class Tracer:
@@ -144,6 +151,38 @@ def tied_spare(tracer, name):
     return True
 
 
+def spare_reset_faults(tracer, loads, used, name):
+    """Why a listed flop's reset does not come from a listed reset buffer on its domain's tree, if it does not."""
+    domain = used[name].domain
+    kind = RESET_KIND[domain]
+    faults = []
+    clock = tracer.clock(name)
+    if clock != ("port", domain):
+        faults.append("SPARE CLOCK %s: clock from %s %s, listed for %s" % (name, clock[0], clock[1], domain))
+    net = tracer.resolve(tracer.cells[name][1].get("RESET_B", ""))
+    buffer = tracer.drivers.get(net, ("",))[0]
+    listed = used.get(buffer)
+    if not listed or listed.kind != kind:
+        return faults + ["SPARE RESET %s: RESET_B from %s, not a listed %s buffer of %s"
+                         % (name, buffer or net or "nothing", kind, domain)]
+
+    # The buffer's input beside the leaf buffers of the domain's tree
+    tree = tracer.resolve(tracer.cells[buffer][1].get("A", ""))
+    source = tracer.source(tree)
+    if source[0] != "register" or tracer.clock(source[1]) != ("port", domain):
+        faults.append("SPARE RESET %s: %s takes %s from %s %s, not the %s reset tree"
+                      % (name, buffer, tree, source[0], source[1], domain))
+    leaves = [cell for cell, pin in loads.get(tree, []) if pin == "A" and not cell.startswith("spare_")
+              and any(load_pin == "RESET_B" for _, load_pin in loads.get(tracer.cells[cell][1].get("X", ""), []))]
+    if not leaves:
+        faults.append("SPARE RESET %s: %s hangs on %s, which carries no leaf buffer of the reset tree"
+                      % (name, buffer, tree))
+    for each in (tree, net):
+        if len(loads.get(each, [])) > FANOUT_LIMIT:
+            faults.append("SPARE RESET %s: %s has %d loads, over %d" % (name, each, len(loads[each]), FANOUT_LIMIT))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="check that no register of the listed clocks is reset asynchronously")
     parser.add_argument("netlist")
@@ -151,14 +190,23 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports whose registers need a synchronous reset")
     parser.add_argument("--case", nargs="*", default=[], help="PORT=VALUE held by case analysis")
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--used", help="list of the spares in use (instance,cluster,kind,domain,stands_for)")
     arguments = parser.parse_args()
 
     cases = {}
     for item in arguments.case:
         port, value = item.split("=")
         cases[port] = int(value)
-    inputs, aliases, cells, drivers = read_netlist(arguments.netlist, arguments.top)
+    inputs, aliases, cells, drivers, loads = read_netlist(arguments.netlist, arguments.top)
     tracer = Tracer(inputs, aliases, cells, drivers, cases)
+    try:
+        used = read_used(arguments.used)
+    except (OSError, ValueError) as error:
+        raise SystemExit("reset sources: cannot read the spares in use: %s" % error)
+    missing = sorted(name for name in used if name not in cells)
+    if missing:
+        raise SystemExit("reset sources: %d listed spares not in %s, first %s" % (len(missing), arguments.netlist,
+                                                                                   missing[0]))
 
     registers = [name for name, (kind, _) in cells.items() if REGISTER.match(kind)]
     if not registers:
@@ -169,12 +217,19 @@ def main():
     undecided = []
     spares = 0
     untied = []
+    in_use = 0
+    spare_faults = []
     for name in sorted(registers):
-        # Spare flops have no clock and no reset, so they are left out once every pin is seen tied off.
-        if tied_spare(tracer, name):
+        # A listed spare flop is a register like any other, whose reset must also come from a listed reset
+        # buffer of its own domain. Free spare flops have no clock and no reset, so they are left out once
+        # every pin is seen tied off.
+        if name in used:
+            in_use += 1
+            spare_faults += spare_reset_faults(tracer, loads, used, name)
+        elif tied_spare(tracer, name):
             spares += 1
             continue
-        if SPARE_FLOP.match(name):
+        elif SPARE_FLOP.match(name):
             untied.append(name)
             continue
         clock = tracer.clock(name)
@@ -198,6 +253,9 @@ def main():
     for (clock, kind), number in sorted(counts.items()):
         lines.append("%-12s %-14s %9d" % (clock, kind, number))
     lines.append("spare flops tied off, left out: %d" % spares)
+    if used:
+        lines.append("spare flops in use, judged as registers: %d (%d spares listed)" % (in_use, len(used)))
+    lines += spare_faults[:20]
     for text in failures[:20]:
         lines.append("ASYNCHRONOUS " + text)
     if len(failures) > 20:
@@ -206,10 +264,11 @@ def main():
         lines.append("UNDECIDED " + text)
     for text in untied[:20]:
         lines.append("SPARE NOT TIED OFF " + text)
-    ok = not failures and not undecided and not untied
+    ok = not failures and not undecided and not untied and not spare_faults
     lines.append("")
     lines.append("RESET SOURCES %s: %d registers of %s reset asynchronously, %d undecided, %d spare flops not tied off"
-                 % ("PASS" if ok else "FAIL", len(failures), " ".join(arguments.clocks), len(undecided), len(untied)))
+                 % ("PASS" if ok else "FAIL", len(failures), " ".join(arguments.clocks), len(undecided), len(untied))
+                 + (", %d faults of spares in use" % len(spare_faults) if used else ""))
     report = "\n".join(lines) + "\n"
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)

@@ -1,4 +1,4 @@
-"""The floorplan and scan check on a small layout drawn to the floorplan's rules."""
+"""The floorplan and scan check on a small layout drawn to the floorplan's rules, with spares free and in use."""
 
 import os
 import subprocess
@@ -195,20 +195,48 @@ class Layout:
         return text
 
 
+USED = """\
+instance,cluster,kind,domain,stands_for
+spare_c00_flop_0,c00,flop,clk,u_core.flag
+spare_c00_clock_0,c00,clock,clk,
+spare_c00_reset_0,c00,reset,clk,
+spare_c00_nand2_0,c00,nand2,,load enable of u_core.flag
+"""
+
+
+def use_spares(layout, clock_buffer="spare_c00_clock_0"):
+    """A metal-only change in cluster c00: a flop on the clock and reset buffers, loaded through a NAND2."""
+    for inst, pin in (("spare_c00_flop_0", "CLK"), ("spare_c00_flop_0", "RESET_B"), ("spare_c00_flop_0", "D"),
+                      ("spare_c00_clock_0", "A"), ("spare_c00_nand2_0", "A"), ("spare_c00_nand2_0", "B")):
+        for terminals in layout.nets.values():
+            if (inst, pin) in terminals:
+                terminals.remove((inst, pin))
+    layout.nets["clk"] = [("PIN", "clk"), ("spare_c00_clock_0", "A")]
+    layout.uses["clk"] = "CLOCK"
+    layout.nets["spare_flop_clock"] = [(clock_buffer, "X"), ("spare_c00_flop_0", "CLK")]
+    layout.nets["spare_flop_reset"] = [("spare_c00_reset_0", "X"), ("spare_c00_flop_0", "RESET_B")]
+    layout.nets["spare_flop_next"] = [("spare_c00_nand2_0", "Y"), ("spare_c00_flop_0", "D")]
+    layout.nets["spare_flop_state"] = [("spare_c00_flop_0", "Q"), ("spare_c00_nand2_0", "A")]
+    layout.nets["scan_mode"].append(("spare_c00_nand2_0", "B"))
+    return layout
+
+
 class CheckFloorplan(unittest.TestCase):
-    def run_check(self, layout, def_text=None, chains_text=None, settings=SETTINGS):
+    def run_check(self, layout, def_text=None, chains_text=None, settings=SETTINGS, used=None):
         with tempfile.TemporaryDirectory() as folder:
-            names = ("layout.def", "chains.txt", "settings.tcl", "cells.lef")
+            names = ("layout.def", "chains.txt", "settings.tcl", "cells.lef", "used.csv")
             paths = {name: os.path.join(folder, name) for name in names}
             texts = {"layout.def": def_text if def_text is not None else layout.def_text(),
                      "chains.txt": chains_text if chains_text is not None else layout.chains_text(),
-                     "settings.tcl": settings, "cells.lef": LEF}
+                     "settings.tcl": settings, "cells.lef": LEF, "used.csv": used if used is not None else False}
             for name, text in texts.items():
                 if text is not False:
                     with open(paths[name], "w") as handle:
                         handle.write(text)
             command = [sys.executable, SCRIPT, "--def", paths["layout.def"], "--settings", paths["settings.tcl"],
                        "--chains", paths["chains.txt"], "--lef", paths["cells.lef"]]
+            if used is not None:
+                command += ["--used", paths["used.csv"]]
             result = subprocess.run(command, capture_output=True, text=True)
             return result.returncode, result.stdout + result.stderr
 
@@ -390,6 +418,44 @@ class CheckFloorplan(unittest.TestCase):
         layout.nets["clk_leaf"] = [("PIN", "clk"), ("spare_c00_flop_0", "CLK")]
         layout.uses["clk_leaf"] = "CLOCK"
         self.assert_fails(layout, "no spare clock pin on a clock net (1 of 5)")
+
+    def test_spares_in_use_apart_from_free_ones(self):
+        code, out = self.run_check(use_spares(Layout()), used=USED)
+        self.assertEqual(code, 0, out)
+        self.assertIn("pass  every one of the 4 listed spares in use in the layout", out)
+        self.assertIn("info  spares in use 4 (clock 1, flop 1, nand2 1, reset 1), free ", out)
+        self.assertIn("pass  each cluster holds the mix", out)
+        self.assertIn("besides 5 spare flops", out)
+
+    def test_spares_in_use_without_a_list_fail(self):
+        code, out = self.run_check(use_spares(Layout()))
+        self.assertEqual(code, 1, out)
+        self.assertIn("FAIL  every spare input tied", out)
+        self.assertIn("FAIL  every spare output open", out)
+
+    def test_unlisted_spare_in_use_fails(self):
+        used = USED.replace("spare_c00_nand2_0,c00,nand2,,load enable of u_core.flag\n", "")
+        self.assert_fails(use_spares(Layout()), "every free spare output open", used=used)
+
+    def test_listed_spare_left_free_fails(self):
+        self.assert_fails(use_spares(Layout()), "every one of the 5 listed spares in use",
+                          used=USED + "spare_c01_nand2_0,c01,nand2,,\n")
+
+    def test_spare_flop_on_another_clusters_buffer_fails(self):
+        layout = use_spares(Layout(), clock_buffer="spare_c01_clock_0")
+        self.assert_fails(layout, "every spare flop in use clocked from a listed clock buffer of its cluster",
+                          used=USED + "spare_c01_clock_0,c01,clock,clk,\n")
+
+    def test_spare_flop_in_use_on_a_leaf_fails(self):
+        layout = use_spares(Layout())
+        layout.nets["spare_flop_clock"].remove(("spare_c00_flop_0", "CLK"))
+        layout.nets["clk"].append(("spare_c00_flop_0", "CLK"))
+        self.assert_fails(layout, "every spare flop in use clocked from a listed clock buffer", used=USED)
+
+    def test_list_without_its_header_cannot_run(self):
+        code, out = self.run_check(use_spares(Layout()), used="spare_c00_flop_0,c00,flop,clk,u_core.flag\n")
+        self.assertEqual(code, 2, out)
+        self.assertIn("FAIL cannot run", out)
 
     def test_cell_far_from_clusters_fails(self):
         layout = Layout()
