@@ -1,7 +1,7 @@
 // AXI4-Lite register file on axil_aclk. Each channel takes one transfer at a time: a write commits once both
 // its address and data are held, and a read answers one cycle after its address handshake. Core-domain status
 // comes in on the synchronous clk and is sampled directly, and the done and error toggles raise IRQ_STATUS bits.
-// Revision 2 adds the per-frame CLAMPED flags in LAST_FLAGS[15:8] and their interrupt, IRQ_STATUS[3].
+// Revision 3 adds the per-frame UNCONVERGED flags in LAST_FLAGS[23:16] and their interrupt, IRQ_STATUS[4].
 module srs_registers #(
   parameter int LANES = 8
 ) (
@@ -41,13 +41,14 @@ module srs_registers #(
   input  logic [15:0]  last_tag,
   input  logic         last_singular,
   input  logic [7:1]   last_clamped,
+  input  logic [7:1]   last_unconverged,
   input  logic [23:0]  last_iterations,
   input  logic [255:0] last_shifts,
   input  logic         done_toggle,
   input  logic         error_toggle
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5753_5202;
+  localparam logic [31:0] ID_VALUE = 32'h5753_5203;
   localparam logic [31:0] LAMBDA_RESET = 32'h0010_0000;
   localparam logic [31:0] DET_FLOOR_RESET = 32'h1000_0000;
 
@@ -77,10 +78,10 @@ module srs_registers #(
   logic [31:0] strobe_mask;
   logic [31:0] lambda_written;
   logic [31:0] det_floor_written;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
   logic        done_sampled;
   logic        done_previous;
   logic        error_sampled;
@@ -88,6 +89,7 @@ module srs_registers #(
   logic        core_reset_sampled;
   logic        singular_sampled;
   logic        clamped_sampled;
+  logic        unconverged_sampled;
   logic [1:0]  warmup;
   logic [9:0]  read_word;
   logic [31:0] read_value;
@@ -160,7 +162,7 @@ module srs_registers #(
       det_floor <= DET_FLOOR_RESET;
     end else if (write_commit) begin
       if (write_word == WORD_IRQ_ENABLE && write_strobe[0]) begin
-        irq_enable <= write_data[3:0];
+        irq_enable <= write_data[4:0];
       end
       if (write_word == WORD_LAMBDA) begin
         lambda <= (lambda_written == 32'd0) ? 32'd1 : lambda_written;
@@ -185,6 +187,7 @@ module srs_registers #(
       core_reset_sampled <= 1'b1;
       singular_sampled <= 1'b0;
       clamped_sampled <= 1'b0;
+      unconverged_sampled <= 1'b0;
       warmup <= '0;
     end else begin
       done_sampled <= done_toggle;
@@ -194,6 +197,7 @@ module srs_registers #(
       core_reset_sampled <= status_core_in_reset;
       singular_sampled <= last_singular;
       clamped_sampled <= |last_clamped;
+      unconverged_sampled <= |last_unconverged;
       warmup <= {warmup[0], 1'b1};
     end
   end
@@ -206,10 +210,11 @@ module srs_registers #(
       irq_set[1] = error_sampled ^ error_previous;
       irq_set[2] = (done_sampled ^ done_previous) & singular_sampled;
       irq_set[3] = (done_sampled ^ done_previous) & clamped_sampled;
+      irq_set[4] = (done_sampled ^ done_previous) & unconverged_sampled;
     end
   end
 
-  assign irq_clear = (write_commit && write_word == WORD_IRQ_STATUS && write_strobe[0]) ? write_data[3:0] : 4'b0000;
+  assign irq_clear = (write_commit && write_word == WORD_IRQ_STATUS && write_strobe[0]) ? write_data[4:0] : 5'b00000;
 
   // Interrupt status and line
   always_ff @(posedge axil_aclk or negedge axil_rst_n) begin
@@ -236,8 +241,8 @@ module srs_registers #(
         WORD_ID: read_value = ID_VALUE;
         WORD_CONFIG: read_value = 32'(LANES);
         WORD_STATUS: read_value = {28'd0, status_core_in_reset, status_mbist_active, status_clearing, status_busy};
-        WORD_IRQ_STATUS: read_value = {28'd0, irq_status};
-        WORD_IRQ_ENABLE: read_value = {28'd0, irq_enable};
+        WORD_IRQ_STATUS: read_value = {27'd0, irq_status};
+        WORD_IRQ_ENABLE: read_value = {27'd0, irq_enable};
         WORD_LAMBDA: read_value = lambda;
         WORD_THRESHOLD: read_value = {24'd0, threshold};
         WORD_DET_FLOOR: read_value = det_floor;
@@ -245,7 +250,7 @@ module srs_registers #(
         WORD_ERROR_COUNT: read_value = error_count;
         WORD_DROPPED_BEATS: read_value = dropped_beats;
         WORD_LAST_TAG: read_value = {16'd0, last_tag};
-        WORD_LAST_FLAGS: read_value = {16'd0, last_clamped, 1'b0, 7'd0, last_singular};
+        WORD_LAST_FLAGS: read_value = {8'd0, last_unconverged, 1'b0, last_clamped, 1'b0, 7'd0, last_singular};
         WORD_LAST_ITERATIONS: read_value = {8'd0, last_iterations};
         default: read_value = '0;
       endcase

@@ -44,6 +44,7 @@ module srs_sequencer (
   input  logic [2:0]   est_iterations,
   input  logic         est_singular,
   input  logic         est_clamped,
+  input  logic         est_unconverged,
 
   output logic         splat_start,
   output logic         splat_buffer,
@@ -72,6 +73,7 @@ module srs_sequencer (
   output logic [15:0]  last_tag,
   output logic         last_singular,
   output logic [7:1]   last_clamped,
+  output logic [7:1]   last_unconverged,
   output logic [23:0]  last_iterations,
   output logic [255:0] last_shifts,
   output logic         done_toggle,
@@ -110,6 +112,7 @@ module srs_sequencer (
   logic [7:1][11:0] shift_y;
   logic [7:1][2:0]  iterations;
   logic [7:1]       clamped;
+  logic [7:1]       unconverged;
 
   logic [15:0]      finished_tag;
   logic             finished_singular;
@@ -117,6 +120,7 @@ module srs_sequencer (
   logic [7:1][31:0] finished_shifts;
   logic [7:1][2:0]  finished_iterations;
   logic [7:1]       finished_clamped;
+  logic [7:1]       finished_unconverged;
   logic [7:1][31:0] tile_shifts;
   logic [11:0]      frame_shift_x;
   logic [11:0]      frame_shift_y;
@@ -458,11 +462,13 @@ module srs_sequencer (
       shift_y <= '0;
       iterations <= '0;
       clamped <= '0;
+      unconverged <= '0;
     end else begin
       shift_x[est_frame[2:0]] <= est_shift_x;
       shift_y[est_frame[2:0]] <= est_shift_y;
       iterations[est_frame[2:0]] <= est_iterations;
       clamped[est_frame[2:0]] <= est_clamped;
+      unconverged[est_frame[2:0]] <= est_unconverged;
     end
   end
 
@@ -496,6 +502,7 @@ module srs_sequencer (
       finished_shifts <= '0;
       finished_iterations <= '0;
       finished_clamped <= '0;
+      finished_unconverged <= '0;
     end else begin
       finished_tag <= tile_tag;
       finished_singular <= tile_singular;
@@ -503,6 +510,7 @@ module srs_sequencer (
       finished_shifts <= tile_shifts;
       finished_iterations <= iterations;
       finished_clamped <= clamped;
+      finished_unconverged <= unconverged;
     end
   end
 
@@ -541,6 +549,7 @@ module srs_sequencer (
       last_tag <= 16'd0;
       last_singular <= 1'b0;
       last_clamped <= '0;
+      last_unconverged <= '0;
       last_coarse <= 16'd0;
       last_frame_shifts <= '0;
       last_frame_iterations <= '0;
@@ -548,6 +557,7 @@ module srs_sequencer (
       last_tag <= finished_tag;
       last_singular <= finished_singular;
       last_clamped <= finished_clamped;
+      last_unconverged <= finished_unconverged;
       last_coarse <= finished_coarse;
       last_frame_shifts <= finished_shifts;
       last_frame_iterations <= finished_iterations;

@@ -22,6 +22,7 @@ module srs_solver #(
   output logic [2:0]          est_iterations,
   output logic                est_singular,
   output logic                est_clamped,
+  output logic                est_unconverged,
   output logic                sweep_start,
   output logic                sweep_hessian,
   output logic [9:0]          warp_x,
@@ -667,5 +668,8 @@ module srs_solver #(
   assign est_clamped    = clamped;
   assign warp_x         = px[9:0];
   assign warp_y         = py[9:0];
+
+  // No register, since iterations, dpx, dpy and threshold hold the last stop test's inputs until the next frame
+  assign est_unconverged = (iterations == 3'(MAX_ITERATIONS)) && (threshold != 8'd0) && !converged;
 
 endmodule

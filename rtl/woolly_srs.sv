@@ -184,6 +184,7 @@ module woolly_srs #(
   logic [15:0]  last_tag;
   logic         last_singular;
   logic [7:1]   last_clamped;
+  logic [7:1]   last_unconverged;
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
@@ -225,6 +226,7 @@ module woolly_srs #(
     .last_tag             (last_tag),
     .last_singular        (last_singular),
     .last_clamped         (last_clamped),
+    .last_unconverged     (last_unconverged),
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
@@ -289,6 +291,7 @@ module woolly_srs #(
   logic [2:0]  est_iterations;
   logic        est_singular;
   logic        est_clamped;
+  logic        est_unconverged;
   logic        splat_start;
   logic        splat_buffer;
   logic [11:0] splat_shift_x;
@@ -339,6 +342,7 @@ module woolly_srs #(
     .est_iterations    (est_iterations),
     .est_singular      (est_singular),
     .est_clamped       (est_clamped),
+    .est_unconverged   (est_unconverged),
     .splat_start       (splat_start),
     .splat_buffer      (splat_buffer),
     .splat_shift_x     (splat_shift_x),
@@ -362,6 +366,7 @@ module woolly_srs #(
     .last_tag          (last_tag),
     .last_singular     (last_singular),
     .last_clamped      (last_clamped),
+    .last_unconverged  (last_unconverged),
     .last_iterations   (last_iterations),
     .last_shifts       (last_shifts),
     .done_toggle       (done_toggle),
@@ -531,6 +536,7 @@ module woolly_srs #(
     .est_iterations    (est_iterations),
     .est_singular      (est_singular),
     .est_clamped       (est_clamped),
+    .est_unconverged   (est_unconverged),
     .sweep_start       (pass_start),
     .sweep_hessian     (pass_hessian),
     .warp_x            (warp_x),
