@@ -77,7 +77,7 @@
       "+test=edges",
       "+test=malformed",
       "+test=contrast",
-      "+test=registers",
+      "+test=registers,unconverged,unconverged_race,unconverged_abandon,unconverged_reset,unconverged_zero",
       "+test=mbist,mbist_tile",
       "+test=abandon",
       "+test=reset_traffic",

@@ -184,8 +184,8 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5753_5202
-     - block identifier and revision 2
+     - 0x5753_5203
+     - block identifier and revision 3
    * - 0x004
      - ``CONFIG``
      - RO
@@ -201,7 +201,7 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - ``[0]`` TILE_DONE, ``[1]`` TILE_ERROR, ``[2]`` SINGULAR, ``[3]`` CLAMPED
+     - ``[0]`` TILE_DONE, ``[1]`` TILE_ERROR, ``[2]`` SINGULAR, ``[3]`` CLAMPED, ``[4]`` UNCONVERGED
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -246,7 +246,8 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``LAST_FLAGS``
      - RO
      - 0
-     - ``[0]`` the last completed tile was flagged singular, ``[15:8]`` CLAMPED, one bit a frame
+     - ``[0]`` the last completed tile was flagged singular, ``[15:8]`` CLAMPED and ``[23:16]`` UNCONVERGED,
+       one bit a frame
    * - 0x034
      - ``LAST_ITERATIONS``
      - RO
@@ -260,9 +261,10 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
 
 A tile is completed when its last output beat is accepted. ``TILE_COUNT``, ``LAST_*`` and ``SHIFT_f`` change
 together in that cycle, and an abandoned tile changes none of them. ``IRQ_STATUS.TILE_DONE`` is set two
-``axil_aclk`` cycles or less later. ``SINGULAR`` is set in the same cycle when the tile was flagged, and
-``CLAMPED`` when any of its ``CLAMPED`` bits is 1. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``,
-registered. The total shift is the header's coarse offset times 256 plus the estimated residual.
+``axil_aclk`` cycles or less later. ``SINGULAR`` is set in the same cycle when the tile was flagged,
+``CLAMPED`` when any of its ``CLAMPED`` bits is 1, and ``UNCONVERGED`` when any of its ``UNCONVERGED`` bits
+is 1. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered. The total shift is the header's coarse
+offset times 256 plus the estimated residual.
 
 .. list-table:: ``LAST_FLAGS``
    :header-rows: 1
@@ -281,7 +283,11 @@ registered. The total shift is the header's coarse offset times 256 plus the est
      - CLAMPED
      - at least one update of frame f's shift was clamped, in x or in y, because p - dp lay outside +-511.
        Frame 0 is the reference and has no update, so bit 8 is always 0.
-   * - ``[31:16]``
+   * - ``[16+f]``, f = 0 to 7
+     - UNCONVERGED
+     - frame f ran four iterations and its fourth update failed the stop test (see below). Bit 16 is
+       always 0.
+   * - ``[31:24]``
      - reserved
      - read as 0
 
@@ -289,6 +295,18 @@ A clamped frame's final shift may still lie inside +-511, because a later iterat
 after a large first step on a dark reference. A frame that stays at +-511 lies beyond the residual that the
 stream format allows, for example after a wrong coarse offset. The clamp itself is defined in the
 specification, section Iteration.
+
+A frame is marked UNCONVERGED when its loop ends at the iteration limit with ``THRESHOLD`` not 0 and the
+stop test of its fourth update fails, that is when abs(dpx) or abs(dpy) of that update is above
+``THRESHOLD``. A fourth update whose larger step equals ``THRESHOLD`` passes the test, so that frame is
+not marked, and neither is a frame that stops early. With ``THRESHOLD`` = 0 every frame runs four
+iterations and none is marked. Frame 0 has no update and is never marked. The mark is cleared with p at the
+start of each frame.
+
+For example, with ``THRESHOLD`` = 3 a frame whose updates have a larger step of 98, 32, 10 and 3 (in 1/256
+pixel) ends with 4 in ``LAST_ITERATIONS`` and no mark, since it converged on its fourth update. The same
+count with steps of 98, 32, 10 and 4 ends with the mark set. Software tells the two cases apart only from
+the mark, since both run four iterations.
 
 The core samples ``LAMBDA``, ``THRESHOLD`` and ``DET_FLOOR`` in the ``clk`` cycle in which it accepts a tile's
 frame-0 header, and uses those values for the whole tile. A write whose W handshake ends at least two ``clk``
@@ -303,14 +321,31 @@ the cycle after both have been accepted. One write and one read are outstanding 
 ``wready`` stay low from the write's acceptance until its B handshake, and ``arready`` stays low until the R
 handshake. When a write and a read of the same register take effect in the same cycle, the read returns the
 value before the write. A W1C write and a hardware event that set the same ``IRQ_STATUS`` bit in the same cycle
-leave the bit set. This holds for all four bits.
+leave the bit set. This holds for all five bits.
 
 Revisions
 ~~~~~~~~~
 
-``ID`` tells the revision in its low byte. Revision 2 (0x5753_5202) is described here. Revision 1
-(0x5753_5201) lacks the ``CLAMPED`` bits of ``LAST_FLAGS`` and bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
-which read as 0 there and ignore writes. Everything else is the same in both.
+``ID`` tells the revision in its low byte. Revision 3 is described here. An earlier revision lacks the bits
+in the table below, which read as 0 there and ignore writes. Everything else is the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Revision
+     - ``ID``
+     - Lacks
+   * - 3
+     - 0x5753_5203
+     - nothing
+   * - 2
+     - 0x5753_5202
+     - the ``UNCONVERGED`` bits of ``LAST_FLAGS`` (``[23:16]``) and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - 1
+     - 0x5753_5201
+     - the same as revision 2, and the ``CLAMPED`` bits of ``LAST_FLAGS`` (``[15:8]``) and bit 3 of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE``
 
 Test access port
 ----------------
@@ -394,10 +429,10 @@ requires, and is released through a synchronizer of ``jtag_tck``.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - The core returns to idle. A tile in flight is lost and its output stops mid-tile with
-       ``m_axis_tvalid`` low. Status registers return to 0, the ``CLAMPED`` bits of ``LAST_FLAGS`` among
-       them, and a read in the first ``axil_aclk`` cycle after the reset returns 0. After the release the
-       banks are cleared in 256 cycles, and ``s_axis_tready`` stays low until the clearing ends. The
-       register file keeps its values and keeps answering.
+       ``m_axis_tvalid`` low. Status registers return to 0, the ``CLAMPED`` and ``UNCONVERGED`` bits of
+       ``LAST_FLAGS`` among them, and a read in the first ``axil_aclk`` cycle after the reset returns 0.
+       After the release the banks are cleared in 256 cycles, and ``s_axis_tready`` stays low until the
+       clearing ends. The register file keeps its values and keeps answering.
    * - ``axil_aresetn``
      - 8 ``axil_aclk`` cycles
      - The register file and the AXI4-Lite slave return to their reset values, ``IRQ_STATUS`` clears and

@@ -7,8 +7,8 @@ inverse-compositional Lucas-Kanade loop, adds every frame onto a 64 x 48 grid of
 area weights, and sends out the weighted mean of each cell. The block is built flat as one level,
 ``woolly_srs``, in IHP SG13G2, with its core clock at 160 MHz. What the ports and registers show is in the
 interface document. This document gives the design behind them: the arithmetic, the units, the schedule, the
-memories, the clocks and resets, and the floorplan, power grid and clock tree. It describes revision 2, whose
-``ID`` reads 0x5753_5202. The interface document, section Revisions, says what revision 1 lacks.
+memories, the clocks and resets, and the floorplan, power grid and clock tree. It describes revision 3, whose
+``ID`` reads 0x5753_5203. The interface document, section Revisions, says what earlier revisions lack.
 
 Operation
 ---------
@@ -91,6 +91,15 @@ the start of each frame and stays set for the rest of it, even when a later upda
 Frame 0 has no update and is never marked. The marks of frames 1 to 7 go into ``LAST_FLAGS[15:8]`` when the
 tile completes.
 
+A frame is marked unconverged when its loop ends at the iteration limit with ``THRESHOLD`` not 0 and the stop
+test of the fourth update fails, so abs(dpx) or abs(dpy) of that update lies above ``THRESHOLD``. An update
+that lands exactly on ``THRESHOLD`` passes, and with ``THRESHOLD`` = 0 no frame is marked. The solver forms
+this mark without a register of its own, as iterations = 4, ``THRESHOLD`` not 0 and the stop test false.
+After the fourth update the iteration count is 4 and dpx, dpy and ``THRESHOLD`` still hold what the stop test
+read, until the next frame's start clears the count with p. A frame that stops early has a count below 4 and
+is never marked, and neither is frame 0. The sequencer records the mark when the frame's estimate is done,
+and the marks of frames 1 to 7 go into ``LAST_FLAGS[23:16]`` when the tile completes.
+
 Splat
 ~~~~~
 
@@ -140,7 +149,8 @@ Units
      - gradient, bilinear warp, error, products and the lane's own 40-bit sums
    * - ``srs_solver``
      - gated ``clk``
-     - adder tree over the lanes, inverse, dp = M b, update, clamp and its mark, stop test, broadcast of p
+     - adder tree over the lanes, inverse, dp = M b, update, clamp and its mark, stop test and the
+       unconverged mark, broadcast of p
    * - ``srs_splat``
      - gated ``clk``
      - reads the current buffer, forms the frame's kernel, sends each bank lane its contributions
@@ -298,13 +308,14 @@ is reset some edges later, and the core could sample it at a tile's first header
 stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
 is never lost between the slower clock's edges. ``jtag_tck`` signals cross through two-flop synchronizers.
 
-The solver's clamp mark of each frame travels with the frame's shift and iteration count through the
-sequencer's three tile records (working, waiting for the normalizer, and last). Only the last output beat
-moves a record into the last one, which ``LAST_FLAGS`` shows, so an abandoned tile never reaches it. The done
-toggle and the OR of the last record's marks change on the same ``clk`` edge, and the register file samples
-both on one ``axil_aclk`` edge, so ``IRQ_STATUS.CLAMPED`` is set in the same cycle as ``TILE_DONE``. A core
-reset clears the marks in the solver and in all three records, and ``axil_aresetn`` clears bit 3 of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` with the other bits.
+The solver's clamp and unconverged marks of each frame travel with the frame's shift and iteration count
+through the sequencer's three tile records (working, waiting for the normalizer, and last). Only the last
+output beat moves a record into the last one, which ``LAST_FLAGS`` shows, so an abandoned tile never reaches
+it. The done toggle and the OR of each kind of mark in the last record change on the same ``clk`` edge, and
+the register file samples them on one ``axil_aclk`` edge, so ``IRQ_STATUS.CLAMPED`` and
+``IRQ_STATUS.UNCONVERGED`` are set in the same cycle as ``TILE_DONE``. A core reset clears the marks in the
+solver (the unconverged mark through the iteration count) and in all three records, and ``axil_aresetn``
+clears bits 3 and 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` with the other bits.
 
 The minimum reset lengths are 8 cycles of the reset's own clock for ``rst_n`` and ``axil_aresetn``, and two
 ``jtag_tck`` periods for ``jtag_trst_n``. A domain enters reset at the second rising edge that sees its pin

@@ -160,6 +160,7 @@ class Estimate:
     iterations: int
     singular: bool
     clamped: bool
+    unconverged: bool
     inverse: Inverse
     steps: list = field(default_factory=list)
 
@@ -199,6 +200,10 @@ def iterate(reference, current, template, inverse, px, py):
     return Iteration(px, py, bx, by, s_b, bbx, bby, tx, ty, sh, dpx, dpy, new_px, new_py, clamped)
 
 
+def converged(step, threshold):
+    return threshold != 0 and abs(step.dpx) <= threshold and abs(step.dpy) <= threshold
+
+
 def estimate_frame(reference, current, inverse, threshold, template=None):
     if template is None:
         template = gradients(reference)
@@ -210,10 +215,13 @@ def estimate_frame(reference, current, inverse, threshold, template=None):
         steps.append(step)
         px = step.px
         py = step.py
-        if threshold != 0 and abs(step.dpx) <= threshold and abs(step.dpy) <= threshold:
+        if converged(step, threshold):
             break
     clamped = any(step.clamped for step in steps)
-    return Estimate(px, py, len(steps), inverse.singular, clamped, inverse, steps)
+
+    # The stop test of the last allowed update failed
+    unconverged = len(steps) == MAX_ITERATIONS and threshold != 0 and not converged(steps[-1], threshold)
+    return Estimate(px, py, len(steps), inverse.singular, clamped, unconverged, inverse, steps)
 
 
 def estimate(reference, current, lam, threshold, det_floor):
@@ -299,6 +307,7 @@ IRQ_TILE_DONE = 1
 IRQ_TILE_ERROR = 2
 IRQ_SINGULAR = 4
 IRQ_CLAMPED = 8
+IRQ_UNCONVERGED = 16
 
 
 @dataclass
@@ -315,6 +324,7 @@ class TileResult:
     frames: list
     singular: bool
     clamped: list
+    unconverged: list
     iterations: list
     shifts: list
     coarse: list
@@ -332,6 +342,8 @@ class TileResult:
         value = int(self.singular)
         for f, hit in enumerate(self.clamped):
             value |= int(hit) << (8 + f)
+        for f, mark in enumerate(self.unconverged):
+            value |= int(mark) << (16 + f)
         return value
 
     def interrupts(self):
@@ -340,6 +352,8 @@ class TileResult:
             value |= IRQ_SINGULAR
         if any(self.clamped):
             value |= IRQ_CLAMPED
+        if any(self.unconverged):
+            value |= IRQ_UNCONVERGED
         return value
 
     def iterations_register(self):
@@ -376,6 +390,7 @@ def process_tile(headers, frames, registers):
     shifts = [(0, 0)]
     iterations = [0]
     clamped = [False]
+    unconverged = [False]
     for f in range(1, FRAMES):
         result = estimate_frame(reference, frames[f], inverse, threshold, template)
         splat(accumulator, frames[f], result.px, result.py)
@@ -383,10 +398,11 @@ def process_tile(headers, frames, registers):
         shifts.append((result.px, result.py))
         iterations.append(result.iterations)
         clamped.append(result.clamped)
+        unconverged.append(result.unconverged)
 
     coarse = [(header.coarse_x, header.coarse_y) for header in headers]
-    return TileResult(headers[0].tag, frames, inverse.singular, clamped, iterations, shifts, coarse, estimates,
-                      inverse, accumulator, output_beats(accumulator))
+    return TileResult(headers[0].tag, frames, inverse.singular, clamped, unconverged, iterations, shifts, coarse,
+                      estimates, inverse, accumulator, output_beats(accumulator))
 
 
 # Input framing
@@ -528,9 +544,9 @@ def print_inverse(inverse):
 
 def print_frame(tile, f, cells):
     print()
-    print("frame %d  coarse (%d, %d)  p (%d, %d)  iterations %d  clamped %d  SHIFT_%d 0x%08x"
+    print("frame %d  coarse (%d, %d)  p (%d, %d)  iterations %d  clamped %d  unconverged %d  SHIFT_%d 0x%08x"
           % (f, tile.coarse[f][0], tile.coarse[f][1], tile.shifts[f][0], tile.shifts[f][1],
-             tile.iterations[f], tile.clamped[f], f, tile.shift_register(f)))
+             tile.iterations[f], tile.clamped[f], tile.unconverged[f], f, tile.shift_register(f)))
     if tile.estimates[f] is not None:
         for n, step in enumerate(tile.estimates[f].steps, 1):
             print("  it %d  p_in (%d, %d)  b (%d, %d)  s_b %d  bb (%d, %d)" % (

@@ -20,7 +20,7 @@ package srs_tb_pkg;
   localparam logic [11:0] REG_SHIFT_0 = 12'h040;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h5753_5202;
+  localparam logic [31:0] ID_VALUE = 32'h5753_5203;
   localparam logic [31:0] LANES_VALUE = 32'd8;
   localparam logic [31:0] LAMBDA_RESET = 32'h0010_0000;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0000;
@@ -31,11 +31,14 @@ package srs_tb_pkg;
   localparam logic [31:0] IRQ_TILE_ERROR = 32'h2;
   localparam logic [31:0] IRQ_SINGULAR = 32'h4;
   localparam logic [31:0] IRQ_CLAMPED = 32'h8;
-  localparam logic [31:0] IRQ_ALL = 32'hF;
+  localparam logic [31:0] IRQ_UNCONVERGED = 32'h10;
+  localparam logic [31:0] IRQ_ALL = 32'h1F;
 
   // LAST_FLAGS fields
   localparam logic [31:0] FLAGS_SINGULAR = 32'h0000_0001;
   localparam logic [31:0] FLAGS_CLAMPED = 32'h0000_FF00;
+  localparam logic [31:0] FLAGS_UNCONVERGED = 32'h00FF_0000;
+  localparam logic [31:0] FLAGS_FRAME_0_UNCONVERGED = 32'h0001_0000;
 
   // STATUS bits
   localparam logic [31:0] STATUS_BUSY = 32'h1;

@@ -447,6 +447,10 @@ module woolly_srs_tb;
     return |(results[tile * RESULT_WORDS + 1][31:0] & FLAGS_CLAMPED);
   endfunction
 
+  function automatic bit tile_unconverged(input int unsigned tile);
+    return |(results[tile * RESULT_WORDS + 1][31:0] & FLAGS_UNCONVERGED);
+  endfunction
+
   task automatic check_tile_status(input int unsigned tile, input int unsigned count);
     int unsigned base;
     logic [31:0] status;
@@ -468,6 +472,10 @@ module woolly_srs_tb;
       bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, CLAMPED should be %0b (LAST_FLAGS 0x%08h)", what, status,
                            tile_clamped(tile), results[base + 1][31:0]));
     end
+    if (status[4] !== tile_unconverged(tile)) begin
+      bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, UNCONVERGED should be %0b (LAST_FLAGS 0x%08h)", what, status,
+                           tile_unconverged(tile), results[base + 1][31:0]));
+    end
     if (meta[5] == 0 && status[1]) begin
       bench_fail($sformatf("%s: IRQ_STATUS 0x%08h has TILE_ERROR in a case without errors", what, status));
     end
@@ -475,8 +483,9 @@ module woolly_srs_tb;
     if (irq !== 1'b1) begin
       bench_fail($sformatf("%s: irq low with TILE_DONE set and enabled", what));
     end
-    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED, 4'hF);
-    expect_register(REG_IRQ_STATUS, 32'd0, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED, {what, " after clearing"});
+    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED | IRQ_UNCONVERGED, 4'hF);
+    expect_register(REG_IRQ_STATUS, 32'd0, IRQ_TILE_DONE | IRQ_SINGULAR | IRQ_CLAMPED | IRQ_UNCONVERGED,
+                    {what, " after clearing"});
     expect_irq(1'b0, {what, " after clearing"});
     tiles_checked = tiles_checked + 1;
   endtask
@@ -651,6 +660,7 @@ module woolly_srs_tb;
     expect_register(REG_DET_FLOOR, 32'h1234_5678, '1, "read-write");
     register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF);
     expect_register(REG_IRQ_ENABLE, IRQ_ALL, IRQ_ALL, "read-write");
+    expect_register(REG_IRQ_ENABLE, IRQ_ALL, '1, "bits above UNCONVERGED after writing ones");
     expect_irq(1'b0, "enabled with nothing pending");
     register_write(REG_IRQ_ENABLE, 32'd0, 4'hF);
     expect_register(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "read-write");
@@ -1172,6 +1182,9 @@ module woolly_srs_tb;
     if (meta[1] != 3 || tile_start.size() != 4 || !tile_clamped(CLAMP_TILE) || tile_clamped(PLAIN_TILE)) begin
       bench_fail("tests/cases/clamp/ does not hold the four segments that the clamp tests expect");
     end
+    if (!tile_unconverged(CLAMP_TILE)) begin
+      bench_fail("tests/cases/clamp/: the clamped tile has no UNCONVERGED frame, which the clamp tests expect");
+    end
   endtask
 
   // The tile's last output beat waits at the port until release_tile
@@ -1223,7 +1236,9 @@ module woolly_srs_tb;
     end
     done_delay = irq_edge - release_edge;
     expect_last_tile(CLAMP_TILE, 1, "clamped tile");
-    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED, '1, "clamped tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED | IRQ_UNCONVERGED, '1, "clamped tile");
+    register_write(REG_IRQ_STATUS, IRQ_UNCONVERGED, 4'hF);
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED, '1, "UNCONVERGED of the clamped tile cleared");
 
     // irq follows IRQ_ENABLE[3]
     register_write(REG_IRQ_STATUS, IRQ_TILE_DONE, 4'hF);
@@ -1257,7 +1272,7 @@ module woolly_srs_tb;
     end
     $display("irq from TILE_DONE and from CLAMPED %0d register clock cycles after the last beat was released", done_delay);
     expect_last_tile(CLAMP_TILE, 2, "second clamped tile");
-    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED, '1, "second clamped tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_CLAMPED | IRQ_UNCONVERGED, '1, "second clamped tile");
     register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
     check_tile(CLAMP_TILE, 2);
 
@@ -1289,8 +1304,10 @@ module woolly_srs_tb;
     check_tile(PLAIN_TILE, 2);
   endtask
 
-  // W1C writes to IRQ_STATUS[3] around the cycle in which a completing tile sets it
-  task automatic test_clamp_race();
+  // W1C writes to one IRQ_STATUS bit around the cycle in which a completing tile sets it. The tile also sets
+  // TILE_DONE and the bits in others.
+  task automatic w1c_race(input int unsigned tile, input logic [31:0] flag, input logic [31:0] others,
+                          input string flag_name);
     int offsets [4];
     logic [31:0] cleared [4];
     logic [31:0] expected [4];
@@ -1299,16 +1316,13 @@ module woolly_srs_tb;
     longint unsigned set_delay;
     longint unsigned base;
 
-    start_clamp_case(IRQ_CLAMPED);
-    u_source.valid_percent = 100;
-    u_sink.ready_percent = 100;
-
-    // CLAMPED rises one edge before irq
-    hold_tile(CLAMP_TILE);
+    // The bit rises one edge before irq
+    hold_tile(tile);
     release_tile(release_edge);
     watch_irq(release_edge, irq_edge);
     if (irq_edge == 0) begin
-      bench_fail($sformatf("clamped tile: no irq from CLAMPED within %0d cycles of its last beat", IRQ_WATCH_CYCLES));
+      bench_fail($sformatf("%s tile %0d: no irq from %s within %0d cycles of its last beat", case_name, tile, flag_name,
+                           IRQ_WATCH_CYCLES));
     end
     set_delay = irq_edge - release_edge - 1;
     register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
@@ -1316,10 +1330,10 @@ module woolly_srs_tb;
     // A write request raised after edge W is accepted at W + 2 and clears at W + 3, so offset 0 clears in
     // the edge that sets the bit.
     offsets = '{-1, 0, 0, 1};
-    cleared = '{IRQ_CLAMPED, IRQ_CLAMPED, IRQ_CLAMPED | IRQ_TILE_DONE, IRQ_CLAMPED};
-    expected = '{IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE | IRQ_CLAMPED, IRQ_TILE_DONE};
+    cleared = '{flag, flag, flag | IRQ_TILE_DONE, flag};
+    expected = '{IRQ_TILE_DONE | flag, IRQ_TILE_DONE | flag, IRQ_TILE_DONE | flag, IRQ_TILE_DONE};
     foreach (offsets[k]) begin
-      hold_tile(CLAMP_TILE);
+      hold_tile(tile);
       @(posedge axil_aclk);
       base = axil_edges;
       fork
@@ -1335,13 +1349,22 @@ module woolly_srs_tb;
         end
       join
       repeat (8) @(posedge axil_aclk);
-      expect_register(REG_IRQ_STATUS, expected[k], '1,
-                      $sformatf("W1C 0x%01h %0d cycles from the edge that sets CLAMPED", cleared[k], offsets[k]));
+      expect_register(REG_IRQ_STATUS, expected[k] | others, '1,
+                      $sformatf("W1C 0x%02h %0d cycles from the edge that sets %s", cleared[k], offsets[k], flag_name));
       register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
       expect_irq(1'b0, "IRQ_STATUS cleared between the writes");
     end
-    $display("CLAMPED set %0d register clock cycles after the last beat was released; W1C in that cycle leaves it set", set_delay);
-    expect_last_tile(CLAMP_TILE, 5, "after the W1C writes");
+    $display("%s set %0d register clock cycles after the last beat was released; W1C in that cycle leaves it set",
+             flag_name, set_delay);
+    expect_last_tile(tile, 5, "after the W1C writes");
+  endtask
+
+  // W1C writes to IRQ_STATUS[3] around the cycle in which a completing tile sets it
+  task automatic test_clamp_race();
+    start_clamp_case(IRQ_CLAMPED);
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+    w1c_race(CLAMP_TILE, IRQ_CLAMPED, IRQ_UNCONVERGED, "CLAMPED");
   endtask
 
   // An abandoned tile after a clamped one changes no LAST_* register
@@ -1415,6 +1438,224 @@ module woolly_srs_tb;
     run_tile(PLAIN_TILE, 1);
   endtask
 
+  // Segments of the threshold case: a tile with no frame marked although some end exactly on THRESHOLD, a
+  // marked tile, and a marked tile abandoned in frame 7
+  localparam int SETTLED_TILE = 0;
+  localparam int MARKED_TILE = 1;
+  localparam int ABANDONED_SEGMENT = 2;
+
+  // Frames of a tile whose iteration count in results.hex is 4, and those whose count is below it
+  function automatic logic [7:1] frames_at_limit(input int unsigned tile);
+    logic [23:0] counts;
+    counts = results[tile * RESULT_WORDS + 2][23:0];
+    for (int f = 1; f < 8; f++) begin
+      frames_at_limit[f] = (counts[3*f +: 3] == 3'd4);
+    end
+  endfunction
+
+  function automatic logic [7:1] frames_stopped_early(input int unsigned tile);
+    logic [23:0] counts;
+    counts = results[tile * RESULT_WORDS + 2][23:0];
+    for (int f = 1; f < 8; f++) begin
+      frames_stopped_early[f] = (counts[3*f +: 3] < 3'd4);
+    end
+  endfunction
+
+  task automatic start_threshold_case(input logic [31:0] enable);
+    logic [7:1] marks;
+    load_vectors("threshold");
+    power_up();
+    program_controls();
+    register_write(REG_IRQ_ENABLE, enable, 4'hF);
+    u_source.valid_percent = 90;
+    u_sink.ready_percent = 90;
+    marks = results[MARKED_TILE * RESULT_WORDS + 1][23:17];
+    if (meta[1] != 2 || tile_start.size() != 3 || meta[3] == 0 || tile_unconverged(SETTLED_TILE)
+        || frames_at_limit(SETTLED_TILE) == 0 || (frames_at_limit(MARKED_TILE) & ~marks) == 0 || marks == 0
+        || (marks & ~frames_at_limit(MARKED_TILE)) != 0 || frames_stopped_early(SETTLED_TILE) == 0
+        || frames_stopped_early(MARKED_TILE) == 0) begin
+      bench_fail("tests/cases/threshold/ does not hold the three segments that the UNCONVERGED tests expect");
+    end
+  endtask
+
+  // Frames at the iteration limit are marked only when their last update lies above THRESHOLD. Which of them
+  // ended exactly on THRESHOLD and which a step above is checked against the model in tests/model.
+  task automatic test_unconverged();
+    longint unsigned release_edge;
+    longint unsigned irq_edge;
+    longint unsigned done_delay;
+    int unsigned done_before;
+
+    start_threshold_case(IRQ_TILE_DONE);
+    run_tile(SETTLED_TILE, 1);
+
+    // A marked tile sets UNCONVERGED with TILE_DONE
+    hold_tile(MARKED_TILE);
+    expect_last_tile(SETTLED_TILE, 1, "last beat of the marked tile waiting");
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "last beat of the marked tile waiting");
+    release_tile(release_edge);
+    watch_irq(release_edge, irq_edge);
+    if (irq_edge == 0) begin
+      bench_fail($sformatf("marked tile: no irq from TILE_DONE within %0d cycles of its last beat", IRQ_WATCH_CYCLES));
+    end
+    done_delay = irq_edge - release_edge;
+    expect_last_tile(MARKED_TILE, 2, "marked tile");
+    expect_register(REG_LAST_FLAGS, 32'd0, FLAGS_FRAME_0_UNCONVERGED, "frame 0 of the marked tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_UNCONVERGED, '1, "marked tile");
+
+    // irq follows IRQ_ENABLE[4]
+    register_write(REG_IRQ_STATUS, IRQ_TILE_DONE, 4'hF);
+    expect_register(REG_IRQ_STATUS, IRQ_UNCONVERGED, '1, "TILE_DONE cleared");
+    expect_irq(1'b0, "UNCONVERGED pending, TILE_DONE enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_ALL & ~IRQ_UNCONVERGED, 4'hF);
+    expect_irq(1'b0, "UNCONVERGED pending, the other bits enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_UNCONVERGED, 4'hF);
+    expect_register(REG_IRQ_ENABLE, IRQ_UNCONVERGED, '1, "UNCONVERGED alone enabled");
+    expect_irq(1'b1, "UNCONVERGED pending and enabled");
+    register_write(REG_IRQ_ENABLE, 32'd0, 4'b1110);
+    expect_irq(1'b1, "UNCONVERGED pending, IRQ_ENABLE written without its byte strobe");
+    register_write(REG_IRQ_ENABLE, 32'd0, 4'hF);
+    expect_irq(1'b0, "UNCONVERGED pending, nothing enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_ALL, 4'hF);
+    expect_irq(1'b1, "UNCONVERGED pending, all enabled");
+    register_write(REG_IRQ_STATUS, IRQ_UNCONVERGED, 4'b1110);
+    expect_register(REG_IRQ_STATUS, IRQ_UNCONVERGED, '1, "W1C of UNCONVERGED without its byte strobe");
+    register_write(REG_IRQ_STATUS, IRQ_ALL & ~IRQ_UNCONVERGED, 4'hF);
+    expect_register(REG_IRQ_STATUS, IRQ_UNCONVERGED, '1, "W1C of the other bits");
+    register_write(REG_IRQ_STATUS, IRQ_UNCONVERGED, 4'hF);
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "UNCONVERGED cleared");
+    expect_irq(1'b0, "UNCONVERGED cleared");
+
+    // With UNCONVERGED alone enabled, irq rises in the same cycle as from TILE_DONE
+    register_write(REG_IRQ_ENABLE, IRQ_UNCONVERGED, 4'hF);
+    hold_tile(MARKED_TILE);
+    release_tile(release_edge);
+    watch_irq(release_edge, irq_edge);
+    if (irq_edge == 0 || irq_edge - release_edge != done_delay) begin
+      bench_fail($sformatf("marked tile: irq from UNCONVERGED %0d cycles after the last beat, from TILE_DONE %0d",
+                           (irq_edge == 0) ? -1 : longint'(irq_edge - release_edge), done_delay));
+    end
+    $display("irq from TILE_DONE and from UNCONVERGED %0d register clock cycles after the last beat was released", done_delay);
+    expect_last_tile(MARKED_TILE, 3, "second marked tile");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_UNCONVERGED, '1, "second marked tile");
+
+    // A tile without marks after a marked one clears LAST_FLAGS[23:16] and leaves IRQ_STATUS[4] at 0
+    register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
+    expect_irq(1'b0, "IRQ_STATUS cleared after the second marked tile");
+    done_before = u_sink.tiles_done;
+    start_tile(SETTLED_TILE);
+    wait (u_sink.tiles_done == done_before + 1);
+    repeat (16) @(posedge clk);
+    expect_register(REG_LAST_FLAGS, 32'd0, FLAGS_UNCONVERGED, "tile without marks after a marked one");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE, '1, "tile without marks after a marked one");
+    expect_irq(1'b0, "tile without marks, UNCONVERGED alone enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    check_tile(SETTLED_TILE, 4);
+  endtask
+
+  // W1C writes to IRQ_STATUS[4] around the cycle in which a completing tile sets it
+  task automatic test_unconverged_race();
+    start_threshold_case(IRQ_UNCONVERGED);
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+    w1c_race(MARKED_TILE, IRQ_UNCONVERGED, 32'd0, "UNCONVERGED");
+  endtask
+
+  // An abandoned tile after a marked one changes no LAST_* register and sets no UNCONVERGED
+  task automatic test_unconverged_abandon();
+    start_threshold_case(IRQ_ALL & ~IRQ_TILE_ERROR);
+    run_tile(MARKED_TILE, 1);
+    wait_source_idle();
+    u_sink.limit = u_sink.index;
+    u_source.index = tile_start[ABANDONED_SEGMENT];
+    u_source.limit = tile_end[ABANDONED_SEGMENT];
+    wait_source_idle();
+    repeat (40) @(posedge clk);
+    expect_register(REG_ERROR_COUNT, 32'd1, '1, "tile abandoned after a marked one");
+    expect_register(REG_DROPPED_BEATS, meta[6][31:0], '1, "tile abandoned after a marked one");
+    expect_last_tile(MARKED_TILE, 1, "tile abandoned after a marked one");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_ERROR, '1, "tile abandoned after a marked one");
+    expect_irq(1'b0, "TILE_ERROR pending, not enabled");
+    register_write(REG_IRQ_STATUS, IRQ_TILE_ERROR, 4'hF);
+    run_tile(SETTLED_TILE, 2);
+  endtask
+
+  // A core reset clears the marks. A register reset clears IRQ_STATUS[4] and IRQ_ENABLE[4] and leaves the
+  // marks and the tile in flight alone.
+  task automatic test_unconverged_reset();
+    int unsigned done_before;
+
+    start_threshold_case(IRQ_TILE_DONE | IRQ_SINGULAR);
+    run_tile(MARKED_TILE, 1);
+
+    // Core reset while the marked tile's frames are estimated again
+    start_tile(MARKED_TILE);
+    wait (u_source.index >= tile_start[MARKED_TILE] + 6 * FRAME_BEATS);
+    @(posedge clk);
+    #1;
+    u_sink.limit = u_sink.index;
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    expect_register(REG_LAST_FLAGS, 32'd0, '1, "core reset in a marked tile");
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    wait_source_idle();
+    expect_register(REG_LAST_FLAGS, 32'd0, '1, "after a core reset in a marked tile");
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "after a core reset in a marked tile");
+    run_tile(SETTLED_TILE, 1);
+
+    // Register reset in a marked tile, with UNCONVERGED of the tile before pending and enabled
+    done_before = u_sink.tiles_done;
+    start_tile(MARKED_TILE);
+    wait (u_sink.tiles_done == done_before + 1);
+    repeat (16) @(posedge clk);
+    register_write(REG_IRQ_ENABLE, IRQ_ALL, 4'hF);
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE | IRQ_UNCONVERGED, '1, "marked tile before the register reset");
+    expect_irq(1'b1, "UNCONVERGED pending and enabled before the register reset");
+    done_before = u_sink.tiles_done;
+    start_tile(MARKED_TILE);
+    wait (u_source.index >= tile_start[MARKED_TILE] + 3 * FRAME_BEATS);
+    @(posedge axil_aclk);
+    #1;
+    axil_aresetn = 1'b0;
+    repeat (AXIL_RESET_CYCLES) @(posedge axil_aclk);
+    #1;
+    axil_aresetn = 1'b1;
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, "after axil_aresetn in a marked tile");
+    expect_register(REG_IRQ_ENABLE, 32'd0, '1, "after axil_aresetn in a marked tile");
+    expect_irq(1'b0, "after axil_aresetn in a marked tile");
+    expect_last_tile(MARKED_TILE, 2, "after axil_aresetn in a marked tile");
+    program_controls();
+    wait (u_sink.tiles_done == done_before + 1);
+    check_tile(MARKED_TILE, 3);
+  endtask
+
+  // With THRESHOLD at 0 every frame runs four iterations and none is marked
+  task automatic test_unconverged_zero();
+    int unsigned done_before;
+
+    load_vectors("workload");
+    power_up();
+    program_controls();
+    register_write(REG_IRQ_ENABLE, IRQ_UNCONVERGED, 4'hF);
+    u_source.valid_percent = 90;
+    u_sink.ready_percent = 90;
+    if (meta[3] != 0 || frames_at_limit(0) != 7'h7F) begin
+      bench_fail("tests/cases/workload/ does not run every frame of its first tile to the limit with THRESHOLD 0");
+    end
+    done_before = u_sink.tiles_done;
+    start_tile(0);
+    wait (u_sink.tiles_done == done_before + 1);
+    repeat (16) @(posedge clk);
+    expect_register(REG_LAST_ITERATIONS, 32'h0092_4920, '1, "THRESHOLD 0");
+    expect_register(REG_LAST_FLAGS, 32'd0, FLAGS_UNCONVERGED, "THRESHOLD 0");
+    expect_register(REG_IRQ_STATUS, IRQ_TILE_DONE, '1, "THRESHOLD 0");
+    expect_irq(1'b0, "THRESHOLD 0, UNCONVERGED alone enabled");
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    check_tile(0, 1);
+  endtask
+
   // Run selection
   // A run may name several tests, +test=A,B, which follow each other from a fresh power-up. Sign-off takes
   // twelve runs at most, so some tests share one.
@@ -1484,6 +1725,11 @@ module woolly_srs_tb;
       "clamp_race": test_clamp_race();
       "clamp_abandon": test_clamp_abandon();
       "reset_read": test_reset_read();
+      "unconverged": test_unconverged();
+      "unconverged_race": test_unconverged_race();
+      "unconverged_abandon": test_unconverged_abandon();
+      "unconverged_reset": test_unconverged_reset();
+      "unconverged_zero": test_unconverged_zero();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -299,6 +299,53 @@ def case_clamp(rng, tags):
     return [clamped, plain, limit], clamped.beats() + plain.beats() + broken.beats() + limit.beats()
 
 
+THRESHOLD_REGISTERS = {"lambda": 0x0010_0000, "threshold": 3, "det_floor": 0x1000_0000}
+THRESHOLD_DRAWS = 200
+
+
+def draw_threshold_tile(rng, marked):
+    # A reference at 0.8 of the contrast makes every update overshoot by about a quarter, so p settles slowly
+    # and the fourth update can end exactly on THRESHOLD or one step above it. Scenes are drawn until a tile
+    # has a frame of each kind that it needs and a frame that stops early.
+    threshold = THRESHOLD_REGISTERS["threshold"]
+    for _ in range(THRESHOLD_DRAWS):
+        scene = texture(rng)
+        shifts = random_shifts(rng, 0.5)
+        small = int(rng.integers(1, model.FRAMES))
+        shifts[small] = (round(float(rng.uniform(-0.05, 0.05)), 4), round(float(rng.uniform(-0.05, 0.05)), 4))
+        frames = [render(faint(scene, 0.8), 0.0, 0.0)] + [render(scene, x, y) for x, y in shifts[1:]]
+        result = model.process_tile([model.Header(0, 0, f, 0) for f in range(model.FRAMES)], frames,
+                                    THRESHOLD_REGISTERS)
+        ends = set()
+        for estimate in result.estimates[1:]:
+            if estimate.iterations == model.MAX_ITERATIONS:
+                ends.add(max(abs(estimate.steps[-1].dpx), abs(estimate.steps[-1].dpy)))
+        early = min(result.iterations[1:]) < model.MAX_ITERATIONS
+        if not early or threshold not in ends:
+            continue
+        if (threshold + 1 in ends) if marked else not any(result.unconverged):
+            break
+    else:
+        raise SystemExit("threshold: no tile of the kind needed in %d scenes" % THRESHOLD_DRAWS)
+    tile = Tile(scene, shifts, 0, rng)
+    tile.frames[0] = Tile(faint(scene, 0.8), [(0.0, 0.0)], 0, rng).frames[0]
+    return tile
+
+
+def case_threshold(rng, tags):
+    # A tile with no frame marked although one ends on THRESHOLD, a marked one, and a marked tile abandoned
+    # by its frame 7, which lacks tlast.
+    tiles = [draw_threshold_tile(rng, False), draw_threshold_tile(rng, True)]
+    broken = draw_threshold_tile(rng, True)
+    broken.frames[7][-1] = (0, 0, broken.frames[7][-1][2])
+    for tile in tiles + [broken]:
+        tile.tag = tags.next()
+        for frame in tile.frames:
+            tlast, tuser, data = frame[0]
+            frame[0] = (tlast, tuser, (data & ~(0xFFFF << 32)) | (tile.tag << 32))
+    return tiles, tiles[0].beats() + tiles[1].beats() + broken.beats()
+
+
 CASE_SETTINGS = {
     "random": (case_random, 11, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
     "stripes": (case_stripes, 12, {"lambda": 0x0010_0000, "threshold": 0, "det_floor": 0x1000_0000}),
@@ -308,6 +355,7 @@ CASE_SETTINGS = {
     "contrast": (case_contrast, 16, {"lambda": 0x0010_0000, "threshold": 1, "det_floor": 0x1000_0000}),
     "abandon": (case_abandon, 17, {"lambda": 0x0010_0000, "threshold": 2, "det_floor": 0x1000_0000}),
     "clamp": (case_clamp, 18, CLAMP_REGISTERS),
+    "threshold": (case_threshold, 19, THRESHOLD_REGISTERS),
 }
 
 

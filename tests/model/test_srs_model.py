@@ -69,21 +69,25 @@ def array_tile(frames, registers):
     shifts = [(0, 0)]
     iterations = [0]
     clamped = [False]
+    unconverged = [False]
     for f in range(1, 8):
         px = 0
         py = 0
         hit = False
+        settled = False
         for n in range(1, 5):
             dpx, dpy = array_step(frames[0], frames[f], gx, gy, mm, exponent, px, py)
             hit = hit or max(abs(px - dpx), abs(py - dpy)) > 511
             px = min(511, max(-511, px - dpx))
             py = min(511, max(-511, py - dpy))
             threshold = registers["threshold"]
-            if threshold and abs(dpx) <= threshold and abs(dpy) <= threshold:
+            settled = bool(threshold) and abs(dpx) <= threshold and abs(dpy) <= threshold
+            if settled:
                 break
         shifts.append((px, py))
         iterations.append(n)
         clamped.append(hit)
+        unconverged.append(n == 4 and bool(registers["threshold"]) and not settled)
 
     # splat into a grid with a margin of six cells, then crop
     for f in range(8):
@@ -104,7 +108,7 @@ def array_tile(frames, registers):
     weight = weight[6:54, 6:70]
     total = total[6:54, 6:70]
     out = np.where(weight == 0, 0, (32 * total + weight) // (2 * np.maximum(weight, 1)))
-    return h, det1, singular, shifts, iterations, clamped, weight, total, out
+    return h, det1, singular, shifts, iterations, clamped, unconverged, weight, total, out
 
 
 def frames_of(tile):
@@ -139,18 +143,19 @@ class ArithmeticTest(unittest.TestCase):
         self.assertTrue(all(0 <= address < 256 for _, address in places))
 
     def test_tiles_match_array_version(self):
-        for name in ("random", "stripes", "edges", "clamp"):
+        for name in ("random", "stripes", "edges", "clamp", "threshold"):
             beats, registers = model.load_case(ROOT / "tests" / "cases" / name)
             for tile in model.process_stream(beats, registers).tiles:
                 with self.subTest(case=name, tag=tile.tag):
-                    h, det1, singular, shifts, iterations, clamped, weight, total, out = array_tile(frames_of(tile),
-                                                                                                 registers)
+                    h, det1, singular, shifts, iterations, clamped, unconverged, weight, total, out = array_tile(
+                        frames_of(tile), registers)
                     self.assertEqual((tile.inverse.hxx, tile.inverse.hxy, tile.inverse.hyy), h)
                     self.assertEqual(tile.inverse.det1, det1)
                     self.assertEqual(tile.singular, singular)
                     self.assertEqual(tile.shifts, shifts)
                     self.assertEqual(tile.iterations, iterations)
                     self.assertEqual(tile.clamped, clamped)
+                    self.assertEqual(tile.unconverged, unconverged)
                     self.assertTrue(np.array_equal(np.array(tile.accumulator.weight), weight))
                     self.assertTrue(np.array_equal(np.array(tile.accumulator.total), total))
                     self.assertTrue(np.array_equal(beat_cells(tile.beats), out))
@@ -234,8 +239,9 @@ class ClampTest(unittest.TestCase):
 
     def test_faint_reference_clamps_every_frame(self):
         tile = self.case_tiles("edges").tiles[2]
-        self.assertEqual(tile.flags_register(), 0xFE01)
-        self.assertEqual(tile.interrupts(), model.IRQ_TILE_DONE | model.IRQ_SINGULAR | model.IRQ_CLAMPED)
+        self.assertEqual(tile.flags_register() & 0xFFFF, 0xFE01)
+        self.assertEqual(tile.interrupts() & ~model.IRQ_UNCONVERGED,
+                         model.IRQ_TILE_DONE | model.IRQ_SINGULAR | model.IRQ_CLAMPED)
 
     def test_clamp_case(self):
         # The flag tells of any clamped update, so a frame that comes back inside the limit keeps it.
@@ -246,10 +252,11 @@ class ClampTest(unittest.TestCase):
         returned = [f for f in range(1, 8) if clamped.clamped[f] and max(map(abs, clamped.shifts[f])) < 511]
         self.assertTrue(returned)
         self.assertEqual(plain.flags_register(), 0)
-        self.assertEqual(clamped.interrupts(), model.IRQ_TILE_DONE | model.IRQ_CLAMPED)
+        self.assertEqual(clamped.interrupts() & ~model.IRQ_UNCONVERGED, model.IRQ_TILE_DONE | model.IRQ_CLAMPED)
         self.assertEqual(plain.interrupts(), model.IRQ_TILE_DONE)
         self.assertEqual(result.errors, 1)
-        self.assertEqual(result.interrupts(), model.IRQ_TILE_DONE | model.IRQ_TILE_ERROR | model.IRQ_CLAMPED)
+        self.assertEqual(result.interrupts() & ~model.IRQ_UNCONVERGED,
+                         model.IRQ_TILE_DONE | model.IRQ_TILE_ERROR | model.IRQ_CLAMPED)
 
         # Updates that end exactly on +-511 are no clamp, and those on +-512 are
         ends = {}
@@ -267,6 +274,97 @@ class ClampTest(unittest.TestCase):
         step = model.iterate(frame, frame, [], inverse, 511, -511)
         self.assertEqual((step.dpx, step.dpy, step.px, step.py), (0, 0, 511, -511))
         self.assertFalse(step.clamped)
+
+
+def last_step(estimate):
+    return max(abs(estimate.steps[-1].dpx), abs(estimate.steps[-1].dpy))
+
+
+class UnconvergedTest(unittest.TestCase):
+    def case_result(self, name):
+        beats, registers = model.load_case(ROOT / "tests" / "cases" / name)
+        return model.process_stream(beats, registers), registers["threshold"]
+
+    def case_tiles_of(self, name):
+        return self.case_result(name)[0].tiles
+
+    def test_marks_follow_the_last_update(self):
+        for name in generate.CASE_SETTINGS:
+            result, threshold = self.case_result(name)
+            for tile in result.tiles:
+                self.assertFalse(tile.unconverged[0])
+                self.assertEqual(tile.flags_register() >> 16 & 1, 0)
+                self.assertEqual(tile.flags_register() >> 24, 0)
+                for f in range(1, 8):
+                    estimate = tile.estimates[f]
+                    mark = estimate.iterations == 4 and threshold != 0 and last_step(estimate) > threshold
+                    with self.subTest(case=name, tag=tile.tag, frame=f):
+                        self.assertEqual(tile.unconverged[f], mark)
+                        self.assertEqual(tile.flags_register() >> (16 + f) & 1, int(mark))
+                self.assertEqual(bool(tile.interrupts() & model.IRQ_UNCONVERGED), any(tile.unconverged))
+
+    def test_edges_case_has_frames_unconverged_on_the_clamp(self):
+        tile = self.case_tiles_of("edges")[2]
+        self.assertEqual(tile.iterations[1:], [4] * 7)
+        self.assertEqual(tile.unconverged[1:], [True] * 7)
+        self.assertTrue(any(estimate.clamped for estimate in tile.estimates[1:]))
+        self.assertEqual(tile.flags_register(), 0xFEFE01)
+        self.assertEqual(tile.interrupts(), model.IRQ_TILE_DONE | model.IRQ_SINGULAR | model.IRQ_CLAMPED
+                         | model.IRQ_UNCONVERGED)
+
+    def test_threshold_case(self):
+        # A fourth update that ends exactly on THRESHOLD passes the stop test, and one a step above fails it
+        result, threshold = self.case_result("threshold")
+        self.assertEqual(threshold, 3)
+        settled, marked = result.tiles
+        for tile in result.tiles:
+            ends = {last_step(tile.estimates[f]) for f in range(1, 8) if tile.iterations[f] == 4}
+            self.assertIn(threshold, ends)
+            self.assertLess(min(tile.iterations[1:]), 4)
+        exact = [f for f in range(1, 8) if settled.iterations[f] == 4 and last_step(settled.estimates[f]) == threshold]
+        self.assertTrue(exact)
+        self.assertFalse(any(settled.unconverged))
+        self.assertEqual(settled.flags_register(), 0)
+        self.assertEqual(settled.interrupts(), model.IRQ_TILE_DONE)
+        four = [f for f in range(1, 8) if marked.iterations[f] == 4]
+        above = [f for f in four if last_step(marked.estimates[f]) == threshold + 1]
+        exact = [f for f in four if last_step(marked.estimates[f]) == threshold]
+        self.assertTrue(above and exact)
+        self.assertTrue(all(marked.unconverged[f] for f in above))
+        self.assertFalse(any(marked.unconverged[f] for f in exact))
+        self.assertEqual(marked.interrupts(), model.IRQ_TILE_DONE | model.IRQ_UNCONVERGED)
+        self.assertEqual((result.errors, result.dropped), (1, 1))
+
+    def test_threshold_zero_marks_nothing(self):
+        result, _ = self.case_result("threshold")
+        tile = result.tiles[1]
+        zero = model.process_tile([model.Header(0, 0, f, 1) for f in range(8)], tile.frames,
+                                  dict(model.DEFAULT_REGISTERS, threshold=0))
+        self.assertEqual(zero.iterations[1:], [4] * 7)
+        self.assertTrue(all(last_step(zero.estimates[f]) > 0 for f in range(1, 8)))
+        self.assertFalse(any(zero.unconverged))
+        self.assertEqual(zero.flags_register() >> 16, 0)
+        self.assertEqual(zero.interrupts() & model.IRQ_UNCONVERGED, 0)
+
+    def test_early_stop_is_never_marked(self):
+        frame = [[(x * 37 + y * 91) % 4096 for x in range(32)] for y in range(24)]
+        inverse = model.invert(*model.hessian(frame), 0x0010_0000, 0)
+        estimate = model.estimate_frame(frame, frame, inverse, 1)
+        self.assertEqual((estimate.iterations, estimate.unconverged), (1, False))
+        for name in generate.CASE_SETTINGS:
+            for tile in self.case_tiles_of(name):
+                for f in range(1, 8):
+                    if tile.iterations[f] < 4:
+                        self.assertFalse(tile.unconverged[f])
+
+    def test_stop_test_at_and_above_threshold(self):
+        step = model.Iteration(0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -3, 3, 0, 0, False)
+        self.assertTrue(model.converged(step, 3))
+        self.assertFalse(model.converged(step, 2))
+        self.assertFalse(model.converged(step, 0))
+        step.dpy = -4
+        self.assertFalse(model.converged(step, 3))
+        self.assertTrue(model.converged(step, 4))
 
 
 class FramingTest(unittest.TestCase):

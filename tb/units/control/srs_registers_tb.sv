@@ -34,6 +34,7 @@ module srs_registers_tb;
   logic [15:0]  last_tag = 16'hBEEF;
   logic         last_singular = 1'b0;
   logic [7:1]   last_clamped = 7'd0;
+  logic [7:1]   last_unconverged = 7'd0;
   logic [23:0]  last_iterations = 24'h9249_24;
   logic [255:0] last_shifts;
   logic         done_toggle = 1'b0;
@@ -83,6 +84,7 @@ module srs_registers_tb;
     .last_tag             (last_tag),
     .last_singular        (last_singular),
     .last_clamped         (last_clamped),
+    .last_unconverged     (last_unconverged),
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
@@ -210,7 +212,7 @@ module srs_registers_tb;
     reset_port();
 
     // reset values and read-only registers
-    expect_read(12'h000, 32'h5753_5202);
+    expect_read(12'h000, 32'h5753_5203);
     expect_read(12'h004, 32'd8);
     expect_read(12'h008, 32'h0000_0005);
     expect_read(12'h00C, 32'h0);
@@ -267,7 +269,7 @@ module srs_registers_tb;
     write(12'h000, 32'hFFFF_FFFF);
     write(12'h020, 32'hFFFF_FFFF);
     write(12'h100, 32'hFFFF_FFFF);
-    expect_read(12'h000, 32'h5753_5202);
+    expect_read(12'h000, 32'h5753_5203);
     expect_read(12'h020, 32'h0000_0123);
     expect_read(12'h100, 32'h0);
 
@@ -371,6 +373,54 @@ module srs_registers_tb;
     expect_read(12'h00C, 32'h1);
     write(12'h00C, 32'hFFFF_FFFF);
     expect_read(12'h00C, 32'h0);
+
+    // UNCONVERGED from the frame flags of a completed tile
+    last_unconverged = 7'b011_0001;
+    last_clamped = 7'b000_0100;
+    expect_read(12'h030, 32'h0062_0800);
+    write(12'h010, 32'hFFFF_FFFF);
+    expect_read(12'h010, 32'h1F);
+    write(12'h010, 32'h10);
+    done_toggle = 1'b1;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h19);
+    if (!irq) begin
+      errors++;
+      $display("irq low with UNCONVERGED enabled");
+    end
+    write(12'h00C, 32'h10, 4'b1110);
+    expect_read(12'h00C, 32'h19);
+    write(12'h00C, 32'h10);
+    expect_read(12'h00C, 32'h09);
+    repeat (2) @(negedge aclk);
+    if (irq) begin
+      errors++;
+      $display("irq high after clearing UNCONVERGED");
+    end
+    last_clamped = 7'd0;
+    last_unconverged = 7'd0;
+    expect_read(12'h030, 32'h0);
+    done_toggle = 1'b0;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h09);
+    write(12'h00C, 32'hFFFF_FFFF);
+    expect_read(12'h00C, 32'h0);
+    last_unconverged = 7'b100_0000;
+    done_toggle = 1'b1;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h11);
+    expect_read(12'h030, 32'h0080_0000);
+    if (!irq) begin
+      errors++;
+      $display("irq low with UNCONVERGED of frame 7 enabled");
+    end
+    last_unconverged = 7'd0;
+    done_toggle = 1'b0;
+    repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h11);
+    write(12'h00C, 32'hFFFF_FFFF);
+    expect_read(12'h00C, 32'h0);
+    write(12'h010, 32'h8);
 
     // a core reset clears the toggles without raising events
     status_core_in_reset = 1'b1;

@@ -33,7 +33,7 @@ def tile_words(registers, frames, inverse, estimates):
                           word(step.px, 12), word(step.py, 12)]
             else:
                 words += [0] * 6
-        words.append(int(result.clamped))
+        words += [int(result.clamped), int(result.unconverged)]
     return words
 
 

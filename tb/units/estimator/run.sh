@@ -7,7 +7,7 @@ build=${BUILD:-/var/cache/srs/est}
 mkdir -p "$build/vectors"
 cd "$root"
 
-for case in random stripes edges workload malformed contrast abandon clamp; do
+for case in random stripes edges workload malformed contrast abandon clamp threshold; do
   python3 tb/units/estimator/make_vectors.py "$build/vectors/$case.hex" --case "tests/cases/$case"
 done
 python3 tb/units/estimator/make_vectors.py "$build/vectors/synthetic.hex"
@@ -17,7 +17,7 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module srs_estimator_tb -Mdir 
   rtl/srs_fetch.sv rtl/srs_lane.sv rtl/srs_solver.sv > "$build/build.log"
 
 status=0
-for case in random stripes edges workload malformed contrast abandon clamp synthetic; do
+for case in random stripes edges workload malformed contrast abandon clamp threshold synthetic; do
   echo "== $case"
   "$build/obj/Vsrs_estimator_tb" +vectors="$build/vectors/$case.hex" > "$build/$case.log" 2>&1 || true
   grep -E "MISMATCH|FIGURE|checks" "$build/$case.log" || true

@@ -27,6 +27,7 @@ module srs_estimator_tb;
   logic [2:0]  est_iterations;
   logic        est_singular;
   logic        est_clamped;
+  logic        est_unconverged;
 
   logic                 sweep_start;
   logic                 sweep_hessian;
@@ -77,7 +78,7 @@ module srs_estimator_tb;
   srs_solver #(.LANES(LANES)) u_solver (
     .clk, .rst_n, .scan_en(1'b0), .est_start_hessian, .est_start_frame, .lambda, .threshold, .det_floor,
     .est_busy, .est_done, .est_shift_x, .est_shift_y, .est_iterations, .est_singular, .est_clamped,
-    .sweep_start, .sweep_hessian, .warp_x, .warp_y,
+    .est_unconverged, .sweep_start, .sweep_hessian, .warp_x, .warp_y,
     .lane_sum_select, .lane_sum_load, .lane_sum, .lane_ready
   );
 
@@ -245,6 +246,7 @@ module srs_estimator_tb;
       logic [63:0] expected_x;
       logic [63:0] expected_y;
       logic [63:0] expected_clamped;
+      logic [63:0] expected_unconverged;
 
       for (int i = 0; i < PIXELS; i++) begin
         current[i] = 12'(next_word());
@@ -258,6 +260,7 @@ module srs_estimator_tb;
         end
       end
       expected_clamped = next_word();
+      expected_unconverged = next_word();
       frame_label = f;
       step_count = 0;
 
@@ -277,6 +280,8 @@ module srs_estimator_tb;
       expect_equal($sformatf("tile %0d frame %0d steps", tile_label, f), 64'(step_count),
                    expected_iterations);
       expect_equal($sformatf("tile %0d frame %0d clamped", tile_label, f), 64'(est_clamped), expected_clamped);
+      expect_equal($sformatf("tile %0d frame %0d unconverged", tile_label, f), 64'(est_unconverged),
+                   expected_unconverged);
     end
   endtask
 

@@ -80,6 +80,7 @@ module srs_sequencer_tb;
   logic [2:0]   est_iterations = '0;
   logic         est_singular = 1'b0;
   logic         est_clamped = 1'b0;
+  logic         est_unconverged = 1'b0;
 
   logic         splat_start;
   logic         splat_buffer;
@@ -108,6 +109,7 @@ module srs_sequencer_tb;
   logic [15:0]  last_tag;
   logic         last_singular;
   logic [7:1]   last_clamped;
+  logic [7:1]   last_unconverged;
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
@@ -139,13 +141,13 @@ module srs_sequencer_tb;
     .lambda, .threshold, .det_floor, .tile_lambda, .tile_threshold, .tile_det_floor,
     .reference_owner, .current_a_owner, .current_b_owner,
     .est_start_hessian, .est_start_frame, .est_buffer, .est_busy, .est_done, .est_shift_x, .est_shift_y,
-    .est_iterations, .est_singular, .est_clamped,
+    .est_iterations, .est_singular, .est_clamped, .est_unconverged,
     .splat_start, .splat_buffer, .splat_shift_x, .splat_shift_y, .splat_busy, .splat_done,
     .norm_start, .norm_busy, .norm_done, .norm_beats_left,
     .sweep_start, .sweep_done,
     .est_clock_en, .splat_clock_en, .norm_clock_en,
     .status_busy, .status_clearing, .tile_count, .error_count, .dropped_beats, .last_tag, .last_singular, .last_clamped,
-    .last_iterations, .last_shifts, .done_toggle, .error_toggle
+    .last_unconverged, .last_iterations, .last_shifts, .done_toggle, .error_toggle
   );
 
   srs_tile_buffer u_reference (
@@ -203,6 +205,10 @@ module srs_sequencer_tb;
 
   function automatic logic clamped_of(input logic [15:0] tag, input int frame);
     return tag[frame + 2] ^ tag[0];
+  endfunction
+
+  function automatic logic unconverged_of(input logic [15:0] tag, input int frame);
+    return tag[frame + 8] ^ tag[2];
   endfunction
 
   function automatic logic [31:0] lambda_of(input logic [15:0] tag);
@@ -513,6 +519,7 @@ module srs_sequencer_tb;
           est_done <= 1'b1;
           est_singular <= singular_of(unit_tag);
           est_clamped <= est_is_hessian ? 1'b1 : clamped_of(unit_tag, est_frame_number);
+          est_unconverged <= est_is_hessian ? 1'b1 : unconverged_of(unit_tag, est_frame_number);
           est_shift_x <= est_is_hessian ? 12'hBAD : estimate(unit_tag, est_frame_number, 0);
           est_shift_y <= est_is_hessian ? 12'hBAD : estimate(unit_tag, est_frame_number, 1);
           est_iterations <= est_is_hessian ? 3'd7 : iterations_of(unit_tag, est_frame_number);
@@ -768,6 +775,10 @@ module srs_sequencer_tb;
       for (int f = 1; f < 8; f++) begin
         if (last_clamped[f] !== clamped_of(tag, f)) begin
           fail($sformatf("LAST_FLAGS CLAMPED of frame %0d is %b, expected %b", f, last_clamped[f], clamped_of(tag, f)));
+        end
+        if (last_unconverged[f] !== unconverged_of(tag, f)) begin
+          fail($sformatf("LAST_FLAGS UNCONVERGED of frame %0d is %b, expected %b", f, last_unconverged[f],
+                         unconverged_of(tag, f)));
         end
       end
       for (int f = 0; f < 8; f++) begin
