@@ -84,7 +84,9 @@ equiv-release12: $(RELEASE12_NETLIST)
 # proved equal to the RTL (equiv), and the layout netlist equal to the synthesized one register by register,
 # with scan_en and scan_mode held at 0 and the scan outputs taken off both. A proof straight against the RTL
 # had not ended after 40 minutes, where the two steps take about two.
-# The spare cells leave the layout copy before the proof, and drop_spares.py fails if one of them is in use.
+# The free spare cells leave the layout copy before the proof, and drop_spares.py fails if an unlisted one is
+# in use. The spares that a metal-only change uses (SPARES_USED) stay in as logic; eqcheck pairs each new
+# spare flop with its register by function, and a base cell that the change leaves unread is taken out.
 # eqcheck lets a register of either design go unpaired when no compare point reads it, and says so only in
 # its report (the 312 spare flops of the 1.3 trial passed that way), so the report must also show every
 # register paired.
@@ -100,7 +102,7 @@ equiv-layout: equiv
 	$(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/in/synthesized.v
 	$(PYTHON) scripts/drop_output.py $(LAYOUT_NETLIST) $(TOP) scan_out $(EQUIV_LAYOUT_DIR)/with_spares.v
 	$(PYTHON) scripts/drop_spares.py $(EQUIV_LAYOUT_DIR)/with_spares.v $(TOP) $(EQUIV_LAYOUT_DIR)/in/$(TOP).v \
-	    --lef $(SPARE_LEF)
+	    --lef $(SPARE_LEF) $(if $(SPARES_USED),--used $(SPARES_USED))
 	$(LAYOUT_JOB) > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml
 	$(PYTHON) tools/eqcheck/all_paired.py $(EQUIV_LAYOUT_DIR)/report.json
@@ -123,7 +125,8 @@ equiv-layout-faults:
 	  mkdir -p $$folder/in; \
 	  $(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $$folder/in/synthesized.v || exit 1; \
 	  $(PYTHON) scripts/drop_output.py $(EQUIV_FAULTS_DIR)/$$copy.v $(TOP) scan_out $$folder/with_spares.v || exit 1; \
-	  $(PYTHON) scripts/drop_spares.py $$folder/with_spares.v $(TOP) $$folder/in/$(TOP).v --lef $(SPARE_LEF); \
+	  $(PYTHON) scripts/drop_spares.py $$folder/with_spares.v $(TOP) $$folder/in/$(TOP).v --lef $(SPARE_LEF) \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)); \
 	  drop=$$?; \
 	  [ -f $$folder/in/$(TOP).v ] || cp $$folder/with_spares.v $$folder/in/$(TOP).v; \
 	  $(LAYOUT_JOB) > $$folder/job.yaml; \
@@ -157,5 +160,44 @@ peak-window:
 	    > $(PEAK_WINDOW_DIR)/run.log 2>&1
 	$(PYTHON) scripts/peak_window.py $(PEAK_WINDOW_DIR)/run.log --config $(SIGNOFF_CONFIG) | tee $(PEAK_WINDOW_DIR)/window.txt
 
-.PHONY: synth equiv sim peak-window
+# Top bench on a gate netlist in place of the RTL, with the kit's cell and SRAM models:
+# make bench-netlist BENCH_NETLIST=FILE [BENCH_TEST=NAME[,NAME]]. Without BENCH_TEST every run of design.json
+# is taken. Each run has its own log and passes on exit 0 with a BENCH PASS line and no BENCH FAIL. The
+# simulator can print its warnings after BENCH PASS, so the line is not sought at the end of the log. The
+# other runs go on after a failure.
+# BENCH_NETLIST may also list the RTL files, which gives the same runs on the RTL.
+BENCH_NETLIST ?=
+BENCH_TEST ?=
+BENCH_NETLIST_DIR = $(BUILD)/bench_netlist
+BENCH_NETLIST_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-netlist:
+	@[ -n "$(strip $(BENCH_NETLIST))" ] || { echo "BENCH NETLIST FAIL: no BENCH_NETLIST given"; exit 1; }
+	@for file in $(BENCH_NETLIST); do [ -f $$file ] || { echo "BENCH NETLIST FAIL: $$file is not a file"; exit 1; }; done
+	rm -rf $(BENCH_NETLIST_DIR)
+	mkdir -p $(BENCH_NETLIST_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' \
+	    > $(BENCH_NETLIST_DIR)/files.f
+	if [ -n "$(BENCH_TEST)" ]; then echo "+test=$(BENCH_TEST)"; \
+	else $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; fi \
+	    > $(BENCH_NETLIST_DIR)/runs.txt
+	@[ -s $(BENCH_NETLIST_DIR)/runs.txt ] || { echo "BENCH NETLIST FAIL: no run to take"; exit 1; }
+	status=0; passed=0; failed=0; \
+	while read -r run; do \
+	  log=$(BENCH_NETLIST_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9_=,\n' '_').log; \
+	  $(SIM_TOOL) sim -f $(BENCH_NETLIST_DIR)/files.f $(BENCH_NETLIST) $(addprefix -v ,$(KIT_MODELS)) \
+	      -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --top $(TOP)_tb --seed $(SIM_SEED) \
+	      --cache $(BENCH_NETLIST_DIR)/cache $$run +period_ns=$(BENCH_NETLIST_PERIOD) > $$log 2>&1 < /dev/null; \
+	  exit_code=$$?; \
+	  if [ $$exit_code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$run"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$run (exit $$exit_code): $$(grep -m1 -E 'BENCH FAIL|[Ee]rror' $$log | cut -c1-200)"; \
+	    failed=$$((failed + 1)); status=1; \
+	  fi; \
+	done < $(BENCH_NETLIST_DIR)/runs.txt; \
+	echo "bench-netlist on $(BENCH_NETLIST): $$passed passed, $$failed failed" | tee $(BENCH_NETLIST_DIR)/summary.txt; \
+	exit $$status
+
+.PHONY: synth equiv sim peak-window bench-netlist
 include tools/mutants.mk
