@@ -8,14 +8,16 @@ related_clocks = [["clk", "axil_aclk"]]
 # About 106,000 synthesized cells and 24 macros, so every tool gets twice its usual time.
 patience = 2
 
-# The routed design's folder, which a run may point elsewhere with -D route=FOLDER
+# Release 1.4 is the metal-only change on the base's routed design. A run may point either folder elsewhere
+# with -D metal=FOLDER or -D base=FOLDER.
 [vars]
-route = "build/route"
+metal = "build/metal"
+base = "build/base/tree/build/route"
 
 [files]
 synth = "build/synth/woolly_srs.v"
-def = "$route/7_eco.def"
-gds = "$route/7_eco.gds"
+def = "$metal/8_metal.def"
+gds = "$metal/8_metal.gds"
 
 [[mode]]
 name = "func"
