@@ -669,7 +669,9 @@ cluster's first four spare flops are sinks of ``clk`` (and the next four of an `
 that clock), so that the builder ends a leaf beside the cluster. After the build they go back to their
 ties, and the clock buffer takes the first one's load. That leaf then drives the buffer alone, or with one
 to three registers on three of the 78 leaves in release 1.3, so a change can hang up to eight flops on the
-buffer's output or up to four straight on the leaf, without a full leaf. The reset buffer is a sibling of the reset tree's leaf buffers and takes up to eight flops too. The
+buffer's output without a full leaf. A flop hung straight on the leaf would be judged as a failure by the
+clock report, which holds every spare flop in use to a listed clock buffer of its own cluster and domain. The
+reset buffer is a sibling of the reset tree's leaf buffers and takes up to eight flops too. The
 trial change (``make spare-trial``) wires four flops a domain in every cluster to these buffers, in memory
 on the routed database with parasitics estimated from placement. A spare flop then sees the clock 0.04
 to 0.25 ns after the mean of the same clock's registers within 100 um, which a path from those registers
@@ -683,6 +685,18 @@ give. A register that loads on an enable takes a spare multiplexer that holds it
 clocked every cycle. A spare flop does not join a scan chain, since the chain lengths and the test
 patterns would change, so its logic is not tested by scan. Pins, macros, the grid and the trees above
 the leaves stay as they are.
+
+A change writes the list of the spares that it uses, one row a spare with its instance, cluster, kind,
+domain (``clk`` or ``axil_aclk`` for flops and clock and reset buffers) and the register or function it
+stands for. The clock report, reset sources, the floorplan check, the spare removal ahead of the layout
+proof, the power profile and the spare leakage report take that list (``SPARES_USED``). A listed spare is
+logic and must drive a load; an unlisted one must still be tied off with its output open.
+
+Release 1.4 is such a change: revision 3 of the registers on release 1.3's base. It takes 24 flip-flops
+(21 in the sequencer's three records, three in the register file), 22 multiplexers, 61 other gates, three
+``buf_8`` on the gate enables and four clock and four reset buffers, all in the six register file and
+sequencer clusters, with every kind there left in reserve. The record of the change, with the spares used
+and left by cluster, is the run record Release 1.4: revision 3 as a metal-only change.
 
 Release 1.1 ECO
 ---------------

@@ -189,16 +189,24 @@ class Search:
         self.fixed = {}
         self.result = None
 
+    def samples(self, choose):
+        """A value for each pattern: choose(generator), or a list of them"""
+        if callable(choose):
+            return [choose(self.generator) for _ in range(self.patterns)]
+        if len(choose) != self.patterns:
+            raise ValueError(f'{len(choose)} values for {self.patterns} patterns')
+        return list(choose)
+
     def register_bus(self, name, width, choose):
-        """Bits name[0] .. name[width-1] (or name alone for width 0) take the values that choose() gives"""
-        samples = [choose(self.generator) for _ in range(self.patterns)]
+        """Bits name[0] .. name[width-1] (or name alone for width 0) take the values that choose gives"""
+        samples = self.samples(choose)
         self.values[name] = samples
         for bit in range(max(width, 1)):
             net, inverted = self.netlist.register_output(f'{name}[{bit}]' if width else name)
             self.fixed[net] = self.bits(samples, bit, inverted)
 
     def port_bus(self, name, width, choose):
-        samples = [choose(self.generator) for _ in range(self.patterns)]
+        samples = self.samples(choose)
         self.values[name] = samples
         for bit in range(max(width, 1)):
             self.fixed[f'{name}[{bit}]' if width else name] = self.bits(samples, bit, False)

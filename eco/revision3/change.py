@@ -321,16 +321,22 @@ class Change:
 
 
 def build(change, netlist):
-    search = netlist_function.Search(netlist)
+    # A base net may carry the wanted function only where revision 2 reads it (a decode that is wrong for
+    # an address whose read value was 0 anyway), so every address and word takes part: the 16,384 patterns
+    # run through all values of s_axil_araddr, write_word and est_count, each several times.
+    patterns = 16384
+    search = netlist_function.Search(netlist, patterns=patterns)
+    every_address = [index % 4096 for index in range(patterns)]
+    every_word = [(index * 613) % 1024 for index in range(patterns)]
     search.register_bus('u_solver.dpx', 12, lambda g: near_threshold(g))
     search.register_bus('u_solver.dpy', 12, lambda g: near_threshold(g))
     search.register_bus('u_sequencer.tile_threshold', 8, lambda g: g.choice([0, g.randrange(256), g.randrange(4)]))
     search.register_bus('u_solver.iterations', 3, lambda g: g.randrange(8))
-    search.register_bus('u_sequencer.est_count', 4, lambda g: g.randrange(16))
-    search.register_bus('u_registers.write_word', 10, lambda g: g.choice([0, 3, 4, 12, g.randrange(1024)]))
-    search.register_bus('u_registers.write_strobe', 4, lambda g: g.randrange(16))
-    search.register_bus('u_registers.address_held', 0, lambda g: g.random() < 0.7)
-    search.register_bus('u_registers.data_held', 0, lambda g: g.random() < 0.7)
+    search.register_bus('u_sequencer.est_count', 4, [(index * 7) % 16 for index in range(patterns)])
+    search.register_bus('u_registers.write_word', 10, every_word)
+    search.register_bus('u_registers.write_strobe', 4, lambda g: g.randrange(16) | (g.random() < 0.5))
+    search.register_bus('u_registers.address_held', 0, lambda g: g.random() < 0.9)
+    search.register_bus('u_registers.data_held', 0, lambda g: g.random() < 0.9)
     search.register_bus('u_registers.warmup', 2, lambda g: g.choice([3, 3, g.randrange(4)]))
     search.register_bus('u_registers.core_reset_sampled', 0, lambda g: g.random() < 0.3)
     search.register_bus('u_registers.done_sampled', 0, lambda g: g.random() < 0.5)
@@ -338,8 +344,7 @@ def build(change, netlist):
     search.port_bus('s_axil_arvalid', 0, lambda g: g.random() < 0.6)
     search.register_bus('u_registers.port_active', 0, lambda g: g.random() < 0.8)
     search.register_bus('u_registers.s_axil_rvalid', 0, lambda g: g.random() < 0.3)
-    search.port_bus('s_axil_araddr', 12, lambda g: (g.choice([0, 3, 4, 12, 13, 16, g.randrange(1024)]) << 2)
-                    | g.randrange(4))
+    search.port_bus('s_axil_araddr', 12, every_address)
     search.run()
 
     def signed(value):
@@ -457,21 +462,18 @@ def build(change, netlist):
     # Read data: each changed bit's next value ORed with the new field's select term, taken with the read's
     # address handshake. The read data registers sit behind a gate that synthesis put on a wider enable, so
     # their D already holds the register outside a read, and a term ORed in there must carry the handshake.
-    # The handshake is built from the two registers and the port's buffer. The base's s_axil_arready net was
-    # tried first: its cone holds a net whose name the revision 3 netlist also has for another function, and
-    # both equivalence checkers cut there and reported a false difference at s_axil_rdata[0].
     arvalid = change.join('s_axil_arvalid', search.nets(lambda v: v['s_axil_arvalid']), 'the port past its buffer')
-    rvalid_n = change.gate('read_valid_n', 'inv', A=q('u_registers.s_axil_rvalid'))
-    read_taken_n = change.gate('read_taken_n', 'nand3', A=arvalid, B=q('u_registers.port_active'), C=rvalid_n)
+    arready = change.join('s_axil_arready', search.nets(lambda v: v['u_registers.port_active']
+                          and not v['u_registers.s_axil_rvalid']), 'port_active and not s_axil_rvalid')
+    read_taken_n = change.gate('read_taken_n', 'nand2', A=arvalid, B=arready)
     read_taken = change.gate('read_taken', 'inv', A=read_taken_n)
 
     def read_bit(bit):
         return netlist.register(f'u_registers.s_axil_rdata[{bit}]')
 
     old = netlist.pin_net(read_bit(0), 'D')
-    id_read = change.gate('read_0_term', 'nor2', A=read_taken_n, B=select(0, '-'))
-    next_n = change.gate('read_0_next_n', 'nor2', A=old, B=id_read)
-    change.move_sink(read_bit(0), 'D', change.gate('read_0_next', 'inv', A=next_n))
+    id_n = change.gate('read_0_next_n', 'aoi21', A1=read_taken, A2=select(0), B1=old)
+    change.move_sink(read_bit(0), 'D', change.gate('read_0_next', 'inv', A=id_n))
 
     old = netlist.pin_net(read_bit(4), 'D')
     terms_n = change.gate('read_4_terms_n', 'aoi22', A1=select(3), A2=status, B1=select(4), B2=enable)
