@@ -109,21 +109,34 @@ equiv-layout: equiv
 
 # The same proof on two broken copies of the layout netlist, each of which must end NOT-EQUIVALENT (exit 1):
 # a spare NAND2 whose output drives a functional gate, which drop_spares.py must also refuse, so that copy
-# goes to the checker with its spares in, and a functional NAND2 turned into a NOR2. Any other exit, a
-# refusal or no answer among them, fails the target. The exit codes go to exits.txt.
+# goes to the checker with its spares in, and a functional NAND2 turned into a NOR2. An unchanged copy must
+# end EQUIVALENT (exit 0). Any other exit, a refusal or no answer among them, fails the target. The exit codes
+# go to exits.txt. For release 1.4 the golden is the changed layout netlist itself (EQUIV_SYNTH, with
+# EQUIV_FAULTS_GOLDEN_DROP=1 to take its free spares out too): against revision 3's synthesized netlist the
+# proof ends INCONCLUSIVE on the six register file clock gates that 1.3's synthesis made and revision 3's did
+# not, and against revision 3's RTL it had no answer in 50 minutes.
 EQUIV_FAULTS_DIR = $(realpath $(BUILD))/equiv_layout_faults
-# copy:whether drop_spares.py must refuse it
-EQUIV_FAULTS = used_spare:1 swapped_gate:0
+# copy:whether drop_spares.py must refuse it:the exit the proof must give
+EQUIV_FAULTS = unchanged:0:0 used_spare:1:1 swapped_gate:0:1
+EQUIV_FAULTS_GOLDEN_DROP ?=
 
 equiv-layout-faults:
 	rm -rf $(EQUIV_FAULTS_DIR)
 	mkdir -p $(EQUIV_FAULTS_DIR)
+	cp $(LAYOUT_NETLIST) $(EQUIV_FAULTS_DIR)/unchanged.v
 	$(PYTHON) tests/scripts/bad_inputs/use_spare.py $(LAYOUT_NETLIST) $(EQUIV_FAULTS_DIR)/used_spare.v
 	$(PYTHON) tests/scripts/bad_inputs/swap_cell.py $(LAYOUT_NETLIST) $(EQUIV_FAULTS_DIR)/swapped_gate.v
 	status=0; for entry in $(EQUIV_FAULTS); do \
-	  copy=$${entry%:*}; refused=$${entry#*:}; folder=$(EQUIV_FAULTS_DIR)/$$copy; \
+	  copy=$${entry%%:*}; rest=$${entry#*:}; refused=$${rest%:*}; expected=$${rest#*:}; \
+	  folder=$(EQUIV_FAULTS_DIR)/$$copy; \
 	  mkdir -p $$folder/in; \
-	  $(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $$folder/in/synthesized.v || exit 1; \
+	  if [ -n "$(EQUIV_FAULTS_GOLDEN_DROP)" ]; then \
+	    $(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $$folder/golden.v || exit 1; \
+	    $(PYTHON) scripts/drop_spares.py $$folder/golden.v $(TOP) $$folder/in/synthesized.v --lef $(SPARE_LEF) \
+	      $(if $(SPARES_USED),--used $(SPARES_USED)) > /dev/null || exit 1; \
+	  else \
+	    $(PYTHON) scripts/drop_output.py $(EQUIV_SYNTH) $(TOP) scan_out $$folder/in/synthesized.v || exit 1; \
+	  fi; \
 	  $(PYTHON) scripts/drop_output.py $(EQUIV_FAULTS_DIR)/$$copy.v $(TOP) scan_out $$folder/with_spares.v || exit 1; \
 	  $(PYTHON) scripts/drop_spares.py $$folder/with_spares.v $(TOP) $$folder/in/$(TOP).v --lef $(SPARE_LEF) \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)); \
@@ -133,11 +146,11 @@ equiv-layout-faults:
 	  (cd $$folder && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1); check=$$?; \
 	  grep -h 'Verdict' $$folder/eqcheck.log | sed 's/^.*Verdict/  verdict/' | cut -c1-160; \
 	  echo "$$copy: spare removal exit $$drop, $(EQUIV_TOOL) exit $$check" | tee -a $(EQUIV_FAULTS_DIR)/exits.txt; \
-	  [ $$check -eq 1 ] || status=1; \
+	  [ $$check -eq $$expected ] || status=1; \
 	  if [ $$refused -eq 1 ]; then [ $$drop -ne 0 ] || status=1; else [ $$drop -eq 0 ] || status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "EQUIV LAYOUT FAULTS PASS: every broken copy failed"; \
-	else echo "EQUIV LAYOUT FAULTS FAIL: a broken copy did not fail as it must"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "EQUIV LAYOUT FAULTS PASS: every broken copy failed and the unchanged one passed"; \
+	else echo "EQUIV LAYOUT FAULTS FAIL: a copy did not end as it must"; fi; exit $$status
 
 .PHONY: equiv-layout equiv-layout-faults
 
