@@ -109,10 +109,11 @@ mutant-kills:
 # testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis of
 # revision 3, the base rebuilt from revision 2 through its ECO stage and compared with release 1.3's
 # fingerprint, the early sign-off on the base's placed design, the metal-only change, router DRC and slack
-# against the open items, equivalence of the changed netlist with revision 3, and the same proof failing on
-# two broken copies of it.
+# against the open items, sign-off's frozen and rtl checks of the changed layout (its equivalence with
+# revision 3's RTL), and the layout proof failing on two broken copies of the changed netlist.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
+SIGNOFF_METAL_OUT := $(BUILD)/signoff_metal
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 CI_FUNCTION_CORES ?= 6
 
@@ -129,12 +130,14 @@ ci-function:
 
 ci-layout:
 	$(MAKE) synth
+	$(MAKE) equiv
 	$(MAKE) base
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_TREE)/build/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
 	$(MAKE) metal
 	$(MAKE) route-gate ROUTE_DIR=$(METAL_DIR) ROUTE_GATE_STAGE=8_metal
-	$(MAKE) equiv-layout LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v
-	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v
+	signoff run $(SIGNOFF_CONFIG) --only frozen,rtl -j 4 --out $(SIGNOFF_METAL_OUT)
+	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v EQUIV_SYNTH=$(METAL_DIR)/8_metal.v \
+	    EQUIV_FAULTS_GOLDEN_DROP=1
 
 .PHONY: ci-function ci-layout
 

@@ -481,3 +481,74 @@ layout (``runs/spare_cells.rst``).
      - The only RTL change (``forward_load`` declared ahead of its use) left the synthesized netlist byte for
        byte 1.2's. 1.2's netlist, rebuilt from ``8ed5f56``, is proved equal to 1.3's RTL.
      - ``make equiv-release12``: exit 0 in 40 s. The locked bench passed with 5,269 tile cycles.
+
+Release 1.4 plan
+----------------
+
+The plan review's section Release 1.4 plan gives five cases for revision 3 as a metal-only change, its DR-46
+to DR-50. Each is below with its outcome and the test or run that covers it. The figures are those of the
+record run of the working build (run record Release 1.4: revision 3 as a metal-only change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-46
+     - (plan review DR-46) A record flop copied from the revision 3 netlist loads on its gate's clock; on a
+       spare flop clocked every cycle it loads every cycle, so ``LAST_FLAGS[23:17]`` follows the working
+       record and shows an abandoned tile's marks.
+     - fixed
+     - Each of the 21 record flops takes a spare ``mux2`` that holds it, selected by its gate's existing
+       enable net through a spare ``buf_8`` (the working record's select also takes the frame decode).
+       The 22 multiplexers count in the fit.
+     - Sign-off ``rtl`` (passes) and ``frozen``; the revision 3 bench on the changed netlist (``make
+       bench-netlist``), whose abandon and threshold cases read an abandoned marked tile; ``make
+       gate-slack-final`` on the final database. Sign-off ``equiv`` stays open on 22 multiplier bits that
+       it cannot decide (a ``tool:`` row).
+   * - DR-47
+     - (plan review DR-47) The locked cases hold the expected ``LAST_FLAGS``, so unlocking only the bench
+       leaves ``lock`` or the bench failing.
+     - fixed
+     - ``tb/`` and ``tests/cases/`` changed together. Four expected words changed, only in bits 23:16:
+       clamp tile 0 (frames 1 to 7, 0x0000cc00 to 0x00fecc00), contrast tile 0 (frames 2 to 7, 0x00000000
+       to 0x00fc0000), edges tile 0 (frame 4, 0x00000000 to 0x00100000) and edges tile 2 (frames 1 to 7,
+       0x0000fe01 to 0x00fefe01). A new case, threshold, has no revision 2 version. The bench's removed
+       lines are the ID value (0x5753_5202) and the masks and W1C values that treated bit 4 of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` as reserved; each check stays with the revision 3 value, and the
+       CLAMPED race moved into a task shared with bit 4.
+     - Sign-off ``lock`` and ``bench`` on revision 3; ``make cases`` reproduces the files.
+   * - DR-48
+     - (plan review DR-48) A cone copied from the revision 3 netlist rebuilds whole read multiplexers,
+       about 50 ``a22oi`` for bits 17 to 23 alone.
+     - fixed
+     - The change joins each new term at the base net that already carries the needed function, found by
+       simulating the base netlist, and builds only the new registers' next-state logic from spares: 112
+       spares in all, two ``a22oi``. A first search drew mostly the addresses of interest and took a decode
+       that was right only where revision 2 read it; every search now runs through all addresses, words
+       and frame counts.
+     - The change's record (spares by kind and cluster, joins); sign-off ``frozen`` (no cell added,
+       removed, resized or moved) and ``rtl``.
+   * - DR-49
+     - (plan review DR-49) Correcting the spare mix in the flow's settings alters the rebuilt base, whose
+       fingerprint then misses 1.3's release build.
+     - fixed
+     - The settings and the specification's table keep the base's mix. The change fitted in the six
+       register file and sequencer clusters, so no new mix is proposed.
+     - ``make base``: FINGERPRINT MATCH against release 1.3's release build.
+   * - DR-50
+     - (plan review DR-50) The clock report fails on any spare flop that a clock reaches, and the skew limit
+       with 0.1 ns kept is 0.5 ns against 1.3's 0.370 ns.
+     - fixed
+     - The clock report, reset sources, the floorplan check, spare removal, the power profile and spare
+       leakage tell spares in use from free ones by the change's list; each was seen to fail on a flop
+       clocked from a full leaf, a trunk or another cluster, a reset from the other domain and an unlisted
+       spare in use. The clock report read on the changed layout before the first sign-off run: clk skew
+       0.370 ns and insertion 2.360 ns, the 21 new clk flops at 2.187 to 2.317 ns; ``axil_aclk`` skew
+       0.169 ns, insertion 2.397 ns at a new flop; crossing skew 0.252 ns.
+     - ``make checks`` on the final database; the checks' unit tests and the hookup runner on 1.3's
+       database.
