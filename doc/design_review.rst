@@ -527,7 +527,7 @@ record run of the working build (run record Release 1.4: revision 3 as a metal-o
        about 50 ``a22oi`` for bits 17 to 23 alone.
      - fixed
      - The change joins each new term at the base net that already carries the needed function, found by
-       simulating the base netlist, and builds only the new registers' next-state logic from spares: 112
+       simulating the base netlist, and builds only the new registers' next-state logic from spares: 110
        spares in all, two ``a22oi``. A first search drew mostly the addresses of interest and took a decode
        that was right only where revision 2 read it; every search now runs through all addresses, words
        and frame counts.

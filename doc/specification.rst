@@ -693,7 +693,7 @@ proof, the power profile and the spare leakage report take that list (``SPARES_U
 logic and must drive a load; an unlisted one must still be tied off with its output open.
 
 Release 1.4 is such a change: revision 3 of the registers on release 1.3's base. It takes 24 flip-flops
-(21 in the sequencer's three records, three in the register file), 22 multiplexers, 61 other gates, three
+(21 in the sequencer's three records, three in the register file), 22 multiplexers, 53 other gates, three
 ``buf_8`` on the gate enables and four clock and four reset buffers, all in the six register file and
 sequencer clusters, with every kind there left in reserve. The record of the change, with the spares used
 and left by cluster, is the run record Release 1.4: revision 3 as a metal-only change.

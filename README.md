@@ -11,6 +11,18 @@ memory BIST over all 24 SRAM macros.
 
 ## Releases
 
+**Release 1.4 (revision 3 of the registers as a metal-only change on 1.3's base layers) is built but not
+signed off, and release 1.3 remains the signed-off release.** A `make signoff` of the working build of
+`3938154` (`make signoff SIGNOFF_FLAGS=--record`) rebuilt 1.3's base from revision 2 sources (its routed DEF and netlist match 1.3's release build
+byte for byte outside their headers), made the change on 110 spare cells, and ended in **SIGNOFF OPEN** with 29 checks passed and one open. The
+one open row is sign-off's `equiv`: 22 bits of the solver's product register stay undecided, since they
+compare 1.3's multiplier, kept in metal, with revision 3's resynthesized one, and the check's search stops
+at a fixed conflict limit (`signoff/pending`, a `tool:` row). Sign-off's `rtl` check against revision 3's
+RTL, `frozen` (no cell added, removed, resized or moved) and every other check passed, and so did the
+revision 3 bench on the changed netlist. Without a SIGNOFF PASS there is no release run and no release
+commit of 1.4. The change, its figures and the runs that decided it are in `runs/metal_eco_revision3.rst`.
+1.4 changes the masks of Metal1 to Metal5 and Via1 to Via4; TopVia1 and TopMetal1 are unchanged.
+
 **Release 1.3 is commit `91278e0`, and it is the signed-off release.** Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout, rebuilt it from synthesis to GDS in 43 minutes 30 seconds
 and ended in **SIGNOFF PASS** with 30 checks passed, `lock` against the locked bench, the power goal and the record
@@ -36,11 +48,12 @@ release run of `8ed5f56`) found the SIZE and all 288 PIN sections equal. The ver
   `runs/power_recovery.rst`). That stays an open item of 1.1; 1.2 and 1.3 replace it in the same footprint.
 - **1.0** (`cf40328`), revision 1 of the registers.
 
-1.0, 1.1 and 1.2 still build from clean checkouts of their commits: `git checkout cf40328` (or `c9cf611`, or
-`8ed5f56`), then `make signoff` rebuilds that release from its own RTL, flow and sign-off configurations
+1.0, 1.1, 1.2 and 1.3 still build from clean checkouts of their commits: `git checkout cf40328` (or `c9cf611`,
+`8ed5f56` or `91278e0`), then `make signoff` rebuilds that release from its own RTL, flow and sign-off configurations
 (1.1's run rebuilds 1.0 and then its ECO, and signs off both). Give each checkout its own `build/` link.
-1.2's release run was made so on this machine, and its abstract served the footprint comparison; 1.0 and 1.1
-were not rebuilt for 1.3.
+1.3's release run was made so on this machine, and its abstract served 1.4's footprint comparison; every
+run of 1.4 also rebuilds 1.3's layout from this checkout's own files (`make base`). 1.0, 1.1 and 1.2 were not
+rebuilt for 1.4.
 
 What 1.3 changed against 1.2:
 
@@ -69,7 +82,27 @@ What 1.3 changed against 1.2:
 - `make gate-slack-final` reads every clock gate's enable on the final database and fails on a miss; it runs
   with the own checks.
 
-## Targets and results
+## Targets and results of 1.4
+
+Figures of the record run of `3938154` (sign-off, own checks and views of the same `make signoff`); the 1.3
+column is its release run of `91278e0`. Every target of 1.3 is met by the changed layout; only the sign-off
+`equiv` check stays open.
+
+| item | target | 1.4 | 1.3 | source |
+|---|---|---|---|---|
+| base | 1.3's release build, rebuilt from revision 2 sources | routed DEF and netlist match its fingerprint | | `make base` |
+| metal only | no cell added, removed, resized or moved; grid layers kept | 0, 0, 0, 0; 110 spares in use; 218 nets rerouted; TopVia1 and TopMetal1 unchanged | | sign-off `frozen`, `make mask-diff` |
+| masks | | Metal1 to Metal5, Via1 to Via4 | | `make mask-diff` |
+| function | revision 3 | `rtl` passes; bench, gate simulation, coverage and mutants pass; `equiv` open (22 multiplier bits undecided) | revision 2, all pass | sign-off `rtl`, `equiv`, `bench`, `gatesim` |
+| peak power | at most 217.28 mW | 180.06 mW | 179.87 mW | sign-off `power`, goal `power_mw` |
+| core clock | 160 MHz, slow corner, 5% OCV | setup +0.128 ns, hold +0.102 ns | +0.128 ns, +0.101 ns | sign-off `slack` |
+| clock tree | insertion at most 3.0 ns, skew at most 0.6 ns, 0.1 ns of each kept | clk 2.359 ns, skew 0.370 ns, new flops 2.191 to 2.316 ns; `axil_aclk` 2.397 ns (a new flop), skew 0.170 ns; crossing skew 0.249 ns | clk 2.359, 0.370; `axil_aclk` 2.318, 0.096; 0.251 ns | `make clock-report` (PASS) |
+| supply EM, IR | 10% of the derated limit kept at 1.25 x peak; drop at most 2% | thinnest 23.5% (a VDD rail); 0.83% | 23.5%; 0.83% | `make supply-em`, `make ir-report` (PASS) |
+| gate enables | met on the final database | worst +0.504 ns | +0.505 ns | `make gate-slack-final` (PASS) |
+| scan, resets | 16 chains unchanged; reset sources | 16 chains, 3,106 shift cycles; new flops on their clusters' reset buffers | the same chains | `make scan-shift`, `make reset-sources` (PASS) |
+| footprint, views | 1.3's; every view rebuilt and checked | `make footprint-compare` against 1.3 PASS; VIEWS CHECK PASS | | `make views` |
+
+## Targets and results of 1.3
 
 Figures of 1.3 from the release run of `91278e0` (sign-off, own checks and views of the same `make signoff`;
 `make footprint-compare` on the release build; `make spare-trial`, `make gate-slack` and `make mbist-compare`
@@ -110,14 +143,19 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's and the scripts' tests, and then two parts side by side. One is the sign-off command's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks on six cores, the unit testbenches, the surviving
 mutants that a unit testbench shows (`make mutant-kills`) and the proofs of the others (`make
-mutant-proofs`). The other is synthesis, the layout flow at full size through detailed routing and the ECO
-stage on eight threads, the early sign-off on the placed design, the floorplan and scan check, a gate on
-router DRC violations and negative slack in every mode against `signoff/pending`, and the proof that the
-routed netlist equals the RTL, with its two broken copies (`make equiv-layout-faults`). A trial of `.ci/run` from a clean checkout of `fd4b0bc` (the release commit's code and flow; the commits up to `91278e0` change documents and run records only) with an empty HOME (`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 20 minutes 31 seconds on the machine's fifteen cores, while a release run shared them. Other targets:
+mutant-proofs`). The other is synthesis of revision 3 and its proof against the RTL, the base rebuilt from
+revision 2 through its ECO stage on eight threads and compared with release 1.3's fingerprint (`make base`),
+the early sign-off on the base's placed design, the metal-only change (`make metal`), a gate on router DRC
+violations and negative slack against `signoff/pending`, sign-off's `frozen` and `rtl` checks on the changed
+layout, and the layout proof on two broken copies of the changed netlist with an unchanged control copy
+(`make equiv-layout-faults`). CI_TRIAL_SENTENCE Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, `build/synth/` |
+| `make base`, `make metal` | 1.3's base rebuilt from revision 2 in `build/base/tree/` and checked against its fingerprint; revision 3 wired into it on the spares, `build/metal/` (record in `build/metal/mapping.txt`, list of spares in use in `build/metal/spares_used.csv`) |
+| `make mask-diff`, `make metal-floorplan` | the layers whose shapes the change touched; the floorplan check's spare items on the changed layout |
+| `make bench-netlist` | the top bench on a gate netlist (`BENCH_NETLIST=`) |
 | `make place`, `make groute` | floorplan, scan swap, grid, placement and chains, trial global route, `build/pnr/` |
 | `make cts route finish eco` | clock tree and repair in each mode, routing, fill, ECO rounds, `build/route/` |
 | `make gate-slack`, `make gate-slack-final` | every clock gate's enable slack, placed and on the tree; on the final database, failing on a miss |
@@ -129,7 +167,7 @@ routed netlist equals the RTL, with its two broken copies (`make equiv-layout-fa
 | `make route-gate`, `make route_picture` | router DRC and slack against the open items; the picture of the routed die |
 | `make spare-trial`, `make spare-leakage`, `make mbist-compare` | a trial metal-only change that clocks and resets every cluster's spare flops; the spares' leakage; the last ECO round's mbist timing against sign-off's at every BIST input |
 | `make equiv-release12`, `make equiv-layout-faults` | release 1.2's netlist against the current RTL; the layout proof on two broken copies |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off, the checks and the views |
+| `make signoff` | everything from a clean checkout: revision 3's netlist, the base, the change, then the sign-off, the checks and the views |
 
 `build/` is kept outside the repository (make it a link to a cache folder). A stage is redone when the content
 of one of its inputs changes. The project needs the sign-off command `signoff` and the tools listed in
@@ -153,7 +191,20 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. What the release run does not show, or shows with little margin:
+`signoff/pending` holds one row, and 1.4 is not signed off because of it:
+
+- Sign-off `equiv` leaves 22 bits of the solver's `product_1` (18 to 39) undecided on 1.4: 1.3's multiplier,
+  kept in metal, against revision 3's resynthesized one. The check's search stops at a fixed conflict limit
+  (patience 2 and 8 alike), `yosys-abc` at 2,000,000 conflicts had not ended after 10 minutes, and the
+  equivalence checker's proof of the changed netlist against revision 3's RTL had no answer in 50 minutes.
+  Sign-off `rtl` (with those points on random runs) and the revision 3 bench on the changed netlist pass.
+- The equivalence checker's layout proof ends INCONCLUSIVE against revision 3's synthesized netlist, on six
+  register file clock gates that 1.3's synthesis made and revision 3's did not, so CI proves the changed
+  layout with sign-off's `rtl` check and runs the layout proof's broken copies against the changed netlist.
+- 1.4's new flops are off the scan chains, and the reset of the working and waiting records cannot be seen
+  at the ports. The mark's `iterations == 4` term changes no output, so a mutant that drops it lives.
+
+What 1.3's release run does not show, or shows with little margin:
 
 - Release 1.1's supply EM does not hold at the peak window (17 items over the limit at 1.25 times its
   current). It stays an open item of 1.1; 1.2 and 1.3 replace it in the same footprint.
@@ -165,9 +216,9 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
   `A_BIST_MEN` setup checks read up to 0.021 ns apart (the timers' handling of a gate whose other input is
   held by case analysis), over the 0.01 ns needed to take the margin out (`make mbist-compare` fails on
   that, design review DR-43).
-- A metal-only change on the spares has been tried only in memory (`make spare-trial`); no change has been
-  routed on the spares. A spare flop cannot sit behind a clock gate or join a scan chain, and three of the
-  78 clock buffers' leaves carry two to four loads, not one.
+- A spare flop cannot sit behind a clock gate or join a scan chain, and three of the 78 clock buffers'
+  leaves carry two to four loads, not one. 1.4's change was routed on the spares; the hold multiplexers
+  stand in for the gates.
 - The func and mbist timing models differ only in one hold arc (`m_axis_tready`, 0.024 ns), so the views'
   check cannot tell them apart. The models carry the setup and hold derates in their checks but none in
   their delay arcs, so the chip must apply the same 5% derates to the block's cell delays (and none to its
