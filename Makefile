@@ -130,16 +130,22 @@ ci-function:
 
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) base
-	signoff run $(SIGNOFF_CONFIG) --early $(BASE_TREE)/build/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
-	$(MAKE) metal
+	$(MAKE) -j2 --output-sync=line equiv base
+	$(MAKE) -j2 --output-sync=line ci-early metal
 	$(MAKE) route-gate ROUTE_DIR=$(METAL_DIR) ROUTE_GATE_STAGE=8_metal
+	$(MAKE) -j2 --output-sync=line ci-metal-signoff ci-metal-faults
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_TREE)/build/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
+
+ci-metal-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only frozen,rtl -j 4 --out $(SIGNOFF_METAL_OUT)
+
+ci-metal-faults:
 	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v EQUIV_SYNTH=$(METAL_DIR)/8_metal.v \
 	    EQUIV_FAULTS_GOLDEN_DROP=1
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-early ci-metal-signoff ci-metal-faults
 
 # Everything from a clean checkout: revision 3's synthesized netlist, the base rebuilt and compared with
 # release 1.3, the metal-only change and its GDS, then the whole sign-off, our own checks and the hand-off

@@ -93,3 +93,6 @@ spare_2,eco,0.00,0.00,0.08,,0,
 spare_4,eco,0.00,0.00,0.06,,0,
 spare_5,eco,0.00,0.00,0.11,,0,
 spare_6,eco,0.00,0.00,0.10,,0,
+metal_dev1,metal,0.00,0.00,0.10,,0,
+metal_dev5,metal,0.00,0.00,0.10,,0,
+metal_record,metal,0.00,0.00,0.10,,0,
