@@ -301,6 +301,28 @@ session read 3,280 unannotated drivers, all without a load (2,866 open spare out
 With ``equiv`` open no release run can pass (``--release`` allows nothing open), so there is no release
 commit of 1.4 and release 1.3 stays the signed-off release.
 
+The revision 3 bench with ``make bench-netlist`` (the top bench on a gate netlist, one seed, from X):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs passed
+     - Failures
+   * - release 1.3's routed netlist (revision 2)
+     - 8 of 12
+     - edges (``LAST_FLAGS`` 0x00000000, expected 0x00100000), contrast (expected 0x00fc0000), the
+       registers run (``ID`` 0x57535202, expected 0x57535203), clamp (0x0000cc00, expected 0x00fecc00)
+   * - revision 3 RTL
+     - 12 of 12
+     -
+   * - revision 3 synthesized netlist
+     - 12 of 12
+     -
+   * - 1.4's changed netlist (``dev5``, the record run's edit)
+     - 12 of 12
+     -
+
 1.3 against 1.4
 ---------------
 
