@@ -12,8 +12,8 @@ The base
 ``make base`` copies the checkout's files into ``build/base/tree``, takes revision 3's functional diff of
 the RTL (``eco/revision3/rtl.patch``, written once by ``make revision3-patch`` from the history and
 committed) out of the copy in reverse, and runs the copy's own flow to its ECO stage. The routed DEF and
-netlist are then compared with a fingerprint of release 1.3's release build (``eco/revision3/
-base_fingerprint.txt``, sha256 and line count outside the header comments, taken with
+netlist are then compared with a fingerprint of release 1.3's release build
+(``eco/revision3/base_fingerprint.txt``, sha256 and line count outside the header comments, taken with
 ``scripts/fingerprint.py`` from the release run of ``91278e0``). The first working build matched:
 
 .. code-block:: text
