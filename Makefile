@@ -109,8 +109,9 @@ mutant-kills:
 # testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis of
 # revision 3, the base rebuilt from revision 2 through its ECO stage and compared with release 1.3's
 # fingerprint, the early sign-off on the base's placed design, the metal-only change, router DRC and slack
-# against the open items, sign-off's frozen and rtl checks of the changed layout (its equivalence with
-# revision 3's RTL), and the layout proof failing on two broken copies of the changed netlist.
+# against the open items, sign-off's frozen, equiv and rtl checks of the changed layout (its equivalence with
+# revision 3's ECO netlist and with revision 3's RTL), and the layout proof failing on two broken copies of the
+# changed netlist.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
 SIGNOFF_METAL_OUT := $(BUILD)/signoff_metal
@@ -139,7 +140,7 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_TREE)/build/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
 
 ci-metal-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only frozen,rtl -j 4 --out $(SIGNOFF_METAL_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,rtl -j 4 --out $(SIGNOFF_METAL_OUT)
 
 ci-metal-faults:
 	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v EQUIV_SYNTH=$(METAL_DIR)/8_metal.v \

@@ -9,10 +9,23 @@ METAL_ODB = $(METAL_DIR)/8_metal.odb
 METAL_GDS = $(METAL_DIR)/8_metal.gds
 SPARES_USED_LIST = $(METAL_DIR)/spares_used.csv
 
-.PHONY: metal-edit metal
+METAL_ECO_NETLIST = $(METAL_DIR)/eco_netlist.v
+BASE_SYNTH_NETLIST = $(BASE_TREE)/build/synth/$(TOP).v
+
+.PHONY: metal-edit metal eco-netlist
 
 metal-edit: $(METAL_EDIT)
-metal: $(METAL_GDS)
+metal: $(METAL_GDS) $(METAL_ECO_NETLIST)
+eco-netlist: $(METAL_ECO_NETLIST)
+
+# Revision 3's ECO netlist, the synthesized netlist that sign-off's equiv proves the changed layout against:
+# release 1.3's synthesized netlist from the base build, with the cones of the registers whose function
+# revision 3 changes or adds copied from revision 3's synthesized netlist (eco_netlist.txt lists them).
+$(METAL_ECO_NETLIST): $(call hashed,$(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_netlist.py \
+  scripts/netlist_function.py)
+	mkdir -p $(METAL_LOGS)
+	$(PYTHON) scripts/eco_netlist.py $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) $(METAL_LIBERTY) $@ \
+	  $(METAL_DIR)/eco_netlist.txt | tee $(METAL_LOGS)/8_eco_netlist.log
 
 $(METAL_EDIT): $(call hashed,$(METAL_BASE_ROUTE)/7_eco.v $(METAL_BASE_ROUTE)/7_eco.def eco/revision3/change.py \
   scripts/netlist_function.py)

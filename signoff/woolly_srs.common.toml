@@ -15,7 +15,9 @@ metal = "build/metal"
 base = "build/base/tree/build/route"
 
 [files]
-synth = "build/synth/woolly_srs.v"
+# Revision 3's ECO netlist: release 1.3's synthesized netlist with the cones of revision 3's changed and new
+# registers taken from revision 3's synthesized netlist (make eco-netlist).
+synth = "$metal/eco_netlist.v"
 def = "$metal/8_metal.def"
 gds = "$metal/8_metal.gds"
 
