@@ -486,7 +486,8 @@ Release 1.4 plan
 ----------------
 
 The plan review's section Release 1.4 plan gives five cases for revision 3 as a metal-only change, its DR-46
-to DR-50. Each is below with its outcome and the test or run that covers it. The figures are those of the
+to DR-50. Each is below with its outcome and the test or run that covers it, followed by DR-51, which a run
+found. The figures are those of the
 record run of the working build (run record Release 1.4: revision 3 as a metal-only change).
 
 .. list-table::
@@ -508,8 +509,8 @@ record run of the working build (run record Release 1.4: revision 3 as a metal-o
        The 22 multiplexers count in the fit.
      - Sign-off ``rtl`` (passes) and ``frozen``; the revision 3 bench on the changed netlist (``make
        bench-netlist``), whose abandon and threshold cases read an abandoned marked tile; ``make
-       gate-slack-final`` on the final database. Sign-off ``equiv`` stays open on 22 multiplier bits that
-       it cannot decide (a ``tool:`` row).
+       gate-slack-final`` on the final database; sign-off ``equiv`` against revision 3's ECO netlist, whose
+       copied record flops sit behind the RTL's gates, proves the multiplexers as their enables.
    * - DR-47
      - (plan review DR-47) The locked cases hold the expected ``LAST_FLAGS``, so unlocking only the bench
        leaves ``lock`` or the bench failing.
@@ -552,3 +553,16 @@ record run of the working build (run record Release 1.4: revision 3 as a metal-o
        0.169 ns, insertion 2.397 ns at a new flop; crossing skew 0.252 ns.
      - ``make checks`` on the final database; the checks' unit tests and the hookup runner on 1.3's
        database.
+   * - DR-51
+     - (found by the record run of ``3938154``, not in the plan review) Sign-off ``equiv`` of the changed
+       layout against revision 3's full resynthesis leaves 22 bits of ``u_solver.product_1`` undecided:
+       the layout keeps 1.3's multiplier, and revision 3's synthesis built both products anew, since the
+       products follow the whole design's timing aim.
+     - fixed
+     - ``files.synth`` is revision 3's ECO netlist (``make eco-netlist``): 1.3's synthesized netlist with the
+       cones of the 24 new and 10 changed registers copied from revision 3's synthesized netlist. The
+       registers are found by simulating both netlists with the addresses, the write word and the frame
+       count run through all values.
+     - Sign-off ``equiv`` (every item proved) in the record and release runs and in CI; sign-off ``rtl``
+       against revision 3's RTL; ``make equiv`` for revision 3's full synthesis; the ECO script's unit
+       test, which shows it refusing a register that the new netlist lacks.

@@ -10,7 +10,7 @@ woolly_srs,max_delays_ns,68.75
 woolly_srs,period_ns,6.25
 woolly_srs,power_mw,180.057
 woolly_srs,setup_slack_ns,0.127656
-woolly_srs,synth_cells,101605
+woolly_srs,synth_cells,101550
 woolly_srs,timed_endpoints,168232
 woolly_srs,wire_length_um,8.43509e+06
 woolly_srs_clamp_flags,bench_tile_cycles,5269
