@@ -67,3 +67,11 @@ mask-diff:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/mask_diff.py --base $(METAL_BASE_ROUTE)/7_eco.def --changed $(METAL_DIR)/8_metal.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(CHECKS_DIR)/masks.txt --frozen TopVia1 TopMetal1
+
+# Map of the spares that the change takes (green) among the free ones (red), over the six register file and
+# sequencer clusters; runs/metal_spares.png is this picture from the release run's build.
+.PHONY: metal-picture
+
+metal-picture:
+	$(PYTHON) scripts/spare_map.py --def $(METAL_DIR)/8_metal.def $(LAYOUT_LEFS) --used $(SPARES_USED_LIST) \
+	  --area 1350 0 2050 470 --png $(METAL_DIR)/spares_in_use.png
