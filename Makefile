@@ -132,6 +132,7 @@ ci-function:
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) -j2 --output-sync=line equiv base
+	$(MAKE) eco-netlist
 	$(MAKE) -j2 --output-sync=line ci-early metal
 	$(MAKE) route-gate ROUTE_DIR=$(METAL_DIR) ROUTE_GATE_STAGE=8_metal
 	$(MAKE) -j2 --output-sync=line ci-metal-signoff ci-metal-faults
