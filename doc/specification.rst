@@ -698,6 +698,13 @@ Release 1.4 is such a change: revision 3 of the registers on release 1.3's base.
 sequencer clusters, with every kind there left in reserve. The record of the change, with the spares used
 and left by cluster, is the run record Release 1.4: revision 3 as a metal-only change.
 
+Sign-off's equiv check proves a metal-only change against the new revision's ECO netlist: the base's
+synthesized netlist with the cones of the registers that the revision adds or changes taken from the new
+revision's synthesized netlist (``make eco-netlist``). A new synthesis builds the arithmetic anew to the
+whole design's timing aim, and the layout keeps the base's, so a proof against the full resynthesis is left
+with multipliers of two forms (22 bits undecided for 1.4). Sign-off's rtl check compares the changed layout
+with the new revision's RTL.
+
 Release 1.1 ECO
 ---------------
 

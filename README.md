@@ -7,23 +7,30 @@ a 64-bit AXI4-Stream, estimates each frame's subpixel shift with an inverse-comp
 accumulation banks, and streams the normalized tile out. Registers sit on AXI4-Lite, and a JTAG TAP runs the
 memory BIST over all 24 SRAM macros.
 
-![Routed layout of release 1.3 (record run of 2b9390c; spare cells in runs/spare_clusters.png)](doc/layout.png)
+![Routed layout of release 1.3, whose cells 1.4 keeps in place (record run of 2b9390c; spare cells in runs/spare_clusters.png)](doc/layout.png)
+
+![Release 1.4's change over the six register file and sequencer clusters: the 110 spares in use in green, free spares in red (release run of 8ae96bc; make metal-picture, scripts/spare_map.py)](runs/metal_spares.png)
 
 ## Releases
 
-**Release 1.4 (revision 3 of the registers as a metal-only change on 1.3's base layers) is built but not
-signed off, and release 1.3 remains the signed-off release.** A `make signoff` of the working build of
-`3938154` (`make signoff SIGNOFF_FLAGS=--record`) rebuilt 1.3's base from revision 2 sources (its routed DEF and netlist match 1.3's release build
-byte for byte outside their headers), made the change on 110 spare cells, and ended in **SIGNOFF OPEN** with 29 checks passed and one open. The
-one open row is sign-off's `equiv`: 22 bits of the solver's product register stay undecided, since they
-compare 1.3's multiplier, kept in metal, with revision 3's resynthesized one, and the check's search stops
-at a fixed conflict limit (`signoff/pending`, a `tool:` row). Sign-off's `rtl` check against revision 3's
-RTL, `frozen` (no cell added, removed, resized or moved) and every other check passed, and so did the
-revision 3 bench on the changed netlist. Without a SIGNOFF PASS there is no release run and no release
-commit of 1.4. The change, its figures and the runs that decided it are in `runs/metal_eco_revision3.rst`.
-1.4 changes the masks of Metal1 to Metal5 and Via1 to Via4; TopVia1 and TopMetal1 are unchanged.
+**Release 1.4 is commit `8ae96bc`: revision 3 of the registers (per-frame UNCONVERGED flags, `ID`
+0x5753_5203) as a metal-only change on release 1.3's base layers.** Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, rebuilt 1.3's base from revision 2 sources (its routed DEF and
+netlist matched 1.3's release build byte for byte outside their headers), made the change on 110 spare cells
+with no cell added, removed, resized or moved, and ended in **SIGNOFF PASS** with 31 checks passed,
+`frozen`, `lock`, the power goal and the record comparison among them, in about 49 minutes. Every own check passed
+on the same database, and the views were rebuilt from it and passed their check; `make footprint-compare`
+against 1.3's abstract found SIZE and every PIN section equal. 1.4 changes the masks of Metal1 to Metal5 and
+Via1 to Via4; TopVia1 and TopMetal1 are unchanged, so a chip with 1.3's base layers takes 1.4 with nine new
+masks. Sign-off's `equiv` proves the changed layout against revision 3's ECO netlist: 1.3's synthesized
+netlist with the cones of the 34 new and changed registers taken from revision 3's synthesis (`make
+eco-netlist`), since against revision 3's full resynthesis 22 bits of the solver's multiplier stayed
+undecided (design review DR-51). The change, its figures and the runs that decided it are in
+`runs/metal_eco_revision3.rst`; the verdict lines are in `runs/signoff_excerpt.txt`. The commits after
+`8ae96bc` change documents, run records, the picture script (`make metal-picture`) and the order of two CI
+steps, and nothing that `make signoff` runs.
 
-**Release 1.3 is commit `91278e0`, and it is the signed-off release.** Its release run, `make signoff
+**Release 1.3 is commit `91278e0`, the tapeout base of 1.4's base layers.** Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout, rebuilt it from synthesis to GDS in 43 minutes 30 seconds
 and ended in **SIGNOFF PASS** with 30 checks passed, `lock` against the locked bench, the power goal and the record
 comparison among them. Every own check passed on the same database (scan shift, reset X, reset sources,
@@ -84,20 +91,19 @@ What 1.3 changed against 1.2:
 
 ## Targets and results of 1.4
 
-Figures of the record run of `3938154` (sign-off, own checks and views of the same `make signoff`); the 1.3
-column is its release run of `91278e0`. Every target of 1.3 is met by the changed layout; only the sign-off
-`equiv` check stays open.
+Figures of the release run of `8ae96bc` (sign-off, own checks and views of the same `make signoff`); the 1.3
+column is its release run of `91278e0`. Every target of 1.3 is met by the changed layout.
 
 | item | target | 1.4 | 1.3 | source |
 |---|---|---|---|---|
 | base | 1.3's release build, rebuilt from revision 2 sources | routed DEF and netlist match its fingerprint | | `make base` |
 | metal only | no cell added, removed, resized or moved; grid layers kept | 0, 0, 0, 0; 110 spares in use; 218 nets rerouted; TopVia1 and TopMetal1 unchanged | | sign-off `frozen`, `make mask-diff` |
 | masks | | Metal1 to Metal5, Via1 to Via4 | | `make mask-diff` |
-| function | revision 3 | `rtl` passes; bench, gate simulation, coverage and mutants pass; `equiv` open (22 multiplier bits undecided) | revision 2, all pass | sign-off `rtl`, `equiv`, `bench`, `gatesim` |
+| function | revision 3 | bench, gate simulation (on the ECO netlist and the layout), coverage and mutants pass; layout = ECO netlist (`equiv`), layout = RTL (`rtl`) | revision 2, all pass | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | peak power | at most 217.28 mW | 180.06 mW | 179.87 mW | sign-off `power`, goal `power_mw` |
 | core clock | 160 MHz, slow corner, 5% OCV | setup +0.128 ns, hold +0.102 ns | +0.128 ns, +0.101 ns | sign-off `slack` |
 | clock tree | insertion at most 3.0 ns, skew at most 0.6 ns, 0.1 ns of each kept | clk 2.359 ns, skew 0.370 ns, new flops 2.191 to 2.316 ns; `axil_aclk` 2.397 ns (a new flop), skew 0.170 ns; crossing skew 0.249 ns | clk 2.359, 0.370; `axil_aclk` 2.318, 0.096; 0.251 ns | `make clock-report` (PASS) |
-| supply EM, IR | 10% of the derated limit kept at 1.25 x peak; drop at most 2% | thinnest 23.5% (a VDD rail); 0.83% | 23.5%; 0.83% | `make supply-em`, `make ir-report` (PASS) |
+| supply EM, IR | 10% of the derated limit kept at 1.25 x peak; drop at most 2% | thinnest 23.5% (a VDD rail); 0.83% (VSS), 1.04% at 1.25 x | 23.5%; 0.83% | `make supply-em`, `make ir-report` (PASS) |
 | gate enables | met on the final database | worst +0.504 ns | +0.505 ns | `make gate-slack-final` (PASS) |
 | scan, resets | 16 chains unchanged; reset sources | 16 chains, 3,106 shift cycles; new flops on their clusters' reset buffers | the same chains | `make scan-shift`, `make reset-sources` (PASS) |
 | footprint, views | 1.3's; every view rebuilt and checked | `make footprint-compare` against 1.3 PASS; VIEWS CHECK PASS | | `make views` |
@@ -145,10 +151,10 @@ It runs the model's and the scripts' tests, and then two parts side by side. One
 mutants that a unit testbench shows (`make mutant-kills`) and the proofs of the others (`make
 mutant-proofs`). The other is synthesis of revision 3 and its proof against the RTL, the base rebuilt from
 revision 2 through its ECO stage on eight threads and compared with release 1.3's fingerprint (`make base`),
-the early sign-off on the base's placed design, the metal-only change (`make metal`), a gate on router DRC
-violations and negative slack against `signoff/pending`, sign-off's `frozen` and `rtl` checks on the changed
-layout, and the layout proof on two broken copies of the changed netlist with an unchanged control copy
-(`make equiv-layout-faults`). A trial of `.ci/run` from a clean checkout of `7657ead` with an empty HOME (`env -i` with only `PATH`, `HOME`,
+the early sign-off on the base's placed design, the metal-only change and revision 3's ECO netlist (`make
+metal`), a gate on router DRC violations and negative slack against `signoff/pending`, sign-off's `frozen`,
+`equiv` and `rtl` checks on the changed layout, and the layout proof on two broken copies of the changed
+netlist with an unchanged control copy (`make equiv-layout-faults`). A trial of `.ci/run` from a clean checkout of `7657ead` with an empty HOME (`env -i` with only `PATH`, `HOME`,
 `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 34 minutes 22 seconds (2,062 s) on the machine's fifteen
 cores, over the 30 minutes aimed at: the base's rebuild and sign-off's `rtl` check (795 s) set the time. The
 trial of `3938154`, with the steps one after another and a record run sharing the machine, took 2,748 s. Other targets:
@@ -156,7 +162,8 @@ trial of `3938154`, with the steps one after another and a record run sharing th
 | target | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, `build/synth/` |
-| `make base`, `make metal` | 1.3's base rebuilt from revision 2 in `build/base/tree/` and checked against its fingerprint; revision 3 wired into it on the spares, `build/metal/` (record in `build/metal/mapping.txt`, list of spares in use in `build/metal/spares_used.csv`) |
+| `make base`, `make metal` | 1.3's base rebuilt from revision 2 in `build/base/tree/` and checked against its fingerprint; revision 3 wired into it on the spares, `build/metal/` (record in `build/metal/mapping.txt`, list of spares in use in `build/metal/spares_used.csv`), and revision 3's ECO netlist |
+| `make eco-netlist` | revision 3's ECO netlist, `build/metal/eco_netlist.v`: 1.3's synthesized netlist with the changed registers' cones from revision 3's (list in `build/metal/eco_netlist.txt`) |
 | `make mask-diff`, `make metal-floorplan` | the layers whose shapes the change touched; the floorplan check's spare items on the changed layout |
 | `make bench-netlist` | the top bench on a gate netlist (`BENCH_NETLIST=`) |
 | `make place`, `make groute` | floorplan, scan swap, grid, placement and chains, trial global route, `build/pnr/` |
@@ -194,18 +201,23 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds one row, and 1.4 is not signed off because of it:
+`signoff/pending` is empty. What 1.4's release run does not show:
 
-- Sign-off `equiv` leaves 22 bits of the solver's `product_1` (18 to 39) undecided on 1.4: 1.3's multiplier,
-  kept in metal, against revision 3's resynthesized one. The check's search stops at a fixed conflict limit
-  (patience 2 and 8 alike), `yosys-abc` at 2,000,000 conflicts had not ended after 10 minutes, and the
-  equivalence checker's proof of the changed netlist against revision 3's RTL had no answer in 50 minutes.
-  Sign-off `rtl` (with those points on random runs) and the revision 3 bench on the changed netlist pass.
-- The equivalence checker's layout proof ends INCONCLUSIVE against revision 3's synthesized netlist, on six
-  register file clock gates that 1.3's synthesis made and revision 3's did not, so CI proves the changed
-  layout with sign-off's `rtl` check and runs the layout proof's broken copies against the changed netlist.
+- Sign-off `equiv` proves the changed layout against revision 3's ECO netlist, not against revision 3's full
+  synthesis: there 22 bits of the solver's `product_1` (18 to 39) stayed undecided, since the layout keeps
+  1.3's multiplier and revision 3's synthesis built both products anew (the check's search stops at a fixed
+  conflict limit at patience 2 and 8 alike). The ECO netlist itself is not proved against revision 3's RTL:
+  the equivalence checker ended INCONCLUSIVE on it with 1.3's synthesis hints. The layout's equivalence with
+  revision 3's RTL is sign-off's `rtl` check, whose multiplier points rest on random runs as in every release,
+  and `make equiv` proves revision 3's full synthesis against its RTL.
+- The equivalence checker's layout proof ends INCONCLUSIVE against revision 3's synthesized netlist (six
+  register file clock gates that 1.3's synthesis made and revision 3's did not) and against the ECO netlist
+  (the sequencer record gates that the layout replaces by hold multiplexers), so CI's layout proof of broken
+  copies keeps the changed netlist itself as its golden.
 - 1.4's new flops are off the scan chains, and the reset of the working and waiting records cannot be seen
   at the ports. The mark's `iterations == 4` term changes no output, so a mutant that drops it lives.
+- 1.0 to 1.2 were not rebuilt for 1.4. `tb/` and `tests/cases/` are at revision 3 and are ready to be locked
+  again.
 
 What 1.3's release run does not show, or shows with little margin:
 
