@@ -154,10 +154,11 @@ revision 2 through its ECO stage on eight threads and compared with release 1.3'
 the early sign-off on the base's placed design, the metal-only change and revision 3's ECO netlist (`make
 metal`), a gate on router DRC violations and negative slack against `signoff/pending`, sign-off's `frozen`,
 `equiv` and `rtl` checks on the changed layout, and the layout proof on two broken copies of the changed
-netlist with an unchanged control copy (`make equiv-layout-faults`). A trial of `.ci/run` from a clean checkout of `7657ead` with an empty HOME (`env -i` with only `PATH`, `HOME`,
-`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 34 minutes 22 seconds (2,062 s) on the machine's fifteen
-cores, over the 30 minutes aimed at: the base's rebuild and sign-off's `rtl` check (795 s) set the time. The
-trial of `3938154`, with the steps one after another and a record run sharing the machine, took 2,748 s. Other targets:
+netlist with an unchanged control copy (`make equiv-layout-faults`). A trial of `.ci/run` from a clean
+checkout of `8668353` with an empty HOME (`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 33 minutes 22 seconds (2,002 s) on the
+machine's fifteen cores, over the 30 minutes aimed at: the base's rebuild and sign-off's `rtl` check (755 s)
+set the time. The trial's checkout lay outside the project's usual folder, so its `lock` check had no
+locked copy to compare with and was not applicable there. Other targets:
 
 | target | what it does |
 |---|---|
