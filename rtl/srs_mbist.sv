@@ -64,6 +64,9 @@ module srs_mbist (
   logic         check_previous;
   logic [23:0]  fail_map_next;
   logic [23:0]  bist_access;
+  logic         result_clear;
+  logic [1:0]   done_delay;
+  logic [1:0]   clear_delay;
 
   // Control from the TAP clock
   srs_synchronizer #(
@@ -90,14 +93,15 @@ module srs_mbist (
   end
 
   // Start
-  // A start that arrives before the grant waits for it. A start during a run is ignored.
+  // A start that arrives before the grant waits for it, even one seen before select, since the control
+  // synchronizer may deliver start a cycle ahead of select. A start during a run is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_previous <= 1'b0;
       start_armed <= 1'b0;
     end else begin
       start_previous <= start_sync;
-      if (!mbist_request || start_accept) begin
+      if (!start_sync || start_accept) begin
         start_armed <= 1'b0;
       end else if (start_sync && !start_previous && (state == IDLE || state == DONE)) begin
         start_armed <= 1'b1;
@@ -256,25 +260,52 @@ module srs_mbist (
   end
 
   // Results
+  // The TAP synchronizes the 26 status bits one by one, and the crossing lets their arrivals differ by up to
+  // a clk period. Done therefore rises two cycles after fail and the map are final and falls two cycles
+  // before they clear, so a capture that shows done also shows the run's final fail and map.
   assign fail_map_next = mbist_fail_map | (check_previous ? (bist_fail & bist_en) : 24'd0);
+  assign result_clear = !mbist_select || start_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_delay <= '0;
       mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
-      mbist_fail_map <= '0;
-    end else if (!mbist_select || start_accept) begin
-      mbist_done <= 1'b0;
+    end else begin
+      if (result_clear) begin
+        done_delay <= '0;
+        mbist_done <= 1'b0;
+      end else begin
+        done_delay <= {done_delay[0], state == DISABLE && group == LAST_GROUP};
+        if (done_delay[1]) begin
+          mbist_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Fail, the map and their clear delay have no reset, so that a core reset, which drops select, also clears
+  // them two cycles after done. The reset's eight cycles clear them at power-up.
+  always_ff @(posedge clk) begin
+    clear_delay <= {clear_delay[0], result_clear};
+    if (clear_delay[1]) begin
       mbist_fail <= 1'b0;
       mbist_fail_map <= '0;
     end else begin
       mbist_fail_map <= fail_map_next;
       if (state == DISABLE && group == LAST_GROUP) begin
-        mbist_done <= 1'b1;
         mbist_fail <= |fail_map_next;
       end
     end
   end
+
+  // Fail and the map change only with done low in that cycle and the two before, and done is high only
+  // after two cycles in which neither changed.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (mbist_fail != $past(mbist_fail) || mbist_fail_map != $past(mbist_fail_map))
+    |-> !mbist_done && !$past(mbist_done) && !$past(mbist_done, 2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mbist_done |-> mbist_fail == $past(mbist_fail) && mbist_fail == $past(mbist_fail, 2)
+                   && mbist_fail_map == $past(mbist_fail_map) && mbist_fail_map == $past(mbist_fail_map, 2));
 
   // A write request never meets a compare on the shared background line.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_check && (|bist_men) && bist_wen));

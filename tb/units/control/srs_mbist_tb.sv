@@ -108,6 +108,19 @@ module srs_mbist_tb;
     start_tck = 1'b0;
   endtask
 
+  task automatic wait_done(input string name);
+    int waited;
+    waited = 0;
+    while (!mbist_done && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!mbist_done) begin
+      errors++;
+      $display("%s: no done after %0d cycles", name, waited);
+    end
+  endtask
+
   task automatic expect_result(input string name, input logic done, input logic fail, input logic [23:0] map);
     if (mbist_done !== done || mbist_fail !== fail || mbist_fail_map !== map) begin
       errors++;
@@ -224,7 +237,7 @@ module srs_mbist_tb;
       $display("BIST port still enabled after select fell");
     end
 
-    // a start armed before the grant is dropped with the request
+    // a start armed before the grant waits through a request that falls and rises again
     start_tck = 1'b0;
     select_tck = 1'b1;
     repeat (4) @(negedge clk);
@@ -237,7 +250,28 @@ module srs_mbist_tb;
     core_idle = 1'b1;
     repeat (4) @(negedge clk);
     expect_select("granted again", 1'b1, 1'b1);
-    expect_no_run("stale start", 200);
+    wait_done("start kept through the request's fall");
+    expect_result("start kept through the request's fall", 1'b1, 1'b0, 24'h000000);
+
+    // a start made while select is 0 runs once select is set and granted
+    select_tck = 1'b0;
+    start_tck = 1'b0;
+    repeat (8) @(negedge clk);
+    start_tck = 1'b1;
+    expect_no_run("start without select", 50);
+    select_tck = 1'b1;
+    wait_done("start before select");
+    expect_result("start before select", 1'b1, 1'b0, 24'h000000);
+
+    // start reaching clk a cycle ahead of select, as a single scan from 000000 to 000011 may deliver them
+    select_tck = 1'b0;
+    start_tck = 1'b0;
+    repeat (8) @(negedge clk);
+    start_tck = 1'b1;
+    @(negedge clk);
+    select_tck = 1'b1;
+    wait_done("start a cycle ahead of select");
+    expect_result("start a cycle ahead of select", 1'b1, 1'b0, 24'h000000);
 
     // granted from reset and waiting for a start, the BIST port stays still. A scratch copy of the RTL with
     // mutant 100 of the release run (element[1] inverted while select holds the state) toggled the background
