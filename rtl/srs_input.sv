@@ -5,6 +5,7 @@
 module srs_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mbist_request,
   input  logic        mbist_select,
   input  logic        hold_off,
 
@@ -86,9 +87,10 @@ module srs_input (
   // Ready
   // Between tiles the input stalls instead of parking the next frame-0 header, so the header is taken off
   // the stream only when the sequencer can start the tile. The tile time seen at the ports then starts
-  // at the same cycle as the sequencer's own.
+  // at the same cycle as the sequencer's own. The sequencer's tile_open follows an MBIST request a cycle
+  // late, so the request closes the input at once, and no header is taken that the grant would then strand.
   assign idle_after = tile_error | (pixel_write & last_beat & (frame_index == 3'd7)) | (idle & ~header_accept);
-  assign s_axis_tready = accept_enable & (~hold_valid | hold_taken) & (~idle_after | tile_open);
+  assign s_axis_tready = accept_enable & (~hold_valid | hold_taken) & (~idle_after | (tile_open & ~mbist_request));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -144,6 +144,7 @@ module srs_sequencer (
   logic             sweep_go;
   logic             normalizer_near_end;
   logic             open_next;
+  logic             header_waiting;
 
   logic             est_activity;
   logic             splat_activity;
@@ -174,13 +175,18 @@ module srs_sequencer (
   assign sweep_go = sweep_request & ~sweep_running & ~est_running & ~est_busy & ~splat_running & ~splat_busy
                   & ~norm_running & ~norm_busy & mbist_quiet;
 
+  // A frame-0 header already in the input's holding register, such as the one that abandoned a tile, belongs
+  // to a tile in flight. It opens its tile even with MBIST asked for, and the grant waits for that tile.
+  assign header_waiting = header_valid & (header_index == 3'd0);
+
   assign normalizer_near_end = ~norm_running | ((norm_beats_left != 10'd0) & (norm_beats_left <= OPEN_BEATS_LEFT));
-  assign open_next = ~tile_active & ~accept_tile & ~tile_error & ~sweep_request & ~sweep_running & ~mbist_request
-                   & ~mbist_select & mbist_quiet & ~est_running & ~splat_running & normalizer_near_end;
+  assign open_next = ~tile_active & ~accept_tile & ~tile_error & ~sweep_request & ~sweep_running
+                   & (~mbist_request | header_waiting) & ~mbist_select & mbist_quiet & ~est_running
+                   & ~splat_running & normalizer_near_end;
 
   // MBIST may take the macros only between tiles, once the last tile has left and no sweep is due
-  assign core_idle = ~tile_open & ~tile_active & ~est_running & ~est_busy & ~splat_running & ~splat_busy
-                   & ~norm_running & ~norm_busy & ~sweep_request & ~sweep_running;
+  assign core_idle = ~tile_open & ~tile_active & ~header_waiting & ~est_running & ~est_busy & ~splat_running
+                   & ~splat_busy & ~norm_running & ~norm_busy & ~sweep_request & ~sweep_running;
 
   assign hold_off = sweep_request | sweep_running;
 

@@ -252,6 +252,7 @@ module woolly_srs #(
   srs_input u_input (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .mbist_request   (mbist_request),
     .mbist_select    (mbist_select),
     .hold_off        (hold_off),
     .s_axis_tdata    (s_axis_tdata),

@@ -16,7 +16,7 @@ verilator --binary --timing -j 4 --top-module srs_sequencer_tb --timescale 1ns/1
   "$root/rtl/srs_input.sv" "$root/rtl/srs_sequencer.sv" \
   "$root/tb/units/sequencer/srs_sequencer_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
-tests=${*:-"workload malformed stalls mbist reset error_carry"}
+tests=${*:-"workload malformed stalls mbist mbist_edge reset error_carry"}
 status=0
 for test in $tests; do
   "$build/srs_sequencer_tb" +test="$test" +seed=1 > "$build/$test.log" 2>&1 || true

@@ -127,7 +127,7 @@ module srs_sequencer_tb;
   logic [3:0]   bist_fail [3];
 
   srs_input u_input (
-    .clk, .rst_n, .mbist_select, .hold_off,
+    .clk, .rst_n, .mbist_request, .mbist_select, .hold_off,
     .s_axis_tdata, .s_axis_tvalid, .s_axis_tready, .s_axis_tlast, .s_axis_tuser,
     .header_valid, .header_index, .header_coarse_x, .header_coarse_y, .header_tag, .header_ready, .tile_open,
     .frame_loaded, .tile_error, .beat_dropped,
@@ -693,7 +693,11 @@ module srs_sequencer_tb;
                                   || current_b_owner != 2'd0)) begin
       fail("MBIST granted while the core is busy");
     end
-    if (rst_n && tile_open && request_seen) begin
+    if (rst_n && mbist_select && header_valid && header_index == 3'd0) begin
+      fail("MBIST granted with a frame-0 header in the input");
+    end
+    // Only a frame-0 header that the input took before the request may open a tile during it
+    if (rst_n && tile_open && request_seen && !(header_valid && header_index == 3'd0)) begin
       fail("tile opened while MBIST is requested");
     end
     if ((!rst_n || sweep_active || (mbist_select && mbist_seen)) && s_axis_tready) begin
@@ -1046,6 +1050,76 @@ module srs_sequencer_tb;
           fail($sformatf("%0d sweeps, expected one after reset and one after each MBIST grant", sweeps));
         end
         check_counts(3);
+      end
+
+      "mbist_edge": begin
+        // Request in the cycle in which the input first opens after the reset's sweep, with a frame-0 header
+        // waiting: the header is refused, the grant comes, and the tile runs once the request falls
+        add_tile(16'h0F00);
+        if (tile_open) begin
+          fail("input open before the test could offer its header");
+        end
+        while (!tile_open) @(negedge clk);
+        mbist_request = 1'b1;
+        for (int n = 0; n < 50 && !mbist_select; n++) begin
+          @(posedge clk);
+        end
+        if (!mbist_select) begin
+          fail("no grant after a header refused at the request");
+        end
+        wait_cycles(300);
+        if (tiles_accepted != 0) begin
+          fail("tile taken during MBIST select after the reset's sweep");
+        end
+        @(negedge clk);
+        mbist_request = 1'b0;
+        wait_idle(1);
+
+        // Request in the cycle before a frame-0 header's handshake, with the input open: the same
+        add_tile(16'h0F01);
+        @(negedge clk);
+        mbist_request = 1'b1;
+        for (int n = 0; n < 50 && !mbist_select; n++) begin
+          @(posedge clk);
+        end
+        if (!mbist_select) begin
+          fail("no grant after a header refused at the request");
+        end
+        wait_cycles(300);
+        if (tiles_accepted != 1) begin
+          fail("tile taken during MBIST select with the input open");
+        end
+        @(negedge clk);
+        mbist_request = 1'b0;
+        wait_idle(2);
+
+        // Request during the sweep after an abandonment whose frame-0 header waits in the input: that
+        // header's tile runs first and the grant follows once it has left
+        add_frame(16'h0F02, 0);
+        add_tile(16'h0F03);
+        while (model_errors == 0) @(posedge clk);
+        @(negedge clk);
+        mbist_request = 1'b1;
+        while (tiles_done < 3) begin
+          @(posedge clk);
+          if (mbist_select) begin
+            fail("grant before the waiting header's tile left");
+            break;
+          end
+        end
+        for (int n = 0; n < 50 && !mbist_select; n++) begin
+          @(posedge clk);
+        end
+        if (!mbist_select) begin
+          fail("no grant after the waiting header's tile left");
+        end
+        @(negedge clk);
+        mbist_request = 1'b0;
+        wait_idle(3);
+        check_counts(3);
+        if (sweeps != 5) begin
+          fail($sformatf("%0d sweeps, expected one after reset, the abandonment and each of three grants", sweeps));
+        end
       end
 
       "reset": begin
