@@ -83,7 +83,7 @@
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=workload",
-      "+test=clamp,clamp_none,clamp_race,clamp_abandon,reset_read"
+      "+test=clamp,clamp_none,clamp_race,clamp_abandon,reset_read,reset_event"
     ]
   },
   "spec": "doc/specification.rst",

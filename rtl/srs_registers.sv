@@ -45,6 +45,9 @@ module srs_registers #(
   input  logic [23:0]  last_iterations,
   input  logic [255:0] last_shifts,
   input  logic         done_toggle,
+  input  logic         done_singular,
+  input  logic         done_clamped,
+  input  logic         done_unconverged,
   input  logic         error_toggle
 );
 
@@ -86,7 +89,6 @@ module srs_registers #(
   logic        done_previous;
   logic        error_sampled;
   logic        error_previous;
-  logic        core_reset_sampled;
   logic        singular_sampled;
   logic        clamped_sampled;
   logic        unconverged_sampled;
@@ -184,7 +186,6 @@ module srs_registers #(
       done_previous <= 1'b0;
       error_sampled <= 1'b0;
       error_previous <= 1'b0;
-      core_reset_sampled <= 1'b1;
       singular_sampled <= 1'b0;
       clamped_sampled <= 1'b0;
       unconverged_sampled <= 1'b0;
@@ -194,18 +195,17 @@ module srs_registers #(
       done_previous <= done_sampled;
       error_sampled <= error_toggle;
       error_previous <= error_sampled;
-      core_reset_sampled <= status_core_in_reset;
-      singular_sampled <= last_singular;
-      clamped_sampled <= |last_clamped;
-      unconverged_sampled <= |last_unconverged;
+      singular_sampled <= done_singular;
+      clamped_sampled <= done_clamped;
+      unconverged_sampled <= done_unconverged;
       warmup <= {warmup[0], 1'b1};
     end
   end
 
-  // A core reset clears the toggles, so events are ignored while it lasts and until both samples are valid.
+  // Events count once both samples are valid after the register reset, which also clears the toggles.
   always_comb begin
     irq_set = '0;
-    if (warmup[1] && !core_reset_sampled) begin
+    if (warmup[1]) begin
       irq_set[0] = done_sampled ^ done_previous;
       irq_set[1] = error_sampled ^ error_previous;
       irq_set[2] = (done_sampled ^ done_previous) & singular_sampled;

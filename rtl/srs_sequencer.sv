@@ -6,6 +6,7 @@
 module srs_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         event_rst_n,
   input  logic         scan_en,
   input  logic         mbist_request,
   input  logic         mbist_select,
@@ -77,6 +78,9 @@ module srs_sequencer (
   output logic [23:0]  last_iterations,
   output logic [255:0] last_shifts,
   output logic         done_toggle,
+  output logic         done_singular,
+  output logic         done_clamped,
+  output logic         done_unconverged,
   output logic         error_toggle
 );
 
@@ -528,24 +532,45 @@ module srs_sequencer (
       tile_count <= 32'd0;
       error_count <= 32'd0;
       dropped_beats <= 32'd0;
-      done_toggle <= 1'b0;
-      error_toggle <= 1'b0;
     end else begin
       status_busy <= tile_active | est_running | splat_running | norm_running;
       status_clearing <= sweep_request | sweep_running;
 
       if (norm_done) begin
         tile_count <= tile_count + 32'd1;
-        done_toggle <= ~done_toggle;
       end
 
       if (tile_error) begin
         error_count <= error_count + 32'd1;
-        error_toggle <= ~error_toggle;
       end
 
       if (beat_dropped && dropped_beats != 32'hFFFF_FFFF) begin
         dropped_beats <= dropped_beats + 32'd1;
+      end
+    end
+  end
+
+  // Events for the register file
+  // The toggles and the flags that go with TILE_DONE are reset with the register file, not with the core. A
+  // core reset two edges after an event would otherwise clear the toggle before the register file's next
+  // axil_aclk edge had sampled it.
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      done_toggle <= 1'b0;
+      done_singular <= 1'b0;
+      done_clamped <= 1'b0;
+      done_unconverged <= 1'b0;
+      error_toggle <= 1'b0;
+    end else begin
+      if (norm_done) begin
+        done_toggle <= ~done_toggle;
+        done_singular <= finished_singular;
+        done_clamped <= |finished_clamped;
+        done_unconverged <= |finished_unconverged;
+      end
+
+      if (tile_error) begin
+        error_toggle <= ~error_toggle;
       end
     end
   end

@@ -188,6 +188,9 @@ module woolly_srs #(
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
+  logic         done_singular;
+  logic         done_clamped;
+  logic         done_unconverged;
   logic         error_toggle;
 
   srs_registers #(
@@ -230,6 +233,9 @@ module woolly_srs #(
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
+    .done_singular        (done_singular),
+    .done_clamped         (done_clamped),
+    .done_unconverged     (done_unconverged),
     .error_toggle         (error_toggle)
   );
 
@@ -309,6 +315,7 @@ module woolly_srs #(
   srs_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .event_rst_n       (axil_rst_n),
     .scan_en           (scan_en),
     .mbist_request     (mbist_request),
     .mbist_select      (mbist_select),
@@ -371,6 +378,9 @@ module woolly_srs #(
     .last_iterations   (last_iterations),
     .last_shifts       (last_shifts),
     .done_toggle       (done_toggle),
+    .done_singular     (done_singular),
+    .done_clamped      (done_clamped),
+    .done_unconverged  (done_unconverged),
     .error_toggle      (error_toggle)
   );
 

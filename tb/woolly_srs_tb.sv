@@ -1438,6 +1438,96 @@ module woolly_srs_tb;
     run_tile(PLAIN_TILE, 1);
   endtask
 
+  // Events at a core reset (interface, section Resets). The clamp case's first tile completes, or an offending
+  // header abandons it in frame 1, at clk edge C, on an axil_aclk edge or between two. rst_n falls 0.3 or
+  // 5.9 ns after C, or in the cycle before C so that C is the first edge that sees it low. Every case must
+  // set its IRQ_STATUS bits, SINGULAR, CLAMPED and UNCONVERGED with TILE_DONE included.
+  task automatic reset_after_event(input bit error_case, input bit on_axil_edge, input bit pin_before,
+                                   input real fall_ns);
+    logic [31:0] status;
+    logic [31:0] expected;
+    string what;
+    what = $sformatf("%s accepted %s, rst_n falling %s",
+                     error_case ? "offending header" : "last output beat",
+                     on_axil_edge ? "on an axil_aclk edge" : "between axil_aclk edges",
+                     pin_before ? "in the cycle before" : $sformatf("%0.1f ns after", fall_ns));
+    if (error_case) begin
+      wait_source_idle();
+      u_sink.limit = u_sink.index;
+      u_source.index = tile_start[CLAMP_TILE];
+      u_source.limit = tile_start[CLAMP_TILE] + FRAME_BEATS + 21;
+      wait_source_idle();
+      repeat (8) @(posedge clk);
+      expected = IRQ_TILE_ERROR;
+    end else begin
+      hold_tile(CLAMP_TILE);
+      expected = IRQ_TILE_DONE;
+      if (results[CLAMP_TILE * RESULT_WORDS + 1][0]) begin
+        expected = expected | IRQ_SINGULAR;
+      end
+      if (tile_clamped(CLAMP_TILE)) begin
+        expected = expected | IRQ_CLAMPED;
+      end
+      if (tile_unconverged(CLAMP_TILE)) begin
+        expected = expected | IRQ_UNCONVERGED;
+      end
+    end
+    expect_register(REG_IRQ_STATUS, 32'd0, '1, {what, ", before"});
+
+    // The beat is offered from the next edge on, so it is accepted two clk edges after this one
+    @(posedge axil_aclk);
+    if (!on_axil_edge) begin
+      @(posedge clk);
+    end
+    #1;
+    if (error_case) begin
+      u_source.index = tile_start[CLAMP_TILE];
+      u_source.limit = tile_start[CLAMP_TILE] + 1;
+    end else begin
+      u_sink.hold_index = '1;
+    end
+    @(posedge clk);
+    if (pin_before) begin
+      #3;
+      rst_n = 1'b0;
+    end
+    @(negedge clk);
+    if (error_case ? !(s_axis_tvalid && s_axis_tready) : !(m_axis_tvalid && m_axis_tready)) begin
+      bench_fail({what, ": the beat is not accepted at the planned edge"});
+    end
+    @(posedge clk);
+    if (axil_aclk !== on_axil_edge) begin
+      bench_fail({what, ": the planned edge has the wrong axil_aclk phase"});
+    end
+    if (!pin_before) begin
+      #(fall_ns);
+      rst_n = 1'b0;
+    end
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (60) @(posedge clk);
+    register_read(REG_IRQ_STATUS, status);
+    if (status !== expected) begin
+      bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+    end
+    register_write(REG_IRQ_STATUS, IRQ_ALL, 4'hF);
+  endtask
+
+  task automatic test_reset_event();
+    start_clamp_case(32'd0);
+    u_sink.ready_percent = 100;
+    u_source.valid_percent = 100;
+    for (int kind = 0; kind < 2; kind++) begin
+      reset_after_event(kind == 1, 1'b0, 1'b0, 0.3);
+      reset_after_event(kind == 1, 1'b1, 1'b0, 5.9);
+      reset_after_event(kind == 1, 1'b0, 1'b1, 0.0);
+      reset_after_event(kind == 1, 1'b1, 1'b1, 0.0);
+    end
+    register_write(REG_IRQ_ENABLE, IRQ_TILE_DONE | IRQ_SINGULAR, 4'hF);
+    run_tile(PLAIN_TILE, 1);
+  endtask
+
   // Segments of the threshold case: a tile with no frame marked although some end exactly on THRESHOLD, a
   // marked tile, and a marked tile abandoned in frame 7
   localparam int SETTLED_TILE = 0;
@@ -1725,6 +1815,7 @@ module woolly_srs_tb;
       "clamp_race": test_clamp_race();
       "clamp_abandon": test_clamp_abandon();
       "reset_read": test_reset_read();
+      "reset_event": test_reset_event();
       "unconverged": test_unconverged();
       "unconverged_race": test_unconverged_race();
       "unconverged_abandon": test_unconverged_abandon();

@@ -38,6 +38,9 @@ module srs_registers_tb;
   logic [23:0]  last_iterations = 24'h9249_24;
   logic [255:0] last_shifts;
   logic         done_toggle = 1'b0;
+  logic         done_singular;
+  logic         done_clamped;
+  logic         done_unconverged;
   logic         error_toggle = 1'b0;
   int           errors = 0;
 
@@ -45,6 +48,11 @@ module srs_registers_tb;
     aclk = 1'b0;
     forever #6.25 aclk = ~aclk;
   end
+
+  // The flags that go with TILE_DONE follow the tile's LAST_FLAGS here
+  assign done_singular = last_singular;
+  assign done_clamped = |last_clamped;
+  assign done_unconverged = |last_unconverged;
 
   for (genvar f = 0; f < 8; f++) begin : g_shift
     assign last_shifts[32*f +: 32] = {16'(16'hF000 + f), 16'(16'h0100 * f + 16'd7)};
@@ -88,6 +96,9 @@ module srs_registers_tb;
     .last_iterations      (last_iterations),
     .last_shifts          (last_shifts),
     .done_toggle          (done_toggle),
+    .done_singular        (done_singular),
+    .done_clamped         (done_clamped),
+    .done_unconverged     (done_unconverged),
     .error_toggle         (error_toggle)
   );
 
@@ -422,12 +433,14 @@ module srs_registers_tb;
     expect_read(12'h00C, 32'h0);
     write(12'h010, 32'h8);
 
-    // a core reset clears the toggles without raising events
+    // the toggles are reset with the register file alone, so a change during a core reset is an event
     status_core_in_reset = 1'b1;
     error_toggle = 1'b0;
     repeat (4) @(negedge aclk);
     status_core_in_reset = 1'b0;
     repeat (4) @(negedge aclk);
+    expect_read(12'h00C, 32'h2);
+    write(12'h00C, 32'hFFFF_FFFF);
     expect_read(12'h00C, 32'h0);
 
     // port reset restores the control registers and clears the interrupt state

@@ -19,10 +19,17 @@ module srs_sequencer_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic mbist_request = 1'b0;
+  logic event_rst_n = 1'b0;
   logic mbist_select = 1'b0;
   logic core_idle;
 
   always #3.125 clk = ~clk;
+
+  // The event toggles are reset with the register file, here once at power-up
+  initial begin
+    @(posedge rst_n);
+    event_rst_n = 1'b1;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -113,6 +120,9 @@ module srs_sequencer_tb;
   logic [23:0]  last_iterations;
   logic [255:0] last_shifts;
   logic         done_toggle;
+  logic         done_singular;
+  logic         done_clamped;
+  logic         done_unconverged;
   logic         error_toggle;
 
   logic         ref_rd_en = 1'b0;
@@ -135,7 +145,7 @@ module srs_sequencer_tb;
   );
 
   srs_sequencer u_sequencer (
-    .clk, .rst_n, .scan_en(1'b0), .mbist_request, .mbist_select, .core_idle,
+    .clk, .rst_n, .event_rst_n(event_rst_n), .scan_en(1'b0), .mbist_request, .mbist_select, .core_idle,
     .header_valid, .header_index, .header_coarse_x, .header_coarse_y, .header_tag, .header_ready, .tile_open,
     .frame_loaded, .tile_error, .beat_dropped, .hold_off,
     .lambda, .threshold, .det_floor, .tile_lambda, .tile_threshold, .tile_det_floor,
@@ -147,7 +157,8 @@ module srs_sequencer_tb;
     .sweep_start, .sweep_done,
     .est_clock_en, .splat_clock_en, .norm_clock_en,
     .status_busy, .status_clearing, .tile_count, .error_count, .dropped_beats, .last_tag, .last_singular, .last_clamped,
-    .last_unconverged, .last_iterations, .last_shifts, .done_toggle, .error_toggle
+    .last_unconverged, .last_iterations, .last_shifts, .done_toggle, .done_singular, .done_clamped,
+    .done_unconverged, .error_toggle
   );
 
   srs_tile_buffer u_reference (
@@ -812,6 +823,10 @@ module srs_sequencer_tb;
     error_toggle_seen <= error_toggle;
     if (rst_n && done_toggle !== done_toggle_seen) begin
       done_flips <= done_flips + 1;
+      if (done_singular !== last_singular || done_clamped !== |last_clamped
+          || done_unconverged !== |last_unconverged) begin
+        fail("flags with TILE_DONE differ from LAST_FLAGS");
+      end
     end
     if (rst_n && error_toggle !== error_toggle_seen) begin
       error_flips <= error_flips + 1;
