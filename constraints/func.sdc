@@ -8,8 +8,7 @@ create_clock -name jtag_tck -period 50.0 [get_ports jtag_tck]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The macros' BIST ports are timed in the mbist mode, so the MBIST select flop is held low here
-set mbist_select [get_pins -regexp {u_mbist\.mbist_select.*/Q}]
-set_case_analysis 0 $mbist_select
+# The MBIST select is left free. It rises and falls in functional operation, so every path from it is timed
+# here at the core clock, the macros' BIST ports included.
 
 source [file join [file dirname [info script]] common.sdc]

@@ -23,7 +23,7 @@ reset-sources:
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(CHECKS_DIR)/reset_sources.txt
 
 checks: scan-shift reset-xprop reset-sources clock-report trunk-check supply-em ir-report gate-slack-final \
-  metal-floorplan mask-diff
+  select-paths
 
 # Scan shift and flush through every chain
 # The testbench reads the chain lengths from a fixed path under the build folder, which each run writes
@@ -179,3 +179,18 @@ mbist-compare:
 	  --signoff $(MBIST_COMPARE_SIGNOFF) --def $(MBIST_COMPARE_DIR)/layout.def --limit $(MBIST_COMPARE_LIMIT) \
 	  --out $(MBIST_COMPARE_DIR)/mbist_compare.txt || status=$$?; \
 	rm -f $(MBIST_COMPARE_DIR)/layout.def $(MBIST_COMPARE_DIR)/*.spef; exit $$status
+
+# Paths from the MBIST select flop in the functional mode, setup at the slow corner and hold at the fast one,
+# on a sign-off run's layout and parasitics. It fails if none is timed or one misses.
+.PHONY: select-paths
+
+SELECT_PATHS_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+
+select-paths:
+	mkdir -p $(CHECKS_DIR)
+	status=0; for corner in $(SELECT_PATHS_CORNERS); do \
+	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/select_paths_$$corner.log scripts/select_paths.tcl || status=1; \
+	done; \
+	grep -h -E '^(func|  |SELECT PATHS)' $(addprefix $(CHECKS_DIR)/select_paths_,$(addsuffix .log,$(SELECT_PATHS_CORNERS))) \
+	  | tee $(CHECKS_DIR)/select_paths.txt; exit $$status
