@@ -33,8 +33,6 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 -include flow/route.mk
--include flow/base.mk
--include flow/metal.mk
 -include scripts/checks.mk
 -include flow/views.mk
 
@@ -106,15 +104,13 @@ mutant-kills:
 
 # Continuous integration: the model and script tests, then two parts side by side. One is the sign-off
 # command's function checks (lock, design, bench, coverage, mutants) on CI_FUNCTION_CORES cores, the unit
-# testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis of
-# revision 3, the base rebuilt from revision 2 through its ECO stage and compared with release 1.3's
-# fingerprint, the early sign-off on the base's placed design, the metal-only change, router DRC and slack
-# against the open items, sign-off's frozen, equiv and rtl checks of the changed layout (its equivalence with
-# revision 3's ECO netlist and with revision 3's RTL), and the layout proof failing on two broken copies of the
-# changed netlist.
+# testbenches, the surviving mutants that they show, and the proofs of the others. The other is synthesis,
+# the layout at full size through detailed routing and the ECO stage on the router's eight threads, the early
+# sign-off on the placed design, the floorplan and scan check that the place stage runs, router DRC and slack
+# against the open items, equivalence of the routed netlist with the RTL, and the same proof failing on two
+# broken copies of it.
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff_function
 SIGNOFF_EARLY_OUT := $(BUILD)/signoff_early
-SIGNOFF_METAL_OUT := $(BUILD)/signoff_metal
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 CI_FUNCTION_CORES ?= 6
 
@@ -131,35 +127,25 @@ ci-function:
 
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) -j2 --output-sync=line equiv base
-	$(MAKE) eco-netlist
-	$(MAKE) -j2 --output-sync=line ci-early metal
-	$(MAKE) route-gate ROUTE_DIR=$(METAL_DIR) ROUTE_GATE_STAGE=8_metal
-	$(MAKE) -j2 --output-sync=line ci-metal-signoff ci-metal-faults
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
+	$(MAKE) groute
+	$(MAKE) eco
+	$(MAKE) route-gate
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
+	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(BUILD)/route/7_eco.v
 
-ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(BASE_TREE)/build/pnr/results/4_place.def -j 2 --out $(SIGNOFF_EARLY_OUT)
+.PHONY: ci-function ci-layout
 
-ci-metal-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,rtl -j 4 --out $(SIGNOFF_METAL_OUT)
-
-ci-metal-faults:
-	$(MAKE) equiv-layout-faults LAYOUT_NETLIST=$(METAL_DIR)/8_metal.v EQUIV_SYNTH=$(METAL_DIR)/8_metal.v \
-	    EQUIV_FAULTS_GOLDEN_DROP=1
-
-.PHONY: ci-function ci-layout ci-early ci-metal-signoff ci-metal-faults
-
-# Everything from a clean checkout: revision 3's synthesized netlist, the base rebuilt and compared with
-# release 1.3, the metal-only change and its GDS, then the whole sign-off, our own checks and the hand-off
-# views. The own checks run after the sign-off command, since the supply EM and IR scripts read its results,
-# and they run whatever its verdict, each one even if another fails. The views follow in the same way.
+# Everything from a clean checkout to GDS and the ECO stage, then the whole sign-off, our own checks and the
+# hand-off views. The own checks run after the sign-off command, since the supply EM and IR scripts read its
+# results, and they run whatever its verdict, each one even if another fails. The views follow in the same way.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) base
-	$(MAKE) metal
+	$(MAKE) eco
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; exit $$status

@@ -8,18 +8,14 @@ related_clocks = [["clk", "axil_aclk"]]
 # About 106,000 synthesized cells and 24 macros, so every tool gets twice its usual time.
 patience = 2
 
-# Release 1.4 is the metal-only change on the base's routed design. A run may point either folder elsewhere
-# with -D metal=FOLDER or -D base=FOLDER.
+# The routed design's folder, which a run may point elsewhere with -D route=FOLDER
 [vars]
-metal = "build/metal"
-base = "build/base/tree/build/route"
+route = "build/route"
 
 [files]
-# Revision 3's ECO netlist: release 1.3's synthesized netlist with the cones of revision 3's changed and new
-# registers taken from revision 3's synthesized netlist (make eco-netlist).
-synth = "$metal/eco_netlist.v"
-def = "$metal/8_metal.def"
-gds = "$metal/8_metal.gds"
+synth = "build/synth/woolly_srs.v"
+def = "$route/7_eco.def"
+gds = "$route/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -61,7 +57,7 @@ reason = "MBIST select and start are levels from jtag_tck, synchronized into clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.mbist_done*", "u_mbist.mbist_fail*"]
-reason = "MBIST done, fail and fail map are levels from clk, synchronized into jtag_tck inside srs_tap, and the map is stable while done is high"
+reason = "MBIST done, fail and fail map are levels from clk, synchronized into jtag_tck bit by bit inside srs_tap. Done rises two clk cycles after fail and the map are final and falls two cycles before they clear, which is more than the one clk period by which the crossing lets the bits' arrivals differ, so a capture that shows done also shows the final fail and map"
 
 # Inputs and outputs that the interface fixes
 [[allow]]
