@@ -111,9 +111,10 @@ on no other beat.
 
 A tile is frames 0 to 7 in that order. The DMA has fetched each frame at its coarse offset, so the residual
 shift that the block estimates is below two pixels. The block never takes ``s_axis_tready`` from
-``s_axis_tdata``. While the block waits for a free buffer, or for the previous tile's output to drain far
-enough to accept a new tile, ``s_axis_tready`` is low before the next header. A frame-0 header that ended an
-abandoned tile waits in the input's holding register under the same rule.
+``s_axis_tdata``. While the block waits for the previous tile's output to drain, ``s_axis_tready`` is low
+before the frame-0 header. While it waits for a free buffer, the header of frames 2 to 7 waits in the input's
+holding register, and ``s_axis_tready`` is low after it until the buffer is free. A frame-0 header that ended
+an abandoned tile waits in the input's holding register until the sweep has ended and the output has drained.
 
 Framing rules
 ~~~~~~~~~~~~~
@@ -146,11 +147,16 @@ The input keeps the index k of the frame it expects, 0 after reset and after an 
      - header beat, ``tlast`` = 1 before beat 192, or ``tlast`` = 0 on beat 192
      - error
 
+A header's ``s_axis_tlast`` is ignored.
+
 On an error the tile is abandoned. ``ERROR_COUNT`` is incremented, ``IRQ_STATUS.TILE_ERROR`` is set, the
 abandoned tile gives no output beats, and k returns to 0. The offending beat is then treated as the first beat seen
 in state "expecting frame 0": a header of frame 0 starts the next tile, and any other beat is dropped and
-counted in ``DROPPED_BEATS``, like every later beat up to the next frame-0 header. The banks are cleared (256 cycles, ``s_axis_tready`` low) before the next tile's frame 0 is
-added in.
+counted in ``DROPPED_BEATS``, like every later beat up to the next frame-0 header. The banks are cleared (256
+cycles, ``s_axis_tready`` low) before the next tile's frame 0 is added in. ``ERROR_COUNT`` changes at the
+``clk`` edge after the one that accepts the offending beat, and ``TILE_ERROR`` is set at the second
+``axil_aclk`` edge after that. ``DROPPED_BEATS`` counts a beat at the ``clk`` edge after the one that accepts
+it, and an offending beat that is then dropped one edge later.
 
 A frame-0 header is accepted only when the previous tile's output has at most 193 beats left to send. This
 keeps tiles from slipping one another when they come back to back (see the specification, section
@@ -169,8 +175,10 @@ Registers
 ---------
 
 The registers sit on AXI4-Lite at 12-bit byte addresses with 32-bit data. Accesses are taken as aligned
-32-bit words (the low two address bits are ignored). Read-write registers honour ``WSTRB`` per byte.
-Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
+32-bit words (the low two address bits are ignored). Read-write registers and ``IRQ_STATUS`` honour ``WSTRB``
+per byte, so a W1C clears only in byte lanes whose strobe is 1. Bits outside a register's fields read as 0
+and ignore writes (``THRESHOLD[31:8]``, ``IRQ_ENABLE[31:5]``). Unmapped addresses read as 0 and ignore writes.
+Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +202,11 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
    * - 0x008
      - ``STATUS``
      - RO
-     - see text
-     - ``[0]`` busy (a tile in flight), ``[1]`` clearing (bank sweep running), ``[2]`` MBIST select set,
-       ``[3]`` core in reset
+     - 0x8 in core reset
+     - ``[0]`` busy (a tile open, or one of its estimate, splat or normalize passes still running, which after
+       an abandonment lasts a few hundred cycles), ``[1]`` clearing (a bank sweep due or running), ``[2]`` MBIST
+       select granted, ``[3]`` core in reset. ``[1]`` is 1 from the ``clk`` edge after the core reset's release
+       until the sweep ends.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -211,7 +221,7 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``LAMBDA``
      - RW
      - 0x0010_0000
-     - regularization added to both diagonal terms of the Hessian; a write of 0 stores 1
+     - regularization added to both diagonal terms of the Hessian; a write that would leave it 0 stores 1
    * - 0x018
      - ``THRESHOLD``
      - RW
@@ -241,7 +251,7 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - ``LAST_TAG``
      - RO
      - 0
-     - ``[15:0]`` tag of the last completed tile
+     - ``[15:0]`` tag in the frame-0 header of the last completed tile
    * - 0x030
      - ``LAST_FLAGS``
      - RO
@@ -260,11 +270,14 @@ Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
      - total shift of frame f of the last completed tile in 1/256 pixel: ``[15:0]`` x, ``[31:16]`` y, signed
 
 A tile is completed when its last output beat is accepted. ``TILE_COUNT``, ``LAST_*`` and ``SHIFT_f`` change
-together in that cycle, and an abandoned tile changes none of them. ``IRQ_STATUS.TILE_DONE`` is set two
-``axil_aclk`` cycles or less later. ``SINGULAR`` is set in the same cycle when the tile was flagged,
+together at the ``clk`` edge after the one that accepts that beat, and an abandoned tile changes none of them.
+``IRQ_STATUS.TILE_DONE`` is set at the second ``axil_aclk`` edge after that, which is 2.5 ``axil_aclk``
+cycles after the accepting edge when that edge lies between two ``axil_aclk`` edges, and 2 cycles when it
+falls on one. ``SINGULAR`` is set in the same cycle when the tile was flagged,
 ``CLAMPED`` when any of its ``CLAMPED`` bits is 1, and ``UNCONVERGED`` when any of its ``UNCONVERGED`` bits
 is 1. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered. The total shift is the header's coarse
-offset times 256 plus the estimated residual.
+offset times 256 plus the estimated residual, wrapped to 16 bits, so it is exact for coarse offsets from -126
+to 126.
 
 .. list-table:: ``LAST_FLAGS``
    :header-rows: 1
@@ -309,9 +322,10 @@ count with steps of 98, 32, 10 and 4 ends with the mark set. Software tells the 
 the mark, since both run four iterations.
 
 The core samples ``LAMBDA``, ``THRESHOLD`` and ``DET_FLOOR`` in the ``clk`` cycle in which it accepts a tile's
-frame-0 header, and uses those values for the whole tile. A write whose W handshake ends at least two ``clk``
-cycles before that acceptance applies to that tile. A later write applies to the next tile. Between those two
-points the order is free and either value may be used.
+frame-0 header, and uses those values for the whole tile. A write whose later handshake, AW or W, ends at
+least two ``clk`` cycles before that acceptance applies to that tile. A later write applies to the next tile.
+Between those two points the order is free and either value may be used. A frame-0 header held after an
+abandonment is accepted, and the values sampled, when it leaves the holding register after the sweep.
 
 AXI4-Lite ordering
 ~~~~~~~~~~~~~~~~~~
@@ -385,13 +399,18 @@ TAP's clock.
      - captures 0
 
 Setting select asks for the macros. The core opens no new tile from then on, and the select is granted once
-the tile in flight has left on ``m_axis`` and no sweep is due. The grant moves every macro to its BIST port
-and holds ``s_axis_tready`` low, and ``STATUS[2]`` shows it. A change of start from 0 to 1 runs March C- on
-every macro once the grant is in place, at most four tile macros or two banks at a time. Done and fail hold
-until the next start or until select clears. Test-Logic-Reset clears ``MBIST_CTRL``, which ends a run and
-returns the macros to the core within four ``clk`` cycles. Whenever the grant ends, finished or not, the
-banks are cleared by a sweep (256 cycles) before the input opens again, since a March element may have left
-data in them.
+the tile in flight has left on ``m_axis`` and no sweep is due. A frame-0 header that the input already holds
+counts as a tile in flight. The grant moves every macro to its BIST port and holds ``s_axis_tready`` low, and
+``STATUS[2]`` shows it. A change of start from 0 to 1 runs March C- on every macro once the grant is in place,
+at most four tile macros or two banks at a time, also when start was set before select. Done rises two
+``clk`` cycles after fail and the fail map are final and falls two cycles before they clear, so a capture
+that shows done = 1 also shows the run's final fail and map. Done and fail hold until the next start or until
+select clears. ``rst_n`` ends a run and clears done, fail and the map. With select still set the grant
+returns after the sweep, and a start still at 1 runs again. Test-Logic-Reset clears ``MBIST_CTRL``, which
+ends a run and returns the macros to the core within four ``clk`` cycles. Whenever the grant ends, finished
+or not, the banks are cleared by a sweep (256 cycles) before the input opens again, since a March element
+may have left data in them. A select cleared before its grant ends with no sweep, and the input opens at
+once.
 
 .. list-table:: Fail map bits
    :header-rows: 1
@@ -417,7 +436,8 @@ Resets
 enters reset at the second rising edge that sees the pin low and leaves it at the second edge that sees it
 high. Every register of the domain changes at those edges, and a transfer that a port accepts before the
 second edge is lost with the rest of the domain's state. ``jtag_trst_n`` acts at once, as the standard
-requires, and is released through a synchronizer of ``jtag_tck``.
+requires. The TAP stays in Test-Logic-Reset for the first two rising edges of ``jtag_tck`` after the release
+and follows ``jtag_tms`` from the third.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +452,16 @@ requires, and is released through a synchronizer of ``jtag_tck``.
        ``m_axis_tvalid`` low. Status registers return to 0, the ``CLAMPED`` and ``UNCONVERGED`` bits of
        ``LAST_FLAGS`` among them, and a read in the first ``axil_aclk`` cycle after the reset returns 0.
        After the release the banks are cleared in 256 cycles, and ``s_axis_tready`` stays low until the
-       clearing ends. The register file keeps its values and keeps answering.
+       clearing ends. The register file keeps its values and keeps answering. A completion or abandonment
+       whose beat is accepted at or before the first ``clk`` edge that sees ``rst_n`` low sets its
+       ``IRQ_STATUS`` bits, in either phase of ``axil_aclk``. One accepted at the second edge is lost with
+       the core.
    * - ``axil_aresetn``
      - 8 ``axil_aclk`` cycles
      - The register file and the AXI4-Lite slave return to their reset values, ``IRQ_STATUS`` clears and
-       ``irq`` falls. The core keeps running, and a tile in flight keeps the control values it sampled.
+       ``irq`` falls. The core keeps running, and a tile in flight keeps the control values it sampled. A
+       completion or abandonment whose beat is accepted at or before the ``clk`` edge at which the register
+       file leaves reset sets no ``IRQ_STATUS`` bit. A later one sets its bit.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` periods
      - The TAP enters Test-Logic-Reset and the MBIST select clears, as above.

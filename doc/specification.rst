@@ -79,7 +79,7 @@ with the reference in 12.4 fixed point:
 
 The solver normalizes b to 18 bits (s_b = max(0, bitlen(max(abs(bx), abs(by))) - 17)), forms
 t = mm * (b >> s_b) with two 18 x 18 products a component, and scales the result to 1/256 pixel with a rounding
-shift by sh = E - s_b - 5. The 5 comes from the units: gx is twice the gradient and e sixteen times the error,
+shift by sh = E - s_b - 5 (add 2^(sh-1), then shift right arithmetically, so ties go toward plus infinity). The 5 comes from the units: gx is twice the gradient and e sixteen times the error,
 so the update in pixels is H^-1 b / 8, or 32 H^-1 b in 1/256 pixel. A shift of 63 or more gives 0, and a
 negative shift is a left shift. dp is saturated to -2048 to 2047, and p becomes p - dp, clamped. The loop stops
 after four iterations, or after an iteration whose abs(dpx) and abs(dpy) are both at most ``THRESHOLD`` when
@@ -305,13 +305,18 @@ no register of either domain sees an input change at an arbitrary time. An async
 address and write-enable registers of the AXI4-Lite slave could otherwise corrupt a control register that
 is reset some edges later, and the core could sample it at a tile's first header in that gap. The check
 ``make reset-sources`` traces every reset pin of the two domains back through the netlist. ``jtag_trst_n``
-stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse
-is never lost between the slower clock's edges. ``jtag_tck`` signals cross through two-flop synchronizers.
+stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events
+cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse is never lost between the slower clock's
+edges. The toggles and the marks that go with the done toggle take the register file's reset, not the
+core's, so a core reset that follows an event cannot clear its toggle before the register file has sampled
+it. ``jtag_tck`` signals cross through two-flop synchronizers, and the MBIST controller orders its done, fail
+and map bits so that their spread of up to one ``clk`` period at the TAP never shows done with a stale
+result.
 
 The solver's clamp and unconverged marks of each frame travel with the frame's shift and iteration count
 through the sequencer's three tile records (working, waiting for the normalizer, and last). Only the last
 output beat moves a record into the last one, which ``LAST_FLAGS`` shows, so an abandoned tile never reaches
-it. The done toggle and the OR of each kind of mark in the last record change on the same ``clk`` edge, and
+it. The done toggle and the OR of each kind of mark change on the same ``clk`` edge as the last record, and
 the register file samples them on one ``axil_aclk`` edge, so ``IRQ_STATUS.CLAMPED`` and
 ``IRQ_STATUS.UNCONVERGED`` are set in the same cycle as ``TILE_DONE``. A core reset clears the marks in the
 solver (the unconverged mark through the iteration count) and in all three records, and ``axil_aresetn``
@@ -331,8 +336,8 @@ tile's first header, so a register reset mid-tile does not disturb the tile in f
      - Held by case analysis
      - Timed
    * - func
-     - ``scan_mode`` = 0, ``scan_en`` = 0, MBIST select = 0
-     - everything at 160, 80 and 20 MHz, the macros' functional ports
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - everything at 160, 80 and 20 MHz, every path from the MBIST select and both ports of each macro
    * - shift
      - ``scan_mode`` = 1, clocks at 50 ns
      - shift paths and scan ports
@@ -341,12 +346,14 @@ tile's first header, so a register reset mid-tile does not disturb the tile in f
      - the macros' BIST ports at 160 MHz
 
 The SRAM wrappers gate the functional ``MEN`` with the inverse of the MBIST select and the BIST ``MEN`` with
-the select, so each mode times its own port of every macro. A functional ``MEN`` opens only after the select
+the select, so mbist times the BIST port of every macro alone, while func, with the select free, times both
+ports and every other load of the select. A functional ``MEN`` opens only after the select
 and every ``BIST_EN`` have been low for a cycle, as the macros' datasheet asks.
 
 The select is a register of ``srs_mbist`` that grants the TAP's request only between tiles. While the request
-stands, the sequencer opens no tile, and the grant follows once no tile is open or active, no pass is running
-and no sweep is due. It then holds until the request drops. Every fall of the grant, whether the run finished
+stands, the sequencer opens no tile, and the grant follows once no tile is open or active, no frame-0 header
+waits in the input, no pass is running and no sweep is due. A frame-0 header that the input took before the
+request, such as one that abandoned a tile, still opens its tile. It then holds until the request drops. Every fall of the grant, whether the run finished
 or Test-Logic-Reset cut it short, requests the clearing sweep, and the input stays closed until the sweep
 ends. A March C- interrupted in an element that writes ones would otherwise leave words of weight 1023 and
 sum 2^22 - 1, and the next tile would wrap them. A start that arrives before the grant waits for it.
@@ -369,11 +376,13 @@ Size
 ceil(32/``LANES``) cycles of an iteration. Seven lanes would save a lane of about 5,600 cells and bring the
 design nearer its planned size, but the testbench's workload run then takes 5,637 cycles for its largest
 tile, which leaves 363 cycles (6%) of the 6,000 allowed, against 731 cycles (12%) with eight. Six lanes take
-6,092 cycles and miss the target. ``LANES`` stays at 8 for that margin.
+6,092 cycles and miss the target, as do five lanes (6,756 cycles) and four (7,423). ``LANES`` stays at 8 for
+that margin.
 
 The model has no cycle schedule, so these figures come from the bench. They were measured on the RTL of
 commit ``9599465`` (unchanged since ``d19f1f3``, the RTL of the release run) with the default of ``LANES`` in
-a copy of the top module set to 7 or 6, and a file list of the kit models, the RTL with that copy, the
+a copy of the top module set to 7 or 6, and for five and four lanes on the RTL of commit ``5ff0edf``, with a
+file list of the kit models, the RTL with that copy, the
 testbench and ``+test=workload``:
 
 .. code-block:: text
