@@ -299,17 +299,17 @@ Clocks, resets and modes
 
 Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, and derates are 5% early and late on cells and
 nets. Each domain has its own active-low reset. ``rst_n`` and ``axil_aresetn`` pass a two-flop synchronizer
-of their own clock on both edges, and every register of ``clk`` and ``axil_aclk`` takes its reset from that
-synchronizer. Assertion and release then both fall on a clock edge and are timed as recovery and removal, so
+of their own clock on both edges, and every register of ``clk`` and ``axil_aclk`` takes its reset from such a
+synchronizer of its own clock. Assertion and release then both fall on a clock edge and are timed as recovery and removal, so
 no register of either domain sees an input change at an arbitrary time. An asynchronous assertion in the
 address and write-enable registers of the AXI4-Lite slave could otherwise corrupt a control register that
 is reset some edges later, and the core could sample it at a tile's first header in that gap. The check
 ``make reset-sources`` traces every reset pin of the two domains back through the netlist. ``jtag_trst_n``
 stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events
 cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse is never lost between the slower clock's
-edges. The toggles and the marks that go with the done toggle take the register file's reset, not the
-core's, so a core reset that follows an event cannot clear its toggle before the register file has sampled
-it. ``jtag_tck`` signals cross through two-flop synchronizers, and the MBIST controller orders its done, fail
+edges. The toggles and the marks that go with the done toggle take ``axil_aresetn`` through a synchronizer of
+``clk`` of their own, not the core's reset, so a core reset that follows an event cannot clear its toggle
+before the register file has sampled it. ``jtag_tck`` signals cross through two-flop synchronizers, and the MBIST controller orders its done, fail
 and map bits so that their spread of up to one ``clk`` period at the TAP never shows done with a stale
 result.
 

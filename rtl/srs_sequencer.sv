@@ -551,9 +551,9 @@ module srs_sequencer (
   end
 
   // Events for the register file
-  // The toggles and the flags that go with TILE_DONE are reset with the register file, not with the core. A
-  // core reset two edges after an event would otherwise clear the toggle before the register file's next
-  // axil_aclk edge had sampled it.
+  // The toggles and the flags that go with TILE_DONE take axil_aresetn, through a synchronizer of clk, and
+  // not the core's reset. A core reset two edges after an event would otherwise clear the toggle before the
+  // register file's next axil_aclk edge had sampled it.
   always_ff @(posedge clk or negedge event_rst_n) begin
     if (!event_rst_n) begin
       done_toggle <= 1'b0;

@@ -64,6 +64,7 @@ module woolly_srs #(
   // asynchronous, as jtag_trst_n must work without jtag_tck.
   logic core_rst_n;
   logic axil_rst_n;
+  logic event_rst_n;
   logic jtag_rst_n;
 
   srs_reset_synchronizer #(
@@ -82,6 +83,16 @@ module woolly_srs #(
     .rst_n      (axil_aresetn),
     .scan_mode  (scan_mode),
     .rst_sync_n (axil_rst_n)
+  );
+
+  // The core's event toggles are reset with the register file, through a synchronizer of clk of their own
+  srs_reset_synchronizer #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_event_reset (
+    .clk        (clk),
+    .rst_n      (axil_aresetn),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (event_rst_n)
   );
 
   srs_reset_synchronizer #(
@@ -315,7 +326,7 @@ module woolly_srs #(
   srs_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .event_rst_n       (axil_rst_n),
+    .event_rst_n       (event_rst_n),
     .scan_en           (scan_en),
     .mbist_request     (mbist_request),
     .mbist_select      (mbist_select),
