@@ -184,13 +184,16 @@ mbist-compare:
 # on a sign-off run's layout and parasitics. It fails if none is timed or one misses.
 .PHONY: select-paths
 
+# The sign-off run's database is read by OpenROAD itself, since the router reads a newer database schema only.
 SELECT_PATHS_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+STA_TOOL ?= openroad
 
 select-paths:
 	mkdir -p $(CHECKS_DIR)
 	status=0; for corner in $(SELECT_PATHS_CORNERS); do \
 	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) \
-	    $(PNR) $(CHECK_PNR_FLAGS) -log $(CHECKS_DIR)/select_paths_$$corner.log scripts/select_paths.tcl || status=1; \
+	    $(STA_TOOL) -threads 4 -exit -no_splash -log $(CHECKS_DIR)/select_paths_$$corner.log scripts/select_paths.tcl \
+	    || status=1; \
 	done; \
 	grep -h -E '^(func|  |SELECT PATHS)' $(addprefix $(CHECKS_DIR)/select_paths_,$(addsuffix .log,$(SELECT_PATHS_CORNERS))) \
 	  | tee $(CHECKS_DIR)/select_paths.txt; exit $$status
