@@ -49,6 +49,12 @@ set setup_margin [expr {$mode eq "mbist" ? $eco_setup_margin + 0.06 : $eco_setup
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -few_cells
 }
+# In func, what a few cells could not mend gets the repair in full on its failing paths. Release 1.5's first
+# layout kept three lane product endpoints from the fetch's fractional shift at -0.082 ns after the few-cell
+# pass, and -0.029 ns once routed (runs/release15_layout.rst).
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
 # Every mode keeps the same hold margin here. The wider one of the test modes covers what the global routes
 # take after the tree, and on extracted wires it only adds buffers and rerouted nets.
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
