@@ -460,8 +460,8 @@ and follows ``jtag_tms`` from the third.
      - 8 ``axil_aclk`` cycles
      - The register file and the AXI4-Lite slave return to their reset values, ``IRQ_STATUS`` clears and
        ``irq`` falls. The core keeps running, and a tile in flight keeps the control values it sampled. A
-       completion or abandonment whose beat is accepted at or before the ``clk`` edge at which the register
-       file leaves reset sets no ``IRQ_STATUS`` bit. A later one sets its bit.
+       completion or abandonment whose beat is accepted at or before the first ``clk`` edge after the one at
+       which the register file leaves reset sets no ``IRQ_STATUS`` bit. A later one sets its bit.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` periods
      - The TAP enters Test-Logic-Reset and the MBIST select clears, as above.

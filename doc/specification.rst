@@ -307,9 +307,9 @@ is reset some edges later, and the core could sample it at a tile's first header
 ``make reset-sources`` traces every reset pin of the two domains back through the netlist. ``jtag_trst_n``
 stays asynchronous, as IEEE 1149.1 requires, and is released through a synchronizer of ``jtag_tck``. Events
 cross from ``clk`` to ``axil_aclk`` as toggles, so a one-cycle pulse is never lost between the slower clock's
-edges. The toggles and the marks that go with the done toggle take ``axil_aresetn`` through a synchronizer of
-``clk`` of their own, not the core's reset, so a core reset that follows an event cannot clear its toggle
-before the register file has sampled it. ``jtag_tck`` signals cross through two-flop synchronizers, and the MBIST controller orders its done, fail
+edges. The toggles and the marks that go with the done toggle take the register file's reset, passed
+through two flops of ``clk``, and not the core's reset, so a core reset that follows an event cannot clear
+its toggle before the register file has sampled it. ``jtag_tck`` signals cross through two-flop synchronizers, and the MBIST controller orders its done, fail
 and map bits so that their spread of up to one ``clk`` period at the TAP never shows done with a stale
 result.
 
@@ -381,7 +381,7 @@ that margin.
 
 The model has no cycle schedule, so these figures come from the bench. They were measured on the RTL of
 commit ``9599465`` (unchanged since ``d19f1f3``, the RTL of the release run) with the default of ``LANES`` in
-a copy of the top module set to 7 or 6, and for five and four lanes on the RTL of commit ``5ff0edf``, with a
+a copy of the top module set to 7 or 6, and for five and four lanes on the RTL of commit ``7df0e4b``, with a
 file list of the kit models, the RTL with that copy, the
 testbench and ``+test=workload``:
 

@@ -551,8 +551,8 @@ module srs_sequencer (
   end
 
   // Events for the register file
-  // The toggles and the flags that go with TILE_DONE take axil_aresetn, through a synchronizer of clk, and
-  // not the core's reset. A core reset two edges after an event would otherwise clear the toggle before the
+  // The toggles and the flags that go with TILE_DONE take the register file's reset, through two flops of clk,
+  // and not the core's reset. A core reset two edges after an event would otherwise clear the toggle before the
   // register file's next axil_aclk edge had sampled it.
   always_ff @(posedge clk or negedge event_rst_n) begin
     if (!event_rst_n) begin

@@ -85,12 +85,13 @@ module woolly_srs #(
     .rst_sync_n (axil_rst_n)
   );
 
-  // The core's event toggles are reset with the register file, through a synchronizer of clk of their own
+  // The core's event toggles take the register file's reset through two flops of clk, so that axil_aresetn
+  // keeps a single synchronizer and every register of clk a reset of its own clock.
   srs_reset_synchronizer #(
     .ASYNC_ASSERT (1'b0)
   ) u_event_reset (
     .clk        (clk),
-    .rst_n      (axil_aresetn),
+    .rst_n      (axil_rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (event_rst_n)
   );

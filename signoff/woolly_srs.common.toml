@@ -40,7 +40,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_n", "axil_aresetn", "jtag_trst_n"]
 modes = ["func", "mbist"]
-reason = "rst_n and axil_aresetn enter a two-flop synchronizer of their own clock at its first stage and are asserted and released on its edges, and axil_aresetn also a synchronizer of clk for the core's event toggles; jtag_trst_n clears its two-flop synchronizer at once and is released through it"
+reason = "rst_n and axil_aresetn enter a two-flop synchronizer of their own clock at its first stage and are asserted and released on its edges; jtag_trst_n clears its two-flop synchronizer at once and is released through it"
 
 [[crossing]]
 scheme = "other"
