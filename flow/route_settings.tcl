@@ -636,8 +636,8 @@ proc mend_trunks {rounds} {
 # Clock nets over the library's fanout limit, mended on the routed design
 # A capture gate takes the net at its level above its place in the built tree, but the gates of four banks
 # once shared one net (ten loads against eight, sign-off electrical on gated_6). Such a net's driver is
-# cloned: a buffer of the same cell, fed from the same net beside it, takes the half of the loads that lies
-# furthest along the loads' longer spread, so both halves keep about the arrival that they had. Moving a
+# cloned: a buffer of the same cell, fed from the same net and placed among them, takes the half of the loads
+# that lies furthest along the loads' longer spread. Moving a
 # load onto another net of the tree instead found none within 0.03 ns of arrival closer than 1,000 um, and
 # the nearest nets in time were behind other clock gates. Returns the nets whose loads changed, for their
 # wires to be routed again.
@@ -678,9 +678,13 @@ proc mend_clock_fanout {limit} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    # The clone stands at the centre of its loads. Beside its driver, on release 1.5's third layout, its
+    # seven bank capture gates lay up to 1,500 um away on 4,000 um of trunk wire, and a gate's output came
+    # 1.22 ns after its input. The legalization that follows moves it to the nearest free site.
     set clone [odb::dbInst_create $block [$buffer getMaster] clock_fanout_clone_$index]
-    lassign [$buffer getLocation] bx by
-    $clone setLocation $bx $by
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]))}]
+    $clone setLocation $cx $cy
     $clone setPlacementStatus PLACED
     set clone_net [odb::dbNet_create $block clock_fanout_net_$index]
     $clone_net setSigType CLOCK
@@ -698,7 +702,7 @@ proc mend_clock_fanout {limit} {
       $iterm disconnect
       [$inst findITerm $pin] connect $clone_net
     }
-    puts [format "clock fanout: %s drove %d loads; clone %s beside it takes %d" [$buffer getName] \
+    puts [format "clock fanout: %s drove %d loads; clone %s among them takes %d" [$buffer getName] \
       [llength $loads] [$clone getName] [llength $moved]]
     lappend touched $net $feed $clone_net
     incr index
