@@ -96,3 +96,8 @@ spare_6,eco,0.00,0.00,0.10,,0,
 metal_dev1,metal,0.00,0.00,0.10,,0,
 metal_dev5,metal,0.00,0.00,0.10,,0,
 metal_record,metal,0.00,0.00,0.10,,0,
+rel15_a,eco,0.00,0.00,0.11,,0,
+rel15_b,eco,-0.03,-0.08,0.04,,0,
+rel15_c,eco,0.00,0.00,0.05,,0,
+rel15_d,eco,-0.14,,0.09,,0,
+rel15_f,eco,0.00,0.00,0.07,,0,
