@@ -204,3 +204,12 @@ figure is on the late side, like those of runs A and C on the early side, and it
    * - synthesized and placed cells
      - 101,538 and 143,101
      - 1.3's netlist with 24 spare flops in use
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``becaae5`` rebuilt the layout from
+synthesis. Its ECO stage ended at the record run's figures (+0.026 ns setup, +0.067 ns hold), and sign-off
+ended in SIGNOFF PASS with 30 checks passed, the record comparison (16 figures within 2%) among them. The own
+checks gave the record run's results, the two misses of ``signoff/pending`` included. A CI trial from a clean
+clone passed in 2,041 s beside it.

@@ -11,16 +11,22 @@ memory BIST over all 24 SRAM macros.
 
 ## Releases
 
-**Release 1.5: release 1.4's function with four RTL faults and one constraint fault
+**Release 1.5 is commit `becaae5`: release 1.4's function with four RTL faults and one constraint fault
 repaired, in a new layout.** The register map and `ID` (0x5753_5203) are 1.4's. The repairs: the MBIST
 controller raises done only after fail and the fail map are final and clears them after done falls, so a
 TAP capture never shows done with a stale result; a start set before select runs once the grant comes; no
 grant is given while a frame-0 header waits in the input; `TILE_DONE` and `TILE_ERROR` survive a core
 reset that follows them; and the MBIST select's paths are timed at 160 MHz in the functional mode. Each has
 a test that failed on 1.4's RTL (run record `runs/release15_layout.rst`). The logic changes went into one
-new layout from synthesis in 1.3's footprint (frozen core and pins), not onto 1.4's spare cells. Its record run, `make signoff SIGNOFF_FLAGS=--record` on the working build of `750c7d9`, ended in
-**SIGNOFF PASS** with 29 checks passed; two of the project's own checks fail there and stand in
-`signoff/pending` (see Open items).
+new layout from synthesis in 1.3's footprint (frozen core and pins), not onto 1.4's spare cells.
+Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `becaae5`, rebuilt it from
+synthesis and ended in **SIGNOFF PASS** with 30 checks passed, `lock` and the record comparison (16 figures
+against the record run of `750c7d9`) among them, in about 65 minutes beside a CI trial. Its layout equals
+the record run's. Every own check passed on it but two, which stand in `signoff/pending`: one clock trunk
+keeps 8 of its 157 segments at default width, and one figure of the nine timing models is 61 ps off the
+routed design (see Open items). So 1.5 meets every target that the sign-off command judges, and is not
+closed on those two own checks. The verdict lines are in `runs/signoff_excerpt.txt`; the commits after
+`becaae5` change documents and run records only.
 
 **Release 1.4 is commit `8ae96bc`**: revision 3 of the registers as a metal-only change on release 1.3's
 base layers, signed off by its release run (SIGNOFF PASS, 31 checks, `frozen` among them; run record
@@ -79,7 +85,10 @@ mutant-proofs`). The other is synthesis, the layout at full size through detaile
 on eight threads, the early sign-off on the placed design, the floorplan and scan check that the place stage
 runs, a gate on router DRC violations and negative slack against `signoff/pending`, the proof of the routed
 netlist against the RTL (`make equiv-layout`) and the same proof failing on two broken copies of it (`make
-equiv-layout-faults`). The trial of release 1.4's CI took 33 minutes; 1.5's drops the base rebuild and the metal-only stage. Other targets:
+equiv-layout-faults`). A trial of `.ci/run` from a clean clone of `becaae5` with an empty HOME (`env -i` with only `PATH`,
+`HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 2,041 s (34 minutes), `lock` included, while the
+release run shared the machine's fifteen cores; that is over the 30 minutes aimed at, and the trial alone was
+not timed. Other targets:
 
 | target | what it does |
 |---|---|
@@ -121,9 +130,9 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds two own-check misses and no sign-off row. What 1.5's release run does not show, or shows with little margin:
+`signoff/pending` holds two own-check misses and no sign-off row. What 1.5's release run of `becaae5` does not show, or shows with little margin:
 
-- Two own checks fail on the record run, both in `signoff/pending`: one clock trunk (the ECO's fanout
+- Two own checks fail on the record run and on the release run, both in `signoff/pending`: one clock trunk (the ECO's fanout
   clone among seven bank capture gates) keeps 8 of its 157 segments at default width, since the ECO's
   trunk rounds left 9, 4, 2 and 1 narrow trunks after rounds 0 to 3; and the mbist timing model's
   clock-to-output at `s_axis_tready` (slow corner) lies 61 ps after the routed design's, over the views'
