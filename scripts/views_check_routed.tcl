@@ -66,16 +66,29 @@ proc write_ports {facts prefix clock_ports} {
         set hold [expr {[$end target_clk_delay] + [$end margin] - [$end crpr] - $path_delay}]
         puts $facts "${prefix}hold $name [get_name [$end target_clk]] [$end check_role] [ns $hold]"
       }
-    } elseif {$direction eq "output"} {
-      foreach {kind side} {output max output_min min} {
-        set end [worst_end [find_timing_paths -to $port -path_delay $side -group_path_count 4]]
-        if {$end ne ""} {
-          set start [get_full_name [[lindex [$end points] 0] pin]]
-          puts $facts "$prefix$kind $name [get_name [$end startpoint_clock]] [ns [$end data_arrival_time]] $start"
-        }
+    }
+  }
+  # Clock-to-output is the latest (or earliest) arrival at the port, which the model's arc holds. The output
+  # delays count from a pin of the clock tree, so with clock reconvergence pessimism removal on, each
+  # launching flop's path has its own credit and the path of least slack need not be the latest one: on the
+  # record run of 750c7d9 the mbist mode's worst slack at s_axis_tready at the slow corner came from a path
+  # 56 ps earlier than the latest, whose credit was 61 ps larger. The output figures are therefore found
+  # with that removal off, where every path to a port from one clock edge has the same required time.
+  sta::set_crpr_enabled 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [get_property $port direction] ne "output"} {
+      continue
+    }
+    foreach {kind side} {output max output_min min} {
+      set end [worst_end [find_timing_paths -to $port -path_delay $side -group_path_count 4]]
+      if {$end ne ""} {
+        set start [get_full_name [[lindex [$end points] 0] pin]]
+        puts $facts "$prefix$kind $name [get_name [$end startpoint_clock]] [ns [$end data_arrival_time]] $start"
       }
     }
   }
+  sta::set_crpr_enabled 1
 }
 
 set facts [open $::env(VIEWS_FACTS) w]
