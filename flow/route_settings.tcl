@@ -38,7 +38,7 @@ set trunk_width *2
 set trunk_spacing *2
 # A trunk may narrow this close to a pin of its own, as the trunk width check allows
 set trunk_taper_reach 20.0
-set trunk_rounds 3
+set trunk_rounds 4
 set latency_limit 3.0
 set skew_limit 0.6
 set macro_lead_limit 0.1
@@ -483,8 +483,9 @@ proc report_clock_tree {stage} {
   return $missed
 }
 
-# Trunk nets with a wire below the rule's width away from their pins, each with the first such wire as
-# {net xMin yMin xMax yMax layer}. A narrow end within trunk_taper_reach of a pin of the net is allowed.
+# Wires of trunk nets below the rule's width away from their pins, one item a wire as
+# {net xMin yMin xMax yMax layer}, every such wire of a net. A narrow end within trunk_taper_reach of a pin
+# of the net is allowed.
 proc narrow_trunks {} {
   global trunk_taper_reach
   set block [ord::get_db_block]
@@ -503,8 +504,7 @@ proc narrow_trunks {} {
     }
     set iterator [odb::dbWirePathItr]
     $iterator begin [$net getWire]
-    set narrow {}
-    while {$narrow eq "" && [$iterator getNextPath $path]} {
+    while {[$iterator getNextPath $path]} {
       set start [$path cget -point]
       while {[$iterator getNextShape $path_shape]} {
         set end [$path_shape cget -point]
@@ -532,25 +532,36 @@ proc narrow_trunks {} {
           }
         }
         if {!$taper} {
-          set narrow [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]]
-          break
+          lappend found [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]]
         }
       }
     }
-    if {$narrow ne ""} {
-      lappend found $narrow
-    }
   }
   return $found
+}
+
+# The nets of a list of narrow wires, each once
+proc trunk_nets {found} {
+  set nets {}
+  foreach item $found {
+    set net [lindex $item 0]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Trunks routed again until every one keeps its width
 # The router draws a trunk at default width where the wide wire would come within the rule's spacing of
 # another shape, mostly beside rail stacks under TopMetal1 straps (5 of 835 trunk nets on the release run of
 # 8614d3e). Each round destroys the narrow trunks' wires and routes them again. From the second round their
-# neighbours within 3 um are routed again too, with the narrow spot blocked on its layer and no Via4
-# clearance beside it, and from the third the rail stack vias within 2 um of it are taken out, since each
-# rail is fed at every other TopMetal1 strap as well. On the release database that left 3, 2 and 0 trunks.
+# neighbours within 3 um are routed again too, with every narrow wire blocked on its layer and no Via4
+# clearance beside it, and from the third the rail stack vias within 2 um of a narrow wire are taken out,
+# since each rail is fed at every other TopMetal1 strap as well. On the release database that left 3, 2 and
+# 0 trunks. Up to release 1.5 a round blocked only the first narrow wire of each net: the record run of
+# 750c7d9 left one net with 8 narrow wires of a detour on Metal5 after three rounds (9, 4, 2, 1 nets), and
+# each round had moved the detour rather than removed it.
 proc mend_trunks {rounds} {
   global signal_bottom_layer signal_top_layer droute_end_iteration eco_route_time_limit
   set block [ord::get_db_block]
@@ -558,7 +569,7 @@ proc mend_trunks {rounds} {
   set dbu [$block getDbUnitsPerMicron]
   set block_margin [expr {round(0.6 * $dbu)}]
   set found [narrow_trunks]
-  puts "narrow trunks: [llength $found]"
+  puts "narrow trunks: [llength [trunk_nets $found]], with [llength $found] narrow wires"
   for {set round 1} {$round <= $rounds && [llength $found]} {incr round} {
     global_route -start_incremental
     set blocks {}
@@ -566,16 +577,28 @@ proc mend_trunks {rounds} {
     set trimmed 0
     foreach item $found {
       lassign $item net x1 y1 x2 y2 layer
-      odb::dbWire_destroy [$net getWire]
-      if {$round < 2} {
-        continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
-      lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {$x1 - $block_margin}] [expr {$y1 - $block_margin}] [expr {$x2 + $block_margin}] [expr {$y2 + $block_margin}]]
+      if {$round >= 2} {
+        lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+          [expr {$x1 - $block_margin}] [expr {$y1 - $block_margin}] [expr {$x2 + $block_margin}] [expr {$y2 + $block_margin}]]
+      }
+    }
+    # One pass over the cells and one over the rail vias, each against every narrow wire
+    if {$round >= 2} {
       set reach [expr {3 * $dbu}]
       foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} {
+        set near 0
+        foreach item $found {
+          lassign $item net x1 y1 x2 y2
+          if {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach && [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
           continue
         }
         foreach iterm [$inst getITerms] {
@@ -586,17 +609,22 @@ proc mend_trunks {rounds} {
           }
         }
       }
-      if {$round < 3} {
-        continue
-      }
+    }
+    if {$round >= 3} {
       set reach [expr {2 * $dbu}]
       foreach supply {VDD VSS} {
         foreach swire [[$block findNet $supply] getSWires] {
           foreach box [$swire getWires] {
-            if {[$box isVia] && [$box getDY] < 2 * $dbu && [$box xMax] > $x1 - $reach && [$box xMin] < $x2 + $reach &&
-                [$box yMax] > $y1 - $reach && [$box yMin] < $y2 + $reach} {
-              odb::dbSBox_destroy $box
-              incr trimmed
+            if {![$box isVia] || [$box getDY] >= 2 * $dbu} {
+              continue
+            }
+            foreach item $found {
+              lassign $item net x1 y1 x2 y2
+              if {[$box xMax] > $x1 - $reach && [$box xMin] < $x2 + $reach && [$box yMax] > $y1 - $reach && [$box yMin] < $y2 + $reach} {
+                odb::dbSBox_destroy $box
+                incr trimmed
+                break
+              }
             }
           }
         }
@@ -629,7 +657,8 @@ proc mend_trunks {rounds} {
       odb::dbObstruction_destroy $obstruction
     }
     set found [narrow_trunks]
-    puts "trunk round $round: $neighbours neighbour wires and $trimmed rail stack vias taken out, narrow trunks left [llength $found]"
+    puts "trunk round $round: $neighbours neighbour wires and $trimmed rail stack vias taken out, narrow trunks left\
+      [llength [trunk_nets $found]], with [llength $found] narrow wires"
   }
 }
 
