@@ -179,6 +179,7 @@ The own checks passed but two, which stand in ``signoff/pending``:
 The narrow trunk is the clone net that now runs among the bank capture gates. The final round's three trunk
 rounds left 9, 4, 2 and 1 narrow trunks, so a further round may close it; that was not run. The views'
 figure is on the late side, like those of runs A and C on the early side, and its cause was not found.
+Release 1.6 found both causes and mended them (``runs/release16_layout.rst``).
 
 .. list-table:: Release 1.5's record run against release 1.4's release run
    :header-rows: 1

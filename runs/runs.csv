@@ -101,3 +101,4 @@ rel15_b,eco,-0.03,-0.08,0.04,,0,
 rel15_c,eco,0.00,0.00,0.05,,0,
 rel15_d,eco,-0.14,,0.09,,0,
 rel15_f,eco,0.00,0.00,0.07,,0,
+rel16_a,eco,0.00,0.00,0.07,,0,
