@@ -71,7 +71,7 @@ own check passed, the trunk and views checks included (``runs/signoff_excerpt.tx
      - 1,226 of 1,227
    * - timing models, largest difference
      - +27.8 ps (shift, slow, ``s_axil_awready``)
-     - +61.3 ps (mbist, slow, ``s_axis_tready``), as the check then measured
+     - +27.8 ps with the check of ``e8f96e0``; +61.3 ps (mbist, slow, ``s_axis_tready``) with 1.5's
    * - supply EM thinnest, drop at 1.25 x
      - 20.1%, 0.98%
      - 20.1%, 0.98%

@@ -7,26 +7,29 @@ a 64-bit AXI4-Stream, estimates each frame's subpixel shift with an inverse-comp
 accumulation banks, and streams the normalized tile out. Registers sit on AXI4-Lite, and a JTAG TAP runs the
 memory BIST over all 24 SRAM macros.
 
-![Routed layout of release 1.5 (record run of 750c7d9; the pins, macros, grid and core are those of 1.3)](doc/layout.png)
+![Routed layout of release 1.6 (record run of 4007a87; the pins, macros, grid and core are those of 1.3)](doc/layout.png)
 
 ## Releases
 
-**Release 1.5 is commit `becaae5`: release 1.4's function with four RTL faults and one constraint fault
-repaired, in a new layout.** The register map and `ID` (0x5753_5203) are 1.4's. The repairs: the MBIST
+**Release 1.6: release 1.5 with every clock trunk at double width, and the views' check mended.** Its RTL,
+register map, `ID` (0x5753_5203), cells, pins and supply grid are 1.5's; 245 of its 141,626 nets are routed
+again. The ECO stage's trunk rounds now take every narrow wire of a clock trunk, not only the first, so the
+one trunk that 1.5 left partly at default width is routed at double width. The views' check now compares a
+timing model's clock-to-output with the latest arrival at the port, found without clock reconvergence
+credit; in 1.5 it compared the model with the path of least slack, which had a larger credit, and failed by
+11 ps over its margin. Run record `runs/release16_layout.rst`. Its record run, `make signoff
+SIGNOFF_FLAGS=--record` on the working build of `4007a87`, ended in **SIGNOFF PASS** with 29 checks passed,
+and every one of the project's own checks passed on it; `signoff/pending` has no row. Its release run from a
+clean checkout is not yet made.
+
+**Release 1.5 is commit `becaae5`**: release 1.4's function with four RTL faults and one constraint fault
+repaired, in a new layout from synthesis in 1.3's footprint (frozen core and pins). The repairs: the MBIST
 controller raises done only after fail and the fail map are final and clears them after done falls, so a
 TAP capture never shows done with a stale result; a start set before select runs once the grant comes; no
-grant is given while a frame-0 header waits in the input; `TILE_DONE` and `TILE_ERROR` survive a core
-reset that follows them; and the MBIST select's paths are timed at 160 MHz in the functional mode. Each has
-a test that failed on 1.4's RTL (run record `runs/release15_layout.rst`). The logic changes went into one
-new layout from synthesis in 1.3's footprint (frozen core and pins), not onto 1.4's spare cells.
-Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `becaae5`, rebuilt it from
-synthesis and ended in **SIGNOFF PASS** with 30 checks passed, `lock` and the record comparison (16 figures
-against the record run of `750c7d9`) among them, in about 65 minutes beside a CI trial. Its layout equals
-the record run's. Every own check passed on it but two, which stand in `signoff/pending`: one clock trunk
-keeps 8 of its 157 segments at default width, and one figure of the nine timing models is 61 ps off the
-routed design (see Open items). So 1.5 meets every target that the sign-off command judges, and is not
-closed on those two own checks. The verdict lines are in `runs/signoff_excerpt.txt`; the commits after
-`becaae5` change documents and run records only.
+grant is given while a frame-0 header waits in the input; `TILE_DONE` and `TILE_ERROR` survive a core reset
+that follows them; and the MBIST select's paths are timed at 160 MHz in the functional mode. Each has a test
+that failed on 1.4's RTL (run record `runs/release15_layout.rst`). Its release run ended in SIGNOFF PASS with
+30 checks; two own checks failed on it (the trunk and views checks that 1.6 passes).
 
 **Release 1.4 is commit `8ae96bc`**: revision 3 of the registers as a metal-only change on release 1.3's
 base layers, signed off by its release run (SIGNOFF PASS, 31 checks, `frozen` among them; run record
@@ -48,29 +51,29 @@ PASS with 30 checks.
 - **1.0** (`cf40328`), revision 1 of the registers.
 
 Each release still builds from a clean checkout of its commit with `make signoff`, in a checkout with a
-`build/` link of its own. Releases 1.0 to 1.4 were not rebuilt for 1.5.
+`build/` link of its own. Releases 1.0 to 1.5 were not rebuilt for 1.6.
 
-## Targets and results of 1.5
+## Targets and results of 1.6
 
-Figures of the record run of `750c7d9` (`make signoff SIGNOFF_FLAGS=--record` on its working build: sign-off, own checks and views of the same run); the 1.4 column is its release run of `8ae96bc`.
+Figures of the record run of `4007a87` (`make signoff SIGNOFF_FLAGS=--record` on its working build: sign-off, own checks and views of the same run); the 1.5 column is the record run of `750c7d9`.
 
-| item | target | 1.5 | 1.4 | source |
+| item | target | 1.6 | 1.5 | source |
 |---|---|---|---|---|
-| function | revision 3 with the repairs | bench (17 items), gate simulation of both netlists, coverage (lines 99.2%, branches 96.7%) and mutants (93.3%) pass; routed = synthesized = RTL | revision 3; the same checks pass | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` |
-| repairs | a test for each fault that fails on 1.4's RTL | 5 of 5 (`runs/release15_layout.rst`) | | unit benches `mbist` and `mbist_edge`, top-level test `reset_event`, assertions in `srs_mbist`, `make select-paths` |
-| peak power | at most 217.28 mW | 184.32 mW: macros 53.7, sequential 67.3, clock 35.4, combinational 28.0 | 180.06 mW | sign-off `power`, goal `power_mw` |
-| core clock | 160 MHz, slow corner 1.08 V 125 C, 5% OCV; hold also at fast | setup +0.027 ns, hold +0.067 ns; 60 of 60 slack items | +0.128 ns, +0.102 ns | sign-off `slack` |
-| MBIST select | every path timed at 160 MHz in func | 341 endpoints; worst setup +0.641 ns, worst hold +0.213 ns | held at 0 in func | `make select-paths` (PASS) |
-| clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | clk 2.597 ns, skew 0.574 ns; `axil_aclk` 2.246 ns, 0.043 ns; crossing skew 0.193 ns | clk 2.359, 0.370; `axil_aclk` 2.397, 0.170; 0.249 ns | `make clock-report` (PASS), sign-off `clocks` |
-| clock trunks | double width and spacing | 1,226 of 1,227 trunk nets; one keeps 8 of 157 segments at default width (`signoff/pending`) | 1,248 of 1,248 | `make trunk-check` (FAIL) |
-| supply EM, IR | 60% of the LEF DC limit at 1.25 x peak, 10% of it kept; drop at most 2% at 1.25 x | thinnest 20.1% (a VDD rail); 0.78% at the peak, VSS 0.98% at 1.25 x | 23.5%; 0.83%, 1.04% | `make supply-em`, `make ir-report` (PASS), sign-off `ir` |
-| gate enables | met on the final database | worst +0.163 ns | +0.504 ns | `make gate-slack-final` (PASS) |
-| scan, resets | 16 chains; every register reset from its own clock's synchronizer | 16 chains, 3,112 shift cycles; no register reset from another clock; control outputs known after reset | 3,106 cycles | `make scan-shift`, `make reset-sources`, `make reset-xprop` (PASS) |
+| function | revision 3 with the repairs | bench (17 items), gate simulation of both netlists, coverage (lines 99.2%, branches 96.7%) and mutants (93.3%) pass; routed = synthesized = RTL | the same | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `rtl` |
+| repairs | a test for each fault that fails on 1.4's RTL | 5 of 5 (`runs/release15_layout.rst`) | 5 of 5 | unit benches `mbist` and `mbist_edge`, top-level test `reset_event`, assertions in `srs_mbist`, `make select-paths` |
+| peak power | at most 217.28 mW | 184.33 mW: macros 53.7, sequential 67.3, clock 35.4, combinational 28.0 | 184.32 mW | sign-off `power`, goal `power_mw` |
+| core clock | 160 MHz, slow corner 1.08 V 125 C, 5% OCV; hold also at fast | setup +0.012 ns, hold +0.067 ns; 60 of 60 slack items | +0.027 ns, +0.067 ns | sign-off `slack` |
+| MBIST select | every path timed at 160 MHz in func | 341 endpoints; worst setup +0.642 ns, worst hold +0.215 ns | +0.641 ns, +0.213 ns | `make select-paths` (PASS) |
+| clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | clk 2.597 ns, skew 0.574 ns; `axil_aclk` 2.246 ns, 0.043 ns; crossing skew 0.193 ns | the same | `make clock-report` (PASS), sign-off `clocks` |
+| clock trunks | double width and spacing | 1,227 of 1,227 trunk nets | 1,226 of 1,227 | `make trunk-check` (PASS) |
+| supply EM, IR | 60% of the LEF DC limit at 1.25 x peak, 10% of it kept; drop at most 2% at 1.25 x | thinnest 20.1% (a VDD rail); 0.78% at the peak, VSS 0.98% at 1.25 x | the same | `make supply-em`, `make ir-report` (PASS), sign-off `ir` |
+| gate enables | met on the final database | worst +0.163 ns | +0.163 ns | `make gate-slack-final` (PASS) |
+| scan, resets | 16 chains; every register reset from its own clock's synchronizer | 16 chains, 3,112 shift cycles; no register reset from another clock; control outputs known after reset | the same | `make scan-shift`, `make reset-sources`, `make reset-xprop` (PASS) |
 | throughput | a tile within 6,000 cycles | 5,269 cycles | 5,269 | bench `workload`, goal `bench_tile_cycles` |
-| size, fill | 164,000-cell ceiling | 101,538 synthesized, 143,101 placed; 73.5% of the core with the macros after routing | 101,169 and 140,531 (1.3) | sign-off `size`, `placement` |
+| size, fill | 164,000-cell ceiling | 101,538 synthesized, 143,101 placed; 73.5% of the core with the macros after routing | the same | sign-off `size`, `placement` |
 | DRC, LVS, routing | kit decks, no router violation | PASS, 0 router violations | PASS | sign-off `drc`, `lvs`, `routing` |
-| views | every view rebuilt and read back | 19 views; one figure of the nine timing models 61 ps off, over the 50 ps margin (`signoff/pending`) | VIEWS CHECK PASS | `make views` (FAIL) |
-| footprint | 1.3's outline, pins, macros and grid | frozen core and pins; not compared with an earlier abstract | equal to 1.3's | `flow/frozen_pins.tcl`, `make layout_check` |
+| views | every view rebuilt and read back | 19 views; the nine timing models within 27.8 ps of the routed block (margin 50 ps) | one figure 61.3 ps off as 1.5's check measured it | `make views` (PASS) |
+| footprint | 1.3's outline, pins, macros and grid | 1.5's components, pins and supply grid, equal in the DEF; not compared with an earlier abstract | frozen core and pins | `flow/frozen_pins.tcl`, `make layout_check` |
 
 ## Using the repository
 
@@ -130,29 +133,29 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds two own-check misses and no sign-off row. What 1.5's release run of `becaae5` does not show, or shows with little margin:
+`signoff/pending` has no row: every sign-off check and every own check passed on 1.6's record run of
+`4007a87`. What that run does not show, or shows with little margin:
 
-- Two own checks fail on the record run and on the release run, both in `signoff/pending`: one clock trunk (the ECO's fanout
-  clone among seven bank capture gates) keeps 8 of its 157 segments at default width, since the ECO's
-  trunk rounds left 9, 4, 2 and 1 narrow trunks after rounds 0 to 3; and the mbist timing model's
-  clock-to-output at `s_axis_tready` (slow corner) lies 61 ps after the routed design's, over the views'
-  check's 50 ps margin. Earlier runs of the same flow failed the views' check at other ports by 61 to 202 ps
-  in the shift models, cause not found.
-- The margins are thin: setup +0.027 ns and hold +0.067 ns (1.4: +0.128 and +0.102 ns), and the `clk` tree's
-  skew 0.574 ns of the 0.6 ns allowed (1.4: 0.370 ns). The layout came out of six runs
-  (`runs/release15_layout.rst`); a run of the same flow repeats exactly at a fixed thread count, but a small
-  change of the RTL moved the worst slack by up to 0.16 ns.
-- `make footprint-compare` was not run for 1.5: no earlier release's abstract was built on this machine. The
-  outline, core and pins come from the frozen core in `flow/settings.tcl` and `flow/frozen_pins.tcl`, and the
-  floorplan check passed.
+- The margins are thin: setup +0.012 ns and hold +0.067 ns (1.4: +0.128 and +0.102 ns), and the `clk` tree's
+  skew 0.574 ns of the 0.6 ns allowed (1.4: 0.370 ns). The worst setup path runs from a capture register of
+  bank 10 whose clock comes over the trunk that 1.6 routed again; no timing repair runs after the trunk
+  rounds. A run of the same flow repeats exactly at a fixed thread count, but a small change of the RTL
+  moved the worst slack of 1.5's layout by up to 0.16 ns (`runs/release15_layout.rst`).
+- The views' check was mended for 1.6; with its earlier method the mbist model failed it by 11 ps on 1.5.
+  Earlier runs' shift models failed it at `s_axil_wready` and `s_axil_awready` by 61 to 202 ps on the early
+  side; the same cause is likely but was not confirmed, since those databases were not kept.
+- `make footprint-compare` was not run for 1.5 or 1.6: no earlier release's abstract was built on this
+  machine. The outline, core and pins come from the frozen core in `flow/settings.tcl` and
+  `flow/frozen_pins.tcl`, the floorplan check passed, and 1.6's components, pins and supply shapes are equal
+  to 1.5's in the DEF.
 - The DRC with the kit's extra rules (`runs/extra_drc.rst`) and `make mbist-compare`, `make spare-trial` and
-  `make spare-leakage` were not run on 1.5's layout.
+  `make spare-leakage` were not run on 1.5's or 1.6's layout.
 - The toggles of `TILE_DONE` and `TILE_ERROR` leave the register file's reset two `clk` edges after it, so an
   event accepted at the first `clk` edge after the register file's release is not counted (interface,
   section Resets).
 - The mark's `iterations == 4` term changes no output, so a mutant that drops it lives. The reset of the
   working and waiting records cannot be seen at the ports.
-- 1.0 to 1.4 were not rebuilt for 1.5. `tb/` and `tests/cases/` are ready to be locked again.
+- 1.0 to 1.5 were not rebuilt for 1.6. `tb/` and `tests/cases/` are ready to be locked again.
 - The mbist ECO round keeps 0.06 ns more setup margin, since five `A_BIST_MEN` setup checks read up to
   0.021 ns apart between the round's timing and sign-off's (design review DR-43).
 - A spare flop cannot sit behind a clock gate or join a scan chain, and three of the 78 clock buffers'
