@@ -465,7 +465,9 @@ layout (``runs/spare_cells.rst``).
        stays.
      - ``make mbist-compare`` on the record run of ``2b9390c``: MBIST COMPARE FAIL at 0.021 ns (slow) and
        0.008 ns (fast) over 1,308 pins a corner; on 1.2's database before the fix 0.106 and 0.044 ns. Its
-       tests in ``tests/scripts``.
+       tests in ``tests/scripts``. On release 1.6's record run of ``4007a87``: FAIL at 0.044 ns (slow, the
+       ``A_BIST_MEN`` setup of banks 4 and 5, sign-off 2.511 ns against the round's 2.556 ns) and 0.014 ns
+       (fast), inside the 0.06 ns margin that the rounds keep.
    * - DR-44
      - (DR-24) Channel cells stand about 1,500 um from open logic area, so a distance over all cells cannot
        fail on a bad pitch.

@@ -144,12 +144,16 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 - The views' check was mended for 1.6; with its earlier method the mbist model failed it by 11 ps on 1.5.
   Earlier runs' shift models failed it at `s_axil_wready` and `s_axil_awready` by 61 to 202 ps on the early
   side; the same cause is likely but was not confirmed, since those databases were not kept.
-- `make footprint-compare` was not run for 1.5 or 1.6: no earlier release's abstract was built on this
-  machine. The outline, core and pins come from the frozen core in `flow/settings.tcl` and
-  `flow/frozen_pins.tcl`, the floorplan check passed, and 1.6's components, pins and supply shapes are equal
-  to 1.5's in the DEF.
-- The DRC with the kit's extra rules (`runs/extra_drc.rst`) and `make mbist-compare`, `make spare-trial` and
-  `make spare-leakage` were not run on 1.5's or 1.6's layout.
+- `make footprint-compare` was not run against 1.3's or 1.4's abstract: none was built on this machine. The
+  outline, core and pins come from the frozen core in `flow/settings.tcl` and `flow/frozen_pins.tcl`, the
+  floorplan check passed, and 1.6's components, pins and supply shapes are equal to 1.5's in the DEF.
+- `make mbist-compare` fails on 1.6's record build, as it did on 1.3's: the last ECO round's timing and
+  sign-off's differ by up to 0.044 ns (slow; the `A_BIST_MEN` setup of banks 4 and 5, whose slack is
+  2.5 ns) against the check's 0.01 ns, inside the 0.06 ns of extra mbist margin that the rounds keep for it
+  (design review DR-43). `make spare-trial` and `make spare-leakage` ran on the same build (every cluster's
+  spare flops clocked and reset through its buffers: up to 0.383 ns from their neighbours' clock, recovery
+  slack 2.580 ns or more, no tree net over eight loads; 3,912 spares, 782.96 nW of leakage).
+- `make footprint-compare` against 1.5's abstract (from its release run) passed on 1.6's record build.
 - The toggles of `TILE_DONE` and `TILE_ERROR` leave the register file's reset two `clk` edges after it, so an
   event accepted at the first `clk` edge after the register file's release is not counted (interface,
   section Resets).
