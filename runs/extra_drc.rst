@@ -57,3 +57,30 @@ Sign-off's line for the deck named the folder of its marker databases in place o
 databases of that folder (front end, back end, wells and six parts of the extra rules, 862 rule categories)
 hold no item, counted by their ``<item>`` elements. Density was not checked, and the SRAM macros are black
 boxes, as on 1.2.
+
+Release 1.6
+-----------
+
+The same configuration ran once on release 1.6's layout: the routed DEF and GDS of the record run of
+``4007a87``, copied aside after its ECO stage (GDS SHA-256 ``97ebdc8f1402cbfb...``), 2026-12-25, 19:17 to
+20:12 UTC, beside that run's sign-off and the release run's synthesis and layout.
+
+.. code-block:: text
+
+    signoff run signoff/woolly_srs_extra_drc.toml --only drc -D route=FOLDER/route --out FOLDER/extra_drc
+
+Result, as sign-off printed it:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3305 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+    gds/wires   0 shapes of the database are missing from the GDS
+    gds/cells   0 cells differ between the GDS and the database
+    deck        ran 862 KLayout rules
+
+The nine marker databases (front end, back end, wells and six parts of the extra rules, 862 rule categories)
+hold no item, counted by their ``<item>`` elements. Density was not checked, and the SRAM macros are black
+boxes, as before. Release 1.5's layout was not run with these rules.

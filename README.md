@@ -154,6 +154,9 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
   spare flops clocked and reset through its buffers: up to 0.383 ns from their neighbours' clock, recovery
   slack 2.580 ns or more, no tree net over eight loads; 3,912 spares, 782.96 nW of leakage).
 - `make footprint-compare` against 1.5's abstract (from its release run) passed on 1.6's record build.
+- The DRC with the kit's extra rules ran on the GDS of 1.6's record build and passed, with no marker from
+  862 rules (`runs/extra_drc.rst`, section Release 1.6). Neither run checked density, and the SRAM macros
+  are black boxes to both DRC and LVS.
 - The toggles of `TILE_DONE` and `TILE_ERROR` leave the register file's reset two `clk` edges after it, so an
   event accepted at the first `clk` edge after the register file's release is not counted (interface,
   section Resets).
