@@ -48,7 +48,7 @@ Record run
 ``make eco`` (from the tree stage on, since ``flow/route_settings.tcl`` changed) and ``make signoff
 SIGNOFF_FLAGS=--record`` on the working build of ``4007a87``, 2026-12-25, 18:35 to 19:24 UTC. Sign-off ended
 in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record do not apply), and every
-own check passed, the trunk and views checks included (``runs/signoff_excerpt.txt``,
+own check that ``make signoff`` runs passed, the trunk and views checks included (``runs/signoff_excerpt.txt``,
 ``runs/trunk_check_excerpt.txt``). The ECO stage's figures are row ``rel16_a`` of ``runs/runs.csv``.
 
 .. list-table:: Release 1.6's record run against release 1.5's
@@ -84,3 +84,13 @@ among others, and the path from ``g_bank[10].u_bank.u_sram.g_capture[6].u_captur
 ``g_bank[10].u_bank.write_data[19]`` (func and mbist, slow) now has +0.012 ns. No timing repair runs after
 the trunk rounds, so what the re-routed wires cost stands as routed. That is the thinnest setup margin of
 any release so far; it is positive at every corner and mode that sign-off times.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``8ef45bb``, 2026-12-25, 19:30 to 20:18
+UTC, rebuilt the layout from synthesis. Its routed DEF and netlist equal the record run's outside their
+header lines, and its GDS equals the record run's with the date fields of its library and structure records
+cleared (2,526 bytes differ, all there). Sign-off ended in SIGNOFF PASS with 30 checks passed, the record
+comparison (16 figures against the record run of ``4007a87``) among them, and every own check that ``make
+signoff`` runs passed on it, the trunk and views checks included (``runs/signoff_excerpt.txt``).

@@ -11,16 +11,21 @@ memory BIST over all 24 SRAM macros.
 
 ## Releases
 
-**Release 1.6: release 1.5 with every clock trunk at double width, and the views' check mended.** Its RTL,
+**Release 1.6 is commit `8ef45bb`: release 1.5 with every clock trunk at double width, and the views' check
+mended.** Its RTL,
 register map, `ID` (0x5753_5203), cells, pins and supply grid are 1.5's; 245 of its 141,626 nets are routed
 again. The ECO stage's trunk rounds now take every narrow wire of a clock trunk, not only the first, so the
 one trunk that 1.5 left partly at default width is routed at double width. The views' check now compares a
 timing model's clock-to-output with the latest arrival at the port, found without clock reconvergence
 credit; in 1.5 it compared the model with the path of least slack, which had a larger credit, and failed by
-11 ps over its margin. Run record `runs/release16_layout.rst`. Its record run, `make signoff
-SIGNOFF_FLAGS=--record` on the working build of `4007a87`, ended in **SIGNOFF PASS** with 29 checks passed,
-and every one of the project's own checks passed on it; `signoff/pending` has no row. Its release run from a
-clean checkout is not yet made.
+11 ps over its margin. Run record `runs/release16_layout.rst`. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `8ef45bb`, rebuilt it from synthesis and ended in
+**SIGNOFF PASS** with 30 checks passed, `lock` and the record comparison (16 figures against the record run
+of `4007a87`) among them, in 48 minutes; its layout equals the record run's. Every own check that `make
+signoff` runs (`make checks` and the views' check) passed on it, and `signoff/pending` has no row, so 1.6
+meets every target. Not closed: `make mbist-compare`, which asks whether the ECO rounds' extra mbist margin
+could be taken out, fails by its own limit as it did on 1.3, and the margins are thin (see Open items). The verdict lines are in `runs/signoff_excerpt.txt`; the commits after `8ef45bb`
+change documents and run records only.
 
 **Release 1.5 is commit `becaae5`**: release 1.4's function with four RTL faults and one constraint fault
 repaired, in a new layout from synthesis in 1.3's footprint (frozen core and pins). The repairs: the MBIST
@@ -133,8 +138,9 @@ DRC with the kit's extra rules (`signoff run signoff/woolly_srs_extra_drc.toml -
 
 ## Open items and known weaknesses
 
-`signoff/pending` has no row: every sign-off check and every own check passed on 1.6's record run of
-`4007a87`. What that run does not show, or shows with little margin:
+`signoff/pending` has no row: every sign-off check, and every own check that `make signoff` runs, passed on
+1.6's record run of `4007a87` and its release run of `8ef45bb`. What those runs do not show, or show with
+little margin:
 
 - The margins are thin: setup +0.012 ns and hold +0.067 ns (1.4: +0.128 and +0.102 ns), and the `clk` tree's
   skew 0.574 ns of the 0.6 ns allowed (1.4: 0.370 ns). The worst setup path runs from a capture register of
