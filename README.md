@@ -93,10 +93,9 @@ mutant-proofs`). The other is synthesis, the layout at full size through detaile
 on eight threads, the early sign-off on the placed design, the floorplan and scan check that the place stage
 runs, a gate on router DRC violations and negative slack against `signoff/pending`, the proof of the routed
 netlist against the RTL (`make equiv-layout`) and the same proof failing on two broken copies of it (`make
-equiv-layout-faults`). A trial of `.ci/run` from a clean clone of `becaae5` with an empty HOME (`env -i` with only `PATH`,
-`HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 2,041 s (34 minutes), `lock` included, while the
-release run shared the machine's fifteen cores; that is over the 30 minutes aimed at, and the trial alone was
-not timed. Other targets:
+equiv-layout-faults`). A trial of `.ci/run` from a clean clone of `a3a398f` (1.6's tree with later documents) with an empty HOME
+(`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 1,514 s (25 minutes),
+`lock` included, on the machine's fifteen cores; the release run shared them for its first six minutes. Other targets:
 
 | target | what it does |
 |---|---|
