@@ -95,7 +95,7 @@ runs, a gate on router DRC violations and negative slack against `signoff/pendin
 netlist against the RTL (`make equiv-layout`) and the same proof failing on two broken copies of it (`make
 equiv-layout-faults`). A trial of `.ci/run` from a clean clone of `a3a398f` (1.6's tree with later documents) with an empty HOME
 (`env -i` with only `PATH`, `HOME`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`) passed in 1,514 s (25 minutes),
-`lock` included, on the machine's fifteen cores; the release run shared them for its first six minutes. Other targets:
+`lock` included, on the machine's fifteen cores, with the release run beside it for the trial's first six minutes. Other targets:
 
 | target | what it does |
 |---|---|
