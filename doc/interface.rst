@@ -494,8 +494,8 @@ Order on shared resources
      - As in section Registers: two ``clk`` cycles before, the tile sees it; after, the next tile does;
        between, the order is free.
    * - MBIST select and pixel traffic
-     - The tile in flight wins and leaves intact. No new tile opens until the select has been granted and
-       has cleared again, and the sweep after it has ended.
+     - The tile in flight wins and leaves intact. No new tile opens while the select stands, and after a
+       grant none opens until the sweep that follows the select's clear has ended.
    * - an abandoned tile's sweep and the previous tile's normalizer
      - The sweep waits until the normalizer has read and cleared its last cell and the abandoned tile's
        splat has stopped. ``s_axis_tready`` stays 0 from the abandonment until the sweep ends.
